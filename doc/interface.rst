@@ -350,15 +350,17 @@ domain and holds ahb_hreadyout low until it completes.
 Access                                                     hreadyout low for
 =========================================================  ==================
 Register other than STATUS                                 at most 12 hclk cycles
+Register behind a timed write of a staged low word         at most 32 hclk cycles
 Table access needing one macro operation                   at most 20 hclk cycles
 Table access that first writes a staged low word alone     at most 40 hclk cycles
 =========================================================  ==================
 
 The table bounds hold under full traffic. A rule table access takes the bank
-that no walk lane reads in that cycle, and after 12 clk cycles without one it
-takes the next walk boundary, which delays one walk by two cycles. A session
-table access takes a cycle in which the tracker leaves its bank free, and
-after 12 clk cycles without one the tracker's next read waits one cycle.
+that no walk lane reads in that cycle, and after 4 clk cycles without one it
+takes the next walk boundary of either lane, which delays that lane's next
+walk by two cycles. A session table access takes a cycle in which the tracker
+leaves its bank free, and after 4 clk cycles without one the tracker's next
+read waits one cycle.
 
 While STATUS bit 0 is 0, an access to a table or to a register other than
 STATUS gets an ERROR response. An access that is waiting when the core domain
@@ -378,9 +380,9 @@ see half of a node. Writes and reads are therefore joined as follows.
 * A high-word write to another entry writes its high word alone.
 * Any other table access first writes the staged low word alone, then
   proceeds.
-* A staged low word is written alone 16 hclk cycles after it was staged if
-  nothing has written it before. It is then used by walks within 40 hclk
-  cycles of its write.
+* A staged low word that nothing else has written is written alone once 16
+  hclk cycles have passed since it was staged, ahead of any waiting access.
+  Walks use it within 60 hclk cycles of the write that staged it.
 * A read of the staged low word returns the staged value.
 * A low-word read captures the whole entry. A high-word read of the same
   entry that follows it, with no table write in between, returns the
