@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. design_review.rst: design review findings of dpi_classifier
+.. ===========================================================================
+
+===================================
+dpi_classifier: Design Review
+===================================
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases
+through it step by step and recomputed its budgets. Each finding below was
+fixed in the plan, and the interface specification fixes each of C1 to C4.
+The last column names the testbench run (by its plusarg) or the check that
+covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 7 33 20
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Worst-case walks keep both lanes on the rule table every cycle. AHB
+       was given only a lane with no walk, so a tree write waits without
+       bound and stalls the fabric bus.
+     - high
+     - A lane read enables only its bank, AHB takes the other bank or the
+       next walk boundary, and the wait is at most 14 core cycles plus the
+       handshake (block specification, section 5.2).
+     - +test=tree_load
+   * - R2
+     - A lone high-word write to entry 20 after a write of entry 7 commits
+       entry 7's staged low word into entry 20. A two-half read around a
+       tracker write returns half of each entry.
+     - high
+     - The stage holds the entry number, and any other access first writes
+       the staged word. A low-word read captures the whole entry
+       (interface specification, section 6.4).
+     - +test=registers
+   * - R3
+     - A request that fails the value check was already recorded as
+       outstanding, so a response with its transaction ID matched.
+     - high
+     - The entry is written from the value check's result, and only a
+       passing request is recorded as outstanding.
+     - +test=order
+   * - R4
+     - Two records of one session wait in two contexts under back-pressure,
+       and a choice by context number sends the later first.
+     - high
+     - A write-pending flag per context, and records sent in completion order
+       through a FIFO of context numbers.
+     - +test=order
+   * - R5
+     - The 0.04 ns transition limit of addr0 and wmask0 cannot be met at ss,
+       even by buf_16 into the bare pin, and the left-edge pins of the
+       high-word macros lie 130 to 180 um from the channel.
+     - high
+     - wmask0 tied high, a strong inverter within about 50 um of each address
+       pin in a column beside each high-word macro, and the pins held to the
+       SDC's limit with that reason.
+     - Electrical timing items on the routed layout
+   * - R6
+     - A synchronized hresetn holds the slave in reset through the first
+       edge after release, so the first transfer is lost and answered OKAY.
+     - high
+     - ahb_slave uses hresetn directly, with recovery and removal timed at
+       the 11 ns budget. Only the copy entering the core domain is
+       synchronized.
+     - +test=reset
+   * - R7
+     - The north session macros from x = 700 um block met1 to met4 up to the
+       core edge, so about 41 of the 91 AHB pins in the west third would
+       route along a 10 um margin.
+     - medium
+     - The AHB, interrupt and fabric clock pins lie below x = 680 um.
+     - Floorplan check of the CI flow
+   * - R8
+     - rst_n falls during a rule-table write, the address registers clear
+       before the chip select, and entry 0 (the root of device 0) is
+       overwritten.
+     - medium
+     - Registers driving macro pins take no asynchronous reset, and the
+       synchronized reset forces their chip selects inactive.
+     - +test=reset
+   * - C1
+     - A function 23 request carries a read range and a write range but is
+       checked against the read range only, so a write to a forbidden
+       register can pass.
+     - high
+     - Function 23 and every code that one range cannot describe are
+       unsupported and dropped (interface specification, section 2.3).
+     - +test=protocol
+   * - C2
+     - A rule update that ends with a low-word write stays staged for as long
+       as no further table access follows.
+     - high
+     - A staged low word is written alone 16 hclk cycles after it was staged
+       (interface specification, section 6.4).
+     - +test=registers
+   * - C3
+     - hresetn during a rule-table write that has crossed to the core writes
+       zeros to entry 0 if the handshake registers are reset. A short
+       hresetn lets an old acknowledge complete the next access.
+     - high
+     - The handshake data registers take no reset, an abandoned access
+       completes on the core with its own data and its acknowledge is
+       suppressed, and each reset lasts at least 100 ns (interface
+       specification, section 7).
+     - +test=reset
+   * - C4
+     - The entry update for a dropped request or an unmatched response was
+       open, and a dropped request could erase a valid outstanding request.
+     - medium
+     - The update table of the interface specification, section 4.2.
+     - +test=order

@@ -1,0 +1,374 @@
+.. ===========================================================================
+.. plan.rst: block specification of dpi_classifier
+.. ===========================================================================
+
+======================================
+dpi_classifier: Block Specification
+======================================
+
+1 Design
+========
+
+dpi_classifier is the Modbus/TCP deep-field rule classifier of the OT firewall
+chip. Each reassembled application data unit (ADU) arrives on a 128-bit
+AXI4-Stream and is answered by one 32-bit verdict record. A request walks the
+register-address tree of its device and is checked against the matched node,
+and a response is matched against the outstanding request of its session. An
+AHB-Lite slave on the fabric clock loads the rule trees and reads the tables
+and counters. The ports and registers are given in the interface
+specification.
+
+The block is one hardened level on sky130hd at 75 MHz, with about 35,000
+standard cells and eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a 3.5:1
+strip. The 512x32 macro of the earlier design is withdrawn, so each table is
+built from two 256-entry banks, with latencies and the AHB view unchanged.
+
+2 Units and pipeline
+====================
+
+An ADU flows west to east through the units below. The SRAMs, clock gates and
+synchronizers sit behind wrapper modules.
+
+===============  ==============================================================================================================================
+Unit             Function
+===============  ==============================================================================================================================
+adu_parser       Aligns the MBAP header and PDU, checks framing, reduces written values to their maximum, emits one descriptor at the last beat
+issue_window     Eight-entry descriptor queue whose four oldest entries form the issue window, at most one issue per cycle
+session_tracker  Reads the session entry at issue, matches responses, writes the entry back, forwards a pending write
+rule_walker      WALKS walk contexts (set in section 3.3) and two walk lanes
+value_checker    Checks class, range and written value against the matched node
+verdict_unit     Assembles records, sends them in completion order through a two-entry skid buffer, counts outcomes
+ahb_slave        AHB-Lite slave on hclk, register decode, word staging and read capture
+table_port       Core side of table access, gives AHB the macro cycles left free by the lanes and the tracker
+===============  ==============================================================================================================================
+
+Latency is counted as in the interface specification, section 5.4, from the
+edge that accepts the last beat. Each stage below is a register loaded at the
+edge shown, for a request of depth six without contention. With the queue
+empty, a descriptor passes from the parser output register straight to the
+issue register.
+
+=========================================================  ======  ====
+Stage                                                      Cycles  Edge
+=========================================================  ======  ====
+Parser output register                                     1       1
+Queue write and issue register                             1       2
+Root address at the rule macros, session read in parallel  1       3
+Six tree steps of two cycles                               12      15
+Value check, record assembly and session write-back        1       16
+Output register, verdict_valid rises                       1       17
+Record accepted with verdict_ready high                    1       18
+=========================================================  ======  ====
+
+A request of depth d therefore takes L(d) = 6 + 2d cycles, and L(6) = 18 is
+one cycle inside the 19-cycle limit. Neither the tree step nor the session
+loop can take an added stage, so that cycle is the only margin of the verdict
+path. A response does not walk and is classified in about 6 cycles.
+
+3 Tree walk
+===========
+
+3.1 Tree step
+-------------
+
+A walk starts at node d for device d and reads at most six nodes. Each step
+takes exactly two cycles. In the first, the addressed bank reads the node and
+the lane captures both words in its node register. In the second, the lane
+selects the bank by node bit 8, compares the start address with the interval
+and drives the child address onto the macro address pins, where the macro's
+own input register captures it. This second cycle is the critical path of the
+rule cluster.
+
+3.2 Lanes and throughput
+------------------------
+
+The two lanes own the even and odd cycles of port 0 of the rule macros, so the
+table delivers one node per cycle. A walk keeps its lane until it ends, and
+the next walk on that lane reads its root in the lane's following cycle. A
+worst-case walk reads six nodes, so each lane ends a walk every 12 cycles and
+the block classifies one ADU every 6 cycles, 12.5 M/s at 75 MHz.
+
+A minimum Ethernet frame occupies 84 bytes on the line (64 bytes of frame, 8
+of preamble and 12 of inter-frame gap), or 672 bits. One 1 GbE port therefore
+carries 10^9 / 672 = 1.488 M frames/s, and eight ports carry 11.9 M/s, which
+leaves the block a margin of 5%. This is an upper bound of the load, since a
+12-byte ADU does not fit in a minimum frame. The rate holds only if a lane
+passes to its next walk without an idle cycle, with a descriptor and a free
+context ready when it frees.
+
+3.3 Walk contexts
+-----------------
+
+WALKS, the number of walk contexts, lies between 4 and 12. Four contexts cover
+a walk in progress and a waiting descriptor on each lane, so the rate holds
+across the range. The contexts move the cell count most, so the first
+synthesis sets WALKS to bring the block nearest 35,000 cells, of which
+about 17,000 are in rule_walker and value_checker for WALKS of 8. Until then
+WALKS is 8.
+
+4 Issue window and session order
+================================
+
+4.1 Look-through bypass by session
+----------------------------------
+
+The issue window applies the look-through bypass policy of "Analysis and
+design of Banyan and crossbar switches with bypass queues" (section 1) with
+sessions in place of output ports. A descriptor whose session is in flight is
+blocked, every younger descriptor of that session is passed over, and
+descriptors of other sessions issue past it. When a context is free, the
+window issues the oldest of its four entries whose session matches no older
+entry, no in-flight session and not the descriptor in the issue register.
+
+A session is in flight while one of its contexts has the write-pending flag
+set. The flag is set at issue and cleared by the session write-back, so the
+window compares against write-back state and not against context occupancy.
+It makes 4 x (WALKS + 1) comparisons of 9-bit sessions each cycle, 36 for
+WALKS of 8, and six among its own entries.
+
+4.2 Session read, write-back and forwarding
+-------------------------------------------
+
+The tracker reads the session entry when the descriptor issues and writes it
+back once, when the outcome is known, following the update table of the
+interface specification, section 4.2. A request's entry is written from the
+value check's result in the record-assembly cycle, so a dropped request is
+never recorded as outstanding. A response's entry is written after its match.
+
+The write-back register is loaded at the record-assembly edge and drives the
+macro write at the next edge. The next descriptor of the session can issue at
+the record-assembly edge, so its read falls in the cycle of the write. Port 0
+serves the write first, and the read takes the entry from the write-back
+register when the sessions are equal. A read of another session in the same
+bank waits one cycle. The forwarding compare lies in the session loop with
+the entry read and the bank select, and that loop takes no added stage.
+
+4.3 Verdict order
+-----------------
+
+A context holds its ADU until the record is accepted, so two ADUs of one
+session can wait in two contexts while verdict_ready is low. verdict_unit
+sends records in the order of assembly, through a FIFO of context numbers
+WALKS entries deep. A later ADU of a session is assembled at least three
+cycles after the earlier one, so the order of the interface specification,
+section 5.3, holds.
+
+5 Memories
+==========
+
+5.1 Instances
+-------------
+
+Each table holds 512 entries of 64 bits in four macros. Entry bit 8 selects
+the bank and bits 7:0 address it, and each bank is a low-word and a high-word
+macro, as listed below.
+
+============  =======  ====  ==========  =====
+Instance      Table    Bank  Entries     Bits
+============  =======  ====  ==========  =====
+u_rule_b0_lo  rule     0     0 to 255    31:0
+u_rule_b0_hi  rule     0     0 to 255    63:32
+u_rule_b1_lo  rule     1     256 to 511  31:0
+u_rule_b1_hi  rule     1     256 to 511  63:32
+u_sess_b0_lo  session  0     0 to 255    31:0
+u_sess_b0_hi  session  0     0 to 255    63:32
+u_sess_b1_lo  session  1     256 to 511  31:0
+u_sess_b1_hi  session  1     256 to 511  63:32
+============  =======  ====  ==========  =====
+
+Only port 0 (read and write) is used. Its pins lie on the bottom edge and the
+lower part of the left edge (addr0[7:1], csb0, web0), so they face the channel
+in both rows. Port 1 has pins on the top and right edges, with its read data
+on the top edge against the core boundary, so it is tied off (csb1 high, clk1
+and addr1 low, dout1 open). wmask0 is tied high, because every macro write is
+a whole word. The registers that drive macro pins take no asynchronous reset,
+and the synchronized core reset forces their chip selects inactive, so a macro
+input changes only at a clock edge and a reset cannot corrupt a table.
+
+5.2 AHB access to the tables
+----------------------------
+
+Each lane read enables only the bank that node bit 8 selects. A pending AHB
+rule-table access takes the other bank in any cycle, or the root slot at
+the first walk boundary of either lane. Walk boundaries on a lane are at most
+12 cycles apart, so the access waits at most 12 core cycles and delays at
+most one walk by one lane slot of two cycles. The tracker uses at most two
+session operations in six cycles, and after 12 cycles without a free cycle its
+next read waits one cycle for AHB.
+
+The bound of one table access follows from its parts, listed below with
+synchronizers of up to three cycles of the receiving clock.
+
+=================================  ======  ========
+Part                               Cycles  Time
+=================================  ======  ========
+Address phase to request register  1 hclk  20 ns
+Request synchronizer               3 clk   40 ns
+Wait for a macro cycle             12 clk  160 ns
+Macro operation and read capture   2 clk   26.7 ns
+Acknowledge synchronizer           3 hclk  60 ns
+ahb_hreadyout register             1 hclk  20 ns
+Total                                      326.7 ns
+=================================  ======  ========
+
+The total is 16.3 hclk cycles against the 20 of the interface specification,
+section 6.3. An access that first writes a staged low word makes two such
+crossings, 32.7 hclk cycles against 40. Staging and read capture follow
+section 6.4 of that specification.
+
+6 Clocks, resets and modes
+==========================
+
+The core clock clk runs at 75 MHz and the fabric clock hclk at 50 MHz,
+asynchronous to it, and only ahb_slave is on hclk. Both clocks run at 20 MHz
+in scan shift. Every crossing passes through the request and acknowledge
+handshake between ahb_slave and table_port, whose data is held stable and not
+synchronized, or through a two-stage synchronizer.
+
+The modes are functional (scan_en and test_mode at 0) and scan shift (both
+at 1). Full scan is used, with seven chains on clk and one on hclk, so no
+chain crosses a domain. Chains 0 to 6 run from the west edge to the east
+edge, and chain 7 stays in the West region. Clock gates are
+sky130_fd_sc_hd__sdlclkp cells with their test enable driven by scan_en.
+
+rst_n is asserted asynchronously and released through a two-stage
+synchronizer on clk, which test_mode bypasses. hresetn is released by the
+fabric synchronously to hclk, so ahb_slave uses it directly, with recovery
+and removal timed against its 11 ns input budget, because a synchronizer
+would lose the first transfer after release. The copy of hresetn that reaches the core side of the
+handshake is synchronized on clk.
+
+The handshake data registers take no reset. An access that has crossed to the
+core when hresetn falls completes there with its own address and data, and
+its acknowledge is suppressed on the hclk side. The minimum reset length of
+100 ns covers 7 clk and 5 hclk cycles, enough to clear both synchronizers and
+the handshake before the slave leaves reset. The interface specification,
+section 7, gives what each reset does.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization is counted as the flow counts it, standard cells and macros over
+the core area, and starts at 46%. The outline follows from the estimate of
+section 3.3, as derived below.
+
+=================================  =========
+Quantity                           Value
+=================================  =========
+Macro area, 8 x 479.78 x 397.5 um  1.526 mm2
+Standard cells (estimate)          0.40 mm2
+Core area, 1.926 mm2 / 0.46        4.19 mm2
+Core height, sqrt(4.19 mm2 / 3.5)  1,095 um
+Core width, 3.5 x 1,095 um         3,830 um
+=================================  =========
+
+The first floorplan uses this estimate, and the outline is fixed from the
+real cell area at RTL freeze.
+
+7.2 Regions and macro rows
+--------------------------
+
+The macros sit in two rows flush with the north and south core edges, north
+macros R0 and south macros MX, with their pin edges facing a channel along
+the middle. The regions are listed below from west to east.
+
+===============  =================  ======================================================================
+Region           x (approximate)    Contents
+===============  =================  ======================================================================
+West             0 to 700 um        Stream pins, adu_parser, issue_window, ahb_slave and its synchronizers
+Session cluster  700 to 1,720 um    Session macros, session_tracker in the channel
+Context column   1,720 to 2,200 um  Walk contexts and value_checker, full height
+Rule cluster     2,200 to 3,220 um  Rule macros, rule_walker lanes in the channel
+East             3,220 to 3,830 um  verdict_unit, counters, verdict pins
+===============  =================  ======================================================================
+
+Bank 0 of each table is on the north row and bank 1 on the south row, with the
+low-word macro west of the high-word macro. Each bank select joins a north
+and a south macro across the channel, and each loop stays in its own cluster.
+The fit is checked as follows.
+
+* Height: the two rows take 2 x 397.5 = 795 um of the 1,095 um core height.
+  The remaining 300 um, less a 10 um halo on each pin edge, gives the channel
+  of 280 um.
+* Width: two macros and a 60 um gap take 2 x 479.78 + 60 = 1,019.6 um of each
+  cluster's 1,020 um.
+
+Halos keep general logic out of the macro gaps, except for the driver column
+of section 7.6, and soft blockages keep the channel mouths clear.
+
+7.3 Pins
+--------
+
+The pins are placed by edge as below. The north session macros start at
+x = 700 um and block met1 to met4 up to the core edge, so the AHB group lies
+below x = 680 um, inside the west third of the north edge.
+
+=====  ==============  ===================================================================  ====
+Edge   Range           Ports                                                                Pins
+=====  ==============  ===================================================================  ====
+West   full height     clk, rst_n, s_axis_*, scan_en, test_mode, scan_in[7:0], scan_out[7]  176
+North  x below 680 um  hclk, hresetn, ahb_*, irq                                            91
+East   full height     verdict_*, scan_out[6:0]                                             41
+South  none            none                                                                 0
+=====  ==============  ===================================================================  ====
+
+The north pins fit 680 um at a pitch of about 7 um, and the west pins fit
+1,095 um at about 6 um. Signals route on met1 to met4.
+
+7.4 Power grid
+--------------
+
+The grid has met4 stripes over the standard-cell areas and met5 straps along
+the strip. Every met5 strap crosses the macros under it and reaches their met4
+supply pins through vias, and the straps are the block's supply pins. Static
+IR drop is held to 3% per rail with 5 mW per SRAM. The block current at 1.8 V
+is estimated below.
+
+===============================  =====  =======
+Load                             Power  Current
+===============================  =====  =======
+Eight SRAMs at 5 mW              40 mW  22 mA
+Logic and clock tree (estimate)  20 mW  11 mA
+Total                            60 mW  33 mA
+===============================  =====  =======
+
+The budget is 54 mV per rail at 1.8 V, and the SRAMs draw two thirds of the
+current.
+
+7.5 Clock structure
+-------------------
+
+clk enters on the west edge in line with the channel and runs east along it
+on a buffered trunk, with taps to the session cluster, the context column,
+the rule cluster and the East region. The macro clk0 pins face the channel,
+so each cluster is balanced locally between its macros and the lanes or the
+tracker. hclk enters with the AHB group and clocks only the West region.
+
+7.6 SRAM address drive
+----------------------
+
+The macro Liberty limits the transition on addr0 and wmask0 to 0.04 ns, the
+top of its characterization table, which no sky130hd cell meets at the slow
+corner even into the bare pin. wmask0 is tied high, and each address pin is
+driven by its own strong inverter within about 50 um of the pin. The left-edge
+pins of a low-word macro face open logic area, but those of a high-word macro
+face the 60 um gap, so a placeable column is kept beside the left edge of
+each high-word macro. These pins are listed as macro pins held to the
+transition limit of the SDC, with that reason.
+
+8 Risks
+=======
+
+The known risks are listed below.
+
+* The walk loop and the session loop each cross a bank multiplexer between a
+  north and a south macro, over the channel, and neither can take a stage.
+* The issue window at the west end compares its entries with every context
+  session, a wide fanout across the session cluster.
+* The verdict path has one cycle of margin against the 19-cycle limit.
+* The macros have typical Liberty only, used with a 10% derate, so their
+  slow-corner margin is unknown and every result that rests on it is an
+  estimate.
