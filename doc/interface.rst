@@ -418,7 +418,7 @@ handshake and pipeline that it reaches.
 ===================  ===========================================================
 Reset                Effect
 ===================  ===========================================================
-rst_n alone          s_axis_tready and verdict_valid fall at once. ADUs in the block and a partly received ADU are discarded without records. Counters and IRQ registers clear. The rule table keeps its contents, and a macro operation under way completes whole. After release the tracker clears all 512 session entries in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise. The AHB side keeps its staged word and answers ERROR for core accesses until STATUS bit 0 is 1.
+rst_n alone          s_axis_tready and verdict_valid fall at once. ADUs in the block and a partly received ADU are discarded without records. Counters and IRQ registers clear. The rule table keeps its contents, and a macro operation under way completes whole. After release the tracker clears all 512 session entries in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise. The AHB side discards its staged low word and read capture, and answers ERROR for core accesses until STATUS bit 0 is 1.
 hresetn alone        The AHB slave returns to idle at once, with ahb_hreadyout high and ahb_hresp low, and irq falls. The staged low word and the read capture are discarded. An access that has reached the core completes there with the address and data that it was given, and one that has not is cancelled, so the addressed entry holds its old or its new value and no other entry changes. The stream and verdicts go on.
 Both                 Both effects.
 ===================  ===========================================================

@@ -288,6 +288,13 @@ module ahb_slave (
         stage_sent  <= 1'b0;
       end
 
+      // A core reset drops the stage. Written alone after the reset, the low
+      // word would join the old high word of a pair whose high write failed.
+      if (!ready_sync) begin
+        stage_valid <= 1'b0;
+        stage_sent  <= 1'b0;
+      end
+
       stage_load <= accept_stage;
 
       if (accept_stage || stage_load || stage_now) begin
