@@ -1,0 +1,2240 @@
+// ============================================================================
+// dpi_classifier_tb.sv: self-checking testbench of dpi_classifier
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dpi_classifier_tb;
+
+  import classifier_model_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int RULE_BASE    = 'h0000;
+  localparam int SESSION_BASE = 'h1000;
+  localparam int STATUS       = 'h2000;
+  localparam int PASS_COUNT   = 'h2004;
+  localparam int DROP_COUNT   = 'h2008;
+  localparam int MALF_COUNT   = 'h200C;
+  localparam int IRQ_STATUS   = 'h2010;
+  localparam int IRQ_ENABLE   = 'h2014;
+  localparam int COUNT_CLEAR  = 'h2018;
+
+  localparam int RULE_TABLE    = 0;
+  localparam int SESSION_TABLE = 1;
+
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real RESET_NS    = 100.0;
+
+  localparam int BOUND_REGISTER = 12;
+  localparam int BOUND_TABLE    = 20;
+  localparam int BOUND_STAGED   = 40;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk     = 1'b0;
+  logic         hclk    = 1'b0;
+  logic         rst_n   = 1'b0;
+  logic         hresetn = 1'b0;
+
+  logic [127:0] s_axis_tdata  = '0;
+  logic [15:0]  s_axis_tkeep  = '0;
+  logic [15:0]  s_axis_tuser  = '0;
+  logic         s_axis_tlast  = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+
+  logic [31:0]  verdict_data;
+  logic         verdict_valid;
+  logic         verdict_ready = 1'b0;
+
+  logic         ahb_hsel   = 1'b0;
+  logic [13:0]  ahb_haddr  = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize  = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic         irq;
+
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in   = '0;
+  logic [7:0]   scan_out;
+
+  // Single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  dpi_classifier dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .verdict_data  (verdict_data),
+    .verdict_valid (verdict_valid),
+    .verdict_ready (verdict_ready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string test_name   = "workload";
+  int    seed        = 1;
+  real   period_ns   = 13.33;
+  int    error_count = 0;
+  string first_error = "";
+  bit    armed       = 1'b0;
+  int    core_cycle  = 0;
+  int    hclk_cycle  = 0;
+
+  always @(posedge clk)
+    core_cycle <= core_cycle + 1;
+
+  always @(posedge hclk)
+    hclk_cycle <= hclk_cycle + 1;
+
+  function automatic void fail(string message);
+    if (error_count == 0)
+      first_error = message;
+    error_count++;
+    if (error_count <= 12)
+      $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    $finish;
+  endtask
+
+  always @(posedge clk)
+    if (error_count >= 12)
+      finish_run();
+
+  // Deterministic generator, independent of the simulator's own
+  bit [31:0] rng_state = 32'h2545F491;
+
+  function automatic bit [31:0] random32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit [63:0] random64();
+    return {random32(), random32()};
+  endfunction
+
+  // ==========================================================================
+  // Standard rule trees
+  // ==========================================================================
+
+  // Devices d and d + 32 share chain d mod 32. The level-j node of a chain
+  // covers 1000j to 1000j + 499 and its child pair holds a left leaf for
+  // 1000j - 400 to 1000j - 201 and the level j + 1 node. Level 6 still has a
+  // child, so an address above it stops after six reads.
+  function automatic int pair_of(int chain, int level);
+    /* verilator no_inline_task */
+    return 32 + 6 * chain + level - 1;
+  endfunction
+
+  function automatic bit [63:0] node_word(int low, int high, int child, bit [3:0] access, int vmax, bit [3:0] spare);
+    /* verilator no_inline_task */
+    return {spare, 16'(vmax), access, 8'(child), 16'(high), 16'(low)};
+  endfunction
+
+  function automatic bit [3:0] leaf_access(int chain);
+    /* verilator no_inline_task */
+    case (chain % 4)
+      0:       return 4'b0011;
+      1:       return 4'b1100;
+      2:       return 4'b0101;
+      default: return 4'b1111;
+    endcase
+  endfunction
+
+  function automatic bit [63:0] standard_node(int node);
+    /* verilator no_inline_task */
+    int pair;
+    int chain;
+    int level;
+
+    if (node < 64)
+      return node_word(1000, 1499, pair_of(node % 32, 1), 4'hF, 1000 + node, 4'(node));
+    pair = node / 2;
+    if (pair <= pair_of(31, 6)) begin
+      chain = (pair - 32) / 6;
+      level = (pair - 32) % 6 + 1;
+      if (node % 2 == 1)
+        return node_word(1000 * (level + 1), 1000 * (level + 1) + 499,
+                         (level < 6) ? pair_of(chain, level + 1) : 0, 4'hF,
+                         1000 * (level + 1) + chain, 4'(level + 1));
+      return node_word(1000 * level - 400, 1000 * level - 201, 0, leaf_access(chain),
+                       (level == 1) ? 0 : 100 * level + chain, 4'(level + 1));
+    end
+    return node_word(60000 + node, 60000 + node, 0, 4'hF, 0, 4'hA);
+  endfunction
+
+  // Node matched at the given depth on the path of device
+  function automatic int path_node(int device, int depth);
+    /* verilator no_inline_task */
+    int node;
+
+    node = device;
+    for (int level = 1; level < depth; level++)
+      node = 2 * pair_of(device % 32, level) + 1;
+    return node;
+  endfunction
+
+  // ==========================================================================
+  // ADU builders
+  // ==========================================================================
+
+  class Adu;
+    byte unsigned data[$];
+    bit [15:0]    keep[$];
+    bit [15:0]    user;
+    int           intent;
+  endclass
+
+  class Accepted;
+    byte unsigned data[$];
+    bit           keep_ok;
+    bit [15:0]    user;
+    int           accept_cycle;
+    int           intent;
+  endclass
+
+  Adu      tx_queue[$];
+  Accepted pending[SESSIONS][$];
+  int      pending_total = 0;
+
+  bit [15:0] next_txn = 16'h0100;
+  bit [15:0] last_txn[SESSIONS];
+  bit [7:0]  last_unit[SESSIONS];
+  bit [7:0]  last_fc[SESSIONS];
+
+  function automatic bit [15:0] user_of(int session, int device, bit response);
+    /* verilator no_inline_task */
+    return {response, 6'(device), 9'(session)};
+  endfunction
+
+  function automatic byte_q_t mbap(bit [15:0] txn, bit [7:0] unit, bit [7:0] fc, byte_q_t pdu);
+    /* verilator no_inline_task */
+    byte_q_t bytes;
+    int      length;
+
+    length = pdu.size() + 2;
+    bytes.push_back(txn[15:8]);
+    bytes.push_back(txn[7:0]);
+    bytes.push_back(8'h00);
+    bytes.push_back(8'h00);
+    bytes.push_back(8'(length >> 8));
+    bytes.push_back(8'(length));
+    bytes.push_back(unit);
+    bytes.push_back(fc);
+    foreach (pdu[i])
+      bytes.push_back(pdu[i]);
+    return bytes;
+  endfunction
+
+  function automatic void push_word(ref byte_q_t bytes, input int value);
+    /* verilator no_inline_task */
+    bytes.push_back(8'(value >> 8));
+    bytes.push_back(8'(value));
+  endfunction
+
+  function automatic byte_q_t pdu_pair(int first, int second);
+    /* verilator no_inline_task */
+    byte_q_t pdu;
+
+    push_word(pdu, first);
+    push_word(pdu, second);
+    return pdu;
+  endfunction
+
+  // FC 15 with coil bits from pattern (bit i of the pattern repeats every 32)
+  function automatic byte_q_t pdu_coils(int address, int quantity, bit [31:0] pattern, int count_override = -1);
+    /* verilator no_inline_task */
+    byte_q_t pdu;
+    int      count;
+    byte     value;
+
+    count = (quantity + 7) / 8;
+    push_word(pdu, address);
+    push_word(pdu, quantity);
+    pdu.push_back(8'((count_override >= 0) ? count_override : count));
+    for (int i = 0; i < count; i++) begin
+      for (int b = 0; b < 8; b++)
+        value[b] = pattern[(8 * i + b) % 32];
+      pdu.push_back(value);
+    end
+    return pdu;
+  endfunction
+
+  // Registers at or below largest, with largest in the middle
+  function automatic byte_q_t pdu_registers(int address, int quantity, int largest, int count_override = -1);
+    /* verilator no_inline_task */
+    byte_q_t   pdu;
+    bit [31:0] noise;
+
+    noise = 32'(address * 7919 + quantity * 104729 + largest) | 32'h1;
+    push_word(pdu, address);
+    push_word(pdu, quantity);
+    pdu.push_back(8'((count_override >= 0) ? count_override : 2 * quantity));
+    for (int i = 0; i < quantity; i++) begin
+      noise = noise ^ (noise << 13);
+      noise = noise ^ (noise >> 17);
+      noise = noise ^ (noise << 5);
+      push_word(pdu, (i == quantity / 2) ? largest : int'(noise % (largest + 1)));
+    end
+    return pdu;
+  endfunction
+
+  function automatic Adu make_adu(byte_q_t bytes, bit [15:0] user, int intent);
+    /* verilator no_inline_task */
+    Adu adu;
+    int remaining;
+
+    adu = new;
+    adu.data   = bytes;
+    adu.user   = user;
+    adu.intent = intent;
+    remaining  = bytes.size();
+    do begin
+      adu.keep.push_back((remaining >= 16) ? 16'hFFFF : 16'((17'h1 << remaining) - 1));
+      remaining -= 16;
+    end while (remaining > 0);
+    return adu;
+  endfunction
+
+  function automatic Adu enqueue(byte_q_t bytes, int session, int device, bit response, int intent = -1);
+    Adu adu;
+
+    adu = make_adu(bytes, user_of(session, device, response), intent);
+    tx_queue.push_back(adu);
+    return adu;
+  endfunction
+
+  function automatic Adu request(int session, int device, int fc, byte_q_t pdu, int intent = -1,
+                                 bit [7:0] unit = 8'h11);
+    next_txn++;
+    last_txn[session]  = next_txn;
+    last_unit[session] = unit;
+    last_fc[session]   = 8'(fc);
+    return enqueue(mbap(next_txn, unit, 8'(fc), pdu), session, device, 1'b0, intent);
+  endfunction
+
+  function automatic Adu response(int session, int device, bit [15:0] txn, bit [7:0] unit, bit [7:0] fc,
+                                  int intent = -1, int data_bytes = 3);
+    byte_q_t pdu;
+
+    for (int i = 0; i < data_bytes; i++)
+      pdu.push_back(8'(i + 1));
+    return enqueue(mbap(txn, unit, fc, pdu), session, device, 1'b1, intent);
+  endfunction
+
+  // Depth-d request that passes on the standard trees
+  function automatic Adu read_at_depth(int session, int device, int depth, int intent = -1);
+    return request(session, device, 3, pdu_pair(1000 * depth + below(400), 1 + below(8)), intent);
+  endfunction
+
+  // ==========================================================================
+  // Stream driver and ADU monitor
+  // ==========================================================================
+
+  int  gap_percent  = 0;
+  bit  tx_hold      = 1'b0;
+  bit  tx_active    = 1'b0;
+  int  tx_beat      = 0;
+  Adu  tx_current;
+  int  accepted_count = 0;
+
+  byte unsigned rx_data[$];
+  bit           rx_active  = 1'b0;
+  bit           rx_keep_ok = 1'b0;
+  bit [15:0]    rx_user    = '0;
+
+  function automatic bit contiguous(bit [15:0] keep);
+    /* verilator no_inline_task */
+    return keep != 0 && ((keep & (keep + 16'd1)) == 0);
+  endfunction
+
+  function automatic void present_beat();
+    logic [127:0] data;
+
+    for (int lane = 0; lane < 16; lane++) begin
+      if (16 * tx_beat + lane < tx_current.data.size())
+        data[8 * lane +: 8] = tx_current.data[16 * tx_beat + lane];
+      else
+        data[8 * lane +: 8] = 8'(random32());
+    end
+    s_axis_tdata  <= data;
+    s_axis_tkeep  <= tx_current.keep[tx_beat];
+    s_axis_tuser  <= (tx_beat == 0) ? tx_current.user : 16'(random32());
+    s_axis_tlast  <= (tx_beat == tx_current.keep.size() - 1);
+    s_axis_tvalid <= 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    Accepted item;
+
+    if (!rst_n) begin
+      if (armed && s_axis_tready)
+        fail("s_axis_tready high while rst_n is low");
+      s_axis_tvalid <= 1'b0;
+      tx_active = 1'b0;
+      rx_active = 1'b0;
+    end else begin
+
+      // Monitor: beats as seen on the wires
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (!rx_active) begin
+          rx_data.delete();
+          rx_user    = s_axis_tuser;
+          rx_keep_ok = 1'b1;
+          rx_active  = 1'b1;
+        end
+        if (!s_axis_tlast && s_axis_tkeep != 16'hFFFF)
+          rx_keep_ok = 1'b0;
+        if (s_axis_tlast && !contiguous(s_axis_tkeep))
+          rx_keep_ok = 1'b0;
+        for (int lane = 0; lane < 16; lane++)
+          if (s_axis_tkeep[lane])
+            rx_data.push_back(s_axis_tdata[8 * lane +: 8]);
+        if (s_axis_tlast) begin
+          item = new;
+          item.data         = rx_data;
+          item.keep_ok      = rx_keep_ok;
+          item.user         = rx_user;
+          item.accept_cycle = core_cycle;
+          item.intent       = tx_active ? tx_current.intent : -1;
+          if (armed) begin
+            pending[rx_user[8:0]].push_back(item);
+            pending_total++;
+          end
+          accepted_count++;
+          rx_active = 1'b0;
+        end
+
+        // Driver: advance past the accepted beat
+        tx_beat++;
+        if (tx_beat == tx_current.keep.size())
+          tx_active = 1'b0;
+      end
+
+      // Driver: next beat, held while not accepted
+      if (!(s_axis_tvalid && !s_axis_tready)) begin
+        if (!tx_active && !tx_hold && tx_queue.size() > 0) begin
+          tx_current = tx_queue.pop_front();
+          tx_active  = 1'b1;
+          tx_beat    = 0;
+        end
+        if (tx_active && below(100) >= gap_percent)
+          present_beat();
+        else
+          s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Verdict monitor and scoreboard
+  // ==========================================================================
+
+  bit [63:0] model_session[SESSIONS];
+  bit [63:0] session_history[SESSIONS][$];
+
+  int ready_mode    = 1;
+  int ready_percent = 100;
+  bit hold_previous = 1'b0;
+  bit [31:0] hold_data = '0;
+
+  int pass_count = 0;
+  int drop_count = 0;
+  int malf_count = 0;
+  bit [1:0] irq_expected = 2'b00;
+  int record_count = 0;
+  int last_latency = 0;
+  bit [31:0] last_record = '0;
+  int record_cycles[$];
+  int order_log[$];
+
+  function automatic string hex_list(verdict_q_t list);
+    /* verilator no_inline_task */
+    string text;
+
+    text = "";
+    foreach (list[i])
+      text = {text, $sformatf(" %08h", list[i])};
+    return text;
+  endfunction
+
+  function automatic void check_record(bit [31:0] record);
+    Accepted    item;
+    adu_t       adu;
+    verdict_q_t allowed;
+    bit         found;
+    int         session;
+
+    session = int'(record[8:0]);
+    if (pending[session].size() == 0) begin
+      fail($sformatf("record %08h for session %0d has no accepted ADU", record, session));
+      return;
+    end
+    item = pending[session].pop_front();
+    pending_total--;
+
+    adu     = parse_adu(item.data, item.keep_ok, item.user[15]);
+    allowed = classify(adu, item.user, model_session[session], item.accept_cycle, core_cycle);
+    found   = 1'b0;
+    foreach (allowed[i])
+      if (allowed[i] == record)
+        found = 1'b1;
+    if (!found) begin
+      fail($sformatf("session %0d record %08h (reason %0d depth %0d node %0d), model allows%s",
+                     session, record, record[19:17], record[22:20], record[31:23], hex_list(allowed)));
+      record = allowed[0];
+    end
+    if (item.intent >= 0) begin
+      found = 1'b0;
+      foreach (allowed[i])
+        if (int'(allowed[i][19:17]) == item.intent)
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("case on session %0d meant reason %0d, model gives%s", session, item.intent, hex_list(allowed)));
+    end
+
+    model_session[session] = session_next(model_session[session], adu, record[16]);
+    session_history[session].push_back(model_session[session]);
+    if (session_history[session].size() > 1024)
+      void'(session_history[session].pop_front());
+
+    if (record[16])
+      pass_count++;
+    else
+      drop_count++;
+    if (record[19:17] == 3'd1)
+      malf_count++;
+    if (!record[16])
+      irq_expected[0] = 1'b1;
+    if (record[19:17] == 3'd1)
+      irq_expected[1] = 1'b1;
+    last_latency = core_cycle - item.accept_cycle;
+    last_record  = record;
+    record_count++;
+    record_cycles.push_back(core_cycle);
+    order_log.push_back(int'(record[15:0]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (armed && verdict_valid)
+        fail("verdict_valid high while rst_n is low");
+      hold_previous = 1'b0;
+    end else if (armed) begin
+      if (hold_previous && (!verdict_valid || verdict_data != hold_data))
+        fail($sformatf("record %08h changed or withdrawn before it was accepted", hold_data));
+      if (verdict_valid && verdict_ready)
+        check_record(verdict_data);
+      hold_previous = verdict_valid && !verdict_ready;
+      hold_data     = verdict_data;
+    end
+    case (ready_mode)
+      0:       verdict_ready <= 1'b0;
+      1:       verdict_ready <= 1'b1;
+      default: verdict_ready <= (below(100) < ready_percent);
+    endcase
+  end
+
+  // Bench view of the staged low word and the read capture
+  bit [1:0]  irq_enabled    = 2'b00;
+  bit        stage_valid    = 1'b0;
+  int        stage_table    = 0;
+  int        stage_entry    = 0;
+  bit [31:0] stage_word     = '0;
+  int        stage_hclk     = 0;
+  int        stage_core     = 0;
+  int        stage_busy_end = 0;
+  bit        capture_valid  = 1'b0;
+  int        capture_table  = 0;
+  int        capture_entry  = 0;
+  bit [63:0] capture_value  = '0;
+  bit [63:0] rule_view[NODES];
+  bit        session_quiet  = 1'b1;
+
+
+  // ==========================================================================
+  // Reset effects
+  // ==========================================================================
+
+  bit core_ready = 1'b0;
+
+  function automatic void clear_core_model();
+    foreach (pending[s])
+      pending[s].delete();
+    pending_total = 0;
+    foreach (model_session[s]) begin
+      model_session[s] = 64'h0;
+      session_history[s].delete();
+      session_history[s].push_back(64'h0);
+    end
+    pass_count   = 0;
+    drop_count   = 0;
+    malf_count   = 0;
+    irq_expected = 2'b00;
+    irq_enabled  = 2'b00;
+  endfunction
+
+  always @(negedge rst_n) begin
+    if (armed) begin
+      core_ready     = 1'b0;
+      stage_valid    = 1'b0;
+      stage_busy_end = 0;
+      capture_valid  = 1'b0;
+      clear_core_model();
+      #1;
+      if (s_axis_tready || verdict_valid)
+        fail("s_axis_tready or verdict_valid still high 1 ns after rst_n fell");
+    end
+  end
+
+  always @(negedge hresetn) begin
+    if (armed) begin
+      stage_valid    = 1'b0;
+      stage_busy_end = 0;
+      capture_valid  = 1'b0;
+      #1;
+      if (!ahb_hreadyout || ahb_hresp || irq)
+        fail("AHB slave not idle or irq high 1 ns after hresetn fell");
+    end
+  end
+
+  // ==========================================================================
+  // AHB master
+  // ==========================================================================
+
+  int max_wait_register = 0;
+  int max_wait_table    = 0;
+  int max_wait_staged   = 0;
+  int ahb_count         = 0;
+
+  // Plain transfer: address phase, then data phase until hreadyout
+  task automatic ahb_access(input bit write, input int address, input bit [31:0] wdata, input bit [2:0] size,
+                            output bit [31:0] rdata, output bit resp, output int waits, output bit aborted);
+    bit hresp_low_seen;
+    bit hresp_at_last_wait;
+
+    // Inputs change 1 ns after the edge, since a bench task cannot use a true
+    // nonblocking update in Verilator
+    #1;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = 14'(address);
+    ahb_hwrite = write;
+    ahb_hsize  = size;
+    @(posedge hclk);
+    #1;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr  = 14'(random32());
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : random32();
+    waits   = 0;
+    rdata   = '0;
+    resp    = 1'b0;
+    aborted = !hresetn;
+    hresp_low_seen     = 1'b0;
+    hresp_at_last_wait = 1'b0;
+    while (!aborted) begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        aborted = 1'b1;
+      end else if (ahb_hreadyout) begin
+        rdata = ahb_hrdata;
+        resp  = ahb_hresp;
+        break;
+      end else begin
+        waits++;
+        if (hresp_at_last_wait)
+          hresp_low_seen = 1'b1;
+        hresp_at_last_wait = ahb_hresp;
+        if (!ahb_hresp)
+          hresp_low_seen = 1'b1;
+        if (waits > 400) begin
+          fail($sformatf("AHB access to %04h never completes", address));
+          finish_run();
+        end
+      end
+    end
+    ahb_count++;
+    if (aborted)
+      return;
+    if (resp && !hresp_at_last_wait)
+      fail($sformatf("ERROR response at %04h not two cycles with hresp high", address));
+    if (!resp && (hresp_at_last_wait || (waits > 0 && !hresp_low_seen)))
+      fail($sformatf("hresp high during a wait of an OKAY access at %04h", address));
+  endtask
+
+  function automatic bit [63:0] table_value(int table_id, int entry);
+    return (table_id == RULE_TABLE) ? rule_view[entry] : model_session[entry];
+  endfunction
+
+  function automatic void table_store(int table_id, int entry, bit [63:0] value, int from, int to);
+    if (table_id == RULE_TABLE) begin
+      rule_view[entry] = value;
+      rule_write(entry, value, from, to);
+    end else begin
+      model_session[entry] = value;
+      session_history[entry].push_back(value);
+    end
+  endfunction
+
+  // A staged word left alone is written 16 hclk cycles after staging and is
+  // used by walks within 40 more, so its visibility spans that whole range.
+  function automatic void settle_stage();
+    bit [63:0] value;
+
+    if (stage_valid && hclk_cycle - stage_hclk >= 16) begin
+      value = table_value(stage_table, stage_entry);
+      value[31:0] = stage_word;
+      table_store(stage_table, stage_entry, value, stage_core,
+                  stage_core + int'(60.0 * HCLK_PERIOD / period_ns) + 4);
+      stage_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic void commit_stage(int from, int to);
+    bit [63:0] value;
+
+    if (stage_valid) begin
+      value = table_value(stage_table, stage_entry);
+      value[31:0] = stage_word;
+      table_store(stage_table, stage_entry, value, from, to);
+      stage_valid = 1'b0;
+    end
+  endfunction
+
+  function automatic bit stage_unsettled();
+    return hclk_cycle < stage_busy_end;
+  endfunction
+
+  // Checked transfer: response, wait bound and read data against the bench view
+  task automatic ahb_checked(input bit write, input int address, input bit [31:0] wdata,
+                             output bit [31:0] rdata);
+    int        table_id;
+    int        entry;
+    bit        high_half;
+    bit        is_table;
+    bit        expect_error;
+    int        bound;
+    bit        exact_zero;
+    bit [31:0] expected;
+    bit        expected_known;
+    int        low_count;
+    bit [1:0]  low_irq;
+    int        start_core;
+    bit        resp;
+    int        waits;
+    bit        aborted;
+    bit [63:0] value;
+    string     kind;
+
+    settle_stage();
+    is_table  = address < 'h2000;
+    table_id  = (address < 'h1000) ? RULE_TABLE : SESSION_TABLE;
+    entry     = (address >> 3) & 511;
+    high_half = address[2];
+    expect_error = (address >= 'h201C) || (!core_ready && address != STATUS);
+    expected_known = 1'b1;
+    expected   = '0;
+    exact_zero = 1'b0;
+    bound      = BOUND_TABLE;
+    kind       = "table";
+    low_count  = 0;
+    low_irq    = irq_expected;
+
+    // Bound and expected data
+    if (!is_table) begin
+      kind  = "register";
+      bound = BOUND_REGISTER;
+      case (address)
+        STATUS: begin
+          exact_zero = 1'b1;
+          expected   = {31'b0, core_ready};
+        end
+        PASS_COUNT:  low_count = pass_count;
+        DROP_COUNT:  low_count = drop_count;
+        MALF_COUNT:  low_count = malf_count;
+        IRQ_STATUS:  expected  = {30'b0, irq_expected};
+        IRQ_ENABLE:  expected  = {30'b0, irq_enabled};
+        default:     expected  = '0;
+      endcase
+    end else if (write && !high_half) begin
+      kind = "staged write";
+      if (!stage_unsettled() || (stage_valid && stage_table == table_id && stage_entry == entry &&
+                                 hclk_cycle - stage_hclk < 14))
+        exact_zero = 1'b1;
+      else
+        bound = BOUND_STAGED;
+    end else if (write) begin
+      if (stage_unsettled() && !(stage_valid && stage_table == table_id && stage_entry == entry &&
+                                 hclk_cycle - stage_hclk < 14))
+        bound = BOUND_STAGED;
+    end else begin
+      if (stage_valid && stage_table == table_id && stage_entry == entry && !high_half) begin
+        kind  = "staged read";
+        value = table_value(table_id, entry);
+        value[31:0] = stage_word;
+      end else begin
+        value = table_value(table_id, entry);
+      end
+      if (high_half && capture_valid && capture_table == table_id && capture_entry == entry && !stage_unsettled()) begin
+        kind       = "captured read";
+        exact_zero = 1'b1;
+        expected   = capture_value[63:32];
+      end else begin
+        if (stage_unsettled())
+          bound = BOUND_STAGED;
+        expected = high_half ? value[63:32] : value[31:0];
+      end
+      if (table_id == SESSION_TABLE && !session_quiet)
+        expected_known = 1'b0;
+    end
+
+    // Transfer
+    start_core = core_cycle;
+    ahb_access(write, address, wdata, 3'd2, rdata, resp, waits, aborted);
+    if (aborted) begin
+      fail($sformatf("AHB access to %04h cut by hresetn", address));
+      return;
+    end
+
+    // Response and wait
+    if (expect_error) begin
+      if (!resp || waits != 1)
+        fail($sformatf("access to %04h (core ready %0d) gave resp %0d after %0d waits, expected ERROR",
+                       address, core_ready, resp, waits));
+      return;
+    end
+    if (resp) begin
+      fail($sformatf("access to %04h gave ERROR", address));
+      return;
+    end
+    if (exact_zero && waits != 0)
+      fail($sformatf("%s access to %04h waited %0d hclk cycles, expected none", kind, address, waits));
+    if (waits > bound)
+      fail($sformatf("%s access to %04h waited %0d hclk cycles, bound %0d", kind, address, waits, bound));
+    if (!is_table && address != STATUS && waits > max_wait_register)
+      max_wait_register = waits;
+    if (is_table && bound == BOUND_TABLE && waits > max_wait_table)
+      max_wait_table = waits;
+    if (is_table && bound == BOUND_STAGED && waits > max_wait_staged)
+      max_wait_staged = waits;
+
+    // Read data
+    if (!write && expected_known) begin
+      if (address == PASS_COUNT || address == DROP_COUNT || address == MALF_COUNT) begin
+        case (address)
+          PASS_COUNT: expected = pass_count;
+          DROP_COUNT: expected = drop_count;
+          default:    expected = malf_count;
+        endcase
+        if (rdata < low_count || rdata > expected)
+          fail($sformatf("counter %04h reads %0d, expected %0d to %0d", address, rdata, low_count, expected));
+      end else if (address == IRQ_STATUS) begin
+        if ((rdata[1:0] & low_irq) != low_irq || (rdata[1:0] & ~irq_expected) != 0)
+          fail($sformatf("IRQ_STATUS reads %08h, expected bits 1:0 from %0d to %0d", rdata, low_irq, irq_expected));
+      end else if (address == IRQ_ENABLE) begin
+        if (rdata[1:0] != expected[1:0])
+          fail($sformatf("register %04h reads %08h, expected bits 1:0 = %0d", address, rdata, expected[1:0]));
+      end else if (rdata != expected) begin
+        fail($sformatf("read of %04h gave %08h, expected %08h", address, rdata, expected));
+      end
+    end
+
+    // Bench view after the access
+    if (is_table) begin
+      if (write && !high_half) begin
+        if (stage_valid && !(stage_table == table_id && stage_entry == entry))
+          commit_stage(start_core, core_cycle + 2);
+        stage_valid    = 1'b1;
+        stage_table    = table_id;
+        stage_entry    = entry;
+        stage_word     = wdata;
+        stage_hclk     = hclk_cycle;
+        stage_core     = core_cycle;
+        stage_busy_end = hclk_cycle + 70;
+        capture_valid  = 1'b0;
+      end else if (write) begin
+        value = table_value(table_id, entry);
+        value[63:32] = wdata;
+        if (stage_valid && stage_table == table_id && stage_entry == entry) begin
+          value[31:0]    = stage_word;
+          stage_valid    = 1'b0;
+          stage_busy_end = 0;
+        end
+        table_store(table_id, entry, value, start_core - 1, core_cycle + 2);
+        capture_valid = 1'b0;
+      end else begin
+        // Reads served from the stage or the capture may leave the stage in place
+        if (!(stage_valid && stage_table == table_id && stage_entry == entry)) begin
+          commit_stage(start_core, core_cycle + 2);
+          stage_busy_end = 0;
+        end
+        if (!high_half) begin
+          capture_valid = 1'b1;
+          capture_table = table_id;
+          capture_entry = entry;
+          capture_value = table_value(table_id, entry);
+          capture_value[31:0] = rdata;
+        end else begin
+          capture_valid = 1'b0;
+        end
+      end
+    end else if (write) begin
+      case (address)
+        IRQ_STATUS:  irq_expected = irq_expected & ~wdata[1:0];
+        IRQ_ENABLE:  irq_enabled  = wdata[1:0];
+        COUNT_CLEAR: if (wdata[0]) begin
+          pass_count = 0;
+          drop_count = 0;
+          malf_count = 0;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Checked transfers run one at a time in one process. Verilator inlines
+  // every task at each call, so a single call site keeps the model small.
+  bit        server_write   = 1'b0;
+  int        server_address = 0;
+  bit [31:0] server_wdata   = '0;
+  bit [31:0] server_rdata   = '0;
+  int        server_ticket  = 0;
+  int        server_done    = 0;
+
+  initial begin : ahb_server
+    forever begin
+      wait (server_ticket != server_done);
+      ahb_checked(server_write, server_address, server_wdata, server_rdata);
+      server_done++;
+    end
+  end
+
+  task automatic ahb_request(bit write, int address, bit [31:0] wdata, output bit [31:0] rdata);
+    int ticket;
+
+    wait (server_done == server_ticket);
+    server_write   = write;
+    server_address = address;
+    server_wdata   = wdata;
+    server_ticket++;
+    ticket = server_ticket;
+    wait (server_done == ticket);
+    rdata = server_rdata;
+  endtask
+
+  task automatic ahb_write(int address, bit [31:0] data);
+    bit [31:0] unused;
+
+    ahb_request(1'b1, address, data, unused);
+  endtask
+
+  task automatic ahb_read(int address, output bit [31:0] data);
+    ahb_request(1'b0, address, '0, data);
+  endtask
+
+  task automatic ahb_read_check(int address);
+    bit [31:0] data;
+
+    ahb_request(1'b0, address, '0, data);
+  endtask
+
+  task automatic ahb_expect_error(bit write, int address, bit [2:0] size);
+    bit [31:0] rdata;
+    bit        resp;
+    int        waits;
+    bit        aborted;
+
+    ahb_access(write, address, random32(), size, rdata, resp, waits, aborted);
+    if (!resp || waits != 1)
+      fail($sformatf("access to %04h size %0d gave resp %0d after %0d waits, expected ERROR", address, size, resp, waits));
+  endtask
+
+  task automatic ahb_idle(int cycles);
+    repeat (cycles) @(posedge hclk);
+    settle_stage();
+  endtask
+
+  task automatic load_node(int node, bit [63:0] value);
+    ahb_write(RULE_BASE + 8 * node, value[31:0]);
+    ahb_write(RULE_BASE + 8 * node + 4, value[63:32]);
+  endtask
+
+  task automatic load_standard_trees();
+    for (int node = 0; node < NODES; node++)
+      load_node(node, standard_node(node));
+  endtask
+
+  task automatic check_node(int node);
+    ahb_read_check(RULE_BASE + 8 * node);
+    ahb_read_check(RULE_BASE + 8 * node + 4);
+  endtask
+
+  task automatic check_session(int session);
+    ahb_read_check(SESSION_BASE + 8 * session);
+    ahb_read_check(SESSION_BASE + 8 * session + 4);
+  endtask
+
+  // Whole entry read during traffic, checked once its session has drained
+  int        traffic_read_session[$];
+  bit [63:0] traffic_read_value[$];
+
+  task automatic read_session_in_traffic(int session);
+    bit [31:0] low;
+    bit [31:0] high;
+
+    session_quiet = 1'b0;
+    ahb_read(SESSION_BASE + 8 * session, low);
+    ahb_read(SESSION_BASE + 8 * session + 4, high);
+    session_quiet = 1'b1;
+    traffic_read_session.push_back(session);
+    traffic_read_value.push_back({high, low});
+  endtask
+
+  function automatic void check_traffic_reads();
+    bit found;
+
+    foreach (traffic_read_session[i]) begin
+      found = 1'b0;
+      foreach (session_history[traffic_read_session[i]][j])
+        if (session_history[traffic_read_session[i]][j] == traffic_read_value[i])
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("session %0d read %016h during traffic, not a whole entry of its history",
+                       traffic_read_session[i], traffic_read_value[i]));
+    end
+    traffic_read_session.delete();
+    traffic_read_value.delete();
+  endfunction
+
+  task automatic wait_irq(bit level);
+    repeat (5) @(posedge hclk);
+    if (level != |(irq_expected & irq_enabled))
+      fail($sformatf("bench expects irq %0b against its own IRQ model", level));
+    if (irq !== level)
+      fail($sformatf("irq is %0b 4 hclk cycles after IRQ_STATUS %0b and IRQ_ENABLE %0b", irq, irq_expected, irq_enabled));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_core_ready(int limit = 2000);
+    bit [31:0] status;
+    bit [31:0] rdata;
+    bit        resp;
+    int        waits;
+    bit        aborted;
+
+    for (int i = 0; i < limit; i++) begin
+      ahb_access(1'b0, STATUS, '0, 3'd2, rdata, resp, waits, aborted);
+      if (!aborted && !resp && rdata[0]) begin
+        core_ready = 1'b1;
+        return;
+      end
+      if (!aborted && (resp || waits != 0))
+        fail($sformatf("STATUS read gave resp %0d after %0d waits", resp, waits));
+    end
+    fail("STATUS bit 0 never rose");
+    finish_run();
+  endtask
+
+  task automatic wait_drained(int limit = 4000);
+    int cycles;
+
+    cycles = 0;
+    while ((tx_queue.size() > 0 || tx_active || pending_total > 0) && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (pending_total > 0 || tx_queue.size() > 0 || tx_active)
+      fail($sformatf("%0d records missing, %0d ADUs not sent, after %0d cycles", pending_total, tx_queue.size(), cycles));
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_latency(output int latency);
+    wait_drained();
+    latency = last_latency;
+  endtask
+
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_counters();
+    ahb_read_check(PASS_COUNT);
+    ahb_read_check(DROP_COUNT);
+    ahb_read_check(MALF_COUNT);
+    ahb_read_check(IRQ_STATUS);
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  int hot_sessions[4] = '{5, 77, 300, 511};
+
+  function automatic Adu random_adu(int hot_percent = 50);
+    int      session;
+    int      device;
+    int      depth;
+    int      kind;
+    int      address;
+    int      node;
+    bit [63:0] value;
+    byte_q_t bytes;
+    Adu      adu;
+
+    session = (below(100) < hot_percent) ? hot_sessions[below(4)] : below(SESSIONS);
+    device  = below(64);
+    depth   = 1 + below(6);
+    node    = path_node(device, depth);
+    value   = rule_latest(node);
+    address = 1000 * depth + below(400);
+    kind    = below(100);
+    if (kind < 25)
+      return request(session, device, 1 + below(4), pdu_pair(address, 1 + below(20)));
+    if (kind < 35)
+      return request(session, device, 6, pdu_pair(address, int'(value[59:44]) - 2 + below(4)));
+    if (kind < 40)
+      return request(session, device, 5, pdu_pair(1000 * (depth - 1) - 300 + below(50), below(2) ? 'hFF00 : 0));
+    if (kind < 45)
+      return request(session, device, 3, pdu_pair(1000 * depth - 450 + below(400), 1 + below(5)));
+    if (kind < 50)
+      return request(session, device, 16, pdu_registers(address, 1 + below(40), int'(value[59:44]) - 1 + below(2)));
+    if (kind < 53)
+      return request(session, device, 15, pdu_coils(address, 1 + below(300), random32()));
+    if (kind < 70) begin
+      if (below(100) < 70)
+        return response(session, device, last_txn[session], last_unit[session],
+                        last_fc[session] | (below(4) == 0 ? 8'h80 : 8'h00));
+      return response(session, device, 16'(random32()), 8'h11, 8'd3);
+    end
+    if (kind < 75)
+      return request(session, device, 3, pdu_pair(address, 1), -1, 8'(random32()));
+    if (kind < 80)
+      return request(session, device, 23, pdu_registers(address, 2, 5));
+    if (kind < 88) begin
+      bytes = mbap(16'(random32()), 8'h11, 8'd3, pdu_pair(address, 2));
+      case (below(4))
+        0:       bytes[2] = 8'h01;
+        1:       bytes[5] = bytes[5] + 8'd1;
+        2:       bytes.push_back(8'h00);
+        default: bytes[11] = 8'd0;
+      endcase
+      return enqueue(bytes, session, device, below(2));
+    end
+    adu = request(session, device, 3, pdu_pair(address, 2));
+    adu.keep[0] = 16'h0FFE;
+    return adu;
+  endfunction
+
+  task automatic enqueue_random(int count, int hot_percent);
+    for (int i = 0; i < count; i++)
+      void'(random_adu(hot_percent));
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int  count;
+    int  first;
+    int  last;
+    real rate;
+
+    count = 1200;
+    ready_mode = 1;
+    for (int i = 0; i < count; i++)
+      void'(read_at_depth(below(SESSIONS), below(64), 6));
+    record_cycles.delete();
+    wait_drained(count * 12);
+    if (record_cycles.size() != count) begin
+      fail($sformatf("workload gave %0d records for %0d ADUs", record_cycles.size(), count));
+      return;
+    end
+    first = 100;
+    last  = count - 101;
+    rate  = real'(record_cycles[last] - record_cycles[first]) / real'(last - first);
+    $display("workload: %0d records, window %0d to %0d", count, first, last);
+    $display("FIGURE cycles_per_verdict %0.3f", rate);
+    if (rate > 6.0)
+      fail($sformatf("rate %0.3f cycles per verdict, above 6.0", rate));
+  endtask
+
+  // ==========================================================================
+  // Test: latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    int devices[4] = '{0, 13, 38, 63};
+    int latency[7];
+    int worst[7];
+    int step;
+    int measured;
+
+    ready_mode = 1;
+    worst = '{default: 0};
+    foreach (devices[i]) begin
+      for (int depth = 1; depth <= 6; depth++) begin
+        void'(read_at_depth(20 + i, devices[i], depth, 0));
+        wait_latency(latency[depth]);
+        if (last_record[22:20] != 3'(depth))
+          fail($sformatf("latency case of depth %0d gave record %08h", depth, last_record));
+        if (latency[depth] > worst[depth])
+          worst[depth] = latency[depth];
+        repeat (8) @(posedge clk);
+      end
+      $display("latency device %0d: L(1..6) = %0d %0d %0d %0d %0d %0d", devices[i],
+               latency[1], latency[2], latency[3], latency[4], latency[5], latency[6]);
+      for (int depth = 1; depth < 6; depth++)
+        if (latency[depth + 1] - latency[depth] != 2)
+          fail($sformatf("device %0d: L(%0d) - L(%0d) = %0d, expected 2", devices[i], depth + 1, depth,
+                         latency[depth + 1] - latency[depth]));
+    end
+    if (worst[6] > 19)
+      fail($sformatf("L(6) = %0d cycles, above 19", worst[6]));
+    step = worst[6] - worst[5];
+    for (int depth = 1; depth < 6; depth++)
+      if (worst[depth + 1] - worst[depth] != 2)
+        step = worst[depth + 1] - worst[depth];
+    $display("FIGURE verdict_latency_cycles %0d", worst[6]);
+    $display("FIGURE tree_step_cycles %0d", step);
+
+    // Response, malformed and unsupported
+    void'(read_at_depth(30, 1, 1, 0));
+    wait_latency(measured);
+    void'(response(30, 1, last_txn[30], last_unit[30], last_fc[30], 0));
+    wait_latency(measured);
+    $display("latency of a matched response: %0d cycles", measured);
+    void'(response(30, 1, last_txn[30], last_unit[30], last_fc[30], 6));
+    wait_latency(measured);
+    $display("latency of an unmatched response: %0d cycles", measured);
+    void'(request(31, 1, 3, pdu_pair(1010, 0), 1));
+    wait_latency(measured);
+    $display("latency of a malformed ADU: %0d cycles", measured);
+    void'(request(31, 1, 7, pdu_pair(1010, 1), 2));
+    wait_latency(measured);
+    $display("latency of an unsupported ADU: %0d cycles", measured);
+    void'(request(32, 2, 16, pdu_registers(6000, 120, 50), 0));
+    wait_latency(measured);
+    $display("latency of a 253-byte FC 16 request of depth 6 (from its last beat): %0d cycles", measured);
+  endtask
+
+  // ==========================================================================
+  // Test: registers
+  // ==========================================================================
+
+  // Every entry written and read back, one word order each way
+  task automatic table_sweep(int base, int table_id, bit descending);
+    bit [63:0] values[NODES];
+    bit [31:0] data;
+    int        entry;
+
+    foreach (values[i])
+      values[i] = random64();
+    for (int i = 0; i < NODES; i++) begin
+      entry = descending ? NODES - 1 - i : i;
+      if (descending) begin
+        ahb_write(base + 8 * entry + 4, values[entry][63:32]);
+        ahb_write(base + 8 * entry, values[entry][31:0]);
+      end else begin
+        ahb_write(base + 8 * entry, values[entry][31:0]);
+        ahb_write(base + 8 * entry + 4, values[entry][63:32]);
+      end
+    end
+    ahb_idle(80);
+    for (int i = 0; i < NODES; i++) begin
+      entry = descending ? i : NODES - 1 - i;
+      if (descending) begin
+        ahb_read(base + 8 * entry, data);
+        ahb_read(base + 8 * entry + 4, data);
+      end else begin
+        ahb_read(base + 8 * entry + 4, data);
+        ahb_read(base + 8 * entry, data);
+      end
+    end
+    foreach (values[i])
+      if (table_value(table_id, i) != values[i])
+        fail($sformatf("bench view of table %0d entry %0d lost a write", table_id, i));
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [63:0] value;
+    int        session;
+    int        restore_list[7] = '{7, 20, 33, 40, 41, 42, 43};
+
+    ready_mode = 1;
+
+    // Whole tables, both word orders
+    table_sweep(RULE_BASE, RULE_TABLE, 1'b0);
+    table_sweep(SESSION_BASE, SESSION_TABLE, 1'b1);
+    load_standard_trees();
+
+    // Lone high-word write after a whole entry
+    repeat (4) begin
+      load_node(7, random64());
+      ahb_write(RULE_BASE + 8 * 20 + 4, random32());
+      check_node(7);
+      check_node(20);
+      ahb_write(SESSION_BASE + 8 * 7, random32());
+      ahb_write(SESSION_BASE + 8 * 7 + 4, random32());
+      ahb_write(SESSION_BASE + 8 * 20 + 4, random32());
+      check_session(7);
+      check_session(20);
+    end
+
+    // Write then read of one low word, then its high word from the capture
+    ahb_write(RULE_BASE + 8 * 33, random32());
+    check_node(33);
+    ahb_write(SESSION_BASE + 8 * 33, random32());
+    check_session(33);
+
+    // Staged word read after another table access
+    ahb_write(RULE_BASE + 8 * 40, random32());
+    check_node(41);
+    check_node(40);
+    ahb_write(RULE_BASE + 8 * 42, random32());
+    ahb_write(RULE_BASE + 8 * 43, random32());
+    check_node(42);
+    check_node(43);
+    foreach (restore_list[i])
+      load_node(restore_list[i], standard_node(restore_list[i]));
+    ahb_idle(80);
+
+    // Capture holds across a tracker write-back
+    session = 9;
+    ahb_read(SESSION_BASE + 8 * session, data);
+    void'(read_at_depth(session, 9, 1, 0));
+    wait_drained();
+    ahb_read(SESSION_BASE + 8 * session + 4, data);
+    check_session(session);
+
+    // Session reads during traffic
+    for (int i = 0; i < 300; i++)
+      void'(read_at_depth(hot_sessions[i % 4], below(64), 1 + below(6)));
+    for (int i = 0; i < 60; i++)
+      read_session_in_traffic(hot_sessions[i % 4]);
+    wait_drained();
+    check_traffic_reads();
+    foreach (hot_sessions[i])
+      check_session(hot_sessions[i]);
+
+    // Staged low word left alone, then used by walks
+    value = standard_node(9);
+    value[31:16] = 16'd1099;
+    ahb_write(RULE_BASE + 8 * 9, value[31:0]);
+    ahb_idle(70);
+    void'(request(60, 9, 3, pdu_pair(1200, 1), 3));
+    void'(request(60, 9, 3, pdu_pair(1050, 1), 0));
+    wait_drained();
+    load_node(9, standard_node(9));
+    ahb_idle(4);
+    void'(request(60, 9, 3, pdu_pair(1200, 1), 0));
+    wait_drained();
+
+    // ERROR responses
+    ahb_idle(80);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        ahb_expect_error(1'b0, RULE_BASE + 8 * 5, 3'(size));
+        ahb_expect_error(1'b1, RULE_BASE + 8 * 5, 3'(size));
+        ahb_expect_error(1'b0, PASS_COUNT, 3'(size));
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_expect_error(1'b1, RULE_BASE + 8 * 5 + offset, 3'd2);
+      ahb_expect_error(1'b0, SESSION_BASE + 8 * 5 + 4 + offset, 3'd2);
+      ahb_expect_error(1'b0, STATUS + offset, 3'd2);
+      ahb_expect_error(1'b1, IRQ_ENABLE + offset, 3'd2);
+    end
+    ahb_expect_error(1'b0, 'h201C, 3'd2);
+    ahb_expect_error(1'b1, 'h2020, 3'd2);
+    ahb_expect_error(1'b0, 'h2FFC, 3'd2);
+    ahb_expect_error(1'b1, 'h3000, 3'd2);
+    ahb_expect_error(1'b0, 'h3FFC, 3'd2);
+    check_node(5);
+    check_session(5);
+    ahb_read_check(IRQ_ENABLE);
+
+    // Registers
+    ahb_read_check(STATUS);
+    ahb_write(COUNT_CLEAR, 32'h1);
+    check_counters();
+    enqueue_random(40, 0);
+    wait_drained();
+    check_counters();
+    ahb_write(PASS_COUNT, 32'hFFFF_FFFF);
+    ahb_write(DROP_COUNT, 32'h1234_5678);
+    ahb_write(MALF_COUNT, 32'h0);
+    ahb_write(STATUS, 32'h0);
+    ahb_read_check(COUNT_CLEAR);
+    check_counters();
+    ahb_read_check(STATUS);
+    ahb_write(COUNT_CLEAR, 32'h0);
+    check_counters();
+    ahb_write(COUNT_CLEAR, 32'h1);
+    check_counters();
+
+    // Interrupt
+    ahb_write(IRQ_STATUS, 32'h3);
+    ahb_write(IRQ_ENABLE, 32'h3);
+    ahb_read_check(IRQ_STATUS);
+    ahb_read_check(IRQ_ENABLE);
+    wait_irq(1'b0);
+    void'(read_at_depth(61, 4, 2, 0));
+    wait_drained();
+    ahb_read_check(IRQ_STATUS);
+    wait_irq(1'b0);
+    void'(request(61, 4, 3, pdu_pair(1000 * 3 - 450, 1), 3));
+    wait_drained();
+    ahb_read_check(IRQ_STATUS);
+    wait_irq(1'b1);
+    ahb_write(IRQ_ENABLE, 32'h2);
+    ahb_read_check(IRQ_ENABLE);
+    wait_irq(1'b0);
+    void'(request(61, 4, 3, pdu_pair(1010, 0), 1));
+    wait_drained();
+    ahb_read_check(IRQ_STATUS);
+    wait_irq(1'b1);
+    ahb_write(IRQ_STATUS, 32'h2);
+    ahb_read_check(IRQ_STATUS);
+    wait_irq(1'b0);
+    ahb_write(IRQ_ENABLE, 32'h1);
+    wait_irq(1'b1);
+    ahb_write(IRQ_STATUS, 32'h1);
+    ahb_read_check(IRQ_STATUS);
+    wait_irq(1'b0);
+    ahb_write(IRQ_ENABLE, 32'h0);
+    ahb_read_check(IRQ_ENABLE);
+    check_counters();
+
+    // Waits under full traffic
+    for (int i = 0; i < 400; i++)
+      void'(read_at_depth(below(SESSIONS), below(64), 6));
+    repeat (20) @(posedge clk);
+    for (int i = 0; i < 40; i++) begin
+      if (!tx_active)
+        break;
+      check_node(64 + below(384));
+      ahb_read_check(PASS_COUNT);
+      ahb_read_check(DROP_COUNT);
+    end
+    wait_drained();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: order
+  // ==========================================================================
+
+  task automatic test_order();
+    int        session;
+    bit [15:0] first_txn;
+    int        position[2];
+    int        count;
+
+    ready_mode = 1;
+
+    // R3: a value violation leaves no outstanding request
+    session = 40;
+    void'(request(session, 3, 6, pdu_pair(6010, 6003 + 1), 5));
+    void'(response(session, 3, last_txn[session], last_unit[session], 8'd6, 6));
+    session = 41;
+    void'(read_at_depth(session, 3, 2, 0));
+    first_txn = last_txn[session];
+    void'(request(session, 3, 6, pdu_pair(2010, 2003 + 100), 5));
+    void'(response(session, 3, last_txn[session], last_unit[session], 8'd6, 6));
+    void'(response(session, 3, first_txn, 8'h11, 8'd3, 0));
+    wait_drained();
+
+    // Dropped request keeps the earlier outstanding one
+    session = 42;
+    void'(read_at_depth(session, 5, 3, 0));
+    first_txn = last_txn[session];
+    void'(request(session, 5, 3, pdu_pair(2550, 1), 3));
+    void'(request(session, 5, 99, pdu_pair(2010, 1), 2));
+    void'(request(session, 5, 3, pdu_pair(2010, 0), 1));
+    void'(response(session, 5, first_txn, 8'h11, 8'h83, 0));
+    wait_drained();
+
+    // Unmatched response leaves the entry
+    session = 43;
+    void'(read_at_depth(session, 6, 4, 0));
+    first_txn = last_txn[session];
+    void'(response(session, 6, first_txn + 16'd1, 8'h11, 8'd3, 6));
+    void'(response(session, 6, first_txn, 8'h12, 8'd3, 6));
+    void'(response(session, 6, first_txn, 8'h11, 8'd4, 6));
+    void'(response(session, 6, first_txn, 8'h11, 8'd3, 0));
+    void'(response(session, 6, first_txn, 8'h11, 8'd3, 6));
+    wait_drained();
+
+    // Second passing request replaces the first
+    session = 44;
+    void'(read_at_depth(session, 7, 5, 0));
+    first_txn = last_txn[session];
+    void'(read_at_depth(session, 7, 1, 0));
+    void'(response(session, 7, first_txn, 8'h11, 8'd3, 6));
+    void'(response(session, 7, last_txn[session], 8'h11, 8'd3, 0));
+    wait_drained();
+
+    // R4: depth 6 then depth 1 on one session, records held back
+    ready_mode = 0;
+    for (int s = 0; s < 6; s++) begin
+      void'(read_at_depth(100 + s, 10 + s, 6, 0));
+      void'(read_at_depth(100 + s, 10 + s, 1, 0));
+      void'(request(100 + s, 10 + s, 3, pdu_pair(3550, 1), 3));
+      void'(read_at_depth(100 + s, 10 + s, 4, 0));
+    end
+    repeat (300) @(posedge clk);
+    order_log.delete();
+    ready_mode = 1;
+    wait_drained();
+    ready_mode = 2;
+    ready_percent = 20;
+    for (int i = 0; i < 10; i++) begin
+      void'(read_at_depth(110, 20, 6, 0));
+      void'(read_at_depth(110, 20, 1 + i % 5, 0));
+    end
+    wait_drained();
+    ready_mode = 1;
+
+    // Bypass: a blocked session does not hold back another
+    order_log.delete();
+    void'(read_at_depth(120, 21, 6, 0));
+    void'(read_at_depth(120, 21, 6, 0));
+    void'(read_at_depth(121, 22, 1, 0));
+    wait_drained();
+    position = '{-1, -1};
+    count = 0;
+    foreach (order_log[i]) begin
+      if (order_log[i][8:0] == 120) begin
+        if (count == 1)
+          position[0] = i;
+        count++;
+      end
+      if (order_log[i][8:0] == 121)
+        position[1] = i;
+    end
+    if (position[1] < 0 || position[0] < 0 || position[1] > position[0])
+      fail("record of session 121 did not pass the second ADU of blocked session 120");
+
+    // Forwarding: back-to-back ADUs of one session
+    for (int i = 0; i < 40; i++) begin
+      case (i % 5)
+        0, 1: begin
+          void'(read_at_depth(130, 23, 1 + below(6), 0));
+          first_txn = last_txn[130];
+        end
+        2:       void'(request(130, 23, 3, pdu_pair(4550, 1), 3));
+        3:       void'(response(130, 23, first_txn, 8'h11, 8'd3, 0));
+        default: void'(response(130, 23, first_txn, 8'h11, 8'd3, 6));
+      endcase
+    end
+    for (int i = 0; i < 30; i++)
+      void'(read_at_depth(131 + i % 2, 24, 1 + below(6)));
+    wait_drained();
+    for (int s = 40; s <= 44; s++)
+      check_session(s);
+    for (int s = 100; s <= 110; s++)
+      check_session(s);
+    for (int s = 120; s <= 132; s++)
+      check_session(s);
+    if (model_session[130][47:32] != 16'd16 || model_session[130][63:48] != 16'd16)
+      fail($sformatf("session 130 model counts %0d and %0d, expected 16 and 16",
+                     model_session[130][47:32], model_session[130][63:48]));
+  endtask
+
+  // ==========================================================================
+  // Test: tree_load
+  // ==========================================================================
+
+  function automatic bit [63:0] varied_node(int node);
+    bit [63:0] value;
+
+    value = standard_node(node);
+    case (below(4))
+      0:       value[59:44] = value[59:44] - 16'(below(4));
+      1:       value[43:40] = 4'(random32()) | 4'b0010;
+      2:       value[31:16] = value[31:16] - 16'(below(300));
+      default: value[15:0]  = value[15:0] + 16'(below(100));
+    endcase
+    return value;
+  endfunction
+
+  task automatic test_tree_load(int requests = 900, int rewrites = 120);
+    int        device;
+    int        depth;
+    int        node;
+    bit [63:0] value;
+
+    ready_mode = 1;
+    fork
+      begin
+        for (int i = 0; i < requests; i++) begin
+          device = below(64);
+          depth  = (below(4) == 0) ? 1 + below(6) : 6;
+          node   = path_node(device, depth);
+          value  = standard_node(node);
+          if (below(2))
+            void'(request(below(SESSIONS), device, 6, pdu_pair(1000 * depth + below(50),
+                                                               int'(value[59:44]) - 3 + below(4))));
+          else
+            void'(request(below(SESSIONS), device, 3, pdu_pair(1000 * depth + below(50), 1 + below(3))));
+        end
+      end
+      begin
+        repeat (30) @(posedge clk);
+        for (int i = 0; i < rewrites && tx_queue.size() > 20; i++) begin
+          node = path_node(below(64), 1 + below(6));
+          load_node(node, varied_node(node));
+          if (below(3) == 0)
+            load_node(node, standard_node(node));
+        end
+      end
+    join
+    wait_drained();
+    $display("tree_load: %0d records, %0d AHB transfers, longest table wait %0d hclk cycles",
+             record_count, ahb_count, max_wait_table);
+  endtask
+
+  // ==========================================================================
+  // Test: reset
+  // ==========================================================================
+
+  task automatic start_traffic(int count);
+    enqueue_random(count, 30);
+  endtask
+
+  // Once rst_n is released, s_axis_tready may rise only after the clear
+  task automatic measure_tready_rise();
+    int cycles;
+
+    @(posedge rst_n);
+    cycles = 0;
+    while (!s_axis_tready && cycles < 2000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    $display("s_axis_tready rose %0d clk cycles after rst_n", cycles);
+    if (cycles < 256)
+      fail($sformatf("s_axis_tready rose %0d cycles after rst_n, before the 256-cycle clear", cycles));
+  endtask
+
+  task automatic check_untouched_nodes();
+    check_node(0);
+    check_node(1);
+    check_node(44);
+    check_node(256);
+    check_node(299);
+    check_node(301);
+  endtask
+
+  // Node 300 must hold its old or new value after a cut write
+  task automatic check_node_300(bit [63:0] old_value, bit [63:0] new_value, int kind, string label);
+    bit [31:0] low;
+    bit [31:0] high;
+    bit        resp;
+    int        waits;
+    bit        aborted;
+
+    ahb_access(1'b0, RULE_BASE + 8 * 300, '0, 3'd2, low, resp, waits, aborted);
+    ahb_access(1'b0, RULE_BASE + 8 * 300 + 4, '0, 3'd2, high, resp, waits, aborted);
+    if ({high, low} != old_value && {high, low} != new_value)
+      fail($sformatf("%s: node 300 reads %016h, neither old %016h nor new %016h",
+                     label, {high, low}, old_value, new_value));
+    rule_view[300] = {high, low};
+    rule_load(300, {high, low});
+    capture_valid = 1'b0;
+  endtask
+
+  task automatic cut_write(int kind, int cycle);
+    bit [63:0] old_value;
+    bit [63:0] new_value;
+    bit [31:0] rdata;
+    bit        resp;
+    int        waits;
+    bit        aborted;
+    string     label;
+
+    case (kind)
+      0:       label = "core";
+      1:       label = "fabric";
+      default: label = "both";
+    endcase
+    label = $sformatf("%s reset in cycle %0d of a node write", label, cycle);
+    old_value = rule_view[300];
+    new_value = random64();
+    ahb_write(RULE_BASE + 8 * 300, new_value[31:0]);
+    fork
+      ahb_access(1'b1, RULE_BASE + 8 * 300 + 4, new_value[63:32], 3'd2, rdata, resp, waits, aborted);
+      begin
+        repeat (cycle) @(posedge hclk);
+        if (kind == 0) begin
+          #7;
+          core_reset_pulse();
+        end else begin
+          #1;
+          if (kind == 2)
+            rst_n = 1'b0;
+          hresetn = 1'b0;
+          fork
+            if (kind == 2) begin
+              #(RESET_NS);
+              rst_n = 1'b1;
+            end
+            begin
+              repeat (5) @(posedge hclk);
+              #1;
+              hresetn = 1'b1;
+              stage_valid    = 1'b0;
+              stage_busy_end = 0;
+              capture_valid  = 1'b0;
+              ahb_write(RULE_BASE + 8 * 301 + 4, random32());
+            end
+          join
+        end
+      end
+    join
+    stage_valid    = 1'b0;
+    stage_busy_end = 0;
+    capture_valid  = 1'b0;
+    if (kind != 1) begin
+      wait_core_ready();
+      ahb_write(RULE_BASE + 8 * 301 + 4, random32());
+    end
+    check_node_300(old_value, new_value, kind, label);
+    check_untouched_nodes();
+  endtask
+
+  task automatic test_reset();
+    bit [31:0] data;
+    int        waits;
+    bit [31:0] rdata;
+    bit        resp;
+    bit        aborted;
+    int        undisturbed;
+    bit [63:0] value;
+
+    ready_mode = 2;
+    ready_percent = 80;
+
+    // rst_n alone in mid traffic
+    start_traffic(300);
+    repeat (300 + below(200)) @(posedge clk);
+    fork
+      begin
+        #(3.1 + 0.37 * below(30));
+        core_reset_pulse();
+      end
+      begin
+        @(negedge rst_n);
+        repeat (4) @(posedge hclk);
+        ahb_read_check(STATUS);
+        ahb_read_check(PASS_COUNT);
+        ahb_write(RULE_BASE + 8 * 301, 32'h0);
+      end
+      measure_tready_rise();
+    join
+    wait_core_ready();
+    ahb_read_check(IRQ_ENABLE);
+    load_node(302, standard_node(302) ^ 64'h0F00_0000_0000_0000);
+    check_node(302);
+    check_counters();
+    wait_drained();
+    check_counters();
+    for (int s = 0; s < 8; s++)
+      check_session(hot_sessions[s % 4] ^ (s / 4));
+
+    // First beat after s_axis_tready rises
+    void'(read_at_depth(7, 7, 3, 0));
+    fork
+      core_reset_pulse();
+      measure_tready_rise();
+      begin
+        @(posedge rst_n);
+        void'(read_at_depth(8, 8, 6, 0));
+        void'(read_at_depth(8, 8, 2, 0));
+      end
+    join
+    wait_core_ready();
+    wait_drained();
+    if (record_count == 0 || last_record[8:0] != 9'd8)
+      fail("first ADU after the core reset was not classified");
+
+    // hresetn alone in mid traffic, then a transfer in its first cycle
+    ahb_write(IRQ_ENABLE, 32'h3);
+    start_traffic(300);
+    repeat (200) @(posedge clk);
+    wait_irq(|irq_expected);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b0;
+    repeat (5) @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp || irq)
+      fail("AHB slave not idle during hresetn");
+    #1;
+    hresetn = 1'b1;
+    value = standard_node(303) ^ 64'h0000_0A00_0000_0000;
+    ahb_write(RULE_BASE + 8 * 303 + 4, value[63:32]);
+    check_node(303);
+    load_node(303, standard_node(303));
+    wait_drained();
+    check_counters();
+    ahb_read_check(IRQ_ENABLE);
+    ahb_write(IRQ_ENABLE, 32'h0);
+
+    // Both in mid traffic
+    start_traffic(300);
+    repeat (250) @(posedge clk);
+    @(posedge hclk);
+    #1;
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (5) @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+        ahb_read_check(STATUS);
+        ahb_write(RULE_BASE + 8 * 304 + 4, 32'h0);
+      end
+    join
+    wait_core_ready();
+    ahb_read_check(STATUS);
+    load_node(304, standard_node(304));
+    check_node(304);
+    wait_drained();
+    check_counters();
+
+    // A reset in each cycle of a node write
+    load_node(300, standard_node(300));
+    ahb_idle(2);
+    value = random64();
+    ahb_write(RULE_BASE + 8 * 300, value[31:0]);
+    ahb_access(1'b1, RULE_BASE + 8 * 300 + 4, value[63:32], 3'd2, rdata, resp, undisturbed, aborted);
+    stage_valid = 1'b0;
+    rule_view[300] = value;
+    rule_load(300, value);
+    $display("undisturbed node write: %0d wait cycles", undisturbed);
+    for (int kind = 0; kind < 3; kind++)
+      for (int cycle = 0; cycle <= undisturbed + 1; cycle++)
+        cut_write(kind, cycle);
+
+    // Traffic after all of it
+    ready_mode = 1;
+    start_traffic(100);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: protocol
+  // ==========================================================================
+
+  task automatic test_protocol();
+    int        session;
+    int        fcs[8] = '{1, 2, 3, 4, 5, 6, 15, 16};
+    int        fc;
+    int        depth;
+    int        device;
+    int        low;
+    int        vmax;
+    bit [63:0] node_value;
+    byte_q_t   bytes;
+    byte_q_t   pdu;
+    Adu        adu;
+
+    ready_mode = 1;
+    session = 200;
+
+    // Each supported code: pass, class, range, value
+    foreach (fcs[i]) begin
+      fc = fcs[i];
+      for (depth = 1; depth <= 6; depth++) begin
+        device = (7 * depth + 5 * i) % 64;
+        low    = 1000 * depth;
+        node_value = standard_node(path_node(device, depth));
+        vmax   = int'(node_value[59:44]);
+        case (fc)
+          1, 2:    void'(request(session, device, fc, pdu_pair(low + 10, 200), 0));
+          3, 4:    void'(request(session, device, fc, pdu_pair(low + 10, 125), 0));
+          5:       void'(request(session, device, fc, pdu_pair(low + 10, 'hFF00), 0));
+          6:       void'(request(session, device, fc, pdu_pair(low + 10, vmax), 0));
+          15:      void'(request(session, device, fc, pdu_coils(low + 10, 300, random32()), 0));
+          default: void'(request(session, device, fc, pdu_registers(low + 10, 100, vmax), 0));
+        endcase
+        case (fc)
+          1, 2:    void'(request(session, device, fc, pdu_pair(low + 400, 101), 4));
+          3, 4:    void'(request(session, device, fc, pdu_pair(low + 499, 2), 4));
+          5, 6:    ;
+          15:      void'(request(session, device, fc, pdu_coils(low + 400, 101, 0), 4));
+          default: void'(request(session, device, fc, pdu_registers(low + 490, 11, 1), 4));
+        endcase
+        case (fc)
+          6:       void'(request(session, device, fc, pdu_pair(low + 5, vmax + 1), 5));
+          16:      void'(request(session, device, fc, pdu_registers(low + 5, 7, vmax + 1), 5));
+          default: ;
+        endcase
+      end
+      // Class not allowed on a leaf of each access pattern
+      for (int chain = 0; chain < 4; chain++) begin
+        depth = 2 + chain;
+        low = 1000 * (depth - 1) - 400;
+        case (fc)
+          1, 2, 3, 4: void'(request(session, chain, fc, pdu_pair(low + 20, 3)));
+          5:          void'(request(session, chain, fc, pdu_pair(low + 20, 0)));
+          6:          void'(request(session, chain, fc, pdu_pair(low + 20, 50)));
+          15:         void'(request(session, chain, fc, pdu_coils(low + 20, 9, 0)));
+          default:    void'(request(session, chain, fc, pdu_registers(low + 20, 3, 50)));
+        endcase
+      end
+      session++;
+    end
+
+    // Coil values against vmax 0 on the level-2 leaves of chain 3
+    void'(request(session, 3, 5, pdu_pair(620, 'hFF00), 5));
+    void'(request(session, 3, 5, pdu_pair(620, 'h0000), 0));
+    void'(request(session, 3, 15, pdu_coils(620, 12, 32'h0000_F000), 0));
+    void'(request(session, 3, 15, pdu_coils(620, 12, 32'h0000_0800), 5));
+    void'(request(session, 3, 15, pdu_coils(620, 1, 32'h0000_00FE), 0));
+    void'(request(session, 3, 16, pdu_registers(620, 4, 0), 0));
+    void'(request(session, 3, 16, pdu_registers(620, 4, 1), 5));
+    session++;
+
+    // No rule: gaps and the six-read limit
+    for (depth = 2; depth <= 6; depth++) begin
+      void'(request(session, depth, 3, pdu_pair(1000 * (depth - 1) - 450, 1), 3));
+      void'(request(session, depth, 3, pdu_pair(1000 * (depth - 1) - 100, 1), 3));
+    end
+    void'(request(session, 9, 3, pdu_pair(7000, 1), 3));
+    void'(request(session, 9, 3, pdu_pair(5700, 1), 3));
+    void'(request(session, 9, 1, pdu_pair(65535, 1), 3));
+    session++;
+
+    // Function 23 and other unsupported codes
+    pdu.delete();
+    push_word(pdu, 1010);
+    push_word(pdu, 2);
+    push_word(pdu, 610);
+    push_word(pdu, 1);
+    pdu.push_back(8'd2);
+    push_word(pdu, 9999);
+    void'(request(session, 4, 23, pdu, 2));
+    void'(request(session, 4, 0, pdu_pair(1010, 1), 2));
+    pdu.delete();
+    void'(request(session, 4, 7, pdu, 2));
+    void'(request(session, 4, 8, pdu_pair(0, 0), 2));
+    for (int i = 1; i <= 7; i++)
+      pdu.push_back(8'(i));
+    void'(request(session, 4, 17, pdu, 2));
+    void'(request(session, 4, 22, pdu_pair(1010, 1), 2));
+    void'(request(session, 4, 43, pdu_pair(1010, 1), 2));
+    void'(request(session, 4, 127, pdu_pair(1010, 1), 2));
+    void'(request(session, 4, 131, pdu_pair(1010, 1), 2));
+    void'(request(session, 4, 255, pdu_pair(1010, 1), 2));
+    pdu.delete();
+    for (int i = 0; i < 252; i++)
+      pdu.push_back(8'(i));
+    void'(request(session, 4, 20, pdu, 2));
+    session++;
+
+    // Malformed: transfer
+    adu = request(session, 5, 3, pdu_pair(1010, 1), 1);
+    adu.keep[0] = 16'h0FFE;
+    adu = request(session, 5, 3, pdu_pair(1010, 1), 1);
+    adu.keep[0] = 16'h0F7F;
+    adu = request(session, 5, 3, pdu_pair(1010, 1), 1);
+    adu.keep[0] = 16'h0;
+    adu = request(session, 5, 16, pdu_registers(1010, 4, 10), 1);
+    adu.keep[0] = 16'h7FFF;
+    adu = request(session, 5, 16, pdu_registers(1010, 4, 10), 1);
+    adu.keep[1] = 16'h0005;
+    adu = request(session, 5, 3, pdu_pair(1010, 1), 1);
+    adu.keep[0] = 16'h1FFF;
+
+    // Malformed: length limits
+    pdu.delete();
+    for (int i = 0; i < 253; i++)
+      pdu.push_back(8'(i));
+    void'(request(session, 5, 20, pdu, 1));
+    for (int i = 0; i < 11; i++)
+      pdu.push_back(8'(i));
+    void'(request(session, 5, 3, pdu, 1));
+    for (int i = 0; i < 17; i++)
+      pdu.push_back(8'(i));
+    void'(request(session, 5, 3, pdu, 1));
+    bytes = mbap(16'h0001, 8'h11, 8'd3, pdu);
+    bytes = bytes[0:6];
+    bytes[5] = 8'd1;
+    void'(enqueue(bytes, session, 5, 1'b0, 1));
+    void'(enqueue(bytes, session, 5, 1'b1, 1));
+    bytes = bytes[0:0];
+    void'(enqueue(bytes, session, 5, 1'b0, 1));
+    session++;
+
+    // Malformed: header fields
+    bytes = mbap(16'h4321, 8'h11, 8'd3, pdu_pair(1010, 1));
+    bytes[3] = 8'h01;
+    void'(enqueue(bytes, session, 6, 1'b0, 1));
+    bytes = mbap(16'h4322, 8'h11, 8'd3, pdu_pair(1010, 1));
+    bytes[2] = 8'h80;
+    void'(enqueue(bytes, session, 6, 1'b1, 1));
+    bytes = mbap(16'h4323, 8'h11, 8'd3, pdu_pair(1010, 1));
+    bytes[5] = 8'd5;
+    void'(enqueue(bytes, session, 6, 1'b0, 1));
+    bytes = mbap(16'h4324, 8'h11, 8'd3, pdu_pair(1010, 1));
+    bytes[5] = 8'd7;
+    void'(enqueue(bytes, session, 6, 1'b0, 1));
+    bytes = mbap(16'h4325, 8'h11, 8'd99, pdu_pair(1010, 1));
+    bytes[4] = 8'd1;
+    void'(enqueue(bytes, session, 6, 1'b0, 1));
+    session++;
+
+    // Malformed: quantity, byte count, length, address, coil value
+    void'(request(session, 7, 1, pdu_pair(1010, 0), 1));
+    void'(request(session, 7, 2, pdu_pair(1010, 2001), 1));
+    void'(request(session, 7, 1, pdu_pair(1010, 2000), 4));
+    void'(request(session, 7, 3, pdu_pair(1010, 126), 1));
+    void'(request(session, 7, 4, pdu_pair(1010, 0), 1));
+    void'(request(session, 7, 15, pdu_coils(1010, 1969, 32'h0), 1));
+    void'(request(session, 7, 15, pdu_coils(1010, 0, 32'h0), 1));
+    void'(request(session, 7, 15, pdu_coils(1010, 9, 32'h0, 1), 1));
+    void'(request(session, 7, 15, pdu_coils(1010, 9, 32'h0, 3), 1));
+    void'(request(session, 7, 16, pdu_registers(1010, 124, 5), 1));
+    void'(request(session, 7, 16, pdu_registers(1010, 0, 5), 1));
+    void'(request(session, 7, 16, pdu_registers(1010, 3, 5, 5), 1));
+    void'(request(session, 7, 16, pdu_registers(1010, 3, 5, 7), 1));
+    pdu = pdu_registers(1010, 3, 5);
+    pdu.push_back(8'h00);
+    void'(request(session, 7, 16, pdu, 1));
+    pdu = pdu_pair(1010, 1);
+    pdu.push_back(8'h00);
+    void'(request(session, 7, 3, pdu, 1));
+    pdu = pdu_pair(1010, 1);
+    pdu = pdu[0:2];
+    void'(request(session, 7, 6, pdu, 1));
+    pdu = pdu_pair(1010, 1);
+    void'(request(session, 7, 16, pdu, 1));
+    void'(request(session, 7, 3, pdu_pair(65530, 7), 1));
+    void'(request(session, 7, 3, pdu_pair(65530, 6), 3));
+    void'(request(session, 7, 16, pdu_registers(65535, 2, 1), 1));
+    void'(request(session, 7, 15, pdu_coils(65000, 600, 32'h0), 1));
+    void'(request(session, 7, 5, pdu_pair(1010, 'h00FF), 1));
+    void'(request(session, 7, 5, pdu_pair(1010, 'hFFFF), 1));
+    void'(request(session, 7, 5, pdu_pair(1010, 'h0001), 1));
+    void'(request(session, 7, 5, pdu_pair(1010, 'hFF01), 1));
+    session++;
+
+    // Responses
+    void'(response(session, 8, 16'h1, 8'h11, 8'd3, 6));
+    void'(read_at_depth(session, 8, 2, 0));
+    void'(response(session, 8, last_txn[session], 8'h11, 8'd3, 0, 250));
+    void'(request(session, 8, 6, pdu_pair(3010, 5), 0));
+    void'(response(session, 8, last_txn[session], 8'h11, 8'h86, 0, 1));
+    void'(request(session, 8, 16, pdu_registers(4010, 3, 5), 0, 8'h22));
+    void'(response(session, 8, last_txn[session] + 16'd1, 8'h22, 8'd16, 6));
+    void'(response(session, 8, last_txn[session], 8'h11, 8'd16, 6));
+    void'(response(session, 8, last_txn[session], 8'h22, 8'd15, 6));
+    void'(response(session, 8, last_txn[session], 8'h22, 8'h96, 6));
+    void'(response(session, 8, last_txn[session], 8'h22, 8'h90, 0, 0));
+    void'(response(session, 8, last_txn[session], 8'h22, 8'h90, 6));
+    void'(request(session, 8, 23, pdu_pair(1010, 1), 2));
+    void'(response(session, 8, last_txn[session], 8'h11, 8'd23, 6));
+    void'(request(session, 8, 1, pdu_pair(1010, 8), 0, 8'hFF));
+    void'(response(session, 8, last_txn[session], 8'hFF, 8'h81, 0, 252));
+    session++;
+
+    // Multi-beat requests
+    void'(request(session, 11, 16, pdu_registers(6010, 123, 6011), 0));
+    void'(request(session, 11, 16, pdu_registers(6010, 123, 6012), 5));
+    void'(request(session, 11, 15, pdu_coils(2010, 400, 32'hA5A5_0F0F), 0));
+    void'(request(session, 11, 15, pdu_coils(2010, 1968, 32'h0), 4));
+    void'(request(session, 11, 16, pdu_registers(3010, 17, 3011), 0));
+    void'(request(session, 11, 16, pdu_registers(3010, 18, 3011), 0));
+    void'(request(session, 11, 16, pdu_registers(3010, 1, 3011), 0));
+
+    wait_drained();
+    for (int s = 200; s <= session; s++)
+      check_session(s);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: backpressure and mixed
+  // ==========================================================================
+
+  task automatic test_backpressure(int count);
+    gap_percent   = 30;
+    ready_mode    = 2;
+    ready_percent = 55;
+    enqueue_random(count, 50);
+    wait_drained(count * 60);
+    gap_percent   = 0;
+    ready_percent = 15;
+    enqueue_random(count / 2, 80);
+    wait_drained(count * 60);
+    ready_mode  = 1;
+    foreach (hot_sessions[i])
+      check_session(hot_sessions[i]);
+    check_counters();
+  endtask
+
+  task automatic test_mixed(int count);
+    int node;
+
+    gap_percent   = 10;
+    ready_mode    = 2;
+    ready_percent = 70;
+    fork
+      enqueue_random(count, 40);
+      begin
+        repeat (20) @(posedge clk);
+        while (tx_queue.size() > 10) begin
+          case (below(4))
+            0: begin
+              node = path_node(below(64), 1 + below(6));
+              load_node(node, varied_node(node));
+            end
+            1:       read_session_in_traffic(hot_sessions[below(4)]);
+            2:       ahb_read_check(PASS_COUNT);
+            default: check_node(below(NODES));
+          endcase
+        end
+      end
+    join
+    wait_drained(count * 40);
+    check_traffic_reads();
+    ready_mode = 1;
+    foreach (hot_sessions[i])
+      check_session(hot_sessions[i]);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : watchdog
+    #(2_000_000);
+    fail("watchdog: run did not finish in 2 ms");
+    finish_run();
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (rng_state == 0)
+      rng_state = 1;
+    foreach (last_txn[s]) begin
+      last_txn[s]  = '0;
+      last_unit[s] = '0;
+      last_fc[s]   = '0;
+    end
+    foreach (rule_view[n])
+      rule_view[n] = '0;
+    clear_core_model();
+    $display("dpi_classifier_tb: test %s, seed %0d, clk period %0.2f ns", test_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #3.7;
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      end
+    join_none
+
+    // Power-on reset, longer than the minimum
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    #(3.0 * RESET_NS);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    #5.3;
+    rst_n = 1'b1;
+    @(posedge hclk);
+    armed = 1'b1;
+    wait_core_ready();
+    load_standard_trees();
+    ahb_idle(4);
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "registers":    test_registers();
+      "order":        test_order();
+      "tree_load":    test_tree_load();
+      "reset":        test_reset();
+      "protocol":     test_protocol();
+      "backpressure": test_backpressure(500);
+      "mixed":        test_mixed(600);
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_drained();
+    $display("%0d ADUs accepted, %0d records checked, %0d AHB transfers", accepted_count, record_count, ahb_count);
+    if (max_wait_register > 0 || max_wait_table > 0 || max_wait_staged > 0)
+      $display("longest AHB waits: register %0d, table %0d, table after a staged word %0d hclk cycles",
+               max_wait_register, max_wait_table, max_wait_staged);
+    finish_run();
+  end
+
+endmodule
