@@ -1,0 +1,74 @@
+# ============================================================================
+# checks.mk: scan shift and reset X checks on netlists
+# ============================================================================
+
+CHECKS         := $(BUILD)/checks
+CHAIN_REPORT   := $(BLOCK_DIR)/reports/3_scan_chains.rpt
+PLACE_NETLIST  := $(CHECKS)/3_place.v
+SCAN_NETLIST   := $(or $(NETLIST),$(PLACE_NETLIST))
+X_NETLIST      := $(or $(NETLIST),$(SYNTH))
+CHECK_PYTHON   := python3
+
+# The floorplan stage reads NETLIST from the environment, so a netlist chosen
+# here for a check must not reach a flow stage that make rebuilds on the way
+unexport NETLIST
+
+.PHONY: scan-check four-state-check test-scan-check-fails test-four-state-fails
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+$(PLACE_NETLIST): $(PLACE) tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(PLACE) CHECK_NETLIST=$@ openroad -exit -no_init -threads 2 \
+	    -log $(CHECKS)/write_netlist.log tests/scan/write_netlist.tcl
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+scan-check: $(SCAN_NETLIST)
+	tests/scan/check_scan.sh $(SCAN_NETLIST) $(CHAIN_REPORT) $(CHECKS)/scan
+
+four-state-check: $(X_NETLIST)
+	tests/four_state/check_four_state.sh $(X_NETLIST) $(CHECKS)/four_state
+
+# ----------------------------------------------------------------------------
+# Checks on damaged netlists
+# ----------------------------------------------------------------------------
+# Each fault must fail the scan check with its own message: a tied scan data
+# pin breaks a chain, a bypassed flop shortens one, and a flop moved to hclk
+# stalls its chain when clk shifts alone.
+SCAN_FAULT_open  := no delay traces the chain
+SCAN_FAULT_skip  := length [0-9 ]+ found, [0-9]+ expected
+SCAN_FAULT_cross := FAIL clk-only chain .* no delay traces the chain
+
+test-scan-check-fails: $(SCAN_NETLIST)
+	@for fault in open skip cross; do \
+	    $(CHECK_PYTHON) tests/cases/damage_scan_netlist.py $$fault $(SCAN_NETLIST) \
+	        $(CHECKS)/scan_$$fault.v || exit 1; \
+	    if tests/scan/check_scan.sh $(CHECKS)/scan_$$fault.v $(CHAIN_REPORT) \
+	            $(CHECKS)/scan_$$fault > $(CHECKS)/scan_$$fault.out 2>&1; then \
+	        echo "test-scan-check-fails: the $$fault netlist passed"; exit 1; \
+	    fi; \
+	    case $$fault in \
+	        open)  pattern='$(SCAN_FAULT_open)' ;; \
+	        skip)  pattern='$(SCAN_FAULT_skip)' ;; \
+	        cross) pattern='$(SCAN_FAULT_cross)' ;; \
+	    esac; \
+	    grep -E "$$pattern" $(CHECKS)/scan_$$fault.out \
+	        || { echo "test-scan-check-fails: $$fault failed for another reason"; exit 1; }; \
+	done
+	@echo "test-scan-check-fails: every damaged netlist failed as expected"
+
+# ahb_hreadyout holds its value while the bus is idle, so an X from a lost
+# set stays visible. The other control outputs are reloaded before the
+# check window opens.
+test-four-state-fails: $(X_NETLIST)
+	$(CHECK_PYTHON) tests/cases/drop_output_reset.py ahb_hreadyout $(X_NETLIST) \
+	    $(CHECKS)/unreset_hreadyout.v
+	@if tests/four_state/check_four_state.sh $(CHECKS)/unreset_hreadyout.v \
+	        $(CHECKS)/unreset_hreadyout > $(CHECKS)/unreset_hreadyout.out 2>&1; then \
+	    echo "test-four-state-fails: the unreset netlist passed"; exit 1; \
+	fi
+	grep -m1 '^FAIL ahb_hreadyout is x' $(CHECKS)/unreset_hreadyout.out
+	@echo "test-four-state-fails: failed as expected"
