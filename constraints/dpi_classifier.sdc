@@ -1,0 +1,29 @@
+# ============================================================================
+# dpi_classifier.sdc: functional-mode constraints of dpi_classifier
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 13.33 [get_ports clk]
+create_clock -name hclk -period 20.00 [get_ports hclk]
+
+set_clock_uncertainty -setup 0.40 [get_clocks clk]
+set_clock_uncertainty -setup 0.60 [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Functional mode: scan_en 0 selects the functional D input of every scan
+# flop and holds the clock gates' test enable off.
+set_case_analysis 0 [get_ports scan_en]
+
+# Functional mode: test_mode 0 keeps the reset synchronizer in the rst_n path.
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/dpi_classifier_ports.sdc

@@ -1,0 +1,104 @@
+# ============================================================================
+# check_place.tcl: constraint, macro and supply checks of the placed block
+# ============================================================================
+source flow/dpi_classifier/setup.tcl
+source flow/lib/flow.tcl
+
+set_thread_count $threads
+read_stage $place_db
+estimate_parasitics -placement
+
+set failures {}
+proc verdict {name passed detail} {
+    global failures
+    puts [format "%-5s %-26s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+    if {!$passed} {
+        lappend failures $name
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints in each mode
+# ----------------------------------------------------------------------------
+# A warning while reading (a name that matches nothing) fails the mode. rst_n
+# has no input delay by design, so check_setup runs without -no_input_delay.
+foreach {mode file} [list func $sdc_func shift $sdc_shift] {
+    set failed [catch {read_constraints $file} message]
+    verdict "sdc_names/$mode" [expr {!$failed}] [expr {$failed ? $message : $file}]
+
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    set log [utl::teeStringEnd]
+    set warnings [regexp -all -inline -line {^Warning: .*$} $log]
+    verdict "check_setup/$mode" [expr {![llength $warnings]}] \
+        [expr {[llength $warnings] ? [join $warnings "; "] : "clean"}]
+}
+
+# ----------------------------------------------------------------------------
+# Placement and macros
+# ----------------------------------------------------------------------------
+set failed [catch {check_placement -verbose} message]
+verdict check_placement [expr {!$failed}] [expr {$failed ? $message : "clean"}]
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set grid  [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+verdict macro_count [expr {[llength $macros] == 8}] "[llength $macros] macros"
+
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+                      && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    lassign [$inst getLocation] x y
+    set on_grid [expr {$x % $grid == 0 && $y % $grid == 0}]
+    set status [$inst getPlacementStatus]
+    set fixed [expr {$status in {FIRM LOCKED COVER}}]
+    verdict macro_legal/$name [expr {$inside && $on_grid && $fixed}] \
+        "inside $inside, on grid $on_grid, status $status"
+}
+
+set overlaps {}
+foreach a $macros {
+    foreach b $macros {
+        if {[$a getName] >= [$b getName]} continue
+        set p [$a getBBox]
+        set q [$b getBBox]
+        if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax]
+            && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+            lappend overlaps "[$a getName]/[$b getName]"
+        }
+    }
+}
+verdict macro_overlap [expr {![llength $overlaps]}] \
+    [expr {[llength $overlaps] ? $overlaps : "none"}]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+foreach net {VDD VSS} {
+    set failed [catch {check_power_grid -net $net} message]
+    verdict check_power_grid/$net [expr {!$failed}] [expr {$failed ? $message : "connected"}]
+}
+
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict supply_pins [expr {![llength $floating]}] \
+    "[llength $floating] unconnected [lrange $floating 0 4]"
+
+if {[llength $failures]} {
+    error "[llength $failures] checks failed: $failures"
+}
+puts "all placed-design checks passed"

@@ -1,0 +1,117 @@
+# ============================================================================
+# flow.mk: synthesis, floorplan and placement of dpi_classifier
+# ============================================================================
+
+BLOCK       := dpi_classifier
+BLOCK_DIR   := $(BUILD)/$(BLOCK)
+STAMPS      := $(BLOCK_DIR)/stamps
+LOGS        := $(BLOCK_DIR)/logs
+THREADS     ?= 8
+export THREADS
+export TMPDIR := /tmp
+
+OPENROAD    := openroad -exit -no_init -threads $(THREADS)
+YOSYS       := yosys -q
+
+SETUP       := flow/dpi_classifier/setup.tcl
+LIBRARY     := $(wildcard flow/lib/*.tcl)
+SDC         := $(wildcard constraints/*.sdc)
+RTL         := $(shell jq -r '.files[]' design.json)
+KIT_COPIES  := $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+               $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+SYNTH       := $(BLOCK_DIR)/1_synth.v
+FLOORPLAN   := $(BLOCK_DIR)/2_floorplan.odb
+PLACE       := $(BLOCK_DIR)/3_place.odb
+
+.PHONY: setup synth floorplan place ci-flow ci-checks ci-early ci-floorplan \
+        test-withdrawn test-floorplan-check FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stamp holds the inputs' hashes and is rewritten only when they differ.
+# The inputs are prerequisites too, so that an earlier stage is built first.
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE | setup
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) flow/stages/1_synth.tcl $(SETUP) $(KIT_COPIES)))
+$(eval $(call content_stamp,floorplan,$(SYNTH) flow/stages/2_floorplan.tcl flow/dpi_classifier/floorplan.tcl flow/dpi_classifier/pdn.tcl $(LIBRARY) $(SETUP) $(SDC) $(KIT_COPIES)))
+$(eval $(call content_stamp,place,$(FLOORPLAN) flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(SDC)))
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+# Always run: the installed kit can be new while build/ is kept.
+setup:
+	@mkdir -p $(LOGS)
+	tclsh flow/setup_kit.tcl
+
+$(KIT_COPIES): setup ;
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+synth: $(SYNTH)
+floorplan: $(FLOORPLAN)
+place: $(PLACE)
+
+$(SYNTH): $(STAMPS)/synth.sha
+	$(YOSYS) -l $(LOGS)/1_synth.log -c flow/stages/1_synth.tcl
+
+$(FLOORPLAN): $(STAMPS)/floorplan.sha
+	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/stages/2_floorplan.tcl
+
+$(PLACE): $(STAMPS)/place.sha
+	$(OPENROAD) -log $(LOGS)/3_place.log flow/stages/3_place.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci-flow: place
+	@start=$$SECONDS; status=0; \
+	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check; do \
+	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
+	done; \
+	echo "ci-flow: checks took $$((SECONDS - start)) s"; exit $$status
+
+# Unconstrained endpoints, names that match nothing, illegal macros and
+# unconnected supplies
+ci-checks: $(PLACE)
+	$(OPENROAD) -log $(LOGS)/ci_checks.log flow/checks/check_place.tcl
+
+ci-floorplan: $(PLACE)
+	$(OPENROAD) -log $(LOGS)/ci_floorplan.log tests/check_floorplan.tcl
+
+ci-early: $(PLACE)
+	signoff run signoff/$(BLOCK).toml --early $(PLACE) --out $(BUILD)/signoff/early \
+	    | tee $(LOGS)/ci_early.log; \
+	status=$${PIPESTATUS[0]}; \
+	tail -1 $(LOGS)/ci_early.log | grep -q '^SIGNOFF PARTIAL' && [ $$status -eq 0 ]
+
+# The flow must refuse a netlist of the withdrawn 512x32 macro
+test-withdrawn: setup
+	@if NETLIST=tests/cases/withdrawn_macro.v DATABASE=$(BLOCK_DIR)/withdrawn.odb $(OPENROAD) \
+	        -log $(LOGS)/test_withdrawn.log flow/stages/2_floorplan.tcl \
+	        > $(LOGS)/test_withdrawn.out 2>&1; then \
+	    echo "test-withdrawn: the flow accepted the withdrawn macro"; exit 1; \
+	fi
+	grep -E 'ORD-2013\] instance u_table LEF master sky130_sram_2kbyte_1rw1r_32x512_8 not found' \
+	    $(LOGS)/test_withdrawn.out
+	@echo "test-withdrawn: rejected as expected"
+
+# The floorplan check must fail on a database with known faults
+test-floorplan-check: $(PLACE)
+	$(OPENROAD) -log $(LOGS)/bad_floorplan.log tests/cases/bad_floorplan.tcl
+	@if CHECK_DB=$(BLOCK_DIR)/bad_floorplan.odb $(OPENROAD) \
+	        -log $(LOGS)/test_floorplan_check.log tests/check_floorplan.tcl \
+	        > $(LOGS)/test_floorplan_check.out 2>&1; then \
+	    echo "test-floorplan-check: the bad database passed"; exit 1; \
+	fi
+	grep -c '^FAIL' $(LOGS)/test_floorplan_check.out
+	@echo "test-floorplan-check: failed as expected"
