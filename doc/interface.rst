@@ -342,7 +342,8 @@ COUNT_CLEAR complete with OKAY and have no effect (reads return 0).
 -----------------------------
 
 An ERROR response takes two cycles, with ahb_hreadyout low in the first and
-ahb_hresp high in both. STATUS and a staged low-word write (section 6.4)
+ahb_hresp high in both. ahb_hrdata changes only at the edge that completes a
+read, and holds its value through wait states, writes and ERROR responses. STATUS and a staged low-word write (section 6.4)
 complete with no wait state. Every other access crosses into the core
 domain and holds ahb_hreadyout low until it completes.
 

@@ -360,7 +360,7 @@ module ahb_slave (
       if (accept_error) begin
         ahb_hreadyout <= 1'b0;
         ahb_hresp     <= 1'b1;
-      end else if (accept_status) begin
+      end else if (accept_status && !ahb_hwrite) begin
         ahb_hrdata <= {31'd0, ready_sync};
       end else if (accept_capture) begin
         ahb_hrdata <= capture_data;

@@ -32,6 +32,8 @@ module dpi_classifier_tb;
   localparam int BOUND_TABLE    = 20;
   localparam int BOUND_STAGED   = 40;
 
+  localparam int WALKS = 12;
+
   // ==========================================================================
   // Ports
   // ==========================================================================
@@ -711,6 +713,48 @@ module dpi_classifier_tb;
       fail($sformatf("hresp high during a wait of an OKAY access at %04h", address));
   endtask
 
+  // Read data hold. ahb_hrdata may change only into the last data cycle of
+  // a read, so every other cycle, idle ones included, must repeat the value
+  // of the cycle before. The reset value is taken as a new start.
+  bit          hrdata_known = 1'b0;
+  logic [31:0] hrdata_last  = '0;
+  bit          data_phase   = 1'b0;
+  bit          data_read    = 1'b0;
+  int          data_address = 0;
+  int          hrdata_cycles = 0;
+
+  always @(posedge hclk) begin
+    string cycle_kind;
+
+    if (!hresetn || !armed) begin
+      hrdata_known = 1'b0;
+      data_phase   = 1'b0;
+    end else begin
+      if (hrdata_known && ahb_hrdata !== hrdata_last &&
+          !(data_phase && data_read && ahb_hreadyout && !ahb_hresp)) begin
+        if (!data_phase)
+          cycle_kind = "an idle cycle";
+        else if (!ahb_hreadyout)
+          cycle_kind = "a wait state";
+        else if (ahb_hresp)
+          cycle_kind = "an ERROR response";
+        else
+          cycle_kind = $sformatf("the last cycle of a write to %04h", data_address);
+        fail($sformatf("ahb_hrdata changed from %08h to %08h in %s", hrdata_last, ahb_hrdata, cycle_kind));
+      end
+      hrdata_known = 1'b1;
+      hrdata_last  = ahb_hrdata;
+      hrdata_cycles++;
+      if (data_phase && ahb_hreadyout)
+        data_phase = 1'b0;
+      if (ahb_hsel && ahb_htrans[1] && ahb_hready) begin
+        data_phase   = 1'b1;
+        data_read    = !ahb_hwrite;
+        data_address = int'(ahb_haddr);
+      end
+    end
+  end
+
   function automatic bit [63:0] table_value(int table_id, int entry);
     return (table_id == RULE_TABLE) ? rule_view[entry] : model_session[entry];
   endfunction
@@ -1310,6 +1354,25 @@ module dpi_classifier_tb;
         fail($sformatf("bench view of table %0d entry %0d lost a write", table_id, i));
   endtask
 
+  // Words of entries 2 and 3 sit at offsets 4, 5 and 6 in bits 4:2. The
+  // merged pair carries offset 5 to the core. A lone low word is flushed with
+  // the offset of the transfer before it, so reads at 0x10 and 0x18 go first.
+  task automatic register_offset_words(int base);
+    bit [31:0] data;
+
+    ahb_write(base + 'h10, random32() | 32'h3);
+    ahb_write(base + 'h14, random32() | 32'h3);
+    ahb_read(base + 'h10, data);
+    ahb_write(base + 'h18, random32() | 32'h3);
+    ahb_idle(24);
+    ahb_read(base + 'h18, data);
+    ahb_write(base + 'h10, random32() | 32'h3);
+    ahb_idle(24);
+    ahb_write(base + 'h14, random32() | 32'h3);
+    for (int offset = 'h10; offset < 'h20; offset += 4)
+      ahb_read_check(base + offset);
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     bit [63:0] value;
@@ -1460,6 +1523,20 @@ module dpi_classifier_tb;
     ahb_read_check(IRQ_ENABLE);
     check_counters();
 
+    // Table words at register offsets leave the registers alone
+    void'(request(62, 4, 3, pdu_pair(1000 * 3 - 450, 1), 3));
+    void'(request(62, 4, 3, pdu_pair(1010, 0), 1));
+    void'(read_at_depth(62, 4, 2, 0));
+    wait_drained();
+    check_counters();
+    register_offset_words(RULE_BASE);
+    register_offset_words(SESSION_BASE);
+    ahb_read_check(IRQ_ENABLE);
+    check_counters();
+    wait_irq(1'b0);
+    load_node(2, standard_node(2));
+    load_node(3, standard_node(3));
+
     // Waits under full traffic
     for (int i = 0; i < 400; i++)
       void'(read_at_depth(below(SESSIONS), below(64), 6));
@@ -1478,6 +1555,89 @@ module dpi_classifier_tb;
   // ==========================================================================
   // Test: order
   // ==========================================================================
+
+  task automatic wait_cycles_from(int start, int cycles);
+    while (core_cycle < start + cycles)
+      @(posedge clk);
+  endtask
+
+  task automatic expect_entry(int session, bit outstanding, int requests, int drops, string label);
+    bit [31:0] low;
+    bit [31:0] high;
+
+    ahb_read(SESSION_BASE + 8 * session, low);
+    ahb_read(SESSION_BASE + 8 * session + 4, high);
+    if (low[31] != outstanding || int'(high[15:0]) != requests || int'(high[31:16]) != drops)
+      fail($sformatf("%s: session %0d entry %08h_%08h, expected outstanding %0d, requests %0d, drops %0d",
+                     label, session, high, low, outstanding, requests, drops));
+  endtask
+
+  // Position in order_log of the record with the given session and device
+  function automatic int logged_at(int session, int device);
+    foreach (order_log[i])
+      if (order_log[i][8:0] == session && order_log[i][14:9] == device)
+        return i;
+    return -1;
+  endfunction
+
+  // A1 at cycle 1, A2 at 6, B1 at 7, B2 at 11, verdict_ready from 16. Each
+  // ADU has its own device, so a swap within a session shows in the record.
+  // The held ADUs of other sessions move the context that each one takes.
+  task automatic held_pair_order(int others, bit requests_b);
+    int session_a;
+    int session_b;
+    int start;
+    int position[4];
+
+    session_a = 150;
+    session_b = 151;
+    ready_mode = 0;
+    for (int i = 0; i < others; i++)
+      void'(read_at_depth(160 + i, 16 + i, 6, 0));
+    while (tx_queue.size() > 0 || tx_active)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    order_log.delete();
+
+    start = core_cycle;
+    void'(response(session_a, 1, 16'h0, 8'h11, 8'd3, 6, 4));
+    wait_cycles_from(start, 5);
+    void'(response(session_a, 2, 16'h0, 8'h11, 8'd3, 6, 4));
+    wait_cycles_from(start, 6);
+    if (requests_b)
+      void'(read_at_depth(session_b, 3, 6, 0));
+    else
+      void'(response(session_b, 3, 16'h0, 8'h11, 8'd3, 6, 4));
+    wait_cycles_from(start, 10);
+    if (requests_b)
+      void'(read_at_depth(session_b, 4, 1, 0));
+    else
+      void'(response(session_b, 4, 16'h0, 8'h11, 8'd3, 6, 4));
+    wait_cycles_from(start, 15);
+    ready_mode = 1;
+    wait_drained();
+
+    for (int i = 0; i < 4; i++)
+      position[i] = logged_at((i < 2) ? session_a : session_b, 1 + i);
+    if (position[0] < 0 || position[1] < position[0] || position[2] < 0 || position[3] < position[2])
+      fail($sformatf("held records with %0d others (B %s) left as A %0d %0d, B %0d %0d",
+                     others, requests_b ? "requests" : "responses",
+                     position[0], position[1], position[2], position[3]));
+  endtask
+
+  // Two unmatched responses whose acceptances are spacing cycles apart
+  task automatic response_pair(int session, int spacing);
+    int start;
+
+    start = core_cycle;
+    void'(response(session, 6, 16'h0, 8'h11, 8'd3, 6, 4));
+    if (spacing > 1)
+      wait_cycles_from(start, spacing);
+    void'(response(session, 7, 16'h0, 8'h11, 8'd3, 6, 4));
+    wait_drained();
+  endtask
+
+  int pair_spacing[6] = '{1, 4, 2, 3, 5, 6};
 
   task automatic test_order();
     int        session;
@@ -1594,6 +1754,37 @@ module dpi_classifier_tb;
     if (model_session[130][47:32] != 16'd16 || model_session[130][63:48] != 16'd16)
       fail($sformatf("session 130 model counts %0d and %0d, expected 16 and 16",
                      model_session[130][47:32], model_session[130][63:48]));
+
+    // Same-session records held by back-pressure
+    for (int others = 0; others < WALKS; others++) begin
+      held_pair_order(others, 1'b0);
+      held_pair_order(others, 1'b1);
+    end
+
+    // Value-dropped request leaves no outstanding request
+    session = 152;
+    void'(request(session, 5, 6, pdu_pair(1200, 1000 + 5 + 1), 5));
+    void'(response(session, 5, last_txn[session], last_unit[session], 8'd6, 6, 4));
+    wait_drained();
+    expect_entry(session, 1'b0, 0, 2, "value-dropped request then its response");
+
+    // Back-to-back responses take the forwarded entry
+    session = 153;
+    count = 0;
+    foreach (pair_spacing[i]) begin
+      response_pair(session, pair_spacing[i]);
+      count += 2;
+      expect_entry(session, 1'b0, 0, count, $sformatf("responses %0d cycles apart", pair_spacing[i]));
+    end
+
+    // Drop between a request and its response
+    session = 154;
+    void'(read_at_depth(session, 5, 2, 0));
+    first_txn = last_txn[session];
+    void'(request(session, 5, 3, pdu_pair(2550, 1), 3));
+    void'(response(session, 5, first_txn, 8'h11, 8'd3, 0, 4));
+    wait_drained();
+    expect_entry(session, 1'b0, 1, 1, "pass, no-rule drop, matched response");
   endtask
 
   // ==========================================================================
@@ -1758,6 +1949,92 @@ module dpi_classifier_tb;
     check_untouched_nodes();
   endtask
 
+  // Depth-6 requests on chains 0 to 15, whose walks read bank 0 alone
+  task automatic one_bank_traffic();
+    while (tx_queue.size() < 60)
+      void'(read_at_depth(below(SESSIONS), below(16) + 32 * below(2), 6, 0));
+  endtask
+
+  // Roots of devices without traffic, in bank 0
+  int cut_nodes[8]   = '{16, 18, 20, 22, 49, 51, 53, 55};
+  int undisturbed_core = 0;
+  int core_cuts      = 0;
+  int core_cuts_read = 0;
+
+  // hresetn of exactly 100 ns once the high-word write of node_x has waited
+  // length cycles, which is long enough for the core to have taken it. The
+  // next transfer starts in the first cycle after release, and its fields
+  // must not reach the old access if that still waits for its bank.
+  task automatic cut_in_core(int length, bit read_first, int node_x, int node_y);
+    bit [63:0] x_value;
+    bit [63:0] y_value;
+    bit [31:0] rdata;
+    bit        resp;
+    int        waits;
+    bit        aborted;
+    bit        finished;
+    int        y_waits[3];
+    string     label;
+
+    one_bank_traffic();
+    label   = $sformatf("hresetn after %0d wait cycles of a write to node %0d (%s)", length, node_x,
+                        read_first ? "read first" : "write first");
+    x_value = random64();
+    y_value = random64();
+    y_waits = '{0, 0, 0};
+    finished = 1'b0;
+    ahb_write(RULE_BASE + 8 * node_x, x_value[31:0]);
+    fork
+      ahb_access(1'b1, RULE_BASE + 8 * node_x + 4, x_value[63:32], 3'd2, rdata, resp, waits, aborted);
+      begin
+        #1;
+        @(posedge hclk);
+        for (int i = 0; i < length && !finished; i++) begin
+          @(posedge hclk);
+          finished = ahb_hreadyout;
+        end
+        if (!finished) begin
+          #1;
+          hresetn = 1'b0;
+          #(RESET_NS);
+          hresetn = 1'b1;
+          if (read_first) begin
+            ahb_access(1'b0, RULE_BASE + 8 * node_y, '0, 3'd2, rdata, resp, y_waits[0], aborted);
+            if (resp || aborted || rdata != rule_view[node_y][31:0])
+              fail($sformatf("%s: read of node %0d gave %08h resp %0d, expected %08h",
+                             label, node_y, rdata, resp, rule_view[node_y][31:0]));
+          end
+          ahb_access(1'b1, RULE_BASE + 8 * node_y, y_value[31:0], 3'd2, rdata, resp, y_waits[1], aborted);
+          if (resp || aborted || y_waits[1] != 0)
+            fail($sformatf("%s: staged write of node %0d gave resp %0d after %0d waits", label, node_y, resp, y_waits[1]));
+          ahb_access(1'b1, RULE_BASE + 8 * node_y + 4, y_value[63:32], 3'd2, rdata, resp, y_waits[2], aborted);
+          if (resp || aborted || y_waits[2] > BOUND_STAGED)
+            fail($sformatf("%s: write of node %0d gave resp %0d after %0d waits", label, node_y, resp, y_waits[2]));
+        end
+      end
+    join
+    if (finished && resp)
+      fail($sformatf("%s: write completed with ERROR", label));
+
+    stage_valid    = 1'b0;
+    stage_busy_end = 0;
+    capture_valid  = 1'b0;
+    rule_view[node_x] = x_value;
+    rule_load(node_x, x_value);
+    if (!finished) begin
+      core_cuts++;
+      if (read_first)
+        core_cuts_read++;
+      rule_view[node_y] = y_value;
+      rule_load(node_y, y_value);
+    end
+    check_node(node_x);
+    check_node(node_y);
+    check_node(node_x + 1);
+    check_node(node_y + 1);
+    check_node(24);
+  endtask
+
   task automatic test_reset();
     bit [31:0] data;
     int        waits;
@@ -1875,6 +2152,37 @@ module dpi_classifier_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int cycle = 0; cycle <= undisturbed + 1; cycle++)
         cut_write(kind, cycle);
+
+    // hresetn while a node write waits in the core
+    ready_mode = 1;
+    for (int i = 0; i < 40; i++)
+      one_bank_traffic();
+    repeat (30) @(posedge clk);
+    for (int i = 0; i < 6; i++) begin
+      one_bank_traffic();
+      value = random64();
+      ahb_write(RULE_BASE + 8 * 24, value[31:0]);
+      ahb_access(1'b1, RULE_BASE + 8 * 24 + 4, value[63:32], 3'd2, rdata, resp, waits, aborted);
+      if (resp || aborted)
+        fail("node write behind one-bank walks did not complete with OKAY");
+      stage_valid    = 1'b0;
+      stage_busy_end = 0;
+      capture_valid  = 1'b0;
+      rule_view[24] = value;
+      rule_load(24, value);
+      if (waits > undisturbed_core)
+        undisturbed_core = waits;
+      ahb_idle(below(5));
+    end
+    $display("node write behind one-bank walks: up to %0d wait cycles", undisturbed_core);
+    for (int length = 6; length <= undisturbed_core + 1; length++)
+      for (int variant = 0; variant < 4; variant++)
+        cut_in_core(length, variant % 2, cut_nodes[variant], cut_nodes[variant + 4]);
+    $display("hresetn cut %0d node writes waiting in the core, read-first %0d", core_cuts, core_cuts_read);
+    if (core_cuts == 0)
+      fail("no node write waited long enough for an hresetn cut in the core");
+    wait_drained();
+    check_untouched_nodes();
 
     // Traffic after all of it
     ready_mode = 1;
@@ -2230,7 +2538,8 @@ module dpi_classifier_tb;
     endcase
 
     wait_drained();
-    $display("%0d ADUs accepted, %0d records checked, %0d AHB transfers", accepted_count, record_count, ahb_count);
+    $display("%0d ADUs accepted, %0d records checked, %0d AHB transfers, ahb_hrdata held in %0d hclk cycles",
+             accepted_count, record_count, ahb_count, hrdata_cycles);
     if (max_wait_register > 0 || max_wait_table > 0 || max_wait_staged > 0)
       $display("longest AHB waits: register %0d, table %0d, table after a staged word %0d hclk cycles",
                max_wait_register, max_wait_table, max_wait_staged);
