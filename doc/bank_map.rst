@@ -49,22 +49,21 @@ and it takes only cycles that the lanes or the tracker leave free.
 ===========
 
 The macros sit in two rows flush with the north and south core edges, with
-their port 0 pins facing the channel between the rows. The placement for the
-first floorplan is below. The x ranges are approximate and move with the
-outline, which is fixed at RTL freeze.
+their port 0 pins facing the channel between the rows. The placement in the
+frozen floorplan is below, in die coordinates.
 
-============  =====  ===========  ===================  ==============
-Instance      Row    Orientation  x (um, approximate)  y (um)
-============  =====  ===========  ===================  ==============
-u_sess_b0_lo  north  R0           700 to 1,180         697.5 to 1,095
-u_sess_b0_hi  north  R0           1,240 to 1,720       697.5 to 1,095
-u_sess_b1_lo  south  MX           700 to 1,180         0 to 397.5
-u_sess_b1_hi  south  MX           1,240 to 1,720       0 to 397.5
-u_rule_b0_lo  north  R0           2,200 to 2,680       697.5 to 1,095
-u_rule_b0_hi  north  R0           2,740 to 3,220       697.5 to 1,095
-u_rule_b1_lo  south  MX           2,200 to 2,680       0 to 397.5
-u_rule_b1_hi  south  MX           2,740 to 3,220       0 to 397.5
-============  =====  ===========  ===================  ==============
+============  =====  ===========  ====================  ==================
+Instance      Row    Orientation  x (um)                y (um)
+============  =====  ===========  ====================  ==================
+u_sess_b0_lo  north  R0           700.12 to 1,179.90    638.82 to 1,036.32
+u_sess_b0_hi  north  R0           1,239.70 to 1,719.48  638.82 to 1,036.32
+u_sess_b1_lo  south  MX           700.12 to 1,179.90    10.88 to 408.38
+u_sess_b1_hi  south  MX           1,239.70 to 1,719.48  10.88 to 408.38
+u_rule_b0_lo  north  R0           2,139.92 to 2,619.70  638.82 to 1,036.32
+u_rule_b0_hi  north  R0           2,679.96 to 3,159.74  638.82 to 1,036.32
+u_rule_b1_lo  south  MX           2,139.92 to 2,619.70  10.88 to 408.38
+u_rule_b1_hi  south  MX           2,679.96 to 3,159.74  10.88 to 408.38
+============  =====  ===========  ====================  ==================
 
 Each macro is 479.78 by 397.5 um, and the two macros of a row within a cluster
 are 60 um apart. session_tracker lies in the channel between the session

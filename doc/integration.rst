@@ -11,7 +11,7 @@ dpi_classifier: Integration Notes
 
 dpi_classifier is delivered as one hard macro for the chip floorplan, between
 the port MAC cluster to the north and the frame buffer to the south. It is a
-3.5:1 strip of about 3,830 by 1,095 um on sky130hd, with eight SRAM macros,
+3.5:1 strip of 3,624 by 1,047.2 um on sky130hd, with eight SRAM macros,
 a core clock of 75 MHz and an AHB-Lite fabric clock of 50 MHz. Its function,
 ports and registers are given in the interface specification, and its
 floorplan and clocking in the block specification.
@@ -39,8 +39,8 @@ Setup is constrained at ss with 5% OCV, and hold at ss and ff.
 3 Outline and pins
 ==================
 
-The outline is fixed at RTL freeze from the real cell area, and the first
-floorplan uses 3,830 by 1,095 um. The LEF gives the final figure. Pins lie on
+The outline was fixed at RTL freeze from the real cell area, at 3,624 by
+1,047.2 um with the core at 10.12 um (x) and 10.88 um (y) inside the die. Pins lie on
 three edges, as summarized below.
 
 =====================  ===================================================================

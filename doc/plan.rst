@@ -102,9 +102,21 @@ context ready when it frees.
 WALKS, the number of walk contexts, lies between 4 and 12. Four contexts cover
 a walk in progress and a waiting descriptor on each lane, so the rate holds
 across the range. The contexts move the cell count most, so the first
-synthesis sets WALKS to bring the block nearest 35,000 cells, of which
-about 17,000 are in rule_walker and value_checker for WALKS of 8. Until then
-WALKS is 8.
+synthesis set WALKS to bring the block nearest 35,000 cells. A context holds
+47 bits, far less than the estimate assumed, and the block came out well
+below the estimate at every WALKS, as the table below gives for the first
+synthesis at the typical corner. WALKS is therefore 12, the top of its range.
+
+=====  ============
+WALKS  Cells
+=====  ============
+4      10,670
+8      12,879
+12     15,028
+=====  ============
+
+The flow's synthesis of the whole block at WALKS 12, with its adder and ABC
+settings, gives 19,220 cells, of which 3,708 are flip-flops.
 
 4 Issue window and session order
 ================================
@@ -123,8 +135,8 @@ entry, no in-flight session and not the descriptor in the issue register.
 A session is in flight while one of its contexts has the write-pending flag
 set. The flag is set at issue and cleared by the session write-back, so the
 window compares against write-back state and not against context occupancy.
-It makes 4 x (WALKS + 1) comparisons of 9-bit sessions each cycle, 36 for
-WALKS of 8, and six among its own entries.
+It makes 4 x (WALKS + 1) comparisons of 9-bit sessions each cycle, 52 for
+WALKS of 12, and six among its own entries.
 
 4.2 Session read, write-back and forwarding
 -------------------------------------------
@@ -136,12 +148,15 @@ value check's result in the record-assembly cycle, so a dropped request is
 never recorded as outstanding. A response's entry is written after its match.
 
 The write-back register is loaded at the record-assembly edge and drives the
-macro write at the next edge. The next descriptor of the session can issue at
-the record-assembly edge, so its read falls in the cycle of the write. Port 0
-serves the write first, and the read takes the entry from the write-back
-register when the sessions are equal. A read of another session in the same
-bank waits one cycle. The forwarding compare lies in the session loop with
-the entry read and the bank select, and that loop takes no added stage.
+macro write at the next edge. The context's write-pending flag clears at the
+same edge, so the next descriptor of the session issues one cycle later and
+its read reaches the macro after the write. The entry is therefore always
+read from the macro, and the session loop holds no forwarding path, which
+could never select. A read of another session in the same bank waits one
+cycle behind a write. The session pipeline model checks the tighter timing,
+in which the read falls in the cycle of the write and is forwarded, and the
+implemented timing is the slower of the two by one cycle between ADUs of one
+session only.
 
 4.3 Verdict order
 -----------------
@@ -189,12 +204,15 @@ input changes only at a clock edge and a reset cannot corrupt a table.
 ----------------------------
 
 Each lane read enables only the bank that node bit 8 selects. A pending AHB
-rule-table access takes the other bank in any cycle, or the root slot at
-the first walk boundary of either lane. Walk boundaries on a lane are at most
-12 cycles apart, so the access waits at most 12 core cycles and delays at
-most one walk by one lane slot of two cycles. The tracker uses at most two
-session operations in six cycles, and after 12 cycles without a free cycle its
-next read waits one cycle for AHB.
+rule-table access takes the other bank in any cycle, and after 4 cycles
+without one it takes the root slot at the next walk boundary of either lane.
+Walk boundaries on a lane are at most 12 cycles apart, so the access waits at
+most 16 core cycles and delays at most one walk by one lane slot of two
+cycles. A full lane period of patience would let the wait reach 12 + 11
+cycles, which broke the bound of the interface specification in a one-bank
+tree load, so the access claims a boundary after 4. The tracker uses at most
+two session operations in six cycles, and after 4 cycles without a free cycle
+its next read waits one cycle for AHB.
 
 The bound of one table access follows from its parts, listed below with
 synchronizers of up to three cycles of the receiving clock.
@@ -204,16 +222,16 @@ Part                               Cycles  Time
 =================================  ======  ========
 Address phase to request register  1 hclk  20 ns
 Request synchronizer               3 clk   40 ns
-Wait for a macro cycle             12 clk  160 ns
+Wait for a macro cycle             16 clk  213.3 ns
 Macro operation and read capture   2 clk   26.7 ns
 Acknowledge synchronizer           3 hclk  60 ns
 ahb_hreadyout register             1 hclk  20 ns
-Total                                      326.7 ns
+Total                                      380.0 ns
 =================================  ======  ========
 
-The total is 16.3 hclk cycles against the 20 of the interface specification,
+The total is 19.0 hclk cycles against the 20 of the interface specification,
 section 6.3. An access that first writes a staged low word makes two such
-crossings, 32.7 hclk cycles against 40. Staging and read capture follow
+crossings, 38.0 hclk cycles against 40. Staging and read capture follow
 section 6.4 of that specification.
 
 6 Clocks, resets and modes
@@ -252,21 +270,26 @@ section 7, gives what each reset does.
 -----------
 
 Utilization is counted as the flow counts it, standard cells and macros over
-the core area, and starts at 46%. The outline follows from the estimate of
-section 3.3, as derived below.
+the core area, and starts at 46%. The first floorplan used the estimate of
+0.40 mm2 of cells, which gave a core of about 3,830 by 1,095 um. The outline
+was then fixed from the synthesized and scan-replaced cell area at RTL
+freeze, as derived below.
 
-=================================  =========
-Quantity                           Value
-=================================  =========
-Macro area, 8 x 479.78 x 397.5 um  1.526 mm2
-Standard cells (estimate)          0.40 mm2
-Core area, 1.926 mm2 / 0.46        4.19 mm2
-Core height, sqrt(4.19 mm2 / 3.5)  1,095 um
-Core width, 3.5 x 1,095 um         3,830 um
-=================================  =========
+===========================================  ==============
+Quantity                                     Value
+===========================================  ==============
+Macro area, 8 x 479.78 x 397.5 um            1.526 mm2
+Standard cells after scan replacement        0.174 mm2
+Core area, 1.700 mm2 / 0.46                  3.696 mm2
+Core height, on the 2.72 um row grid         1,025.44 um
+Core width, 3.696 mm2 / 1,025.44 um          3,603.64 um
+Die, with 10.12 and 10.88 um core margins    3,624 x 1,047.2 um
+Aspect ratio of the core                     3.51
+===========================================  ==============
 
-The first floorplan uses this estimate, and the outline is fixed from the
-real cell area at RTL freeze.
+The height is the row count that puts the top edge of both macro rows 1.28
+and 1.32 um above a 6.9 um grid line, a position at which the macro pins
+route. The floorplan then measures 46.0% utilization.
 
 7.2 Regions and macro rows
 --------------------------
@@ -280,9 +303,9 @@ Region           x (approximate)    Contents
 ===============  =================  ======================================================================
 West             0 to 700 um        Stream pins, adu_parser, issue_window, ahb_slave and its synchronizers
 Session cluster  700 to 1,720 um    Session macros, session_tracker in the channel
-Context column   1,720 to 2,200 um  Walk contexts and value_checker, full height
-Rule cluster     2,200 to 3,220 um  Rule macros, rule_walker lanes in the channel
-East             3,220 to 3,830 um  verdict_unit, counters, verdict pins
+Context column   1,720 to 2,140 um  Walk contexts and value_checker, full height
+Rule cluster     2,140 to 3,160 um  Rule macros, rule_walker lanes in the channel
+East             3,160 to 3,624 um  verdict_unit, counters, verdict pins
 ===============  =================  ======================================================================
 
 Bank 0 of each table is on the north row and bank 1 on the south row, with the
@@ -290,9 +313,8 @@ low-word macro west of the high-word macro. Each bank select joins a north
 and a south macro across the channel, and each loop stays in its own cluster.
 The fit is checked as follows.
 
-* Height: the two rows take 2 x 397.5 = 795 um of the 1,095 um core height.
-  The remaining 300 um, less a 10 um halo on each pin edge, gives the channel
-  of 280 um.
+* Height: the two rows take 2 x 397.5 = 795 um of the 1,025.44 um core
+  height, and leave a channel of about 230 um.
 * Width: two macros and a 60 um gap take 2 x 479.78 + 60 = 1,019.6 um of each
   cluster's 1,020 um.
 
@@ -316,7 +338,7 @@ South  none            none                                                     
 =====  ==============  ===================================================================  ====
 
 The north pins fit 680 um at a pitch of about 7 um, and the west pins fit
-1,095 um at about 6 um. Signals route on met1 to met4.
+1,025 um at about 6 um. Signals route on met1 to met4.
 
 7.4 Power grid
 --------------
