@@ -27,3 +27,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/dpi_classifier_ports.sdc
+
+# ----------------------------------------------------------------------------
+# Test outputs in functional mode
+# ----------------------------------------------------------------------------
+# Each scan_out is driven by the last flop of its chain, whose value nothing
+# outside the block reads in functional mode. The outputs are timed against
+# their budget in shift mode only, as the scan ports' limits state.
+set_false_path -to [get_ports {scan_out[*]}]

@@ -88,6 +88,11 @@ set_false_path -hold -from [get_ports rst_n]
 # core period, without clock latency, and it takes no hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk] 13.33
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]  13.33
+# hresetn reaches the core only at the reset synchronizer of the bridge, which
+# it clears asynchronously and which re-times its release, so the path needs a
+# bound and not a capture edge. 20 ns leaves the on-chip path the 9 ns that
+# the fabric's 11 ns input delay leaves of an hclk period.
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 20.0
 
 # Hold between the asynchronous clocks has no meaning; see the bound above.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]

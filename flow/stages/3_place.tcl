@@ -9,6 +9,7 @@ set_thread_count $threads
 set ::start [clock seconds]
 read_stage $floorplan_db
 read_flow_constraints
+set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # One tie cell for each constant pin, placed at its load; a shared tie net

@@ -1,0 +1,292 @@
+# ============================================================================
+# clock.tcl: clk trunk along the channel, local trees, repair
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# clk enters on the west edge in line with the channel. The trunk runs east
+# along the middle of the channel, with one repeater in each region that feeds
+# that region's taps. A segment runs up to about 850 um on met3 and met4,
+# which a clkbuf_16 drives inside the slew limit at the slow corner.
+set trunk_cell     sky130_fd_sc_hd__clkbuf_16
+set tap_cell       sky130_fd_sc_hd__clkbuf_16
+set delay_cell     sky130_fd_sc_hd__clkbuf_8
+set gate_pattern   {sky130_fd_sc_hd__sdlclkp_*}
+set regions        {west session context rule east}
+set root_x         30.0
+
+set cts_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cluster_size   10
+set cluster_reach  30
+
+# A tap earlier than the latest by more than this gets one more delay stage
+# (a stage is about 0.2 ns at the slow corner).
+set balance_step   0.12e-9
+set balance_rounds 12
+
+# The channel lies between the tops of the south macros and the bottoms of
+# the north macros.
+set south_top    {}
+set north_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend south_top    [$box yMax]
+    lappend north_bottom [$box yMin]
+}
+set trunk_y  [expr {([tcl::mathfunc::min {*}$south_top] + [tcl::mathfunc::max {*}$north_bottom]) / 2.0 / $dbu}]
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+
+proc um {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+proc new_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_buffer {master_name name input output x y} {
+    global block
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Sinks by region
+# ----------------------------------------------------------------------------
+# Every load of the clk port is a register, an SRAM clk0 pin or a clock gate.
+# Each region gets a tap for its registers and macros, and another for its
+# clock gates, so that the gated branches can start earlier and be matched.
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set box  [$inst getBBox]
+    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set found ""
+    foreach region $regions {
+        lassign [set region_$region] lx ux
+        if {$x >= $lx && $x < $ux} {
+            set found $region
+        }
+    }
+    if {$found eq ""} {
+        error "clock sink [$inst getName] at x $x lies in no region"
+    }
+    set kind [expr {[string match $gate_pattern [[$inst getMaster] getName]] ? "gates" : "registers"}]
+    lappend sinks($found,$kind) $iterm
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and taps
+# ----------------------------------------------------------------------------
+# Each region's repeater stands at the x centroid of its sinks. A region
+# without sinks gets no repeater, and the trunk ends at the last one that has.
+set root_net  [new_net clk_trunk_root]
+new_buffer $trunk_cell clk_trunk_root $clock_net $root_net $root_x $trunk_y
+set trunk_net $root_net
+set tap_names {}
+foreach region $regions {
+    set kinds [lmap kind {registers gates} {
+        expr {[info exists sinks($region,$kind)] ? $kind : [continue]}
+    }]
+    if {![llength $kinds]} {
+        puts "region $region has no clock sinks and gets no tap"
+        continue
+    }
+    set total 0.0
+    set count 0
+    foreach kind $kinds {
+        foreach iterm $sinks($region,$kind) {
+            lassign [[$iterm getInst] getLocation] x y
+            set total [expr {$total + $x}]
+            incr count
+        }
+    }
+    set x [expr {$total / $count / $dbu}]
+
+    set next_net [new_net clk_trunk_$region]
+    new_buffer $trunk_cell clk_trunk_$region $trunk_net $next_net $x $trunk_y
+    set trunk_net $next_net
+
+    set offset 5.44
+    foreach kind $kinds {
+        set iterms $sinks($region,$kind)
+        set name clk_tap_${region}_$kind
+        set net  [new_net $name]
+        set tap($name) [new_buffer $tap_cell $name $trunk_net $net $x [expr {$trunk_y + $offset}]]
+        set tap_net($name) $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend tap_names $name
+        puts [format "%-28s x %7.1f um, %5d sinks" $name $x [llength $iterms]]
+        set offset [expr {$offset + 5.44}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# hclk root
+# ----------------------------------------------------------------------------
+# hclk clocks the West region and the AHB side of the table ports. A root
+# buffer stands at the pin on the north edge, so the port drives a short net,
+# and feeds a tap that the tree builder moves to the middle of the sinks.
+set fabric_net  [[$block findBTerm hclk] getNet]
+set fabric_pin  [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set fabric_x    [expr {([$fabric_pin xMin] + [$fabric_pin xMax]) / 2.0 / $dbu}]
+set fabric_y    [expr {$core_top - 5.44}]
+set loads       [$fabric_net getITerms]
+set fabric_feed [new_net hclk_root]
+set fabric_root [new_net hclk_tap]
+new_buffer $trunk_cell hclk_root $fabric_net $fabric_feed $fabric_x $fabric_y
+new_buffer $tap_cell   hclk_tap  $fabric_feed $fabric_root $fabric_x [expr {$fabric_y - 5.44}]
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $fabric_root
+}
+
+# ----------------------------------------------------------------------------
+# Local trees
+# ----------------------------------------------------------------------------
+# The tree builder sees only the tap nets, the nets behind the clock gates and
+# the hclk root, so the trunk stays as drawn. The names go in as one string:
+# gated nets carry escaped brackets, which a Tcl list would quote once more.
+set tree_nets {}
+foreach name $tap_names {
+    lappend tree_nets [$tap_net($name) getName]
+}
+foreach inst [$block getInsts] {
+    if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+lappend tree_nets [$fabric_root getName]
+
+clock_tree_synthesis \
+    -clk_nets                     [join $tree_nets " "] \
+    -buf_list                     $cts_buffers \
+    -root_buf                     sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_enable \
+    -sink_clustering_size         $cluster_size \
+    -sink_clustering_max_diameter $cluster_reach \
+    -apply_ndr                    none \
+    -repair_clock_nets
+global_connect
+elapsed "clock tree"
+
+# ----------------------------------------------------------------------------
+# Delay matching
+# ----------------------------------------------------------------------------
+# Registers under each tap, found by walking down through the tree's buffers
+# and the clock gates.
+proc tap_sinks {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+# Mean latency of a tap's registers at the slow corner, as sign-off takes it
+proc tap_latency {name latency} {
+    global tap_net
+    set sum 0.0
+    set count 0
+    foreach pin [tap_sinks $tap_net($name)] {
+        if {[dict exists $latency $pin]} {
+            set sum [expr {$sum + [dict get $latency $pin]}]
+            incr count
+        }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# Each round adds one delay stage in front of every tap that is early by more
+# than the step, then measures again.
+set ::clock_tree_built 1
+read_flow_constraints
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set latency {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict set latency [sta::get_full_name $pin] [dict get $corners slow]
+    }
+    set means {}
+    foreach name $tap_names {
+        set mean [tap_latency $name $latency]
+        if {$mean ne ""} {
+            dict set means $name $mean
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {name mean} $means {
+        puts [format "round %2d %-28s %7.3f ns" $round $name [expr {$mean * 1e9}]]
+        if {$latest - $mean > $balance_step} {
+            set input [[$tap($name) findITerm A] getNet]
+            set stage [new_net ${name}_delay_$round]
+            lassign [$tap($name) getLocation] x y
+            new_buffer $delay_cell ${name}_delay_$round $input $stage \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.72}]
+            [$tap($name) findITerm A] disconnect
+            [$tap($name) findITerm A] connect $stage
+            incr added
+        }
+    }
+    if {!$added} {
+        break
+    }
+}
+global_connect
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+elapsed "delay matching"
+
+# ----------------------------------------------------------------------------
+# Port budgets and timing repair
+# ----------------------------------------------------------------------------
+# Setup is repaired in functional mode, with scan_en and test_mode held at 0
+# as sign-off holds them, because the flow's free test inputs carry shift-mode
+# input delays against the functional period. Hold is repaired with them free,
+# so that shift paths are covered too.
+read_constraints $sdc_func
+estimate_parasitics -placement
+report_clock_skew
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+elapsed "setup repair"
+
+read_flow_constraints
+repair_timing -hold -hold_margin $hold_margin -verbose
+elapsed "hold repair"
+
+detailed_placement
+check_placement -verbose
+global_connect

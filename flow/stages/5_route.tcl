@@ -1,0 +1,95 @@
+# ============================================================================
+# 5_route.tcl: global route, repair, antennas and detailed route
+# ============================================================================
+source flow/dpi_classifier/setup.tcl
+source flow/lib/flow.tcl
+source flow/dpi_classifier/backend.tcl
+
+set_thread_count $threads
+set ::start [clock seconds]
+file mkdir $report_dir
+read_stage $cts_db
+set_dont_use $dont_use_cells
+read_built_constraints
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# Signals on met1 to met4 only. The adjustments keep met1 and met2 free for pin
+# access under the channel logic, and are set here rather than before
+# placement, where the placer would read them as cell inflation.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+pin_access
+global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
+elapsed "global route"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_design.rpt
+
+# Setup in functional mode with the test inputs held, hold with them free,
+# as after the clock tree
+read_constraints $sdc_func
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+read_flow_constraints
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_timing.rpt
+elapsed "repair on global route"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $report_dir/5_antennas_global.rpt
+global_connect
+
+read_constraints $sdc_func
+estimate_parasitics -global_routing
+report_stage 5_global_route_func
+read_flow_constraints
+write_db $stage_dir/5_1_global_route.odb
+elapsed "antennas"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+    -output_drc           $report_dir/5_route_drc.rpt \
+    -drc_report_iter_step 10 \
+    -or_seed              42 \
+    -verbose              1
+elapsed "detailed route"
+
+# Diodes that the detailed route still needs, one round
+if {[check_antennas -report_file $report_dir/5_antennas_route.rpt]} {
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+    global_connect
+    detailed_route \
+        -output_drc $report_dir/5_route_drc.rpt \
+        -or_seed    42 \
+        -verbose    1
+    check_antennas -report_file $report_dir/5_antennas_route.rpt
+    elapsed "antenna round"
+}
+
+write_db $route_db

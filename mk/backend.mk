@@ -1,0 +1,95 @@
+# ============================================================================
+# backend.mk: clock tree, routing, ECO, fill, GDS and views
+# ============================================================================
+
+# The stage scripts take STAGE_DIR for trial runs; make always builds the
+# block's own folder.
+unexport STAGE_DIR
+
+BACKEND        := flow/dpi_classifier/backend.tcl
+KLAYOUT        := klayout -zz
+
+CTS            := $(BLOCK_DIR)/4_cts.odb
+ROUTE          := $(BLOCK_DIR)/5_route.odb
+ECO            := $(BLOCK_DIR)/5_eco.odb
+FINAL          := $(BLOCK_DIR)/6_final.odb
+FINAL_GDS      := $(BLOCK_DIR)/6_final.gds
+VIEWS          := $(BLOCK_DIR)/views/$(BLOCK).lef
+VIEW_CORNERS   := slow fast typ
+CLOCK_CORNERS  := slow fast typ
+REPORTS        := $(BLOCK_DIR)/reports
+
+.PHONY: cts route eco finish gds views clock-reports
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+$(eval $(call content_stamp,cts,$(PLACE) flow/stages/4_cts.tcl flow/dpi_classifier/clock.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,route,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
+$(eval $(call content_stamp,views,$(FINAL) flow/stages/7_views.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+
+# Each stamp hashes the database before it, which must be up to date first.
+$(STAMPS)/cts.sha:    | $(PLACE)
+$(STAMPS)/route.sha:  | $(CTS)
+$(STAMPS)/eco.sha:    | $(ROUTE)
+$(STAMPS)/finish.sha: | $(ECO)
+$(STAMPS)/gds.sha:    | $(FINAL)
+$(STAMPS)/views.sha:  | $(FINAL)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+cts:    $(CTS)
+route:  $(ROUTE)
+eco:    $(ECO)
+finish: $(FINAL) $(FINAL_GDS)
+gds:    $(FINAL_GDS)
+views:  $(VIEWS)
+
+$(CTS): $(STAMPS)/cts.sha
+	$(OPENROAD) -log $(LOGS)/4_cts.log flow/stages/4_cts.tcl
+	$(call clock_reports,4_cts)
+
+$(ROUTE): $(STAMPS)/route.sha
+	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/5_route.tcl
+
+$(ECO): $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(LOGS)/5_eco.log flow/dpi_classifier/eco.tcl
+
+$(FINAL): $(STAMPS)/finish.sha
+	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/6_finish.tcl
+	$(call clock_reports,6_final)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	$(KLAYOUT) -r flow/stages/6_gds.py -rd top=$(BLOCK) \
+	    -rd in_def=$(BLOCK_DIR)/6_final.def -rd out_gds=$@ \
+	    -rd tech_copy=$(BLOCK_DIR)/run/klayout.lyt \
+	    2>&1 | tee $(LOGS)/6_gds.log; exit $${PIPESTATUS[0]}
+
+# One session a corner, so that no model mixes corners
+$(VIEWS): $(STAMPS)/views.sha
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(OPENROAD) -log $(LOGS)/7_views_$$corner.log \
+	        flow/stages/7_views.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Clock measurements
+# ----------------------------------------------------------------------------
+# Latency, skew and slew of the tree at each corner, from a stage database
+define clock_reports
+	@mkdir -p $(REPORTS)
+	for corner in $(CLOCK_CORNERS); do \
+	    CORNER=$$corner CLOCK_DB=$(BLOCK_DIR)/$(1).odb \
+	    REPORT=$(REPORTS)/$(1)_clock_$$corner.rpt \
+	        $(OPENROAD) -log $(LOGS)/$(1)_clock_$$corner.log \
+	        tests/clock_report.tcl || exit 1; \
+	done
+endef
+
+clock-reports: $(CTS) $(FINAL)
+	$(call clock_reports,4_cts)
+	$(call clock_reports,6_final)
