@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/dpi_classifier.toml
 
-.PHONY: all bench ci signoff
+.PHONY: all bench ci signoff handoff picture
 
 all: place
 
@@ -26,3 +26,29 @@ bench:
 # ----------------------------------------------------------------------------
 ci:
 	bash .ci/run
+
+# ----------------------------------------------------------------------------
+# Sign-off of the whole level, from the sources to GDS
+# ----------------------------------------------------------------------------
+# Every part runs even when an earlier one fails, and the target fails at the
+# end if any did. The flow's own checks stand where the sign-off tool has no
+# check: scan shift through every chain, the four-state reset check, the
+# clock reports and the floorplan targets.
+FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
+
+signoff: finish views
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory clock-reports || status=1; \
+	$(MAKE) --no-print-directory ci-floorplan || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views and the layout picture
+# ----------------------------------------------------------------------------
+handoff: finish views
+
+picture: $(FINAL_GDS)
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(FINAL_GDS) -rd out=runs/layout.png -rd width=1000

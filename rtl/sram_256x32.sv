@@ -21,7 +21,7 @@ module sram_256x32 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (read_data),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'h00),
     .dout1  (unused_data)

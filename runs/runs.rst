@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. runs.rst: table of the flow runs of dpi_classifier
+.. ===========================================================================
+
+=========================
+dpi_classifier: Flow Runs
+=========================
+
+Each run below is recorded in a file of its name, except where the table says
+otherwise. Slacks are at the slow corner in functional mode (setup) and at
+the fast corner (hold), with ideal clocks before the clock tree. Area is the
+standard-cell area without the macros.
+
+=============  =======  ==================  ========  ========  =========  ========  =====  ==========
+Run            Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (mm2)
+=============  =======  ==================  ========  ========  =========  ========  =====  ==========
+place-1        (a)      placement           -0.974    -1.046    +0.100     n/a       n/a    0.174
+place-2        da96201  placement           +0.330    0         +0.099     n/a       n/a    0.174
+trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0         0 (c)  not read
+place-3
+=============  =======  ==================  ========  ========  =========  ========  =====  ==========
+
+Notes to the table:
+
+(a) The working tree just before commit da96201.
+
+(b) The antenna round after detailed routing was stopped, so the run has no
+final database. WNS and TNS are from the repair at global route, and every
+violation came from constraints fixed in commit 2470887.
+
+(c) Zero router violations after three iterations, with 135 nets still
+breaking the antenna rules.
+
+(d) The placement and clock tree of run-1, the full flow from a clean build
+at commit 2470887, in which the macros' clk1 pins were tied low. Placed, the
+worst clk slack was +0.843 ns and hold +0.076 ns; after the tree, the worst
+clk slack was +0.304 ns and hold +0.150 ns, with a clk skew of 0.747 ns at
+the slow corner. The tie of clk1 left eight unclocked macro clock pins, which
+check_setup reports, so it was undone in the next commit; the rest of run-1
+goes on from this database.
