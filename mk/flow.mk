@@ -113,5 +113,8 @@ test-floorplan-check: $(PLACE)
 	        > $(LOGS)/test_floorplan_check.out 2>&1; then \
 	    echo "test-floorplan-check: the bad database passed"; exit 1; \
 	fi
-	grep -c '^FAIL' $(LOGS)/test_floorplan_check.out
+	grep -E '^FAIL +macro/u_rule_b1_lo' $(LOGS)/test_floorplan_check.out
+	grep -E '^FAIL +pins_inside .*s_axis_tuser\[8\]' $(LOGS)/test_floorplan_check.out
+	grep -E '^FAIL +south_edge' $(LOGS)/test_floorplan_check.out
+	grep -E '^FAIL +soft_blockages' $(LOGS)/test_floorplan_check.out
 	@echo "test-floorplan-check: failed as expected"

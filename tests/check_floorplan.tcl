@@ -198,6 +198,7 @@ set pin_sides {
 }
 
 set misplaced {}
+set outside {}
 set south 0
 set signal_pins 0
 set top_signal_layer [lindex $signal_layers end]
@@ -224,6 +225,10 @@ foreach bterm [$block getBTerms] {
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    if {[um $block [$box xMin]] < $die_lx || [um $block [$box yMin]] < $die_ly
+        || [um $block [$box xMax]] > $die_ux || [um $block [$box yMax]] > $die_uy} {
+        lappend outside $name
+    }
     if {$side ne $wanted} {
         lappend misplaced "$name on $side, wanted [expr {$wanted eq "" ? "none" : $wanted}]"
     } elseif {$wanted eq "north" && [um $block [$box xMax]] >= $ahb_pin_limit} {
@@ -235,6 +240,7 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $misplaced]}] \
     "$signal_pins pins, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
 verdict south_edge [expr {$south == 0}] "$south pins"
+verdict pins_inside [expr {![llength $outside]}] "[llength $outside] pins outside the die [lrange $outside 0 4]"
 
 # ----------------------------------------------------------------------------
 # Layers

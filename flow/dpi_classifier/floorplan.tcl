@@ -231,7 +231,7 @@ set channel_mid [expr {($channel_ly + $channel_uy) / 2}]
 # West edge: test pins south, clock and reset at the channel, stream north
 place_pin_row {scan_in* scan_en test_mode scan_out[7]}   west  20 220
 place_pin_row {clk rst_n}                                  west  [expr {$channel_mid - 10}] [expr {$channel_mid + 10}]
-place_pin_row {s_axis_*}                                   west  [expr {$channel_mid + 30}] 1075
+place_pin_row {s_axis_*}                                   west  [expr {$channel_mid + 30}] [expr {[lindex $die_area 3] - 20}]
 
 # East edge: the verdict link beside the channel, and each core chain's scan
 # output at the height of its band of flops (see scan.tcl), so that every

@@ -31,6 +31,18 @@ foreach {name x y} [list ahb_hwdata\[0\] 1500.0 [expr {[[$block getDieArea] yMax
     $bpin setPlacementStatus PLACED
 }
 
+# A west stream pin moved above the top edge of the die
+set bterm [$block findBTerm s_axis_tuser\[8\]]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set width [expr {[$box xMax] - [$box xMin]}]
+set top [[$block getDieArea] yMax]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer 0 [expr {$top + 190}] $width [expr {$top + 490}]
+$bpin setPlacementStatus PLACED
+
 # A broken chain: the hundredth scan flop loses its scan input
 set scan_flops {}
 foreach inst [$block getInsts] {
