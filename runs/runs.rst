@@ -18,6 +18,7 @@ place-1        (a)      placement           -0.974    -1.046    +0.100     n/a  
 place-2        da96201  placement           +0.330    0         +0.099     n/a       n/a    0.174
 trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0         0 (c)  not read
 place-3
+run-1
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -38,3 +39,6 @@ clk slack was +0.304 ns and hold +0.150 ns, with a clk skew of 0.747 ns at
 the slow corner. The tie of clk1 left eight unclocked macro clock pins, which
 check_setup reports, so it was undone in the next commit; the rest of run-1
 goes on from this database.
+
+(e) Stopped at global route on a pin outside the die (GRT-0209); the
+slacks are those of its clock tree, as for place-3.

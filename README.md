@@ -19,6 +19,13 @@ through placement are complete and pass CI. The full flow to GDS and the
 whole sign-off run have not yet reached a verdict; the open items are listed
 in `signoff/pending` and in the table below.
 
+**RTL freeze** is declared at commit d487102. The outline was fixed there from
+the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
+of macros at 46%): die 3,624 by 1,047.2 um (3.795 mm2), core 3,603.64 by
+1,025.44 um (3.695 mm2), derived in `doc/plan.rst`, section 7.1. From then on
+an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+
 ## Targets and results
 
 Each figure names the run that produced it. Runs are recorded in `runs/`.
