@@ -19,6 +19,7 @@ place-2        da96201  placement           +0.330    0         +0.099     n/a  
 trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0         0 (c)  not read
 place-3
 run-1
+run-2
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -42,3 +43,6 @@ goes on from this database.
 
 (e) Stopped at global route on a pin outside the die (GRT-0209); the
 slacks are those of its clock tree, as for place-3.
+
+(f) Stopped at global route with 42 overflows in the session channel; the
+slacks are those of its clock tree.

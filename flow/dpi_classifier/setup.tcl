@@ -92,7 +92,10 @@ set grid_layers   {met4 met5}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.60
+# 0.50 and not 0.60: at 0.60 the placer packed the tracker, window and
+# contexts into the session channel, which overflowed 42 times at global
+# route (run-2).
+set place_density 0.50
 set scan_chains_clk  7
 set scan_chains_hclk 1
 set setup_target_ns  -0.67
