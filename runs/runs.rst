@@ -20,6 +20,7 @@ trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0    
 place-3
 run-1
 run-2
+run-3
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -46,3 +47,8 @@ slacks are those of its clock tree, as for place-3.
 
 (f) Stopped at global route with 42 overflows in the session channel; the
 slacks are those of its clock tree.
+
+(g) In progress at the time of this record: global route with no overflow,
+setup repaired at global route (worst endpoint +0.039 ns in the repair's
+last iteration; its TNS column was not read as a final figure), hold of the
+clock tree.

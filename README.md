@@ -15,9 +15,10 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 The picture is the placed database of run place-3, commit 2470887 (supply straps left out).
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are complete and pass CI. The full flow to GDS and the
-whole sign-off run have not yet reached a verdict; the open items are listed
-in `signoff/pending` and in the table below.
+through placement are complete and pass CI. The full flow has reached
+detailed routing (run-3); no GDS of the full design and no whole sign-off run
+exist yet, and the open items are listed in `signoff/pending` and in the
+table below.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -35,7 +36,9 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV | 13.33 ns, 0.4 ns uncertainty | placed, ideal clocks: worst slack +0.330 ns, TNS 0 | place-2, da96201 |
 | Fabric clock | 20 ns, 0.6 ns uncertainty | placed: met (hclk crossing +1.50 ns, hresetn recovery +6.38 ns) | place-2, da96201 |
 | Hold at ss and ff | 50 ps uncertainty | placed: +0.099 ns at ff | place-2, da96201 |
-| Routed setup and hold | no negative slack | not measured on a routed layout | open |
+| Setup after the clock tree | no negative slack | worst clk slack +0.984 ns, hold +0.150 ns | run-2, 757905f |
+| Global route | no overflow | 0 overflow, 2.13 m of wire; setup repaired to +0.039 ns at the worst endpoint | run-3, 45838c8 |
+| Routed setup and hold, extracted | no negative slack | not measured | open |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
 | Throughput | at most 6.0 cycles per verdict | 5.995 (RTL) | bench +test=workload, 81a507d |
@@ -47,7 +50,8 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Gate-level bench on the final netlist | every run passes | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
-The SRAM has a typical Liberty view only, so every timing figure that
+The layout is flat, one hardened level, so flat timing across a hierarchy
+does not apply. The SRAM has a typical Liberty view only, so every timing figure that
 includes a macro path is an estimate (10% derate on the macro).
 
 ## Using the repository
@@ -82,11 +86,13 @@ committed files.
 
 ## Open items and known weaknesses
 
-- The full flow and the whole sign-off run have not yet produced a verdict.
-- At the typical corner, 29 clock nets exceeded the 150 ps clock-pin slew in
-  trial-route-1.
-- The placer puts 98% of the cells west of x = 2,000 um instead of in the
-  plan's regions (place-2).
+- The full flow has not yet produced a final database or GDS, and the whole
+  sign-off run has not been made.
+- At the typical corner the clock-pin slew exceeds 150 ps: the SRAMs' clk1
+  pins reach 0.460 ns and register clock pins 0.197 ns (run-2).
+- The placer follows the netlist, not the plan's regions: in place-2, 98% of
+  the cells lay west of x = 2,000 um. Run-3 routes globally without overflow
+  at a density of 0.50, but region guides by module are not written.
 - The cell count is about half the planned 35,000 at the top of the WALKS
   range, because a context is smaller than the estimate assumed.
 - One mutant survives the bench: the bridge's capture enable stuck at one.
