@@ -49,8 +49,30 @@ revealed were on the rule macros' chip selects and address pins, which the
 wire parasitics of the route lengthen across the rule cluster; repair sized
 and buffered 30 gates to clear them.
 
-3 Open
+3 Detailed route
+================
+
+Detailed routing took 2,601 s on 8 threads and converged to no violation in
+its iterations (17,992, 8,136, 7,056, then 4 and 0). The antenna check after
+it found nets that break the rule, and the antenna round with its reroute was
+still running when this record was written.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17992.
+   [INFO DRT-0199]   Number of violations = 8136.
+   [INFO DRT-0199]   Number of violations = 7056.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   elapsed 2601 s: detailed route
+   [INFO ANT-0002] Found 137 net violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+
+4 Open
 ======
 
-Detailed routing, the antenna round after it, the ECO, fill, GDS and the
-sign-off run follow from this database.
+The antenna round, the ECO, fill, GDS and the sign-off run follow from this
+database. 137 antenna nets after a full detailed route, and a second reroute
+to repair them, repeat what trial-route-1 showed: repair at global route
+leaves nets that only the routed wires reveal, and stronger repair there
+(more iterations or a larger ratio margin) is the next change.

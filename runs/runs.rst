@@ -17,10 +17,10 @@ Run            Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overf
 place-1        (a)      placement           -0.974    -1.046    +0.100     n/a       n/a    0.174
 place-2        da96201  placement           +0.330    0         +0.099     n/a       n/a    0.174
 trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0         0 (c)  not read
-place-3
-run-1
-run-2
-run-3
+place-3        2470887  clock tree (d)      +0.304    0         +0.150     n/a       n/a    0.174
+run-1          2470887  global route (e)    +0.304    0         +0.150     n/a       n/a    0.174
+run-2          757905f  global route (f)    +0.984    0         +0.150     42        n/a    0.174
+run-3          45838c8  detailed route (g)  +0.039    n/a       +0.150     0         0 (g)  0.174
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -48,7 +48,8 @@ slacks are those of its clock tree, as for place-3.
 (f) Stopped at global route with 42 overflows in the session channel; the
 slacks are those of its clock tree.
 
-(g) In progress at the time of this record: global route with no overflow,
-setup repaired at global route (worst endpoint +0.039 ns in the repair's
-last iteration; its TNS column was not read as a final figure), hold of the
-clock tree.
+(g) Global route with no overflow, setup repaired at global route (worst
+endpoint +0.039 ns in the repair's last iteration; its TNS column was not
+read as a final figure), hold of the clock tree. Detailed routing ended with
+0 router violations and 137 antenna nets, whose repair round was running at
+the time of this record.
