@@ -68,11 +68,28 @@ still running when this record was written.
    [INFO ANT-0002] Found 137 net violations.
    [WARNING GRT-0243] Unable to repair antennas on net with diodes.
 
-4 Open
+4 Antenna round and timing
+==========================
+
+The antenna round rerouted the repaired nets to 0 router violations and left
+4 antenna nets, and the route stage ended after 3,326 s. The report after
+repair at global route gives WNS -0.154 ns, TNS -0.324 ns and hold +0.133 ns.
+Its worst clk path runs through the walk loop's bank select to the chip
+select of u_rule_b1_lo (-0.102 ns), where the rule macros' clock arrives
+through the full trunk.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 4 net violations.
+   elapsed 3326 s: antenna round
+   u_rule_table.u_rule_b1_lo.u_macro/csb0 (sky130_sram_1kbyte_1rw1r_32x256_8)
+                                    -0.102   slack (VIOLATED)
+
+5 Open
 ======
 
-The antenna round, the ECO, fill, GDS and the sign-off run follow from this
-database. 137 antenna nets after a full detailed route, and a second reroute
+The ECO, fill, GDS and the sign-off run follow from 5_route.odb. 137 antenna nets after a full detailed route, and a second reroute
 to repair them, repeat what trial-route-1 showed: repair at global route
 leaves nets that only the routed wires reveal, and stronger repair there
 (more iterations or a larger ratio margin) is the next change.

@@ -20,7 +20,7 @@ trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0    
 place-3        2470887  clock tree (d)      +0.304    0         +0.150     n/a       n/a    0.174
 run-1          2470887  global route (e)    +0.304    0         +0.150     n/a       n/a    0.174
 run-2          757905f  global route (f)    +0.984    0         +0.150     42        n/a    0.174
-run-3          45838c8  detailed route (g)  +0.039    n/a       +0.150     0         0 (g)  0.174
+run-3          45838c8  route (g)           -0.154    -0.324    +0.133     0         0 (g)  0.174
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -48,8 +48,8 @@ slacks are those of its clock tree, as for place-3.
 (f) Stopped at global route with 42 overflows in the session channel; the
 slacks are those of its clock tree.
 
-(g) Global route with no overflow, setup repaired at global route (worst
-endpoint +0.039 ns in the repair's last iteration; its TNS column was not
-read as a final figure), hold of the clock tree. Detailed routing ended with
-0 router violations and 137 antenna nets, whose repair round was running at
-the time of this record.
+(g) Slacks from the report after repair at global route (estimated
+parasitics); the worst clk path ends on u_rule_b1_lo csb0, in the walk loop,
+at -0.102 ns. Detailed routing ended with 0 router violations and 137
+antenna nets; the antenna round rerouted them to 0 router violations and 4
+antenna nets (3,326 s for the stage). No ECO, fill or GDS yet.

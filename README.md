@@ -16,7 +16,7 @@ The picture is the placed database of run place-3, commit 2470887 (supply straps
 
 **Status: not signed off.** The RTL, testbench, constraints and the flow
 through placement are complete and pass CI. The full flow has routed the
-design with no router violation (run-3) and was in its antenna round; no GDS of the full design and no whole sign-off run
+design with no router violation and 4 antenna nets (run-3); no GDS of the full design and no whole sign-off run
 exist yet, and the open items are listed in `signoff/pending` and in the
 table below.
 
@@ -37,8 +37,8 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | Fabric clock | 20 ns, 0.6 ns uncertainty | placed: met (hclk crossing +1.50 ns, hresetn recovery +6.38 ns) | place-2, da96201 |
 | Hold at ss and ff | 50 ps uncertainty | placed: +0.099 ns at ff | place-2, da96201 |
 | Setup after the clock tree | no negative slack | worst clk slack +0.984 ns, hold +0.150 ns | run-2, 757905f |
-| Global route | no overflow | 0 overflow, 2.13 m of wire; setup repaired to +0.039 ns at the worst endpoint | run-3, 45838c8 |
-| Detailed route | no violation | 0 router violations after 5 iterations (2,601 s); 137 antenna nets left for the antenna round | run-3, 45838c8 |
+| Global route | no overflow | 0 overflow, 2.13 m of wire; after repair WNS -0.154 ns, TNS -0.324 ns, hold +0.133 ns | run-3, 45838c8 |
+| Detailed route | no violation | 0 router violations; 137 antenna nets, 4 after the antenna round | run-3, 45838c8 |
 | Routed setup and hold, extracted | no negative slack | not measured | open |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
@@ -49,7 +49,7 @@ Each figure names the run that produced it. Runs are recorded in `runs/`.
 | AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL) | bench +test=tree_load, 81a507d |
 | Function checks | lock, design, bench, coverage, mutants | PASS | signoff --only, 81a507d |
 | Gate-level bench on the final netlist | every run passes | not run | open |
-| DRC, LVS, antennas | clean | not run on a GDS; 137 antenna nets after detailed route | run-3, open |
+| DRC, LVS, antennas | clean | not run on a GDS; 4 antenna nets after the antenna round | run-3, open |
 
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing figure that
