@@ -33,6 +33,8 @@ set rcx_rules(typ)  $rcx_dir/rules.openrcx.sky130A.nom.calibre
 # Timing repair
 # ----------------------------------------------------------------------------
 set setup_margin  0.05
+set slew_margin   20
+set cap_margin    20
 set hold_margin   0.15
 set diode_cell    sky130_fd_sc_hd__diode_2
 set fill_cells    {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -49,19 +51,18 @@ proc read_built_constraints {} {
 
 # Parasitics from the routed wires, one extraction a corner. The database
 # must be written before this, because extraction drops the router's patches.
-proc extract_corners {spef_dir} {
-    global rcx_rules corners
-    file mkdir $spef_dir
-    foreach corner $corners {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rcx_rules($corner)
-        write_spef $spef_dir/$corner.spef
+# SPEF of a written database at each corner, from a child session
+# (extract.tcl), then read into this one
+proc extract_corners {database spef_dir} {
+    global threads
+    set command [list env EXTRACT_DB=$database EXTRACT_DIR=$spef_dir THREADS=$threads \
+        openroad -exit -no_init -threads $threads -log $spef_dir.log flow/dpi_classifier/extract.tcl]
+    if {[catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+        error "extraction of $database failed: $message (see $spef_dir.log)"
     }
     read_corner_spefs $spef_dir
 }
 
-# An SDC read after the parasitics times the port loads wrongly until they
-# are read again, so every change of constraints is followed by this.
 proc read_corner_spefs {spef_dir} {
     global corners
     foreach corner $corners {
@@ -71,4 +72,23 @@ proc read_corner_spefs {spef_dir} {
 
 proc elapsed {step} {
     puts "elapsed [expr {[clock seconds] - $::start}] s: $step"
+}
+
+# Antenna repair after detailed routing: a round of diodes and a detailed
+# route, until no net breaks the rule or three rounds have run
+proc antenna_rounds {antenna_report drc_report} {
+    global diode_cell
+    for {set round 0} {$round < 3} {incr round} {
+        set nets [check_antennas -report_file $antenna_report]
+        puts "antenna round $round: $nets nets"
+        if {!$nets} {
+            return 0
+        }
+        repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+        global_connect
+        detailed_route -output_drc $drc_report -or_seed 42 -verbose 1
+    }
+    set nets [check_antennas -report_file $antenna_report]
+    puts "antenna rounds: $nets nets left"
+    return $nets
 }

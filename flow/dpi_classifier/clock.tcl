@@ -14,7 +14,6 @@ set dbu   [$block getDefUnits]
 # which a clkbuf_16 drives inside the slew limit at the slow corner.
 set trunk_cell     sky130_fd_sc_hd__clkbuf_16
 set tap_cell       sky130_fd_sc_hd__clkbuf_16
-set delay_cell     sky130_fd_sc_hd__clkbuf_8
 set gate_pattern   {sky130_fd_sc_hd__sdlclkp_*}
 set regions        {west session context rule east}
 set root_x         30.0
@@ -22,11 +21,6 @@ set root_x         30.0
 set cts_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cluster_size   10
 set cluster_reach  30
-
-# A tap earlier than the latest by more than this gets one more delay stage
-# (a stage is about 0.2 ns at the slow corner).
-set balance_step   0.12e-9
-set balance_rounds 12
 
 # The channel lies between the tops of the south macros and the bottoms of
 # the north macros.
@@ -46,9 +40,12 @@ proc um {value} {
     return [expr {round($value * $dbu)}]
 }
 
+# A net takes its driver's name with "_net" appended: a netlist may not give
+# a net and an instance one name (the signoff netlist reader stopped on
+# clk_tap_context_registers in run-3), and SPEF readers confuse them.
 proc new_net {name} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -66,9 +63,11 @@ proc new_buffer {master_name name input output x y} {
 # ----------------------------------------------------------------------------
 # Sinks by region
 # ----------------------------------------------------------------------------
-# Every load of the clk port is a register, an SRAM clk0 pin or a clock gate.
-# Each region gets a tap for its registers and macros, and another for its
-# clock gates, so that the gated branches can start earlier and be matched.
+# Every load of the clk port is a register, an SRAM clock pin or a clock
+# gate. Each region gets a tap for its registers, one for its clock gates and
+# one for its SRAM clock pins, so that each can be matched on its own: in
+# run-3 the SRAMs shared the register taps, sat fewer tree levels down and
+# were clocked 0.8 ns before the registers' mean at the slow corner.
 set clock_net [[$block findBTerm clk] getNet]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -84,7 +83,13 @@ foreach iterm [$clock_net getITerms] {
     if {$found eq ""} {
         error "clock sink [$inst getName] at x $x lies in no region"
     }
-    set kind [expr {[string match $gate_pattern [[$inst getMaster] getName]] ? "gates" : "registers"}]
+    if {[[$inst getMaster] isBlock]} {
+        set kind macros
+    } elseif {[string match $gate_pattern [[$inst getMaster] getName]]} {
+        set kind gates
+    } else {
+        set kind registers
+    }
     lappend sinks($found,$kind) $iterm
 }
 
@@ -98,7 +103,7 @@ new_buffer $trunk_cell clk_trunk_root $clock_net $root_net $root_x $trunk_y
 set trunk_net $root_net
 set tap_names {}
 foreach region $regions {
-    set kinds [lmap kind {registers gates} {
+    set kinds [lmap kind {registers gates macros} {
         expr {[info exists sinks($region,$kind)] ? $kind : [continue]}
     }]
     if {![llength $kinds]} {
@@ -189,80 +194,12 @@ elapsed "clock tree"
 # ----------------------------------------------------------------------------
 # Delay matching
 # ----------------------------------------------------------------------------
-# Registers under each tap, found by walking down through the tree's buffers
-# and the clock gates.
-proc tap_sinks {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set output [$inst findITerm X]
-            if {$output eq "NULL"} {
-                set output [$inst findITerm GCLK]
-            }
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            } else {
-                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $found
-}
-
-# Mean latency of a tap's registers at the slow corner, as sign-off takes it
-proc tap_latency {name latency} {
-    global tap_net
-    set sum 0.0
-    set count 0
-    foreach pin [tap_sinks $tap_net($name)] {
-        if {[dict exists $latency $pin]} {
-            set sum [expr {$sum + [dict get $latency $pin]}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
-# Each round adds one delay stage in front of every tap that is early by more
-# than the step, then measures again.
+# Stages in front of the early taps, on the placement estimate (balance.tcl);
+# they are matched again at global route.
 set ::clock_tree_built 1
 read_flow_constraints
-for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set latency {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-        dict set latency [sta::get_full_name $pin] [dict get $corners slow]
-    }
-    set means {}
-    foreach name $tap_names {
-        set mean [tap_latency $name $latency]
-        if {$mean ne ""} {
-            dict set means $name $mean
-        }
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set added 0
-    dict for {name mean} $means {
-        puts [format "round %2d %-28s %7.3f ns" $round $name [expr {$mean * 1e9}]]
-        if {$latest - $mean > $balance_step} {
-            set input [[$tap($name) findITerm A] getNet]
-            set stage [new_net ${name}_delay_$round]
-            lassign [$tap($name) getLocation] x y
-            new_buffer $delay_cell ${name}_delay_$round $input $stage \
-                [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.72}]
-            [$tap($name) findITerm A] disconnect
-            [$tap($name) findITerm A] connect $stage
-            incr added
-        }
-    }
-    if {!$added} {
-        break
-    }
-}
+source flow/dpi_classifier/balance.tcl
+balance_taps cts 0 {estimate_parasitics -placement}
 global_connect
 
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -19,24 +19,24 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Violations on extracted parasitics
 # ----------------------------------------------------------------------------
-extract_corners $stage_dir/eco_spef
+extract_corners $route_db $stage_dir/eco_spef_before
 
 # Setup, slew and capacitance in functional mode with the test inputs held,
 # hold with them free, as in the stages before
-proc violations {} {
-    global sdc_func stage_dir
+proc violations {spef_dir} {
+    global sdc_func
     read_constraints $sdc_func
-    read_corner_spefs $stage_dir/eco_spef
+    read_corner_spefs $spef_dir
     set setup [sta::worst_slack_cmd max]
     set slew  [sta::max_slew_violation_count]
     set cap   [sta::max_capacitance_violation_count]
     read_flow_constraints
-    read_corner_spefs $stage_dir/eco_spef
+    read_corner_spefs $spef_dir
     set hold  [sta::worst_slack_cmd min]
     return [list setup $setup hold $hold slew $slew cap $cap]
 }
 
-set before [violations]
+set before [violations $stage_dir/eco_spef_before]
 puts "before: $before"
 set stream [open $report_dir/5_eco.rpt w]
 puts $stream [format "%-8s %10s %10s %6s %6s" round setup_ns hold_ns slew cap]
@@ -47,46 +47,70 @@ puts $stream [format "%-8s %10.3f %10.3f %6d %6d" before \
 set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
                  && [dict get $before slew] == 0 && [dict get $before cap] == 0}]
 
+# ECO_REPAIR=0 passes the routed database through unchanged, with the
+# violations above on record, for a first pass to the final database.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 # Only new and resized cells may move, so every other instance is locked
-# around legalization. The nets of every touched instance lose their wires,
-# and the detailed route then routes just those.
-if {!$clean} {
+# around legalization. Every net whose pins changed (buffers added or removed,
+# pins swapped) or whose cells were resized or moved loses its wires, and the
+# detailed route then routes just those. A wire left on a net whose pin moved
+# ends off the pin, which the router rejects (DRT-1010).
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]]
+}
+
+if {!$clean && $repair} {
     set snapshot {}
     foreach inst [$block getInsts] {
         dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    set net_snapshot {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set net_snapshot [$net getName] [net_pins $net]
+    }
 
     global_route -start_incremental
     read_constraints $sdc_func
-    read_corner_spefs $stage_dir/eco_spef
+    read_corner_spefs $stage_dir/eco_spef_before
     repair_design
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
     read_flow_constraints
-    read_corner_spefs $stage_dir/eco_spef
+    read_corner_spefs $stage_dir/eco_spef_before
     repair_timing -hold -hold_margin 0.05 -verbose
 
-    set touched {}
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $snapshot $name]
             && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
+            set status [$inst getPlacementStatus]
+            if {$status ni {LOCKED FIRM COVER}} {
                 $inst setPlacementStatus LOCKED
-                lappend locked $inst
+                lappend locked [list $inst $status]
             }
-        } else {
-            lappend touched $inst
         }
     }
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach entry $locked {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
     }
 
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]
+            || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend touched $inst
+        }
+    }
     set nets {}
     foreach inst $touched {
         foreach iterm [$inst getITerms] {
@@ -96,32 +120,36 @@ if {!$clean} {
             }
         }
     }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $net_snapshot $name] || [dict get $net_snapshot $name] ne [net_pins $net]} {
+            dict set nets $name $net
+        }
+    }
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $touched] new or resized cells, [dict size $nets] nets rerouted"
+    puts "eco: [llength $touched] new, resized or moved cells, [dict size $nets] nets rerouted"
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
     detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
-    if {[check_antennas -report_file $report_dir/5_eco_antennas.rpt]} {
-        repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-        global_connect
-        detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
-    }
+    antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
     elapsed "eco route"
 
     write_db $eco_db
-    extract_corners $stage_dir/eco_spef
-    set after [violations]
+    extract_corners $eco_db $stage_dir/eco_spef_after
+    set after [violations $stage_dir/eco_spef_after]
     puts $stream [format "%-8s %10.3f %10.3f %6d %6d" after \
         [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
         [dict get $after slew] [dict get $after cap]]
 } else {
-    puts $stream "no violations, database unchanged"
+    puts $stream [expr {$clean ? "no violations, database unchanged"
+                       : "repair not run (ECO_REPAIR=0), database unchanged"}]
     write_db $eco_db
 }
 close $stream

@@ -34,10 +34,22 @@ global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
 elapsed "global route"
 
 # ----------------------------------------------------------------------------
+# Clock taps matched again on routed wires
+# ----------------------------------------------------------------------------
+source flow/dpi_classifier/balance.tcl
+global_route -start_incremental
+balance_taps grt 1 {estimate_parasitics -global_routing}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_clock.rpt
+elapsed "clock taps"
+
+# ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+# With margins: on run-3's extracted wires, 823 pins broke the 0.75 ns slew
+# limit and 9 SRAM outputs their capacitance limit after a clean repair here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_design.rpt
@@ -80,16 +92,9 @@ detailed_route \
     -verbose              1
 elapsed "detailed route"
 
-# Diodes that the detailed route still needs, one round
-if {[check_antennas -report_file $report_dir/5_antennas_route.rpt]} {
-    repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-    global_connect
-    detailed_route \
-        -output_drc $report_dir/5_route_drc.rpt \
-        -or_seed    42 \
-        -verbose    1
-    check_antennas -report_file $report_dir/5_antennas_route.rpt
-    elapsed "antenna round"
-}
+# Diodes that the detailed route still needs: rerouted long nets can break
+# the rule again (run-3 left 4 nets after one round), so up to three rounds
+antenna_rounds $report_dir/5_antennas_route.rpt $report_dir/5_route_drc.rpt
+elapsed "antenna rounds"
 
 write_db $route_db

@@ -67,7 +67,7 @@ write_verilog -remove_cells $physical $final_netlist
 # ----------------------------------------------------------------------------
 # Extracted timing in each mode
 # ----------------------------------------------------------------------------
-extract_corners $stage_dir/spef
+extract_corners $final_db $stage_dir/spef
 read_constraints $sdc_func
 read_corner_spefs $stage_dir/spef
 report_stage 6_final_func
