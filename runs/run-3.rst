@@ -86,10 +86,69 @@ through the full trunk.
    u_rule_table.u_rule_b1_lo.u_macro/csb0 (sky130_sram_1kbyte_1rw1r_32x256_8)
                                     -0.102   slack (VIOLATED)
 
-5 Open
+5 ECO, finish and sign-off
+=========================
+
+The ECO stage stopped twice in its detailed route on diagonal wires that
+the router read back (DRT-1010 on 31 nets, all with extended path ends at
+pin edges), and a third attempt, with those nets' wires removed, ran to
+260,707 router violations and was stopped. The cause was found later: the
+stage extracted parasitics in the same session, and extract_parasitics
+rewrites the wires it reads. The finish was then made with the ECO's repair
+switched off (ECO_REPAIR=0, commit bff7aa1's parent), so the final database
+is the routed one, with fill, and its GDS was written.
+
+.. code-block:: text
+
+   before: setup -1.161 ns, hold -0.039 ns, 823 slew and 9 capacitance pins
+   PASS  unrouted_nets  0
+   FAIL  antenna_nets   4
+   PASS  grid_VDD       0
+   PASS  grid_VSS       0
+   wrote build/dpi_classifier/6_final.gds, 321 cells, 0 errors
+
+signoff run (full, 11 cores, 1,470 s) on that database:
+
+.. code-block:: text
+
+   ERROR rtl, structure, crossings, equiv, power, ir: yosys stopped on the
+         final netlist: cell clk_tap_context_registers has the name of a net
+   FAIL  antenna     4 nets (net8508 on met4 at an SRAM addr0, ratio 7091 of 6112)
+   FAIL  parasitics  13 nets with partial parasitics (the same 22 names)
+   FAIL  electrical  slew: 823 pins over 0.75 ns at ss, worst 1.697 ns;
+                     capacitance: 9 SRAM dout0 pins over 27.56 fF
+   OPEN  slack       setup/func/ss -1.161 ns, compare_node[8] to
+                     u_rule_b0_hi addr0, 26 of 7,777 endpoints; hold passes
+   OPEN  clocks      port registers 0.810 ns from the mean at ss (limit 0.5);
+                     typical clock-pin slew 187 ps at ahb_hrdata[30] (12 pins)
+   FAIL  routing     559 met3 minimum-area markers
+   OPEN  drc         m3.6 (min. met3 area) 559; no other rule
+   PASS  lvs         (the pending row for lvs has nothing to hold)
+   PASS  lock, design, size, grid, macros, placement, bench, coverage,
+         corners, constrained, exceptions, sdc, mutants, goals
+   SIGNOFF FAIL
+
+6 Diagnosis
+===========
+
+* The clock tree script gave its new nets the names of their buffers; a
+  netlist may not. Every check that reads the final netlist stopped there.
+* The 559 met3 markers are the router's patches, dropped by the extraction
+  that ran in the ECO session before the database was written.
+* The SRAM clock pins shared the register taps but sat fewer levels down:
+  at ss their mean arrival was 1.542 ns against 2.327 ns for the registers,
+  which cost the walk loop 0.8 ns of its 1.161 ns miss.
+* The taps were matched on the placement estimate, which put the latency at
+  3.6 ns against 2.3 ns routed and overstated the eastern taps most; routed,
+  the western registers, which got five delay stages, came 0.48 ns after the
+  session cluster, and the port registers 0.81 ns from the mean.
+* The delay matching keyed the timer's escaped pin names against database
+  names, so registers with brackets in their names were not counted, and the
+  rule tap was never matched.
+* Repair at global route met the slew and capacitance limits on its own
+  estimate, but 823 pins broke the slew limit on extracted wires.
+
+7 Open
 ======
 
-The ECO, fill, GDS and the sign-off run follow from 5_route.odb. 137 antenna nets after a full detailed route, and a second reroute
-to repair them, repeat what trial-route-1 showed: repair at global route
-leaves nets that only the routed wires reveal, and stronger repair there
-(more iterations or a larger ratio margin) is the next change.
+All of the above went into run-4 (commit bff7aa1 and its successors).

@@ -6,11 +6,12 @@
 # slow corner, of the clock pins below it (registers through the tree and the
 # gates, or SRAM pins). Taps are matched by delay stages in front of them.
 #
-# At the clock tree the estimate can only add stages, to the latest tap. At
-# global route the stages are matched again on routed wires, where a stage
-# may also come out: run-3's taps, matched on the placement estimate, came
-# out of routing up to 0.48 ns apart at the slow corner, and the port
-# registers 0.81 ns from the mean.
+# The estimate can only add stages, up to the latest tap. Matching again at
+# global route, with stages also taken out, was tried and dropped: the
+# resizer's insert_buffer stopped with a floating-point exception inside an
+# incremental route, and stages made by odb calls left the estimate
+# inconsistent (EST-0104). The routed spread is measured by the clock
+# reports of the final database.
 
 set balance_cell   sky130_fd_sc_hd__clkbuf_8
 set balance_step   0.12e-9
@@ -92,79 +93,71 @@ proc balance_stages {tap} {
     }
 }
 
+# Stages go in through the resizer's insert_buffer, which keeps the timer's
+# netlist and parasitics in step.
 proc balance_add {tap tag} {
     global balance_cell
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
-    set index 0
-    while {[$block findInst "[$tap getName]_delay_${tag}_$index"] ne "NULL"} {
-        incr index
-    }
-    set name  "[$tap getName]_delay_${tag}_$index"
-    set input [[$tap findITerm A] getNet]
-    set stage [odb::dbNet_create $block ${name}_net]
-    $stage setSigType CLOCK
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $balance_cell] $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $stage
+    set name  [$tap getName]
     lassign [$tap getLocation] x y
-    $inst setLocation $x [expr {$y - round(2.72 * $dbu)}]
-    $inst setPlacementStatus PLACED
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $stage
+    insert_buffer -buffer_cell $balance_cell -load_pins [list $name/A] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2.72}]] \
+        -buffer_name ${name}_delay_$tag -net_name ${name}_delay_${tag}_net
+    [[$tap findITerm A] getNet] setSigType CLOCK
 }
 
-proc balance_remove {tap} {
-    set stage  [lindex [balance_stages $tap] 0]
-    set output [[$stage findITerm X] getNet]
-    set input  [[$stage findITerm A] getNet]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $input
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
+# Means of the taps at the slow corner, and the delay of each tap's stages
+proc balance_measure {taps} {
+    set latency [balance_latencies]
+    set means {}
+    foreach tap $taps {
+        set sum 0.0
+        set count 0
+        foreach pin [balance_sinks [[$tap findITerm X] getNet]] {
+            if {[dict exists $latency $pin]} {
+                set sum [expr {$sum + [dict get $latency $pin]}]
+                incr count
+            }
+        }
+        if {!$count} {
+            error "clock tap [$tap getName] has no timed sink"
+        }
+        set delays {}
+        foreach stage [balance_stages $tap] {
+            set times {}
+            foreach port {A X} {
+                set pin [get_pins [$stage getName]/$port]
+                set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+                lappend times [dict get $arrival clk slow]
+            }
+            lappend delays [expr {[lindex $times 1] - [lindex $times 0]}]
+        }
+        dict set means $tap [list [expr {$sum / $count}] $delays]
+    }
+    return $means
 }
 
-# One round after another until every tap is within the step of the floor:
-# the latest tap, or with removal the latest tap that has no stage left.
-# estimate is the command that brings the parasitics up to date.
-proc balance_taps {tag allow_remove estimate} {
+# At the clock tree: rounds on the placement estimate, each adding a stage in
+# front of every tap that is earlier than the first round's latest tap by
+# more than the step.
+proc balance_taps_add {tag} {
     global balance_step balance_rounds
     set taps [balance_taps_found]
+    set floor ""
     for {set round 0} {$round < $balance_rounds} {incr round} {
-        eval $estimate
-        set latency [balance_latencies]
-        set means {}
-        foreach tap $taps {
-            set sum 0.0
-            set count 0
-            foreach pin [balance_sinks [[$tap findITerm X] getNet]] {
-                if {[dict exists $latency $pin]} {
-                    set sum [expr {$sum + [dict get $latency $pin]}]
-                    incr count
-                }
-            }
-            if {!$count} {
-                error "clock tap [$tap getName] has no timed sink"
-            }
-            dict set means $tap [expr {$sum / $count}]
+        estimate_parasitics -placement
+        set means [balance_measure $taps]
+        if {$floor eq ""} {
+            set floor [tcl::mathfunc::max {*}[lmap entry [dict values $means] {lindex $entry 0}]]
         }
-        set fixed {}
-        dict for {tap mean} $means {
-            if {!$allow_remove || ![llength [balance_stages $tap]]} {
-                lappend fixed $mean
-            }
-        }
-        set floor [tcl::mathfunc::max {*}[expr {[llength $fixed] ? $fixed : [dict values $means]}]]
         set changed 0
-        dict for {tap mean} $means {
-            set stages [llength [balance_stages $tap]]
+        dict for {tap entry} $means {
+            set mean [lindex $entry 0]
             puts [format "balance %s round %2d %-32s %7.3f ns, %d stages" $tag $round \
-                [$tap getName] [expr {$mean * 1e9}] $stages]
+                [$tap getName] [expr {$mean * 1e9}] [llength [lindex $entry 1]]]
             if {$floor - $mean > $balance_step} {
                 balance_add $tap $tag
-                incr changed
-            } elseif {$allow_remove && $mean - $floor > $balance_step && $stages} {
-                balance_remove $tap
                 incr changed
             }
         }

@@ -199,7 +199,7 @@ elapsed "clock tree"
 set ::clock_tree_built 1
 read_flow_constraints
 source flow/dpi_classifier/balance.tcl
-balance_taps cts 0 {estimate_parasitics -placement}
+balance_taps_add cts
 global_connect
 
 set_placement_padding -masters $tie_cell -left 1 -right 1

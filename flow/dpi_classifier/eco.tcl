@@ -147,6 +147,17 @@ if {!$clean && $repair} {
     puts $stream [format "%-8s %10.3f %10.3f %6d %6d" after \
         [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
         [dict get $after slew] [dict get $after cap]]
+
+    # The round stands only if it made setup and hold no worse. On run-3's
+    # routed database it did not: repair worked from parasitics extracted
+    # before its own changes, and extracted setup went from -1.161 to
+    # -2.736 ns (trial ECO; the startpoint compare_node[8] was left driving
+    # 0.08 pF from an sdfxtp_1). A rejected round leaves the routed database.
+    if {[dict get $after setup] < [dict get $before setup]
+        || [dict get $after hold] < [dict get $before hold]} {
+        puts $stream "round rejected: setup or hold worse than before, routed database kept"
+        file copy -force $route_db $eco_db
+    }
 } else {
     puts $stream [expr {$clean ? "no violations, database unchanged"
                        : "repair not run (ECO_REPAIR=0), database unchanged"}]

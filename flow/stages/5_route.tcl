@@ -34,16 +34,6 @@ global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
 elapsed "global route"
 
 # ----------------------------------------------------------------------------
-# Clock taps matched again on routed wires
-# ----------------------------------------------------------------------------
-source flow/dpi_classifier/balance.tcl
-global_route -start_incremental
-balance_taps grt 1 {estimate_parasitics -global_routing}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_congestion_clock.rpt
-elapsed "clock taps"
-
-# ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 # With margins: on run-3's extracted wires, 823 pins broke the 0.75 ns slew
