@@ -5,6 +5,8 @@
 SHELL   := /bin/bash
 BUILD   := build
 CONFIG  := signoff/dpi_classifier.toml
+# Cores for the sign-off run, so that it can share the machine with a flow run
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all bench ci signoff handoff picture
 
@@ -38,7 +40,7 @@ FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-reports || status=1; \

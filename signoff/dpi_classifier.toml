@@ -28,18 +28,48 @@ sdc  = ["constraints/dpi_classifier_shift.sdc"]
 name   = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
 reason = "0.04 ns is the top of the macro's characterization index, which no sky130hd cell meets at the slow corner even into the bare pin; the pins are held to the SDC's max transition"
 
+# Ports that the design does not read
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: NONSEQ and SEQ are handled alike, so only htrans[1] (a transfer, not IDLE or BUSY) is read"
+
 # Resets
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "hresetn"]
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, release through reset_sync on clk; hresetn enters the core domain only through its own reset_sync"
+reason = "asynchronous assertion, release through the core's reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb_bridge.u_fabric_reset.*"]
+modes  = ["func"]
+reason = "hresetn is released on hclk by the fabric (interface specification, ports); it enters the core domain only through the bridge's reset_sync on clk"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "hresetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, so the resets reach the registers directly while shifting"
+
+# Clock-domain crossings between clk and hclk (block plan, clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready", "irq_level", "u_ahb_bridge.u_request_sync.d", "u_ahb_bridge.xfer_ack"]
+reason = "single-bit levels through sync_2ff: core ready and the interrupt level into hclk, the bridge's request toggle into clk and its acknowledge into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.xfer_entry", "u_ahb_bridge.xfer_region", "u_ahb_bridge.xfer_register",
+          "u_ahb_bridge.xfer_wdata", "u_ahb_bridge.xfer_words", "u_ahb_bridge.xfer_write"]
+reason = "the bridge's transfer fields are held from the request until its acknowledge, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.xfer_rdata"]
+reason = "the read word is held from the core's acknowledge until the next request, and the AHB side takes it on the synchronized acknowledge"
 
 # Scan added after synthesis
 [[inserted]]

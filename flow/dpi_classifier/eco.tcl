@@ -48,7 +48,10 @@ set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
                  && [dict get $before slew] == 0 && [dict get $before cap] == 0}]
 
 # ECO_REPAIR=0 passes the routed database through unchanged, with the
-# violations above on record, for a first pass to the final database.
+# violations above on record. The round below is guarded: on run-3's routed
+# database it made extracted setup worse (-1.161 to -2.736 ns) and would be
+# rejected; on run-4's it took setup from -0.280 to -0.179 ns and slew misses
+# from 136 to 80 (trial ECO, 4 threads).
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
 # ----------------------------------------------------------------------------

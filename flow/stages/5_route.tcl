@@ -38,9 +38,14 @@ elapsed "global route"
 # ----------------------------------------------------------------------------
 # With margins: on run-3's extracted wires, 823 pins broke the 0.75 ns slew
 # limit and 9 SRAM outputs their capacitance limit after a clean repair here.
+# Each repair runs inside an incremental global route, so that every net it
+# makes or changes is routed again: with the repair ahead of
+# -start_incremental, its 425 new buffers' nets kept no route or a stale one,
+# antenna repair then saw 805 violations and its 2,121 diodes overflowed the
+# routing (GRT-0232, run-4's first attempt).
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_design.rpt
 
@@ -48,11 +53,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_d
 # as after the clock tree
 read_constraints $sdc_func
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 read_flow_constraints
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -verbose
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_timing.rpt
 elapsed "repair on global route"
