@@ -364,10 +364,15 @@ current.
 -------------------
 
 clk enters on the west edge in line with the channel and runs east along it
-on a buffered trunk, with taps to the session cluster, the context column,
-the rule cluster and the East region. The macro clk0 pins face the channel,
-so each cluster is balanced locally between its macros and the lanes or the
-tracker. hclk enters with the AHB group and clocks only the West region.
+on a buffered trunk, with a repeater in each region that has clock sinks
+(West, session cluster, context column, rule cluster). Each repeater feeds up
+to three taps: one for the region's registers, one for its clock gates and
+one for its SRAM clock pins, and the tree builder builds a local tree below
+each tap. The taps are matched by delay stages in front of them, so that the
+SRAM pins arrive with the registers rather than several tree levels earlier.
+The matching uses the placement estimate; how far the routed latencies differ
+is recorded with each run. hclk enters with the AHB group and clocks only the
+West region and the AHB side of the table ports.
 
 7.6 SRAM address drive
 ----------------------

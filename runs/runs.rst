@@ -20,7 +20,9 @@ trial-route-1  da96201  detailed route (b)  -1.521    -3.791    +0.150     0    
 place-3        2470887  clock tree (d)      +0.304    0         +0.150     n/a       n/a    0.174
 run-1          2470887  global route (e)    +0.304    0         +0.150     n/a       n/a    0.174
 run-2          757905f  global route (f)    +0.984    0         +0.150     42        n/a    0.174
-run-3          45838c8  route (g)           -0.154    -0.324    +0.133     0         0 (g)  0.174
+run-3          45838c8  sign-off (g)        -1.161    -16.760   +0.056     0         559    0.174
+trial-fence    45838c8  clock tree (h)      +0.065    0         +0.150     n/a       n/a    0.174
+run-4          e745849  sign-off (i)        -0.185    -0.678    +0.070     0         0      0.174
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -48,8 +50,18 @@ slacks are those of its clock tree, as for place-3.
 (f) Stopped at global route with 42 overflows in the session channel; the
 slacks are those of its clock tree.
 
-(g) Slacks from the report after repair at global route (estimated
-parasitics); the worst clk path ends on u_rule_b1_lo csb0, in the walk loop,
-at -0.102 ns. Detailed routing ended with 0 router violations and 137
-antenna nets; the antenna round rerouted them to 0 router violations and 4
-antenna nets (3,326 s for the stage). No ECO, fill or GDS yet.
+(g) At global route, after repair, WNS was -0.154 ns and TNS -0.324 ns on
+estimated parasitics. The figures in the row are extracted, from the final
+database (routed database with fill, the ECO's repair off) and its sign-off
+run: DRC found 559 met3 minimum-area markers, left by an extraction in the
+ECO session; every check that reads the final netlist stopped on a net and a
+cell of one name. SIGNOFF FAIL. See run-3.rst.
+
+(h) The lanes-only fence, on 4 threads; the table gives the clock tree's
+figures. Neither fence was kept (trial-fence.rst).
+
+(i) Sign-off on the final database (setup and hold from it); at the
+slow corner the finish report gave -0.179 ns. DRC and LVS pass, as do routing, antennas, equivalence, the
+RTL comparison, gate-level simulation, power and IR drop. See run-4.rst.
+Area is the scan-replaced cell area of the synthesized netlist, as in the
+rows above; the final design area is 1,815,084 um2 with the macros (49%).

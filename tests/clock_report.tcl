@@ -193,28 +193,40 @@ lappend lines [group_line "clk macros" [dict get $latency clk_macro] $mean(clk)]
 # ----------------------------------------------------------------------------
 # Slew on the clock network
 # ----------------------------------------------------------------------------
-# Every input pin on a clock net: register, gate and macro clock pins and the
-# inputs of the tree's own buffers.
+# Register clock pins come from the timer, so that no escaped name is missed
+# (the database walk it replaces skipped ahb_hrdata[30]/CLK at 191 ps, run-4);
+# all pins are those and every input of the tree's buffers, gates and macros.
 foreach kind {all registers} {
     set worst_slew($kind) 0.0
     set worst_pin($kind)  ""
+}
+proc note_slew {pin kinds} {
+    set slew [get_property $pin slew_max]
+    foreach kind $kinds {
+        if {$slew > $::worst_slew($kind)} {
+            set ::worst_slew($kind) $slew
+            set ::worst_pin($kind)  [get_full_name $pin]
+        }
+    }
+}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
+        note_slew $pin {all}
+    } else {
+        note_slew $pin {all registers}
+    }
 }
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set pin  [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set inst [$iterm getInst]
+        if {[is_register $inst]} continue
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
         if {$pin eq "NULL" || $pin eq ""} {
-            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            error "no timer pin for [$inst getName]/[[$iterm getMTerm] getName]"
         }
-        set slew [get_property $pin slew_max]
-        set kinds [expr {[is_register [$iterm getInst]] ? {all registers} : {all}}]
-        foreach kind $kinds {
-            if {$slew > $worst_slew($kind)} {
-                set worst_slew($kind) $slew
-                set worst_pin($kind)  [get_full_name $pin]
-            }
-        }
+        note_slew $pin {all}
     }
 }
 if {$worst_pin(registers) eq ""} {

@@ -10,15 +10,20 @@ reads the session table and counters. The block is one hardened level on
 sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 3.5:1 strip of 3,624 by 1,047.2 um.
 
-![placed layout](runs/layout.png)
+![final layout](runs/layout.png)
 
-The picture is the placed database of run place-3, commit 2470887 (supply straps left out).
+The picture is the final GDS of run-4, commit e745849 (fill shown, supply
+straps left out).
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through placement are complete and pass CI. The full flow has routed the
-design with no router violation and 4 antenna nets (run-3); no GDS of the full design and no whole sign-off run
-exist yet, and the open items are listed in `signoff/pending` and in the
-table below.
+**Status: not signed off.** The full flow runs from the sources to a routed,
+filled layout, GDS and hand-off views (run-4). `make signoff` has run to its
+verdict on them: LVS, routing, antennas, equivalence, the RTL comparison,
+gate-level simulation, power and IR drop pass; setup at the slow corner
+misses by 0.185 ns on the walk loop, 119 pins break the slew limit at the
+slow corner, 12 hclk registers see more than 150 ps of clock slew at the
+typical corner, and one clock-domain crossing fails because a scan chain ends
+on a synchronizer's first stage. Each miss is a row of `signoff/pending`, and
+the table below names its run.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -29,27 +34,34 @@ written in its commit.
 
 ## Targets and results
 
-Each figure names the run that produced it. Runs are recorded in `runs/`.
+Each figure names the run that produced it. Runs are recorded in `runs/`;
+sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV | 13.33 ns, 0.4 ns uncertainty | placed, ideal clocks: worst slack +0.330 ns, TNS 0 | place-2, da96201 |
-| Fabric clock | 20 ns, 0.6 ns uncertainty | placed: met (hclk crossing +1.50 ns, hresetn recovery +6.38 ns) | place-2, da96201 |
-| Hold at ss and ff | 50 ps uncertainty | placed: +0.099 ns at ff | place-2, da96201 |
-| Setup after the clock tree | no negative slack | worst clk slack +0.984 ns, hold +0.150 ns | run-2, 757905f |
-| Global route | no overflow | 0 overflow, 2.13 m of wire; after repair WNS -0.154 ns, TNS -0.324 ns, hold +0.133 ns | run-3, 45838c8 |
-| Detailed route | no violation | 0 router violations; 137 antenna nets, 4 after the antenna round | run-3, 45838c8 |
-| Routed setup and hold, extracted | no negative slack | not measured | open |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | -0.185 ns, TNS -0.678 ns, 7 of 7,777 endpoints (walk loop into the rule macros' addr0) | run-4 sign-off, e745849 |
+| Fabric clock, extracted | 20 ns, 0.6 ns uncertainty | met (hresetn recovery +5.53 ns at tt) | run-4 sign-off, e745849 |
+| Hold at ss and ff, extracted | 50 ps uncertainty | +0.071 ns | run-4 finish, e745849 |
+| Clock-pin slew at typical | at most 150 ps | 191.6 ps at ahb_hrdata[30]/CLK, 12 of 3,708 pins over | run-4 sign-off, e745849 |
+| Port registers from the mean clock arrival | 500 ps (3% with macros) | passes; 0.408 ns at ss by the project's clock report | run-4, e745849 |
+| clk insertion delay and skew (registers) | none stated | mean 2.274 / 1.270 / 0.863 ns, skew 0.850 / 0.448 / 0.292 ns at ss / tt / ff | run-4, tests/clock_report.tcl |
+| hclk insertion delay and skew | none stated | mean 1.226 / 0.695 / 0.477 ns, skew 0.267 / 0.150 / 0.101 ns | run-4, tests/clock_report.tcl |
+| Global route | no overflow | 0 overflow, 2.15 m of wire | run-4, e745849 |
+| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-4 sign-off, e745849 |
+| Slew and capacitance, extracted | Liberty and 0.75 ns | 119 pins over 0.75 ns at ss (worst 1.513 ns, hresetn tree); one SRAM dout0 at 28.94 of 27.56 fF | run-4 sign-off, e745849 |
+| LVS | clean | passes (SRAMs as black boxes) | run-4 sign-off, e745849 |
+| DRC | clean | see runs/run-4.rst | run-4 sign-off, e745849 |
+| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 3% per rail | passes; figure in runs/signoff.csv | run-4 sign-off, e745849 |
+| Equivalence and RTL comparison of the final netlist | proved | pass (scan_en = 0) | run-4 sign-off, e745849 |
+| Gate-level bench on the netlists | every run passes | passes | run-4 sign-off, e745849 |
+| Clock-domain crossings | every crossing listed and of its scheme | 1 fails: the hclk scan chain ends on u_irq_sync.meta | run-4 sign-off, e745849 |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
 | Throughput | at most 6.0 cycles per verdict | 5.995 (RTL) | bench +test=workload, 81a507d |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
-| Static IR drop, 5 mW per SRAM | at most 3% per rail | not measured | open |
 | Cells | about 35,000 (ceiling 70,000) | 19,220 after synthesis at WALKS 12 | place-2, da96201 |
-| AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL) | bench +test=tree_load, 81a507d |
-| Function checks | lock, design, bench, coverage, mutants | PASS | signoff --only, 81a507d |
-| Gate-level bench on the final netlist | every run passes | not run | open |
-| DRC, LVS, antennas | clean | not run on a GDS; 4 antenna nets after the antenna round | run-3, open |
+| AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
+| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-4 sign-off, e745849 |
 
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing figure that
@@ -68,9 +80,9 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement |
-| `make finish` | Clock tree, routing, ECO, fill, final database, netlist and GDS |
+| `make finish` | Clock tree, routing, the guarded ECO round (ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | The whole level from the sources to GDS, then `signoff run`, the scan shift check, the four-state check, the clock reports and the floorplan check |
+| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8), the scan shift check and the four-state check on the final netlist, the clock reports and the floorplan check; the skew and insertion delay at the port registers, the starting utilization and the AHB wait bound (asserted by the bench) are the targets that `signoff` does not measure |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
 
@@ -87,13 +99,25 @@ committed files.
 
 ## Open items and known weaknesses
 
-- The full flow has not yet produced a final database or GDS, and the whole
-  sign-off run has not been made.
-- At the typical corner the clock-pin slew exceeds 150 ps: the SRAMs' clk1
-  pins reach 0.460 ns and register clock pins 0.197 ns (run-2).
-- The placer follows the netlist, not the plan's regions: in place-2, 98% of
-  the cells lay west of x = 2,000 um. Run-3 routes globally without overflow
-  at a density of 0.50, but region guides by module are not written.
+- The sign-off misses of run-4 stand in `signoff/pending`, one row each:
+  setup on the walk loop, slew on the hresetn buffer tree and one SRAM
+  output's capacitance, clock-pin slew on 12 hclk registers at the typical
+  corner, and the hclk scan chain ending on a synchronizer's first stage.
+- The clock taps are matched on the placement estimate, which puts the
+  latency at 3.5 ns where routing gives 2.3 ns, unevenly by region: routed,
+  the SRAM clock pins come 0.37 ns before the registers' mean and the western
+  registers 0.35 ns after the session cluster (slow corner). Matching again
+  at global route was tried and dropped (runs/run-4.rst).
+- The project's clock report (tests/clock_report.tcl) gives 0.123 ns as the
+  worst register clock-pin slew at the typical corner, where sign-off gives
+  191.6 ps at ahb_hrdata[30]/CLK; the difference is not yet explained, so
+  the report's slew lines are not used as figures.
+- The ECO round is guarded: it stands only if extracted setup and hold are
+  no worse. On run-3 it would have made setup worse; on run-4 it gained
+  0.10 ns. It repairs on parasitics extracted before its own changes.
+- The placer follows the netlist, not the plan's regions: the logic lies in
+  the western half and the channel. Fences for the walk lanes and contexts
+  were tried and not kept (runs/trial-fence.rst).
 - The cell count is about half the planned 35,000 at the top of the WALKS
   range, because a context is smaller than the estimate assumed.
 - One mutant survives the bench: the bridge's capture enable stuck at one.
