@@ -92,3 +92,45 @@ hclk skew              0.267     0.150     0.101
 The scan check shifts every chain on the final netlist and passes; it does
 not look at what a chain's last flop is, so the chain end that sign-off's
 crossings check fails on (section 5) does not show there.
+
+5 Sign-off
+==========
+
+``signoff run signoff/dpi_classifier.toml -j 7 --record`` on the final
+database, with the pending rows of commit 273d048 (1,506 s):
+
+.. code-block:: text
+
+   OPEN  crossings    7 of 8: irq_level to u_ahb_slave.u_irq_sync.meta: stage 1
+                      of 2 must feed one flip-flop and nothing else, and feeds
+                      irq, scan_out[7]
+   OPEN  electrical   13 of 19: slew at ss 119 pins over 0.75 ns, worst 1.513 ns at
+                      u_ahb_slave.capture_valid RESET_B; capacitance 1 pin,
+                      u_sess_b0_hi dout0[28] 28.94 fF of 27.56
+   OPEN  slack        47 of 48: setup/func/ss -0.185 ns, compare_node[8] to
+                      u_rule_b0_hi addr0[2], 7 of 7,777 endpoints, 0.678 ns in all
+   OPEN  clocks       14 of 16: clock-pin slew at tt 191.6 ps at
+                      ahb_hrdata[30]/CLK, 12 of 3,708 pins over 150 ps
+   PASS  lock design size structure equiv antenna placement grid power routing
+         macros bench coverage rtl gatesim parasitics corners ir exceptions
+         constrained sdc mutants lvs drc goals
+   figures: power_mw=86.806 ir_drop_pct=0.039 (0.698 mV) setup_slack_ns=-0.18501
+            hold_slack_ns=0.070383 clock_latency_ns=3.767 clock_skew_ns=1.078
+            port_skew_ns=0.419 clock_slew_ps=191.608 wire_length_um=1.6764e+06
+   SIGNOFF OPEN dpi_classifier (not signed off): 25 passed; open: crossings,
+         slack, clocks, electrical
+
+The run before it, with the pending rows of run-3, ended SIGNOFF FAIL with the
+same misses and three rows (drc, lvs, gatesim) under which nothing failed.
+
+6 Open
+======
+
+* The hclk chain's end: the stitcher's first-stage test now looks through
+  buffers in a prepared change that has not been through the back end; its
+  first run stopped at legalization after repair at global route (DPL-0036 on
+  one long-wire buffer) and was started again with a wider reach.
+* The walk loop's setup and the SRAM clock pins' routed lead over the
+  registers.
+* Slew on the hresetn buffer tree at ss, and the hclk tree's level-2 buffer
+  that drives 12 registers directly.

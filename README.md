@@ -50,8 +50,8 @@ sign-off figures are also in `runs/signoff.csv`.
 | Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-4 sign-off, e745849 |
 | Slew and capacitance, extracted | Liberty and 0.75 ns | 119 pins over 0.75 ns at ss (worst 1.513 ns, hresetn tree); one SRAM dout0 at 28.94 of 27.56 fF | run-4 sign-off, e745849 |
 | LVS | clean | passes (SRAMs as black boxes) | run-4 sign-off, e745849 |
-| DRC | clean | see runs/run-4.rst | run-4 sign-off, e745849 |
-| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 3% per rail | passes; figure in runs/signoff.csv | run-4 sign-off, e745849 |
+| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-4 sign-off, e745849 |
+| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 3% per rail | 0.039% (0.698 mV), power 86.8 mW at tt | run-4 sign-off, e745849 |
 | Equivalence and RTL comparison of the final netlist | proved | pass (scan_en = 0) | run-4 sign-off, e745849 |
 | Gate-level bench on the netlists | every run passes | passes | run-4 sign-off, e745849 |
 | Clock-domain crossings | every crossing listed and of its scheme | 1 fails: the hclk scan chain ends on u_irq_sync.meta | run-4 sign-off, e745849 |
