@@ -17,8 +17,9 @@ straps left out).
 
 **Status: not signed off.** The full flow runs from the sources to a routed,
 filled layout, GDS and hand-off views (run-4). `make signoff` has run to its
-verdict on them: LVS, routing, antennas, equivalence, the RTL comparison,
-gate-level simulation, power and IR drop pass; setup at the slow corner
+verdict on them, SIGNOFF OPEN with 25 checks passed: DRC, LVS, routing,
+antennas, equivalence, the RTL comparison, gate-level simulation, power and
+IR drop pass; setup at the slow corner
 misses by 0.185 ns on the walk loop, 119 pins break the slew limit at the
 slow corner, 12 hclk registers see more than 150 ps of clock slew at the
 typical corner, and one clock-domain crossing fails because a scan chain ends
