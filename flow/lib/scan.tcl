@@ -84,24 +84,43 @@ proc clock_port {iterm} {
 
 # A flop whose Q feeds exactly one pin, the D of another flop, is taken as the
 # first stage of a synchronizer or reset synchronizer and never ends a chain.
+# Buffers and inverters with a single load on the way count as the same net:
+# a placement buffer between u_irq_sync's two stages hid the first one, the
+# hclk chain ended on it, and sign-off's crossings check failed (run-4).
 proc first_stage {inst} {
     set q [$inst findITerm Q]
     if {$q eq "NULL" || [$q getNet] eq "NULL"} {
         return 0
     }
     set net [$q getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
         }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            return 0
+        }
+        set load   [lindex $loads 0]
+        set driven [$load getInst]
+        if {[[$load getMTerm] getName] eq "D"} {
+            return [expr {[$driven findITerm SCD] ne "NULL"}]
+        }
+        if {![regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$driven getMaster] getName]]} {
+            return 0
+        }
+        set output [$driven findITerm X]
+        if {$output eq "NULL"} {
+            set output [$driven findITerm Y]
+        }
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$output getNet]
     }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
-        return 0
-    }
-    set load [lindex $loads 0]
-    return [expr {[[$load getMTerm] getName] eq "D"
-                  && [[$load getInst] findITerm SCD] ne "NULL"}]
+    return 0
 }
 
 # ----------------------------------------------------------------------------
