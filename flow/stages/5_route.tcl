@@ -46,7 +46,9 @@ elapsed "global route"
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-detailed_placement
+# A repair buffer on a long wire over a macro can stand farther from a free
+# row than the default reach (DPL-0036 on wire8836, run-5's first attempt).
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_design.rpt
 
 # Setup in functional mode with the test inputs held, hold with them free,
@@ -57,7 +59,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 read_flow_constraints
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_timing.rpt
 elapsed "repair on global route"
 
