@@ -140,26 +140,34 @@ if {!$clean && $repair} {
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
-    antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
+    # A router stop (DRT-1231, a pin without an access point, ended run-5's
+    # round) rejects the round like a worse result does.
+    set stopped [catch {
+        detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
+        antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
+    } message]
     elapsed "eco route"
-
-    write_db $eco_db
-    extract_corners $eco_db $stage_dir/eco_spef_after
-    set after [violations $stage_dir/eco_spef_after]
-    puts $stream [format "%-8s %10.3f %10.3f %6d %6d" after \
-        [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
-        [dict get $after slew] [dict get $after cap]]
-
-    # The round stands only if it made setup and hold no worse. On run-3's
-    # routed database it did not: repair worked from parasitics extracted
-    # before its own changes, and extracted setup went from -1.161 to
-    # -2.736 ns (trial ECO; the startpoint compare_node[8] was left driving
-    # 0.08 pF from an sdfxtp_1). A rejected round leaves the routed database.
-    if {[dict get $after setup] < [dict get $before setup]
-        || [dict get $after hold] < [dict get $before hold]} {
-        puts $stream "round rejected: setup or hold worse than before, routed database kept"
+    if {$stopped} {
+        puts $stream "round rejected: detailed route stopped ([lindex [split $message \n] 0]), routed database kept"
         file copy -force $route_db $eco_db
+    } else {
+        write_db $eco_db
+        extract_corners $eco_db $stage_dir/eco_spef_after
+        set after [violations $stage_dir/eco_spef_after]
+        puts $stream [format "%-8s %10.3f %10.3f %6d %6d" after \
+            [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
+            [dict get $after slew] [dict get $after cap]]
+
+        # The round stands only if it made setup and hold no worse. On run-3's
+        # routed database it did not: repair worked from parasitics extracted
+        # before its own changes, and extracted setup went from -1.161 to
+        # -2.736 ns (trial ECO; the startpoint compare_node[8] was left driving
+        # 0.08 pF from an sdfxtp_1). A rejected round leaves the routed database.
+        if {[dict get $after setup] < [dict get $before setup]
+            || [dict get $after hold] < [dict get $before hold]} {
+            puts $stream "round rejected: setup or hold worse than before, routed database kept"
+            file copy -force $route_db $eco_db
+        }
     }
 } else {
     puts $stream [expr {$clean ? "no violations, database unchanged"
