@@ -23,6 +23,7 @@ run-2          757905f  global route (f)    +0.984    0         +0.150     42   
 run-3          45838c8  sign-off (g)        -1.161    -16.760   +0.056     0         559    0.174
 trial-fence    45838c8  clock tree (h)      +0.065    0         +0.150     n/a       n/a    0.174
 run-4          e745849  sign-off (i)        -0.185    -0.678    +0.070     0         0      0.174
+run-5          6b7c0f1  sign-off (j)        +0.051    0         +0.099     0         0      0.174
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -65,3 +66,7 @@ slow corner the finish report gave -0.179 ns. DRC and LVS pass, as do routing, a
 RTL comparison, gate-level simulation, power and IR drop. See run-4.rst.
 Area is the scan-replaced cell area of the synthesized netlist, as in the
 rows above; the final design area is 1,815,084 um2 with the macros (49%).
+
+(j) Built from the sources in a second worktree; the stitcher's fix changes
+the placement. Sign-off figures; the ECO round was rejected when its
+detailed route stopped. See run-5.rst.

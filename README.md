@@ -12,19 +12,19 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run-4, commit e745849 (fill shown, supply
+The picture is the final GDS of run-5, commit 6b7c0f1 (fill shown, supply
 straps left out).
 
 **Status: not signed off.** The full flow runs from the sources to a routed,
-filled layout, GDS and hand-off views (run-4). `make signoff` has run to its
-verdict on them, SIGNOFF OPEN with 25 checks passed: DRC, LVS, routing,
-antennas, equivalence, the RTL comparison, gate-level simulation, power and
-IR drop pass; setup at the slow corner
-misses by 0.185 ns on the walk loop, 119 pins break the slew limit at the
-slow corner, 12 hclk registers see more than 150 ps of clock slew at the
-typical corner, and one clock-domain crossing fails because a scan chain ends
-on a synchronizer's first stage. Each miss is a row of `signoff/pending`, and
-the table below names its run.
+filled layout, GDS and hand-off views (run-5). `make signoff` has run to its
+verdict on them: setup and hold at every corner, DRC, LVS, routing, antennas,
+crossings, equivalence, the RTL comparison, gate-level simulation, power and
+IR drop pass. Open: 249 pins break the 0.75 ns slew limit at the slow corner
+(most at antenna diodes) and two pins their capacitance limit, and 22
+register clock pins see more than 150 ps of slew at the typical corner. The
+recorded run still carried the pending list of its base commit e745849, whose stale rows made its
+verdict SIGNOFF FAIL; `signoff/pending` now holds the two open items, and no
+run has been made with it yet.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -40,29 +40,30 @@ sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | -0.185 ns, TNS -0.678 ns, 7 of 7,777 endpoints (walk loop into the rule macros' addr0) | run-4 sign-off, e745849 |
-| Fabric clock, extracted | 20 ns, 0.6 ns uncertainty | met (hresetn recovery +5.53 ns at tt) | run-4 sign-off, e745849 |
-| Hold at ss and ff, extracted | 50 ps uncertainty | +0.071 ns | run-4 finish, e745849 |
-| Clock-pin slew at typical | at most 150 ps | 191.6 ps at ahb_hrdata[30]/CLK, 12 of 3,708 pins over | run-4 sign-off, e745849 |
-| Port registers from the mean clock arrival | 500 ps (3% with macros) | passes; 0.408 ns at ss by the project's clock report | run-4, e745849 |
-| clk insertion delay and skew (registers) | none stated | mean 2.274 / 1.270 / 0.863 ns, skew 0.850 / 0.448 / 0.292 ns at ss / tt / ff | run-4, tests/clock_report.tcl |
-| hclk insertion delay and skew | none stated | mean 1.226 / 0.695 / 0.477 ns, skew 0.267 / 0.150 / 0.101 ns | run-4, tests/clock_report.tcl |
-| Global route | no overflow | 0 overflow, 2.15 m of wire | run-4, e745849 |
-| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-4 sign-off, e745849 |
-| Slew and capacitance, extracted | Liberty and 0.75 ns | 119 pins over 0.75 ns at ss (worst 1.513 ns, hresetn tree); one SRAM dout0 at 28.94 of 27.56 fF | run-4 sign-off, e745849 |
-| LVS | clean | passes (SRAMs as black boxes) | run-4 sign-off, e745849 |
-| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-4 sign-off, e745849 |
-| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 3% per rail | 0.039% (0.698 mV), power 86.8 mW at tt | run-4 sign-off, e745849 |
-| Equivalence and RTL comparison of the final netlist | proved | pass (scan_en = 0) | run-4 sign-off, e745849 |
-| Gate-level bench on the netlists | every run passes | passes | run-4 sign-off, e745849 |
-| Clock-domain crossings | every crossing listed and of its scheme | 1 fails: the hclk scan chain ends on u_irq_sync.meta | run-4 sign-off, e745849 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | +0.051 ns | run-5 sign-off, 6b7c0f1 |
+| Fabric clock, extracted | 20 ns, 0.6 ns uncertainty | met | run-5 sign-off, 6b7c0f1 |
+| Hold at ss and ff, extracted | 50 ps uncertainty | +0.099 ns | run-5 sign-off, 6b7c0f1 |
+| Clock-pin slew at typical | at most 150 ps | 188.75 ps at ahb_hrdata[30]/CLK, 22 of 3,708 pins over | run-5 sign-off, 6b7c0f1 |
+| Port registers from the mean clock arrival | 500 ps (3% with macros) | passes (port_skew_ns 0.415) | run-5 sign-off, 6b7c0f1 |
+| clk insertion delay and skew (registers) | none stated | mean 2.276 / 1.272 / 0.864 ns, skew 0.845 / 0.446 / 0.291 ns at ss / tt / ff | run-5, tests/clock_report.tcl |
+| hclk insertion delay and skew | none stated | mean 1.226 / 0.695 / 0.477 ns, skew 0.267 / 0.150 / 0.101 ns | run-5, tests/clock_report.tcl |
+| Global route | no overflow | 0 overflow, 2.14 m of wire | run-5, 6b7c0f1 |
+| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-5 sign-off, 6b7c0f1 |
+| Slew and capacitance, extracted | Liberty and 0.75 ns | 249 pins over 0.75 ns at ss (worst 1.855 ns at antenna diodes); 2 pins over capacitance | run-5 sign-off, 6b7c0f1 |
+| LVS | clean | passes (SRAMs as black boxes) | run-5 sign-off, 6b7c0f1 |
+| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-5 sign-off, 6b7c0f1 |
+| Static IR drop, 5 mW per SRAM, fed at the met5 pins | at most 3% per rail | 0.039% (0.698 mV), power 86.7 mW at tt | run-5 sign-off, 6b7c0f1 |
+| Equivalence and RTL comparison of the final netlist | proved | pass (scan_en = 0) | run-5 sign-off, 6b7c0f1 |
+| Gate-level bench on the netlists | every run passes | passes | run-5 sign-off, 6b7c0f1 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass | run-5 sign-off, 6b7c0f1 |
+| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains; 5 outputs known from cycle 10) | run-5, make signoff |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
 | Throughput | at most 6.0 cycles per verdict | 5.995 (RTL) | bench +test=workload, 81a507d |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
 | Cells | about 35,000 (ceiling 70,000) | 19,220 after synthesis at WALKS 12 | place-2, da96201 |
 | AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
-| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-4 sign-off, e745849 |
+| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-5 sign-off, 6b7c0f1 |
 
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing figure that
@@ -100,10 +101,11 @@ committed files.
 
 ## Open items and known weaknesses
 
-- The sign-off misses of run-4 stand in `signoff/pending`, one row each:
-  setup on the walk loop, slew on the hresetn buffer tree and one SRAM
-  output's capacitance, clock-pin slew on 12 hclk registers at the typical
-  corner, and the hclk scan chain ending on a synchronizer's first stage.
+- The sign-off misses of run-5 stand in `signoff/pending`, one row each:
+  slew and capacitance (most slew misses at antenna diodes that repair at
+  global route inserted), and clock-pin slew on 22 registers at the typical
+  corner. run-4 (runs/run-4.rst) had the opposite balance: fewer slew misses
+  but setup at -0.185 ns.
 - The clock taps are matched on the placement estimate, which puts the
   latency at 3.5 ns where routing gives 2.3 ns, unevenly by region: routed,
   the SRAM clock pins come 0.37 ns before the registers' mean and the western
@@ -114,8 +116,10 @@ committed files.
   191.6 ps at ahb_hrdata[30]/CLK; the difference is not yet explained, so
   the report's slew lines are not used as figures.
 - The ECO round is guarded: it stands only if extracted setup and hold are
-  no worse. On run-3 it would have made setup worse; on run-4 it gained
-  0.10 ns. It repairs on parasitics extracted before its own changes.
+  no worse and its detailed route completes. On run-3 it would have made
+  setup worse; on run-4 it gained 0.10 ns; on run-5 its detailed route
+  stopped (DRT-1231) and the round was rejected. It repairs on parasitics
+  extracted before its own changes.
 - The placer follows the netlist, not the plan's regions: the logic lies in
   the western half and the channel. Fences for the walk lanes and contexts
   were tried and not kept (runs/trial-fence.rst).
