@@ -81,11 +81,22 @@ the pending rows of e745849, the worktree's base (1,213 s for the run):
    SIGNOFF FAIL dpi_classifier (not signed off): 23 passed; failed: gatesim,
          drc, lvs, slack, electrical; open: clocks
 
-After the run, signoff/pending on main was brought up to run-5: the slack,
+After the run, signoff/pending was brought up to run-5: the slack,
 crossings, drc, lvs and gatesim rows went, since nothing fails under them,
-and the electrical and clocks rows give run-5's figures. No sign-off run has
-been made with that list yet; by the run above it would leave electrical and
-clocks open and nothing else.
+and the electrical and clocks rows give run-5's figures. A second run on the
+same database with that list (``signoff run -j 7 --record``, 1,384 s for its
+DRC) ended:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48
+   PASS  drc          3 of 3
+   PASS  lvs          10 of 10
+   PASS  gatesim      24 of 24
+   SIGNOFF OPEN dpi_classifier (not signed off): 27 passed; open: clocks,
+         electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+runs/signoff.csv holds its figures.
 
 4 Diagnosis
 ===========

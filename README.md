@@ -21,10 +21,10 @@ verdict on them: setup and hold at every corner, DRC, LVS, routing, antennas,
 crossings, equivalence, the RTL comparison, gate-level simulation, power and
 IR drop pass. Open: 249 pins break the 0.75 ns slew limit at the slow corner
 (most at antenna diodes) and two pins their capacitance limit, and 22
-register clock pins see more than 150 ps of slew at the typical corner. The
-recorded run still carried the pending list of its base commit e745849, whose stale rows made its
-verdict SIGNOFF FAIL; `signoff/pending` now holds the two open items, and no
-run has been made with it yet.
+register clock pins see more than 150 ps of slew at the typical corner. A
+second sign-off run on the same database, with `signoff/pending` holding
+those two items, ended SIGNOFF OPEN with 27 checks passed (its figures are
+in `runs/signoff.csv`).
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
