@@ -95,3 +95,18 @@ max    = 19
 figure = "bench_tree_step_cycles"
 min    = 2
 max    = 2
+
+# Outline, fixed at RTL freeze from 46% starting utilization (cells after scan
+# replacement plus the eight macros, over the core): die 3,624 x 1,047.2 um.
+# The neighbors north and south cannot move, so it never grows.
+[[goal]]
+figure = "die_area_um2"
+max    = 3795053
+
+[[goal]]
+figure = "die_width_um"
+max    = 3624.0
+
+[[goal]]
+figure = "die_height_um"
+max    = 1047.2
