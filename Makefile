@@ -43,7 +43,7 @@ signoff: finish views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory clock-reports || status=1; \
+	$(MAKE) --no-print-directory clock-targets || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	exit $$status
 

@@ -368,11 +368,56 @@ on a buffered trunk, with a repeater in each region that has clock sinks
 (West, session cluster, context column, rule cluster). Each repeater feeds up
 to three taps: one for the region's registers, one for its clock gates and
 one for its SRAM clock pins, and the tree builder builds a local tree below
-each tap. The taps are matched by delay stages in front of them, so that the
-SRAM pins arrive with the registers rather than several tree levels earlier.
-The matching uses the placement estimate; how far the routed latencies differ
-is recorded with each run. hclk enters with the AHB group and clocks only the
-West region and the AHB side of the table ports.
+each tap. hclk enters with the AHB group and clocks only the West region and
+the AHB side of the table ports.
+
+Two steps follow the tree builder. Registers that it hangs on a buffer that
+also drives the next tree level get a leaf buffer of their own, because they
+were up to 0.46 ns early at the slow corner and shared a heavily loaded net
+on hclk (run-5). A leaf whose registers see more than 0.16 ns of clock slew
+at the slow corner on the placement estimate is split in two by position,
+with the second half on a sibling leaf, because routing raised the leaf slew
+by a factor of 1.22 over that estimate (run-5). Every register clock pin is
+therefore the load of a leaf buffer.
+
+The taps are then matched by delay stages in front of them on the placement
+estimate, at the slow corner. The estimate was within 0.05 ns of the routed
+latency at the West and session taps and 0.12 to 0.18 ns short at the
+context and rule taps (run-5), because the trunk segment east of the
+session cluster was routed partly on met1 and met2.
+
+The rule macros are clocked 0.40 ns after the latest register tap on
+purpose. Their address, chip-select and write-enable pins end the half of
+the walk loop that had 0.05 ns of setup slack at the slow corner, while the
+half from dout0 to the rule capture registers had 2.69 ns (run-5). The
+session macros are matched to the registers, since both halves of the
+session loop had more than 2 ns.
+
+The targets below hold for the routed, extracted layout. Skew is the spread
+of register clock-pin latencies of one clock (clock gates and macros
+excluded), insertion delay the mean latency from the clock port, and slew
+the worst register clock pin. The slew target at the typical corner is the
+specification's 150 ps, and the bounds at the other corners scale with the
+cells' drive. The skew target at the slow corner keeps every port register
+within the port budget's 0.5 ns of the mean. It is looser than the 0.35 ns
+that a strip of this length could reach, because the gated context trees
+spread 0.29 ns among themselves on the estimate and the routed trunk adds
+up to 0.18 ns east of the session cluster; matching on routed parasitics is
+not part of the flow. ``make signoff`` checks each figure from the clock
+reports of the final database (tests/clock/check_clock_targets.tcl).
+
+.. clock targets
+
+=====  ==========  ===============================  =====  =====  =====
+Clock  Figure      Meaning                          ss     tt     ff
+=====  ==========  ===============================  =====  =====  =====
+clk    skew        Register skew (ns)               0.45   0.28   0.20
+clk    insertion   Mean insertion delay (ns)        4.00   2.30   1.60
+clk    slew        Register clock-pin slew (ns)     0.25   0.15   0.12
+hclk   skew        Register skew (ns)               0.35   0.22   0.16
+hclk   insertion   Mean insertion delay (ns)        2.60   1.50   1.10
+hclk   slew        Register clock-pin slew (ns)     0.25   0.15   0.12
+=====  ==========  ===============================  =====  =====  =====
 
 7.6 SRAM address drive
 ----------------------

@@ -19,7 +19,7 @@ VIEW_CORNERS   := slow fast typ
 CLOCK_CORNERS  := slow fast typ
 REPORTS        := $(BLOCK_DIR)/reports
 
-.PHONY: cts route eco finish gds views clock-reports
+.PHONY: cts route eco finish gds views clock-reports clock-targets test-clock-targets
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -93,3 +93,17 @@ endef
 clock-reports: $(CTS) $(FINAL)
 	$(call clock_reports,4_cts)
 	$(call clock_reports,6_final)
+
+# The plan's skew, insertion-delay and slew targets on the final database
+clock-targets: clock-reports
+	tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(REPORTS) 6_final
+
+# The target check must fail on run-5's reports, whose skew missed
+test-clock-targets:
+	@mkdir -p $(LOGS)
+	@if tclsh tests/clock/check_clock_targets.tcl doc/plan.rst tests/cases/clock_reports 6_final \
+	        > $(LOGS)/test_clock_targets.out 2>&1; then \
+	    echo "test-clock-targets: run-5's reports passed"; exit 1; \
+	fi
+	grep -E '^FAIL slow  clk  skew' $(LOGS)/test_clock_targets.out
+	@echo "test-clock-targets: failed as expected"

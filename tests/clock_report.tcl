@@ -33,9 +33,18 @@ foreach net [$block getNets] {
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
-if {$routed} {
+# The timer takes extracted parasitics only from SPEF: extraction alone left
+# every wire out, and the report read 123 ps of clock slew where sign-off
+# read 189 ps (run-5).
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+} elseif {$routed} {
+    set_cut_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules($corner)
+    set spef [file rootname $report].spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
@@ -196,7 +205,7 @@ lappend lines [group_line "clk macros" [dict get $latency clk_macro] $mean(clk)]
 # Register clock pins come from the timer, so that no escaped name is missed
 # (the database walk it replaces skipped ahb_hrdata[30]/CLK at 191 ps, run-4);
 # all pins are those and every input of the tree's buffers, gates and macros.
-foreach kind {all registers} {
+foreach kind {all clk hclk} {
     set worst_slew($kind) 0.0
     set worst_pin($kind)  ""
 }
@@ -210,11 +219,13 @@ proc note_slew {pin kinds} {
     }
 }
 foreach pin [sta::all_registers -clock_pins] {
-    if {[[[$pin instance] cell] name] in [::clock_arrival::macros]} {
-        note_slew $pin {all}
-    } else {
-        note_slew $pin {all registers}
+    set kinds {all}
+    foreach clock {clk hclk} {
+        if {[dict exists $latency $clock [pin_key $pin]]} {
+            lappend kinds $clock
+        }
     }
+    note_slew $pin $kinds
 }
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -229,8 +240,10 @@ foreach net [$block getNets] {
         note_slew $pin {all}
     }
 }
-if {$worst_pin(registers) eq ""} {
-    error "no register clock pins found in $database"
+foreach clock {clk hclk} {
+    if {$worst_pin($clock) eq ""} {
+        error "no $clock register clock pins found in $database"
+    }
 }
 
 set stream [open $report w]
@@ -239,8 +252,11 @@ puts $stream ""
 puts $stream [format "%-18s %6s %8s %8s %8s %8s %8s" group pins min_ns mean_ns max_ns skew_ns off_mean]
 puts $stream [join $lines \n]
 puts $stream ""
-foreach kind {all registers} {
-    puts $stream [format "worst clock slew, %-9s %.3f ns at %s" $kind $worst_slew($kind) $worst_pin($kind)]
+puts $stream [format "worst clock slew, all            %.3f ns at %s" \
+    $worst_slew(all) $worst_pin(all)]
+foreach clock {clk hclk} {
+    puts $stream [format "worst clock slew, %-4s registers %.3f ns at %s" $clock \
+        $worst_slew($clock) $worst_pin($clock)]
 }
 close $stream
 puts [join $lines \n]

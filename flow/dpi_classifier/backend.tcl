@@ -29,6 +29,15 @@ set rcx_rules(slow) $rcx_dir/rules.openrcx.sky130A.max.calibre
 set rcx_rules(fast) $rcx_dir/rules.openrcx.sky130A.min.calibre
 set rcx_rules(typ)  $rcx_dir/rules.openrcx.sky130A.nom.calibre
 
+# The technology LEF gives the cuts no resistance, and the extraction rules
+# take it from there, so each cut gets the kit's resistance in ohms.
+proc set_cut_resistance {} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {mcon 9.3  via 4.5  via2 3.41  via3 3.41  via4 0.38} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

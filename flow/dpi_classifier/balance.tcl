@@ -17,6 +17,12 @@ set balance_cell   sky130_fd_sc_hd__clkbuf_8
 set balance_step   0.12e-9
 set balance_rounds 12
 
+# The rule macros are clocked late on purpose. The walk loop's half into the
+# macro address pins had 0.05 ns of setup slack at the slow corner, and its
+# half from dout0 to the capture registers 2.69 ns (run-5), so the macro
+# clock takes 0.40 ns from the second half and gives it to the first.
+set balance_late   {clk_tap_rule_macros 0.40e-9}
+
 # Database key of a timer pin: instance name and pin, unescaped
 proc balance_key {pin} {
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -139,10 +145,11 @@ proc balance_measure {taps} {
 }
 
 # At the clock tree: rounds on the placement estimate, each adding a stage in
-# front of every tap that is earlier than the first round's latest tap by
-# more than the step.
+# front of every tap that is earlier than its target by more than the step.
+# The target is the first round's latest tap, later by the intended delay
+# where one is set.
 proc balance_taps_add {tag} {
-    global balance_step balance_rounds
+    global balance_step balance_rounds balance_late
     set taps [balance_taps_found]
     set floor ""
     for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -154,9 +161,13 @@ proc balance_taps_add {tag} {
         set changed 0
         dict for {tap entry} $means {
             set mean [lindex $entry 0]
+            set target $floor
+            if {[dict exists $balance_late [$tap getName]]} {
+                set target [expr {$floor + [dict get $balance_late [$tap getName]]}]
+            }
             puts [format "balance %s round %2d %-32s %7.3f ns, %d stages" $tag $round \
                 [$tap getName] [expr {$mean * 1e9}] [llength [lindex $entry 1]]]
-            if {$floor - $mean > $balance_step} {
+            if {$target - $mean > $balance_step} {
                 balance_add $tap $tag
                 incr changed
             }

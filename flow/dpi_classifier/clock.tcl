@@ -192,11 +192,134 @@ global_connect
 elapsed "clock tree"
 
 # ----------------------------------------------------------------------------
+# Registers on inner tree buffers
+# ----------------------------------------------------------------------------
+# The tree builder hangs a few registers on a buffer that also drives the
+# next tree level. Those registers were up to 0.46 ns early at the slow
+# corner, and on hclk they shared a 0.17 pF net whose slew broke 150 ps at
+# the typical corner (run-5). Each such group gets a leaf buffer of the
+# tree's own size, so every register clock pin is the load of a leaf.
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        set output [$inst findITerm X]
+        if {[$master isBlock] || [string match $gate_pattern [$master getName]]} {
+            incr branches
+        } elseif {$output ne "NULL"} {
+            # Dummy loads of the tree builder drive nothing
+            if {[$output getNet] ne "NULL"} {
+                incr branches
+            }
+        } else {
+            lappend registers $iterm
+        }
+    }
+    if {!$branches || ![llength $registers]} continue
+
+    set total_x 0.0
+    set total_y 0.0
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set count [llength $registers]
+    set name  clkbuf_leaf_inner_$leaf_count
+    set leaf_net [new_net $name]
+    new_buffer $leaf_cell $name $net $leaf_net [expr {$total_x / $count / $dbu}] [expr {$total_y / $count / $dbu}]
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    puts [format "%-28s %3d registers from %s" $name $count [$net getName]]
+    incr leaf_count
+}
+puts "$leaf_count leaf buffers added for registers on inner tree buffers"
+
+# ----------------------------------------------------------------------------
+# Heavy leaves
+# ----------------------------------------------------------------------------
+# A leaf whose registers see more than the limit below at the slow corner is
+# split in two by position, and the second half gets a sibling leaf on the
+# same parent net. Leaves of 14 registers in the gated context trees reached
+# 152 ps at the typical corner after routing against 125 ps on this estimate
+# (run-5), so the limit leaves that factor of 1.22 below 150 ps.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+set leaf_slew_limit 0.16
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst findITerm X] ne "NULL"
+                || [$inst findITerm GCLK] ne "NULL"} {
+                set registers {}
+                break
+            }
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $registers] < 4} continue
+
+    set worst 0.0
+    foreach iterm $registers {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no timer pin for [[$iterm getInst] getName]"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $leaf_slew_limit} continue
+
+    # Split along the longer side of the group
+    set xs [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $registers]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+    set total_x 0.0
+    set total_y 0.0
+    foreach iterm $moved {
+        lassign [[$iterm getInst] getLocation] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set name clkbuf_leaf_split_$split_count
+    set sibling_net [new_net $name]
+    new_buffer [[$driver getMaster] getName] $name [[$driver findITerm A] getNet] $sibling_net \
+        [expr {$total_x / [llength $moved] / $dbu}] [expr {$total_y / [llength $moved] / $dbu}]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $sibling_net
+    }
+    puts [format "%-28s %3d of %3d registers from %s, %.3f ns" $name [llength $moved] \
+        [llength $registers] [$net getName] $worst]
+    incr split_count
+}
+puts "$split_count heavy leaves split"
+
+# ----------------------------------------------------------------------------
 # Delay matching
 # ----------------------------------------------------------------------------
-# Stages in front of the early taps, on the placement estimate (balance.tcl);
-# they are matched again at global route.
-set ::clock_tree_built 1
+# Stages in front of the early taps, on the placement estimate (balance.tcl)
 read_flow_constraints
 source flow/dpi_classifier/balance.tcl
 balance_taps_add cts

@@ -54,6 +54,10 @@ set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
 # from 136 to 80 (trial ECO, 4 threads).
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
+# A small margin on extracted wires covers the difference to sign-off's own
+# extraction.
+set eco_slew_margin 10
+
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
@@ -82,7 +86,7 @@ if {!$clean && $repair} {
     global_route -start_incremental
     read_constraints $sdc_func
     read_corner_spefs $stage_dir/eco_spef_before
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
     read_flow_constraints
     read_corner_spefs $stage_dir/eco_spef_before
@@ -140,12 +144,42 @@ if {!$clean && $repair} {
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-    # A router stop (DRT-1231, a pin without an access point, ended run-5's
-    # round) rejects the round like a worse result does.
-    set stopped [catch {
-        detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
-        antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
-    } message]
+    # The router can stop on a pin without an access point on a cell that
+    # the round did not touch (DRT-1231 at pass_count[27]/RESET_B ended
+    # run-5's round). The wires of every net on that cell are then taken off
+    # and the route runs again, up to three times; a stop after that rejects
+    # the round like a worse result does.
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        # The error carries only its number, so the pin is read from the log.
+        utl::teeStringBegin
+        set stopped [catch {
+            detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$stopped || $attempt == 3
+            || ![regexp {Pin (\S+)/([^/ ]+) does not have access point} $route_log -> inst_name pin_name]} {
+            break
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            break
+        }
+        puts "eco: route stopped at $inst_name/$pin_name, rerouting the nets of [$inst getName]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    if {!$stopped} {
+        set stopped [catch {
+            antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
+        } message]
+    }
     elapsed "eco route"
     if {$stopped} {
         puts $stream "round rejected: detailed route stopped ([lindex [split $message \n] 0]), routed database kept"
@@ -158,14 +192,18 @@ if {!$clean && $repair} {
             [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
             [dict get $after slew] [dict get $after cap]]
 
-        # The round stands only if it made setup and hold no worse. On run-3's
+        # The round stands only if it made no slack negative or worse and left
+        # no more electrical misses than before. On run-3's
         # routed database it did not: repair worked from parasitics extracted
         # before its own changes, and extracted setup went from -1.161 to
         # -2.736 ns (trial ECO; the startpoint compare_node[8] was left driving
         # 0.08 pF from an sdfxtp_1). A rejected round leaves the routed database.
-        if {[dict get $after setup] < [dict get $before setup]
-            || [dict get $after hold] < [dict get $before hold]} {
-            puts $stream "round rejected: setup or hold worse than before, routed database kept"
+        # Slack that stays positive may be spent on slew and capacitance.
+        set setup_floor [expr {min(0.0, [dict get $before setup])}]
+        set hold_floor  [expr {min(0.0, [dict get $before hold])}]
+        if {[dict get $after setup] < $setup_floor || [dict get $after hold] < $hold_floor
+            || [dict get $after slew] + [dict get $after cap] > [dict get $before slew] + [dict get $before cap]} {
+            puts $stream "round rejected: setup, hold or electrical misses worse than before, routed database kept"
             file copy -force $route_db $eco_db
         }
     }

@@ -14,7 +14,9 @@ source flow/dpi_classifier/backend.tcl
 set_thread_count $threads
 read_stage $::env(EXTRACT_DB)
 file mkdir $::env(EXTRACT_DIR)
-foreach corner $corners {
+set_cut_resistance
+set extract_list [expr {[info exists ::env(EXTRACT_CORNERS)] ? $::env(EXTRACT_CORNERS) : $corners}]
+foreach corner $extract_list {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules($corner)
     write_spef $::env(EXTRACT_DIR)/$corner.spef

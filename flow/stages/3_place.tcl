@@ -31,6 +31,63 @@ puts "elapsed [expr {[clock seconds] - $::start}] s: global placement"
 stitch_scan_chains scan_en $scan_chains_clk $scan_chains_hclk $report_dir/3_scan_chains.rpt
 
 # ----------------------------------------------------------------------------
+# SRAM pin buffers
+# ----------------------------------------------------------------------------
+# Every port-0 input of a macro gets its own buffer beside the pin, and every
+# read-data bit its first buffer there. In run-5 the long nets into the
+# macros collected up to 11 antenna diodes each and broke the slew limit
+# (0.90 ns at a din0 pin at the slow corner), and dout0[11] of u_rule_b0_lo
+# drove 31.9 fF against its 27.56 fF limit. The buffers on the high macros'
+# left-edge pins land in the driver column beside them. They are kept out of
+# later repair, which would otherwise remove them as redundant.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set pin_buffer_cell  sky130_fd_sc_hd__buf_4
+set read_buffer_cell sky130_fd_sc_hd__buf_8
+set pin_offset       [expr {$macro_halo + 3.0}]
+set pin_buffers      {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|din0|csb0|web0|dout0)} $name]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+
+        # Just outside the macro edge that carries the pin
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$box xMin] - [$macro xMin] < [$box yMin] - [$macro yMin]
+            && [$box xMin] - [$macro xMin] < [$macro yMax] - [$box yMax]} {
+            set x [expr {[$macro xMin] / double($dbu) - $pin_offset}]
+        } elseif {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+            set y [expr {[$macro yMin] / double($dbu) - $pin_offset}]
+        } else {
+            set y [expr {[$macro yMax] / double($dbu) + $pin_offset}]
+        }
+
+        set pin [sta::find_pin "[$inst getName]/$name"]
+        set buffer_name "[lindex [split [$inst getName] .] end-1]_[string map {[ _ ] {}} $name]_buffer"
+        if {[string match dout0* $name]} {
+            set buffer [insert_buffer -buffer_cell $read_buffer_cell -net [get_nets -of_objects $pin] \
+                -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        } else {
+            set buffer [insert_buffer -buffer_cell $pin_buffer_cell -load_pins $pin \
+                -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net]
+        }
+        if {$buffer eq "" || $buffer eq "NULL"} {
+            error "no buffer inserted at [$inst getName]/$name"
+        }
+        set buffer [sta::sta_to_db_inst $buffer]
+        $buffer setDoNotTouch 1
+        lappend pin_buffers $buffer
+    }
+}
+puts "[llength $pin_buffers] SRAM pin buffers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
