@@ -16,6 +16,7 @@ include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk
 include mk/model.mk
+include mk/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of the sign-off tool on the sources
@@ -35,22 +36,26 @@ ci:
 # Every part runs even when an earlier one fails, and the target fails at the
 # end if any did. The flow's own checks stand where the sign-off tool has no
 # check: scan shift through every chain, the four-state reset check, the
-# clock reports and the floorplan targets.
+# clock reports, the floorplan targets, the bench figures of the final
+# netlist and the agreement of the hand-off views.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory bench-figures || status=1; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-reports || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
+	$(MAKE) --no-print-directory view-check || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views and the layout picture
 # ----------------------------------------------------------------------------
 handoff: finish views
+	$(MAKE) --no-print-directory view-check
 
 picture: $(FINAL_GDS)
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(FINAL_GDS) -rd out=runs/layout.png -rd width=1000
