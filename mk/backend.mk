@@ -29,7 +29,7 @@ $(eval $(call content_stamp,route,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LI
 $(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
-$(eval $(call content_stamp,views,$(FINAL) flow/stages/7_views.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,views,$(FINAL) $(FINAL_GDS) flow/stages/7_views.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 
 # Each stamp hashes the database before it, which must be up to date first.
 $(STAMPS)/cts.sha:    | $(PLACE)
@@ -37,7 +37,7 @@ $(STAMPS)/route.sha:  | $(CTS)
 $(STAMPS)/eco.sha:    | $(ROUTE)
 $(STAMPS)/finish.sha: | $(ECO)
 $(STAMPS)/gds.sha:    | $(FINAL)
-$(STAMPS)/views.sha:  | $(FINAL)
+$(STAMPS)/views.sha:  | $(FINAL) $(FINAL_GDS)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -69,12 +69,14 @@ $(FINAL_GDS): $(STAMPS)/gds.sha
 	    -rd tech_copy=$(BLOCK_DIR)/run/klayout.lyt \
 	    2>&1 | tee $(LOGS)/6_gds.log; exit $${PIPESTATUS[0]}
 
-# One session a corner, so that no model mixes corners
+# One session a corner, so that no model mixes corners, then one for the
+# shift SDC on the slow corner's SPEF
 $(VIEWS): $(STAMPS)/views.sha
 	for corner in $(VIEW_CORNERS); do \
 	    CORNER=$$corner $(OPENROAD) -log $(LOGS)/7_views_$$corner.log \
 	        flow/stages/7_views.tcl || exit 1; \
 	done
+	CORNER=slow MODE=shift $(OPENROAD) -log $(LOGS)/7_views_shift.log flow/stages/7_views.tcl
 
 # ----------------------------------------------------------------------------
 # Clock measurements
