@@ -33,9 +33,15 @@ foreach net [$block getNets] {
 }
 set ::clock_tree_built 1
 read_constraints $sdc_func
+# extract_parasitics leaves the timer without the wires until the SPEF is
+# read back, so it is written next to the report and read.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules($corner)
+    set spef [file rootname $report].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     estimate_parasitics -placement
 }
