@@ -46,3 +46,31 @@ test-figures-fails:
 	grep -E '^FAIL run test=workload: cycles_per_verdict missing from start seed3' $(CHECKS)/figures_damaged.out
 	grep -E '^FAIL run test=order: no log from start seed1' $(CHECKS)/figures_damaged.out
 	@echo "test-figures-fails: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Hand-off views checked against each other
+# ----------------------------------------------------------------------------
+# KLayout's Python module reads the GDS labels; PYTHON_EXE names an
+# interpreter that has it.
+VIEW_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+BAD_VIEWS      := $(CHECKS)/bad_views
+
+define check_views
+$(VIEW_PYTHON) scripts/check_views.py --views $(1) --clocks $(CLOCK_DIR) --report $(2)
+endef
+
+view-check:
+	$(call check_views,$(VIEWS_DIR),$(VIEW_REPORT))
+
+# A pin moved to the south edge and a pin lost from one Liberty
+test-view-check-fails:
+	@mkdir -p $(CHECKS)
+	$(HANDOFF_PYTHON) tests/cases/damage_views.py $(VIEWS_DIR) $(BAD_VIEWS)
+	@if $(call check_views,$(BAD_VIEWS),$(CHECKS)/bad_views.rpt) > $(CHECKS)/bad_views.out; then \
+	    echo "test-view-check-fails: the damaged views passed"; exit 1; \
+	fi
+	grep -E '^FAIL LEF: irq lies on south, the floorplan gives north' $(CHECKS)/bad_views.out
+	grep -E '^FAIL LEF: 1 pins on the south edge' $(CHECKS)/bad_views.out
+	grep -E '^FAIL GDS: label irq on met2 .* outside its LEF pin' $(CHECKS)/bad_views.out
+	grep -E '^FAIL typ Liberty: 1 LEF pins missing: verdict_valid' $(CHECKS)/bad_views.out
+	@echo "test-view-check-fails: failed as expected"
