@@ -37,7 +37,8 @@ ci:
 # end if any did. The flow's own checks stand where the sign-off tool has no
 # check: scan shift through every chain, the four-state reset check, the
 # clock reports, the floorplan targets, the bench figures of the final
-# netlist and the agreement of the hand-off views.
+# netlist, the agreement of the hand-off views and the pin table of the
+# integration notes.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
@@ -49,13 +50,17 @@ signoff: finish views
 	$(MAKE) --no-print-directory clock-reports || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
+	$(MAKE) --no-print-directory check-pin-table || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views and the layout picture
 # ----------------------------------------------------------------------------
 handoff: finish views
-	$(MAKE) --no-print-directory view-check
+	@status=0; \
+	$(MAKE) --no-print-directory view-check || status=1; \
+	$(MAKE) --no-print-directory check-pin-table || status=1; \
+	exit $$status
 
 picture: $(FINAL_GDS)
 	klayout -zz -r scripts/layout_picture.py -rd layout=$(FINAL_GDS) -rd out=runs/layout.png -rd width=1000

@@ -11,37 +11,59 @@ dpi_classifier: Integration Notes
 
 dpi_classifier is delivered as one hard macro for the chip floorplan, between
 the port MAC cluster to the north and the frame buffer to the south. It is a
-3.5:1 strip of 3,624 by 1,047.2 um on sky130hd, with eight SRAM macros,
-a core clock of 75 MHz and an AHB-Lite fabric clock of 50 MHz. Its function,
+3.5:1 strip of 3,624 by 1,047.2 um on sky130hd, with eight SRAM macros, a
+core clock of 75 MHz and an AHB-Lite fabric clock of 50 MHz. Its function,
 ports and registers are given in the interface specification, and its
 floorplan and clocking in the block specification.
 
 2 Hand-off views
 ================
 
-The views are built by ``make views``, which writes them to
-build/dpi_classifier/views/ from the final routed database. The file names
-are set by the flow. The views are listed below.
+The views are written by ``make handoff`` from the final routed database into
+build/dpi_classifier/views/, and they are checked against each other before
+they are handed off (section 2.1). They are listed below.
 
-============  ====================================================================  ================================================
-View          Content                                                               Variants
-============  ====================================================================  ================================================
-GDS           Full layout, SRAM macros included                                     One
-Abstract LEF  Outline, pins, met5 supply straps, routing blockages on met1 to met4  One
-Liberty       Timing model of the block at its ports                                ss 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V
-Netlist       Gate-level Verilog with scan chains stitched                          One
-SPEF          Extracted parasitics of the routed block                              One per corner
-SDC           Block constraints                                                     One per mode (func, shift)
-============  ====================================================================  ================================================
+============  =====================================================================  ================================================
+View          Content                                                                Variants
+============  =====================================================================  ================================================
+GDS           Full layout, SRAM macros included                                      One
+Abstract LEF  Outline, signal pins, met5 supply pins, blockage on li1 to met4        One
+Netlist       Gate-level Verilog with supply pins, as compared by LVS                One
+Liberty       Timing model at the ports, supplies as pg_pins                         ss 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V
+SPEF          Extracted parasitics of the routed block                               One per corner
+SDC           Block constraints, standalone                                          One per mode (func, shift)
+============  =====================================================================  ================================================
 
-Setup is constrained at ss with 5% OCV, and hold at ss and ff.
+The netlist leaves out the fill and tap cells, which have no signal pin. The
+Liberty is written in functional mode from the extracted parasitics, with no
+driving cell at the inputs, and carries no on-chip-variation derate, so the
+chip applies its own derate to the block's arcs. In run-5 the clock-to-output
+of verdict_data[18] is 7.508 ns in the slow model and 7.897 ns in the block's
+own derated timing.
+
+2.1 View checks
+---------------
+
+The view check compares the port lists of the LEF, the GDS labels, the
+netlist and the three Liberty files, bit by bit, with their directions and
+supplies. It checks each pin against its edge and layer, the blockages of
+the abstract, and the Liberty port timing against the SDC budgets of
+section 6 within 20 ps. The check of commit dbcafb9 passes on the views
+that the views stage of commit 84d5995 writes from the run-5 database. The views of run-5 as first
+written failed it on the supply pins of the Liberty, on a blockage that left
+the lowest 0.835 um of the outline open and covered met5, and on a false path
+to the scan outputs in the shift SDC.
 
 3 Outline and pins
 ==================
 
-The outline was fixed at RTL freeze from the real cell area, at 3,624 by
-1,047.2 um with the core at 10.12 um (x) and 10.88 um (y) inside the die. Pins lie on
-three edges, as summarized below.
+3.1 Outline
+-----------
+
+The outline is 3,624 by 1,047.2 um with its origin at the lower-left corner,
+and the core lies 10.12 um (x) and 10.88 um (y) inside the die. The outline
+was fixed at RTL freeze, as the block specification, section 7.1, derives.
+Pins lie on three edges, as summarized below.
 
 =====================  ===================================================================
 Edge                   Ports
@@ -52,17 +74,19 @@ East                   verdict_*, scan_out[6:0]
 South                  None
 =====================  ===================================================================
 
-The abstract LEF blocks met1 to met4 over the whole block, and the power grid
-uses met4 and met5. The AHB group stays below x = 680 um because the north
-session macros, from x = 700 um, block those layers up to the north edge.
+The AHB group stays below x = 680 um because the north session macros, from
+x = 700 um, block met1 to met4 up to the north edge.
 
-4 Supplies
-==========
+.. include:: pin_table.rst
 
-The supply pins are the block's met5 straps, one set for power and one for
-ground, running east-west along the strip. The chip grid connects to them at
-1.8 V, and the SRAM macros are supplied from the same straps. The net names
-are given in the LEF.
+4 Power supply
+==============
+
+The supply pins are the met5 straps VDD (power) and VSS (ground) of
+section 3.6, which run east-west across the strip at 1.8 V. The SRAM macros'
+vccd1 and vssd1 pins are connected to the same nets inside the block, so the
+chip connects VDD and VSS alone. The share of the static IR drop left to the
+block is stated in the block specification, section 7.4.
 
 5 Clocks
 ========
@@ -81,13 +105,30 @@ needs no timed path between them. clk enters on the west edge and hclk on the
 north edge within the AHB group, and each is balanced inside the block from
 its pin.
 
+The insertion delay from each clock pin to the block's registers is given
+below for chip clock balancing. The figures are run-5's, from the clock
+report of commit 7172848 on the run-5 final database with extracted
+parasitics, and the minimum and maximum equal the clock-tree paths of the
+Liberty to 1 ps.
+
+=====  ======  ===========  ============  ============
+Clock  Corner  Minimum, ns  Mean, ns      Maximum, ns
+=====  ======  ===========  ============  ============
+clk    ss      3.148        3.607         3.793
+clk    tt      1.761        2.024         2.164
+clk    ff      1.167        1.335         1.427
+hclk   ss      1.919        2.333         2.539
+hclk   tt      1.085        1.312         1.423
+hclk   ff      0.719        0.865         0.932
+=====  ======  ===========  ============  ============
+
 6 Port budgets
 ==============
 
 The block is constrained to the external delays below, in the functional
-mode unless stated. They count from the mean arrival of
-the clock at the port registers inside the block, so the chip must meet them
-measured from the same point. The minimum delays are zero.
+mode unless stated. They count from the mean clock arrival at the block's
+registers (section 5), so the chip must meet them measured from the same
+point. The minimum delays are zero.
 
 ===================  =========  ======================  ======================
 Ports                Clock      Input delay             Output delay
@@ -100,53 +141,88 @@ scan_* (shift mode)  clk, hclk  10 ns                   10 ns
 ===================  =========  ======================  ======================
 
 Every input is modelled as driven by sky130_fd_sc_hd__buf_4 and every output
-as loaded with 20 fF.
+as loaded with 20 fF. ahb_htrans[0] is not read, so it has no arc in the
+Liberty.
 
 7 Resets
 ========
 
 rst_n resets the core domain and hresetn the fabric domain. Each must be held
-low for at least 100 ns, and they can be released in either order.
+low for at least 100 ns (7 clk and 5 hclk cycles) and can be applied alone,
+and the two can be released in either order. The effects are listed below.
 
-* rst_n alone clears the stream, the verdict pipeline and the counters, and
-  the session table is cleared in 256 clk cycles after release. The rule
-  table keeps its contents.
-* hresetn alone returns the AHB slave to idle, while the stream and verdicts
-  go on.
+=======  ===========================================================================================
+Reset    Behaviour
+=======  ===========================================================================================
+rst_n    Asserted asynchronously and released through a synchronizer on clk. The stream, verdicts
+         and counters clear, and the rule table keeps its contents. After release the session table
+         is cleared in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise.
+hresetn  Must be released synchronously to hclk, as the AHB bus reset is, because the slave uses it
+         directly. The slave returns to idle at once, and the first transfer after release is
+         accepted.
+=======  ===========================================================================================
 
-The interface specification, section 7, gives the full effect of each. rst_n
-is asserted asynchronously and synchronized inside the block. hresetn must be
-released synchronously to hclk, as the AHB bus reset is, because the slave
-uses it directly.
+Until STATUS bit 0 is 1, core accesses over AHB get an ERROR response, so
+firmware must wait for that bit after rst_n before it loads the rule table. In scan,
+test_mode bypasses the rst_n synchronizer. The interface specification,
+section 7, gives the full effect of each reset.
 
 8 Scan
 ======
 
-The block has full scan with eight chains, seven on clk and one on hclk. The
-scan ports and their use are listed below.
+The block has full scan with eight chains, seven on clk and one on hclk,
+and both clocks shift at 20 MHz. The chains are listed below with their
+lengths from the scan-chain report of run-5.
 
-===========================  ========================================================================
-Port                         Use
-===========================  ========================================================================
-scan_en                      1 in scan shift, 0 in function, also the test enable of every clock gate
-test_mode                    1 in scan, 0 in function, bypasses the rst_n synchronizer
-scan_in[6:0], scan_out[6:0]  Chains 0 to 6 on clk, in on the west edge and out on the east edge
-scan_in[7], scan_out[7]      Chain 7 on hclk, in and out on the west edge
-===========================  ========================================================================
+=====  =====  ===========  ============  ======  =====================
+Chain  Clock  Input        Output        Flops   Output edge
+=====  =====  ===========  ============  ======  =====================
+0      clk    scan_in[0]   scan_out[0]   498     East
+1      clk    scan_in[1]   scan_out[1]   498     East
+2      clk    scan_in[2]   scan_out[2]   498     East
+3      clk    scan_in[3]   scan_out[3]   498     East
+4      clk    scan_in[4]   scan_out[4]   494     East
+5      clk    scan_in[5]   scan_out[5]   495     East
+6      clk    scan_in[6]   scan_out[6]   498     East
+7      hclk   scan_in[7]   scan_out[7]   229     West
+=====  =====  ===========  ============  ======  =====================
 
-Both clocks shift at 20 MHz. Only the functional and shift modes are
-constrained.
+scan_en is 1 in shift and 0 in function, and it is also the test enable of
+every clock gate. test_mode is 1 in scan and 0 in function. Only the
+functional and shift modes are constrained.
 
-9 IR drop budget
-================
+9 AHB wait states
+=================
 
-The static IR drop inside the block is held to 3% per rail, 54 mV at 1.8 V,
-computed with 5 mW per SRAM and an estimated total of about 60 mW (33 mA).
-This 3% is the block's share only. The drop of the block adds to the drop of
-the chip grid up to the met5 straps, so the chip budget must leave 3% for the
-block.
+An access that crosses into the core holds ahb_hreadyout low for a bounded
+number of hclk cycles, under full stream traffic, as listed below from the
+interface specification, section 6.3. The fabric must tolerate these waits.
 
-10 Estimates
+=========================================================  ======================
+Access                                                     ahb_hreadyout low for
+=========================================================  ======================
+STATUS, or a staged low-word write                         No wait state
+Register other than STATUS                                 At most 12 hclk cycles
+Register behind a timed write of a staged low word         At most 32 hclk cycles
+Table access needing one macro operation                   At most 20 hclk cycles
+Table access that first writes a staged low word alone     At most 40 hclk cycles
+=========================================================  ======================
+
+The testbench asserts the table bound in every run, and the longest table
+wait under full traffic was 16 hclk cycles (tree_load run, commit 81a507d).
+
+10 Neighbours
+=============
+
+The abstract blocks li1 to met4 over the whole outline, so no chip wire may
+cross the block below met5. Above it, met5 carries the supply straps of
+section 3.6, and the chip uses met5 over the block only to connect to them.
+The north neighbour must keep a routing channel clear along the north edge
+from x = 23.69 to 666.31 um for the 91 met2 pins of the AHB group. East of
+x = 680 um the north edge has no pin, and the south edge has none at all,
+so the frame buffer can abut the south edge.
+
+11 Estimates
 ============
 
 The SRAM macro has typical Liberty only. Block timing uses it with a 10%

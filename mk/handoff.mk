@@ -16,7 +16,7 @@ GATE_STARTS    := ones seed1 seed2 seed3
 FIGURE_CASES   := tests/cases/figures
 
 .PHONY: bench-figures test-figures-pass test-figures-fails view-check \
-        test-view-check-fails pin-table check-pin-table
+        test-view-check-fails pin-table check-pin-table test-pin-table-fails
 
 # ----------------------------------------------------------------------------
 # Bench figures of the final netlist
@@ -74,3 +74,30 @@ test-view-check-fails:
 	grep -E '^FAIL GDS: label irq on met2 .* outside its LEF pin' $(CHECKS)/bad_views.out
 	grep -E '^FAIL typ Liberty: 1 LEF pins missing: verdict_valid' $(CHECKS)/bad_views.out
 	@echo "test-view-check-fails: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Pin table of the integration notes
+# ----------------------------------------------------------------------------
+# PIN_RUN names the run whose LEF the table is made from
+PIN_TABLE      := doc/pin_table.rst
+PIN_RUN        ?= run-5 (database of commit 6b7c0f1)
+PIN_SECTION    := 3.2
+
+pin-table:
+	$(HANDOFF_PYTHON) scripts/pin_table.py $(VIEWS_DIR)/$(BLOCK).lef "$(PIN_RUN)" $(PIN_TABLE) $(PIN_SECTION)
+
+check-pin-table:
+	@mkdir -p $(CHECKS)
+	$(HANDOFF_PYTHON) scripts/pin_table.py $(VIEWS_DIR)/$(BLOCK).lef "$(PIN_RUN)" $(CHECKS)/pin_table.rst $(PIN_SECTION)
+	@diff -u $(PIN_TABLE) $(CHECKS)/pin_table.rst > $(CHECKS)/pin_table.diff \
+	    || { echo "check-pin-table: $(PIN_TABLE) is not made from $(VIEWS_DIR)/$(BLOCK).lef, run make pin-table"; exit 1; }
+	@echo "check-pin-table: $(PIN_TABLE) is current"
+
+# The damaged views move irq to the south edge, so the table must differ
+test-pin-table-fails:
+	$(HANDOFF_PYTHON) tests/cases/damage_views.py $(VIEWS_DIR) $(BAD_VIEWS)
+	@if $(MAKE) --no-print-directory check-pin-table VIEWS_DIR=$(BAD_VIEWS) > $(CHECKS)/pin_table_bad.out 2>&1; then \
+	    echo "test-pin-table-fails: the table passed for the damaged LEF"; exit 1; \
+	fi
+	grep -E '^\+irq +met2 +1 ' $(CHECKS)/pin_table.diff
+	@echo "test-pin-table-fails: failed as expected"
