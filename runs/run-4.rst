@@ -31,7 +31,8 @@ again at global route stopped in insert_buffer (floating-point exception) and
 with odb-made stages in EST-0104; and with the repair ahead of
 -start_incremental, antenna repair found 805 violations, inserted 2,121
 diodes and stopped on congestion (GRT-0232). With the repair inside the
-incremental route, it found 16.
+incremental route, it found 807 in the first round and finished without a
+congestion stop; the move cured the stop, not the number of diodes.
 
 2 Results by stage
 ==================
@@ -42,7 +43,9 @@ incremental route, it found 16.
        port registers 0.099 ns from it, SRAM pins 3.441 ns mean (skew 0.040)
    global route: 0 overflow, 2,149,467 um; setup met after repair
        (WNS >= 0, hold +0.138 ns)
-   antennas at global route: 16 violations, 217 diodes, 6 nets left
+   antennas at global route: 807 violations in the first of five rounds,
+       2,936 diodes, 6 nets left (corrected: this line read 16 violations
+       and 217 diodes, the figures of the last two rounds)
    detailed route: 18460 8246 7459 1679 299 76 4 1 1 0 violations, 2,130 s
    antenna rounds: 121 nets, then 2, then 0 (each with a detailed route)
    route stage: 2,889 s

@@ -39,19 +39,23 @@ differs from run-4.
    finish: 0 unrouted nets, 0 antenna nets, both grids pass, placement legal;
        design area 1,814,873 um2 (49%)
 
-Clock reports of the final database (tests/clock_report.tcl of 6d73e04,
-extracted):
+Clock reports of the final database. The first version of this table came
+from tests/clock_report.tcl of 6d73e04, which extracted the parasitics but
+never read them back, so it timed the tree without wires (clk mean 2.276 ns
+at ss). The figures below are from the same database with the report of
+commit 9585614, which reads its SPEF and agrees with sign-off (clk mean
+3.608 ns at ss, register clock-pin slew 0.189 ns at tt):
 
 =====================  ========  ========  ========
 Figure (ns)            ss        tt        ff
 =====================  ========  ========  ========
-clk registers, mean    2.276     1.272     0.864
-clk skew, registers    0.845     0.446     0.291
+clk registers, mean    3.608     2.024     1.336
+clk skew, registers    0.646     0.403     0.261
 port registers, from
-the mean (worst)       0.406     0.207     0.132
-SRAM clock pins, mean  1.910     1.065     0.723
-hclk registers, mean   1.226     0.695     0.477
-hclk skew              0.267     0.150     0.101
+the mean (worst)       0.168     0.128     0.086
+SRAM clock pins, mean  3.450     1.963     1.298
+hclk registers, mean   2.338     1.315     0.868
+hclk skew              0.619     0.338     0.213
 =====================  ========  ========  ========
 
 3 Sign-off
@@ -103,9 +107,11 @@ runs/signoff.csv holds its figures.
 
 * Setup and the crossings now pass. Slew got worse than in run-4 (249 pins
   at ss against 119): antenna repair at global route put about 2,950 diodes
-  on long nets (run-4: 217), the worst slews are at those diodes, and the ECO
+  on long nets (run-4: 2,936, which its record first gave as 217, the
+  figure of its last two rounds), the worst slews are at those diodes, and the ECO
   round that could repair them stopped in its detailed route.
-* The clock taps behave as in run-4: SRAM pins 0.37 ns before the registers'
-  mean at ss once routed, western registers 0.35 ns after the session
-  cluster; the hclk registers on the tree's level-2 buffer still break the
-  150 ps clock-slew limit at tt.
+* The clock tree builder hangs some registers on inner tree buffers, which
+  puts them up to 0.46 ns before the rest at ss and, on hclk, on a
+  0.17 pF net whose slew breaks the 150 ps clock-slew limit at tt. The SRAM
+  pins arrive 0.16 ns before the registers' mean at ss. (An earlier version
+  of this item gave 0.37 ns, from the clock report that left the wires out.)
