@@ -46,7 +46,8 @@ signoff: finish views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory bench-figures || status=1; \
 	python3 scripts/path_excerpt.py $(BUILD)/signoff/$(BLOCK)/timing 10 \
-	    | tee $(REPORTS)/worst_paths.rpt || status=1; \
+	    > $(REPORTS)/worst_paths.rpt || status=1; \
+	cat $(REPORTS)/worst_paths.rpt; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
