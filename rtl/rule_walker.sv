@@ -49,9 +49,20 @@ module rule_walker
   // ==========================================================================
   logic [WALKS-1:0] write_pending;
   logic [WALKS-1:0] record_pending;
+  logic [WALKS-1:0] write_clearing;
+
+  // The window sees a context's session leave flight in the cycle that loads
+  // its write-back register, so the next descriptor of the session reaches
+  // the issue register at that edge and reads the entry by forwarding while
+  // the write-back register writes it.
+  always_comb begin
+    for (int index = 0; index < WALKS; index++) begin
+      write_clearing[index] = write_done_valid && write_done_context == CONTEXT_BITS'(index);
+    end
+  end
 
   assign context_free    = ~(write_pending | record_pending);
-  assign context_pending = write_pending;
+  assign context_pending = write_pending & ~write_clearing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +74,7 @@ module rule_walker
           write_pending[index]  <= 1'b1;
           record_pending[index] <= 1'b1;
         end else begin
-          if (write_done_valid && write_done_context == CONTEXT_BITS'(index)) begin
+          if (write_clearing[index]) begin
             write_pending[index] <= 1'b0;
           end
           if (record_sent_valid && record_sent_context == CONTEXT_BITS'(index)) begin

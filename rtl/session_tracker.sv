@@ -77,15 +77,18 @@ module session_tracker
   // ==========================================================================
   // Write-back register
   // ==========================================================================
+  // It holds the whole entry that the macros will hold after its write, so
+  // a read of the same session can take it by forwarding.
   logic        writeback_valid;
   logic        writeback_bank;
   logic [7:0]  writeback_address;
-  logic [1:0]  writeback_words;
   logic [63:0] writeback_data;
   logic        writeback_going;
 
-  // Old request and drop counts of each context, kept from its read
+  // Old request and drop counts of each context, and the old low word,
+  // kept from its read
   logic [31:0] entry_count [WALKS];
+  logic [31:0] entry_low [WALKS];
 
   assign writeback_going = writeback_valid & !(access_force & access_bank == writeback_bank);
   assign writeback_pop   = writeback_head_valid & (!writeback_valid | writeback_going);
@@ -93,21 +96,21 @@ module session_tracker
   context_t    head_field;
   logic [15:0] head_requests;
   logic [15:0] head_drops;
-  logic [1:0]  head_words;
+  logic [31:0] head_low;
   logic [63:0] head_data;
 
   assign head_field    = context_field[writeback_head_context];
   assign head_requests = entry_count[writeback_head_context][15:0];
   assign head_drops    = entry_count[writeback_head_context][31:16];
+  assign head_low      = entry_low[writeback_head_context];
 
-  // Update table of the session entry
+  // Update table of the session entry, merged into the whole entry
   always_comb begin
-    head_data[31:0] = {!head_field.direction, head_field.function_code, head_field.unit, head_field.transaction};
     if (writeback_head_pass) begin
-      head_words       = head_field.direction ? 2'b01 : 2'b11;
-      head_data[63:32] = {head_drops, head_requests + 16'd1};
+      head_data[31:0]  = {!head_field.direction, head_field.function_code, head_field.unit, head_field.transaction};
+      head_data[63:32] = {head_drops, head_requests + {15'd0, !head_field.direction}};
     end else begin
-      head_words       = 2'b10;
+      head_data[31:0]  = head_low;
       head_data[63:32] = {head_drops + 16'd1, head_requests};
     end
   end
@@ -126,7 +129,6 @@ module session_tracker
     if (writeback_pop) begin
       writeback_bank    <= head_field.session[8];
       writeback_address <= head_field.session[7:0];
-      writeback_words   <= head_words;
       writeback_data    <= head_data;
     end
   end
@@ -135,14 +137,26 @@ module session_tracker
   // Session read
   // ==========================================================================
   logic issue_bank;
+  logic issue_forward;
+  logic issue_read;
 
   assign issue_bank = issue_descriptor.session[8];
 
-  // Writes go first, and an AHB access that has waited too long takes its
-  // bank from both.
+  // A read of the session in the write-back register takes its entry by
+  // forwarding and needs no macro cycle, also while an AHB access holds the
+  // write back.
+  assign issue_forward = writeback_valid
+                       & writeback_bank == issue_bank
+                       & writeback_address == issue_descriptor.session[7:0];
+
+  // Writes of other sessions go first, and an AHB access that has waited too
+  // long takes its bank from both.
   assign read_ready = clear_done
-                    & !(writeback_going & writeback_bank == issue_bank)
-                    & !(access_force & access_bank == issue_bank);
+                    & (issue_forward
+                     | (!(writeback_going & writeback_bank == issue_bank)
+                      & !(access_force & access_bank == issue_bank)));
+
+  assign issue_read = issue_consume & !issue_forward;
 
   // ==========================================================================
   // Table pins
@@ -159,17 +173,17 @@ module session_tracker
         table_write[bank]       = 1'b1;
         table_address[bank]     = clear_index;
       end else if (writeback_going && writeback_bank == bank[0]) begin
-        table_select_low[bank]  = writeback_words[0];
-        table_select_high[bank] = writeback_words[1];
+        table_select_low[bank]  = 1'b1;
+        table_select_high[bank] = 1'b1;
         table_write[bank]       = 1'b1;
         table_address[bank]     = writeback_address;
-      end else if (issue_consume && issue_bank == bank[0]) begin
+      end else if (issue_read && issue_bank == bank[0]) begin
         table_select_low[bank]  = 1'b1;
         table_select_high[bank] = 1'b1;
       end
       bank_busy[bank] = !clear_done
                       | (writeback_going & writeback_bank == bank[0])
-                      | (issue_consume & issue_bank == bank[0]);
+                      | (issue_read & issue_bank == bank[0]);
     end
   end
 
@@ -181,6 +195,8 @@ module session_tracker
   logic                    flight_valid;
   logic [CONTEXT_BITS-1:0] flight_context;
   logic                    flight_bank;
+  logic                    flight_forward;
+  logic [63:0]             flight_forward_entry;
   status_t                 flight_status;
   logic [15:0]             flight_transaction;
   logic [7:0]              flight_unit;
@@ -189,6 +205,8 @@ module session_tracker
   logic                    check_valid;
   logic [CONTEXT_BITS-1:0] check_context;
   logic                    check_bank;
+  logic                    check_forward;
+  logic [63:0]             check_forward_entry;
   status_t                 check_status;
   logic [15:0]             check_transaction;
   logic [7:0]              check_unit;
@@ -208,6 +226,7 @@ module session_tracker
     if (issue_consume) begin
       flight_context     <= issue_context;
       flight_bank        <= issue_bank;
+      flight_forward     <= issue_forward;
       flight_status      <= issue_descriptor.status;
       flight_transaction <= issue_descriptor.transaction;
       flight_unit        <= issue_descriptor.unit;
@@ -216,10 +235,22 @@ module session_tracker
     if (flight_valid) begin
       check_context     <= flight_context;
       check_bank        <= flight_bank;
+      check_forward     <= flight_forward;
       check_status      <= flight_status;
       check_transaction <= flight_transaction;
       check_unit        <= flight_unit;
       check_function    <= flight_function;
+    end
+  end
+
+  // The forwarded entry travels beside the read, and only a forwarded read
+  // loads it.
+  always_ff @(posedge clk) begin
+    if (issue_consume && issue_forward) begin
+      flight_forward_entry <= writeback_data;
+    end
+    if (flight_valid && flight_forward) begin
+      check_forward_entry <= flight_forward_entry;
     end
   end
 
@@ -231,14 +262,18 @@ module session_tracker
   // ==========================================================================
   // Entry select and response match
   // ==========================================================================
+  logic [63:0] captured;
   logic [63:0] entry;
   logic        matched;
 
-  assign entry   = check_bank ? session_capture[127:64] : session_capture[63:0];
-  assign matched = entry[31]
-                && entry[15:0] == check_transaction
-                && entry[23:16] == check_unit
-                && entry[30:24] == check_function;
+  // The forward selects after the bank select, so the macro path keeps its
+  // depth.
+  assign captured = check_bank ? session_capture[127:64] : session_capture[63:0];
+  assign entry    = check_forward ? check_forward_entry : captured;
+  assign matched  = entry[31]
+                 && entry[15:0] == check_transaction
+                 && entry[23:16] == check_unit
+                 && entry[30:24] == check_function;
 
   for (genvar index = 0; index < WALKS; index++) begin : g_entry
     logic        entry_clk;
@@ -251,12 +286,15 @@ module session_tracker
     );
 
     logic [31:0] count;
+    logic [31:0] low;
 
     always_ff @(posedge entry_clk) begin
       count <= entry[63:32];
+      low   <= entry[31:0];
     end
 
     assign entry_count[index] = count;
+    assign entry_low[index]   = low;
   end
 
   assign check_done_valid   = check_valid && check_status != STATUS_WALK;
