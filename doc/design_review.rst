@@ -10,6 +10,7 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it step by step and recomputed its budgets. Each finding below was
 fixed in the plan, and the interface specification fixes each of C1 to C4.
+R9 was found after RTL freeze, against the RTL and the requirements.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -117,3 +118,22 @@ covers the finding.
      - medium
      - The update table of the interface specification, section 4.2.
      - +test=order
+   * - R9
+     - Two passing requests of session 7 arrive back to back, then a
+       response to the second. The RTL cleared the write-pending flag at
+       the write-back edge, so the second request issued one cycle later
+       than the plan's forwarded timing (the session loop had one added
+       cycle, and the pipeline model checked a forward the RTL lacked).
+       Issued in the write's cycle without a forward, it would read the
+       stale entry, and the response would be matched against the first
+       request.
+     - high
+     - The window sees the flag clear in the cycle that loads the
+       write-back register, and the next read of the session takes the
+       write-back register's entry, compared at issue and selected after
+       the bank select, with no macro cycle, also while AHB holds the write
+       back. The register holds the whole merged entry and writes both
+       words; the per-context capture takes the forwarded counts (block
+       specification, section 4.2; session_turnaround_cycles 2d + 2 and 4).
+     - +test=session, and its gate-level run on the final netlist;
+       make model

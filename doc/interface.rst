@@ -289,6 +289,13 @@ verdict_ready held high, AHB idle and no other ADU in the block. For a
 request of depth d, the latency L(d) is at most 19 cycles for d = 6, and
 L(d+1) - L(d) is exactly 2, the tree step.
 
+Two ADUs of one session sent back to back are classified in order, the
+later one reading the entry that the earlier one writes. Under the
+conditions above, with the two ADUs of equal kind and depth and nothing
+else in the block, the later record is accepted session_turnaround_cycles
+after the earlier one: 2d + 2 cycles for requests of depth d (4 at depth 1,
+14 at depth 6) and 4 cycles for responses.
+
 With requests of depth 6, one beat each, random sessions and devices,
 verdict_ready high and AHB idle, the block sustains one record every 6.0
 cycles in steady state. The rate is the count of clk cycles between the
@@ -402,12 +409,16 @@ Two ADUs of one session in the window       The older issues first, the younger 
 ADUs of different sessions                  Issue and complete in any order
 AHB rule write and a walk on that node      The walk reads the old or the new node, whole
 AHB rule access and the walk lanes          AHB waits within the bound of section 6.3
-AHB session write and a tracker write-back  Free: the later macro write stays
+AHB session write and a tracker write-back  Free: the later macro write stays; a write-back writes the whole entry
 AHB session read during traffic             Returns the entry before or after any one write-back, whole
 Counter read and records in flight          Counts records accepted up to a cycle inside the access
 ==========================================  ===============================================
 
-Firmware should write the session table only while the session is idle.
+A tracker write-back writes both words of the entry, so an AHB write that
+reaches the macros between an ADU's session read and its write-back is
+overwritten, and the next ADU of the session reads the entry as written
+back. Firmware should write the session table only while the session is
+idle.
 
 7 Resets
 ========

@@ -9,12 +9,16 @@ dpi_classifier: Session Order Models
 Two Murphi models check how dpi_classifier keeps the session table and the
 per-session verdict order. The message model checks the update rules of the
 session entry (Interface Datasheet, section 4.2) on two sessions with the
-pipeline folded into one atomic step. The pipeline model runs the planned
-issue window, contexts, session read, write-back and verdict path cycle by
+pipeline folded into one atomic step. The pipeline model runs the RTL's
+issue window, issue register, session read with its forward, contexts, lane
+ring, completion order, write-back register and verdict path cycle by
 cycle, with every register that takes part in the order. Both are checked
 with rumur, and each run explores every reachable state of its
-configuration. The models are written ahead of the RTL, so they check the
-plan and give the bench its directed tests, not the RTL itself.
+configuration. The message model was written ahead of the RTL and checks
+the update rules of the plan. The pipeline model follows the RTL of the
+session loop register by register (session_tracker, rule_walker's
+write-pending flags, issue_window, verdict_unit) and checks it, in the
+configuration of section 2.2; the bench takes its directed tests from both.
 
 1 Message model
 ===============
@@ -66,38 +70,64 @@ requests, drops        0..2   Counted modulo 3
 2.1 Contents
 ------------
 
-Every rule firing is one clock cycle. In one cycle the model can accept an
-ADU of either session, and verdict_ready is chosen freely. The stages are
-listed below in the order an ADU passes them.
+Every rule firing is one clock cycle, and every signal of the cycle is
+computed from the registers as they stand before its edge. In one cycle the
+model can accept an ADU of either session, verdict_ready is chosen freely,
+and an AHB session access may take the bank (the hold below). The stages
+are listed below in the order an ADU passes them; each is a register of the
+RTL.
 
 ======================  ======================================================
 Stage                   Behaviour in the model
 ======================  ======================================================
-Descriptor queue        3 entries, the oldest 2 form the window
-Issue                   Oldest window entry whose session has no older waiting
-                        entry and nothing in flight, at most one a cycle, only
-                        while a context is free
-Session read            In the issue cycle, from the table, or from the
-                        write-back register when it holds the same session
-Issue register          One cycle, then into its reserved context
-Contexts                2, each with a write-pending flag set at issue
-Walk                    1 or 2 steps of 2 cycles each; a response takes 1 cycle
-Record assembly         One cycle: outcome, new entry into the write-back
-                        register, write-pending flag cleared, context number
-                        into the completion-order FIFO
-Write-back register     Writes the table in the following cycle
-Completion-order FIFO   2 entries of context numbers
-Output buffer           2 entries; a record leaves when verdict_ready is high
+Descriptor queue        2 entries, both in the window (the parser is left out)
+Window pick             Oldest window entry whose session has no older entry
+                        and no context with the write-pending flag set, at
+                        most one a cycle, only while a context is free and the
+                        issue register is free or issuing; the lowest free
+                        context is allocated and its two flags are set
+Write-pending flag      Cleared at the edge that loads the context's entry
+                        into the write-back register; the window sees it
+                        clear already in that cycle (context_pending)
+Issue register          Issues (the session read) when the read is ready and,
+                        for a request, the next-walk register is empty. A read
+                        of the session in the write-back register is
+                        forwarded and always ready; any other read waits while
+                        the write-back register writes or AHB holds the bank
+Read flight and check   Two registers; the check cycle puts the forwarded
+                        entry or the table entry read at issue into the
+                        context (the entry capture) and matches a response
+Lane ring               The next-walk register and the read and compare
+                        registers of rule_walker; a walk starts when the
+                        compare register is free or ends, and each step takes
+                        2 cycles; a request walks 1 step
+Completion order        Contexts in order of outcome, a walk's before a
+                        check's in one cycle, read at their own pace by the
+                        verdict link and by the write-back register
+Write-back register     Takes the head of the completion order when it is
+                        empty or writing, with the whole merged entry;
+                        writes the table in the next cycle unless AHB holds it
+Verdict link            Link register and skid buffer; a record enters while
+                        the skid buffer is empty, and leaves when
+                        verdict_ready is high
 ======================  ======================================================
 
-A session is in flight while the issue register or a context with its
-write-pending flag set holds it. A context is freed when its record enters
-the output buffer. Request outcomes are inputs: a passing request, or a
-request whose one-step walk matches and whose value check fails (reason 5).
+A session is in flight while one of its contexts has its write-pending flag
+set, as the window sees it. A context is free when both its write-pending
+and its record-pending flag are clear. Request outcomes are inputs: a
+passing request, or a request whose walk matches and whose value check fails
+(reason 5). The hold is an AHB session access that has waited too long: in
+that cycle the write-back register keeps its write and a read that is not
+forwarded waits. It is chosen only while the write-back register is full and
+a descriptor waits in the issue register, the cycles in which it decides
+between a forwarded read and a delayed write.
 
-Without contention a request of depth d is accepted in cycle 1, issued in
-cycle 2, held in the issue register in cycle 3, walks in cycles 4 to 3 + 2d,
-is assembled in cycle 4 + 2d and is on the verdict link from cycle 6 + 2d.
+Without contention, an ADU issued in cycle i has its outcome in the
+completion order at the edge of cycle i + 2 (a depth-1 walk or a response
+match), loads the write-back register at edge i + 3, and the next ADU of its
+session issues in cycle i + 4, forwarded, while the write-back register
+writes the table. This is session_turnaround_cycles of the block
+specification, section 4.2, at depth 1 (2d + 2 in general).
 
 2.2 Size
 --------
@@ -109,18 +139,22 @@ Parameter              Value  Note
 =====================  =====  ================================================
 Sessions               2      Symmetric, reduced by rumur, one table bank
 ADUs per session       2      Accepted and not yet sent, at most
-Queue, window          3, 2
+Queue, window          2, 2
 Contexts               2
-Walk steps             1, 2
+Walk steps             1      A request walks one step of 2 cycles
 txn values             1      A response matches when outstanding is 1
 requests, drops        0..1   Counted modulo 2
+AHB hold               on     Only while a write and an issue wait
 =====================  =====  ================================================
 
-The limit of two ADUs per session in the block keeps the run under five
-minutes. Every collision the order depends on still occurs: two ADUs of one
-session waiting in two contexts, the other session between them, a later
-ADU held in the window although it would finish first, and a read in the
-cycle of a write to the same session.
+With a queue of 3 entries, or with walks of 2 steps, the RTL configuration
+ran past five minutes (more than 2.4 million states without finishing), so
+the run was cut down to the sizes above. Every collision the order depends
+on still occurs: two ADUs of one session waiting in two contexts, the other
+session between them, a later ADU held in the window although it would
+finish first, a read forwarded in the cycle of a write to the same session,
+a forwarded read while AHB holds the write back, and a record sent before
+its context's write-back.
 
 3 Properties
 ============
@@ -132,37 +166,44 @@ Property    Check
 ==========  ================================================================
 Ownership   Message model: a passing response answers the request the
             client waits on, and only once. Pipeline model: at most one
-            ADU of a session between its session read and its write-back.
+            ADU of a session between its session read and the load of its
+            write-back register, and no write-back before its session read.
 Data        Every verdict equals the sequential result of the ADUs in
             acceptance order, and the entry of a session with nothing in
             flight equals that result.
 Order       Every record is the oldest unsent one of its session.
 Deadlock    No reachable state in which every transition leaves the state
             unchanged (rumur stuttering detection).
-Cover       Pipeline model: a window entry is held back while the in-flight
-            ADU of its session has more walk cycles left than the entry
-            needs. A cover that is never reached fails the run.
+Cover       Pipeline model: a response is held in the window while a
+            request of its session has not finished its walk; a read is
+            forwarded from the write-back register; a read is forwarded
+            while AHB holds the write back. A cover that is never reached
+            fails the run.
 ==========  ================================================================
 
 4 Results
 =========
 
-The runs below were made with `make -f mk/model.mk model`, with four
-threads for the plan configurations and one thread for the variants, on
-a 2.0 GHz Xeon. The times are the checker's own.
+The runs below were made with `make model`, with two threads for the safe
+configurations (SAFE_FLAGS="--threads 2", pinned to two cores of a shared
+machine) and one thread for the variants. The times are the checker's own,
+on a loaded machine.
 
 =============================  ==========  ==============  ======  ========
 Configuration                  States      Rules fired     Time    Result
 =============================  ==========  ==============  ======  ========
-Message model                  8,932,086   18,357,840      22 s    No error
-Pipeline model, plan           1,666,276   10,246,608      19 s    No error
-Pipeline model, variant 3      1,365,924   8,489,168       17 s    No error
+Message model                  8,932,086   18,357,840      176 s   No error
+Pipeline model, RTL            1,636,548   13,931,520      236 s   No error
+Pipeline model, variant 3      729,444     4,939,008       136 s   No error
 =============================  ==========  ==============  ======  ========
 
-The cover was reached 180,992 times in the plan configuration and 151,648
-times in variant 3. Variant 3 compares the window against context
-occupancy instead of the write-pending flags. It is slower but safe, because
-a session then waits until its earlier record has left the contexts.
+In the RTL configuration the covers were reached 190,208 times (a response
+held back), 87,168 times (a forwarded read) and 51,072 times (a forwarded
+read while AHB holds the write back). Variant 3 compares the window against
+context occupancy instead of the write-pending flags. It is slower but
+safe, because a session then waits until its earlier record has left the
+contexts; it then has nothing to forward, so its two forward covers are
+set true, and its response cover was reached 67,968 times.
 
 5 Rejected alternatives
 =======================
@@ -176,36 +217,53 @@ Variant     Change                                      Fails      States      S
 ==========  ==========================================  =========  ==========  =====
 Message 1   A dropped request clears the outstanding    Data       26,124      6
             request
-Pipeline 1  Records chosen by context number            Order      1,333,687   18
-Pipeline 2  Entry written at walk end, before the       Data       7,739       6
+Pipeline 1  Records chosen by context number            Order      789,070     17
+Pipeline 2  Entry written at walk end, before the       Data       4,728       7
             value check
-Pipeline 4  Window ignores sessions in flight           Data       16,516      7
-Pipeline 5  No forwarding from the write-back register  Data       73,843      10
+Pipeline 4  Window ignores sessions in flight           Data       11,983      8
+Pipeline 5  No forwarding: the read in the cycle of     Data       67,722      11
+            the write takes the stale table entry
+Pipeline 6  Forward of the written word alone, as the   Data       95,836      11
+            earlier write-back register held it
 ==========  ==========================================  =========  ==========  =====
 
 Every data failure is the settled-entry check. Steps count the clock cycles
-of the pipeline model, or the rule firings of the message model.
+of the pipeline model, or the rule firings of the message model. Variant 5
+is the failing case of design review R9: the second ADU of a session issues
+in the cycle of the first one's write-back and reads the table before the
+write reaches it.
 
 Variant 4 runs without the ownership property, which would stop it at the
 first double issue, so that the trace shows the damage. The make target
-fails if a plan configuration reports any error or if a variant does not
-stop on its property.
+fails if a safe configuration reports any error or misses a cover, or if a
+variant does not stop on its property.
 
 6 What the models leave out
 ===========================
 
 The models leave out the following, which other runs must cover.
 
-* AHB access to the session table and its arbitration against the tracker.
+* AHB reads and writes of the session table. The pipeline model has only
+  the hold by which an AHB access takes the bank from the tracker, and
+  chooses it only while a write and an issue wait. The entry an AHB write
+  leaves is not modelled: the RTL's write-back writes the whole entry, so
+  the write-back register holds what the table holds after its write
+  (block specification, section 4.2).
+* The parser, the queue's eight entries and the window's four, and the
+  rule-table access of AHB (hold_start).
 * Reset, and the clearing of the 512 entries after it.
 * Rule-table contents and walk decisions, which are inputs here.
-* Latency and rate. Responses take 1 match cycle, where the plan gives
-  about 6, and walks stop at 2 steps.
-* More than 2 sessions, 2 contexts and 2 ADUs of a session in the block.
-  A run with 3 ADUs per session did not finish within five minutes.
+* Latency and rate. Walks stop at 1 step in the pipeline model, so the
+  turnaround for depths above 1 rests on the bench (+test=session).
+* More than 2 sessions, 2 contexts and 2 ADUs of a session in the block,
+  and a queue of more than 2. A run with 3 ADUs per session, and runs of
+  the RTL configuration with a queue of 3 or walks of 2 steps, did not
+  finish within five minutes.
 * In the pipeline model, txn values, unit and function code. The match
   compare is covered by the message model.
 * Counter wrap beyond 2 (pipeline) and 3 (message) values.
+* Two table banks: both sessions share one bank, the worst case for the
+  single port.
 * Liveness. A property that every state can drain was tried on an early,
   larger message model and did not finish within five minutes, so only
   deadlock detection remains.
@@ -213,25 +271,27 @@ The models leave out the following, which other runs must cover.
 7 Choices the specification leaves open
 =======================================
 
-The models had to fix the points below. The RTL should make the same
-choices or the models should be changed with it.
+The pipeline model makes the RTL's choices below. A change of one of them
+in the RTL must be made in the model with it.
 
-1. The session entry is read in the issue cycle, and the entry travels with
-   the descriptor through the issue register.
+1. The session entry is read when the descriptor leaves the issue register,
+   and the read's result reaches the context two cycles later, at the check
+   edge.
 2. The write-pending flag clears at the edge that loads the write-back
-   register. The next ADU of the session issues in the following cycle,
-   while the write-back register writes the table, and takes the entry by
-   forwarding.
-3. The tracker port is single. A read of another session waits one cycle
-   while the write-back register writes. Both sessions are placed in one
-   bank, the worst case.
-4. Two contexts that finish their walks in the same cycle share one
-   write-back register. The lower context number writes first and the
-   other keeps its flag and writes one cycle later.
+   register, and the window sees it clear already in that cycle. The next
+   ADU of the session enters the issue register at that edge and issues in
+   the following cycle, while the write-back register writes the table, and
+   takes the entry by forwarding.
+3. The tracker port is single. A forwarded read takes no macro cycle. A
+   read of another session waits one cycle while the write-back register
+   writes, and while AHB holds the bank.
+4. Outcomes enter one completion order, a walk's before a check's in the
+   same cycle, and the write-back register takes them one a cycle.
 5. A descriptor issues only when a context is free, and the context is
    reserved for it while it sits in the issue register.
-6. A context is freed when its record enters the output buffer, and a
-   record can enter in the cycle the buffer head leaves.
+6. A context is freed when its record has entered the verdict link and its
+   write-back register has been loaded. A record enters while the skid
+   buffer is empty.
 7. The queue accepts an ADU only if it had room at the start of the cycle.
 8. A dropped request's txn is not used, and a cleared entry keeps no
    request fields.
@@ -295,9 +355,11 @@ update. The test has these steps.
 
 The expected records are A1 and A2 in order, each with reason 6, and the
 entry must show drops raised by 2 after each pair. The failing designs
-raise it by 1. In the plan the second response waits in the window and
-issues in the cycle of the first one's write, so both steps take the
-forwarding path.
+raise it by 1. The second response waits in the window and issues in the
+cycle of the first one's write-back, four cycles after the first issued,
+so both steps take the forwarding path. Pipeline variant 6 forwards the
+written word alone: a drop followed by a response of the session then
+matches the response against a request that was never recorded.
 
 8.4 Dropped request between a request and its response
 ------------------------------------------------------
@@ -323,5 +385,7 @@ the Debian package rumur and builds everything under build/model.
 
    make -f mk/model.mk model
 
-The whole target took 2 min 41 s on four threads. Each
-run is stopped after 300 s, and a time-out fails it.
+The whole target takes about 12 minutes on two threads of a loaded
+machine, most of it in the two pipeline configurations. Each run is stopped
+after 300 s, and a time-out fails it; the RTL configuration of the pipeline
+model takes 236 s of that, so it was cut down as section 2.2 gives.

@@ -116,7 +116,10 @@ WALKS  Cells
 =====  ============
 
 The flow's synthesis of the whole block at WALKS 12, with its adder and ABC
-settings, gives 19,220 cells, of which 3,708 are flip-flops.
+settings, gives 19,220 cells, of which 3,708 are flip-flops. With the
+session forward of section 4.2 (a low word per context and the forwarded
+entry beside the read) it gives 21,697 cells, of which 4,218 are
+flip-flops.
 
 4 Issue window and session order
 ================================
@@ -133,8 +136,10 @@ window issues the oldest of its four entries whose session matches no older
 entry, no in-flight session and not the descriptor in the issue register.
 
 A session is in flight while one of its contexts has the write-pending flag
-set. The flag is set at issue and cleared by the session write-back, so the
-window compares against write-back state and not against context occupancy.
+set. The flag is set at issue and cleared at the edge that loads the
+context's entry into the write-back register, and the window already sees it
+clear in that cycle (section 4.2), so the window compares against write-back
+state and not against context occupancy.
 It makes 4 x (WALKS + 1) comparisons of 9-bit sessions each cycle, 52 for
 WALKS of 12, and six among its own entries.
 
@@ -147,16 +152,57 @@ interface specification, section 4.2. A request's entry is written from the
 value check's result in the record-assembly cycle, so a dropped request is
 never recorded as outstanding. A response's entry is written after its match.
 
-The write-back register is loaded at the record-assembly edge and drives the
-macro write at the next edge. The context's write-pending flag clears at the
-same edge, so the next descriptor of the session issues one cycle later and
-its read reaches the macro after the write. The entry is therefore always
-read from the macro, and the session loop holds no forwarding path, which
-could never select. A read of another session in the same bank waits one
-cycle behind a write. The session pipeline model checks the tighter timing,
-in which the read falls in the cycle of the write and is forwarded, and the
-implemented timing is the slower of the two by one cycle between ADUs of one
-session only.
+The outcome enters the completion order at the edge that ends the walk's
+last step, or a response's match. The write-back register takes the head of
+that order at the next edge, the edge that loads the verdict output register
+when nothing waits, and drives the macro write at the edge after. The window
+sees the context's write-pending flag clear in the cycle that loads the
+write-back register, so the next descriptor of the session enters the issue
+register at that edge and issues in the following cycle, the cycle of the
+write-back, while the write is in the write-back register. Its read is
+forwarded: the tracker compares the issuing session with the write-back
+register's session at issue, registers the result beside the read, and two
+cycles later selects the write-back register's entry in place of the macro
+capture, after the bank select (entry = forward ? forwarded entry :
+bank-selected capture). The forward adds a 2:1 multiplexer to the session loop
+and no stage.
+
+Port 0 of a macro is single-port and the write-back takes it, so a
+forwarded read takes no macro cycle and enables no macro. It therefore also
+issues while an AHB access holds the write back, and the write goes first
+before any read of another session in the same bank, which waits one cycle
+behind it. The forwarded entry is the whole merged entry: the tracker keeps
+each context's old low word beside its old counts, the write-back register
+takes the update of the interface specification, section 4.2, merged into
+the other word, and the write-back writes both words. The register thus
+holds exactly what the macros hold after its write, whatever an AHB write
+did to the entry before, and the later of an AHB write and a write-back
+stays (interface specification, section 6.5). The per-context capture of the
+counts and the low word takes the forwarded entry, so the next write-back of
+the session counts from it.
+
+The session loop, from a session read to the next read of that session,
+therefore takes the cycles below, one fewer than when the next descriptor
+waited for the write to reach the macro. Its figure is
+session_turnaround_cycles, the issue-to-issue gap of two back-to-back ADUs
+of one session.
+
+========================================  ======================  ===========
+ADU before the next one                   Cycles, read to read    Before
+========================================  ======================  ===========
+Request of walk depth d                   2d + 2                  2d + 3
+Response, malformed or unsupported ADU    4                       5
+========================================  ======================  ===========
+
+The walk takes 2d of those cycles for a request, the response match two,
+and the completion order and the write-back register one each. With
+verdict_ready high, AHB idle, no other traffic and two ADUs of equal kind
+and depth sent back to back (single-beat ADUs, accepted in consecutive
+cycles), the later ADU waits in the window and its walk and record follow
+the earlier one's at the same pace, so the gap between the edges that accept
+their records equals session_turnaround_cycles. For two passing requests of
+one session to one device, session_turnaround_cycles is 4 with a depth-1
+tree (the root matches) and 14 with a depth-6 tree; two responses give 4.
 
 4.3 Verdict order
 -----------------
@@ -396,6 +442,10 @@ The known risks are listed below.
 * The issue window at the west end compares its entries with every context
   session, a wide fanout across the session cluster.
 * The verdict path has one cycle of margin against the 19-cycle limit.
+* The issue window sees the write-pending flag of the context whose entry
+  enters the write-back register in the same cycle (section 4.2), so the
+  completion-order head and the write-back enable now join the window's
+  session compares on its path to the issue register.
 * The macros have typical Liberty only, used with a 10% derate, so their
   slow-corner margin is unknown and every result that rests on it is an
   estimate.

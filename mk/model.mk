@@ -20,13 +20,14 @@ MODEL_SAFE := session_messages session_pipeline session_pipeline_v3
 # thread without symmetry reduction, so the trace is a shortest one and
 # names the sessions as they were.
 MODEL_UNSAFE := session_messages_v1 session_pipeline_v1 session_pipeline_v2 \
-                session_pipeline_v4 session_pipeline_v5
+                session_pipeline_v4 session_pipeline_v5 session_pipeline_v6
 
 EXPECT_session_messages_v1 := invariant "data: settled entry equals the history" failed
 EXPECT_session_pipeline_v1 := order: record out of acceptance order
 EXPECT_session_pipeline_v2 := invariant "data: settled entry equals the sequential result" failed
 EXPECT_session_pipeline_v4 := invariant "data: settled entry equals the sequential result" failed
 EXPECT_session_pipeline_v5 := invariant "data: settled entry equals the sequential result" failed
+EXPECT_session_pipeline_v6 := invariant "data: settled entry equals the sequential result" failed
 
 SAFE_FLAGS   := --threads 4
 UNSAFE_FLAGS := --threads 1 --symmetry-reduction off

@@ -1,23 +1,28 @@
 -- ============================================================================
--- session_pipeline.m: issue window to verdict link, cycle by cycle
+-- session_pipeline.m: issue window to verdict link, cycle by cycle, as the RTL
 -- ============================================================================
+-- One rule firing is one clock cycle. Every register below is one of the RTL
+-- (issue_window, session_tracker, rule_walker, verdict_unit), and each cycle
+-- computes its signals from the registers as they stand before the edge.
 
 const
-  -- 0 plan, 1 records by context number, 2 entry written at walk end,
-  -- 3 window against context occupancy, 4 window ignores sessions in flight,
-  -- 5 no forwarding from the write-back register
+  -- 0 the RTL; 1 records by context number; 2 entry written at walk end,
+  -- before the value check; 3 window against context occupancy; 4 window
+  -- ignores sessions in flight; 5 no forwarding from the write-back
+  -- register; 6 forward of the written word alone, not the merged entry
   VARIANT       : 0;
 
   SESSIONS      : 2;
-  QUEUE         : 3;
+  QUEUE         : 2;
   WINDOW        : 2;
   CONTEXTS      : 2;
   OUTPUT        : 2;
-  STEPS         : 2;
+  STEPS         : 1;
   TXNS          : 1;
   COUNTS        : 2;
-  MATCH         : 1;
   SESSION_LIMIT : 2;
+  -- AHB session accesses that take the bank from the write-back register
+  AHB_HOLD      : true;
   AGES          : SESSION_LIMIT;
 
 type
@@ -27,14 +32,12 @@ type
   fifo_t    : 0..CONTEXTS;
   out_t     : 0..OUTPUT;
   depth_t   : 1..STEPS;
-  timer_t   : 0..2*STEPS-1;
   txn_t     : 0..TXNS-1;
   count_t   : 0..COUNTS-1;
   age_t     : 0..AGES;
 
-  -- a request drop is a value check failure, after a whole walk
-  kind_t  : enum { REQ_PASS, REQ_DROP, RESPONSE };
-  phase_t : enum { WALK, ASSEMBLE, FINISHED };
+  -- a request drop is a value check failure, at the end of its walk
+  kind_t : enum { REQ_PASS, REQ_DROP, RESPONSE };
 
   entry_t : record
     txn         : txn_t;
@@ -52,27 +55,45 @@ type
     expect  : boolean;
   end;
 
+  -- write_pending and record_pending of rule_walker, the context fields,
+  -- the tracker's per-context entry capture (entry_count, entry_low) and
+  -- the completion result
   context_rec_t : record
-    busy    : boolean;
-    pending : boolean;
-    phase   : phase_t;
-    timer   : timer_t;
-    adu     : descriptor_t;
-    entry   : entry_t;
-    pass    : boolean;
+    write_pending  : boolean;
+    record_pending : boolean;
+    read           : boolean;
+    done           : boolean;
+    adu            : descriptor_t;
+    entry          : entry_t;
+    pass           : boolean;
   end;
 
   issue_rec_t : record
     valid   : boolean;
     context : context_t;
     adu     : descriptor_t;
+  end;
+
+  -- flight and check stages of the session read; entry is the forwarded
+  -- entry when forward is set, else the macro capture
+  read_rec_t : record
+    valid   : boolean;
+    context : context_t;
+    forward : boolean;
+    held    : boolean;
     entry   : entry_t;
+  end;
+
+  slot_rec_t : record
+    valid   : boolean;
+    context : context_t;
   end;
 
   write_rec_t : record
     valid   : boolean;
     session : session_t;
     entry   : entry_t;
+    word    : entry_t;
   end;
 
   record_t : record
@@ -83,18 +104,25 @@ type
   end;
 
 var
-  queue      : array [0..QUEUE-1] of descriptor_t;
-  queue_fill : queue_t;
-  issue      : issue_rec_t;
-  contexts   : array [context_t] of context_rec_t;
-  write_back : write_rec_t;
-  table      : array [session_t] of entry_t;
-  order      : array [0..CONTEXTS-1] of context_t;
-  order_fill : fifo_t;
-  output     : array [0..OUTPUT-1] of record_t;
-  out_fill   : out_t;
-  reference  : array [session_t] of entry_t;
-  in_flight  : array [session_t] of age_t;
+  queue        : array [0..QUEUE-1] of descriptor_t;
+  queue_fill   : queue_t;
+  issue        : issue_rec_t;
+  flight       : read_rec_t;
+  check        : read_rec_t;
+  contexts     : array [context_t] of context_rec_t;
+  next_walk    : slot_rec_t;
+  read_slot    : slot_rec_t;
+  compare_slot : slot_rec_t;
+  verdict_fifo : array [0..CONTEXTS-1] of context_t;
+  verdict_fill : fifo_t;
+  write_fifo   : array [0..CONTEXTS-1] of context_t;
+  write_fill   : fifo_t;
+  write_back   : write_rec_t;
+  table        : array [session_t] of entry_t;
+  output       : array [0..OUTPUT-1] of record_t;
+  out_fill     : out_t;
+  reference    : array [session_t] of entry_t;
+  in_flight    : array [session_t] of age_t;
 
 -- ----------------------------------------------------------------------------
 -- Entry update, shared by the pipeline and the sequential reference
@@ -145,54 +173,47 @@ begin
   return next;
 end;
 
--- a finished record keeps only what the verdict link needs
-procedure finish(var ctx : context_rec_t);
+-- unsafe variant 6: the earlier RTL's write-back data, where only the
+-- written word was right (a passing response wrote the low word with the
+-- request count raised in the unwritten high word, and a drop wrote the
+-- high word with the ADU's own fields in the unwritten low word)
+function written_word(entry : entry_t; adu : descriptor_t; pass : boolean) : entry_t;
+var next : entry_t;
 begin
-  ctx.pass := ctx.adu.kind = REQ_PASS
-              | (ctx.adu.kind = RESPONSE & matches(ctx.entry, ctx.adu));
-  ctx.phase := FINISHED;
-  undefine ctx.entry;
-  undefine ctx.adu.kind;
-  undefine ctx.adu.txn;
-  undefine ctx.adu.depth;
-end;
-
-function walk_cycles(adu : descriptor_t) : timer_t;
-begin
-  if adu.kind = RESPONSE then
-    return MATCH - 1;
+  next := updated(entry, adu);
+  if pass & adu.kind = RESPONSE then
+    next.requests := count_up(next.requests);
+  elsif !pass then
+    next.outstanding := adu.kind != RESPONSE;
+    next.txn := adu.txn;
   endif;
-  return 2 * adu.depth - 1;
+  if !next.outstanding then
+    undefine next.txn;
+  endif;
+  return next;
 end;
 
 -- ----------------------------------------------------------------------------
 -- Issue conditions
 -- ----------------------------------------------------------------------------
 
-function in_flight_session(s : session_t) : boolean;
+-- context_pending of rule_walker: the write-pending flag, seen clear in the
+-- cycle that loads the write-back register
+function in_flight_session(s : session_t; clearing : context_t; clears : boolean) : boolean;
 begin
   if VARIANT = 4 then
     return false;
   endif;
-  if issue.valid & issue.adu.session = s then
-    return true;
-  endif;
   for c : context_t do
-    if contexts[c].busy & contexts[c].adu.session = s then
-      if VARIANT = 3 | contexts[c].pending then
-        return true;
+    if contexts[c].write_pending | contexts[c].record_pending then
+      if contexts[c].adu.session = s then
+        if VARIANT = 3 & contexts[c].record_pending then
+          return true;
+        endif;
+        if contexts[c].write_pending & !(clears & clearing = c) then
+          return true;
+        endif;
       endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function free_context(var c : context_t) : boolean;
-begin
-  for k : context_t do
-    if !contexts[k].busy & !(issue.valid & issue.context = k) then
-      c := k;
-      return true;
     endif;
   endfor;
   return false;
@@ -205,7 +226,7 @@ begin
   endfor;
   if issue.valid & issue.adu.session = s then return false; endif;
   for c : context_t do
-    if contexts[c].busy & contexts[c].pending & contexts[c].adu.session = s then
+    if contexts[c].write_pending & contexts[c].adu.session = s then
       return false;
     endif;
   endfor;
@@ -217,32 +238,153 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Input 0 is an idle stream, 1 and 2 passing requests of depth 1 and 2,
--- 3 a request of depth 1 that fails the value check, 4 a response.
-ruleset s : session_t; txn : txn_t; input : 0..4; ready : boolean do
+-- 3 a request of depth 1 that fails the value check, 4 a response. hold is
+-- an AHB session access that has waited too long and takes the bank in
+-- this cycle: the write-back register keeps its write and a read that is
+-- not forwarded waits. It is chosen only while the write-back register is
+-- full and a descriptor waits in the issue register, where it decides
+-- between a forwarded read and a delayed write.
+ruleset s : session_t; txn : txn_t; input : 0..4; ready : boolean; hold : boolean do
   rule "cycle"
-    input = 0 | (queue_fill < QUEUE & in_flight[s] < SESSION_LIMIT)
+    (input = 0 | (queue_fill < QUEUE & in_flight[s] < SESSION_LIMIT))
+    & (input != 2 | STEPS >= 2)
+    & (!hold | (AHB_HOLD & write_back.valid & issue.valid))
   ==>
-  var next_contexts   : array [context_t] of context_rec_t;
-      next_order      : array [0..CONTEXTS-1] of context_t;
-      next_order_fill : fifo_t;
-      next_write      : write_rec_t;
+  var going           : boolean;
+      pop             : boolean;
+      pop_context     : context_t;
+      leaving         : boolean;
+      record_pop      : boolean;
+      record_context  : context_t;
+      ending          : boolean;
+      continuing      : boolean;
+      offer           : boolean;
+      start_new       : boolean;
+      forward         : boolean;
+      consume         : boolean;
+      found           : boolean;
+      removed         : boolean;
+      free            : context_t;
+      picked          : 0..QUEUE;
       head            : record_t;
       adu             : descriptor_t;
-      chosen          : context_t;
-      found           : boolean;
-      assembled       : boolean;
       read_entry      : entry_t;
-      picked          : 0..QUEUE;
-      target          : context_t;
+      walk_push       : boolean;
+      walk_context    : context_t;
+      check_push      : boolean;
+      check_context   : context_t;
+      next_contexts   : array [context_t] of context_rec_t;
+      next_write      : write_rec_t;
+      next_flight     : read_rec_t;
+      next_read_slot  : slot_rec_t;
+      next_next_walk  : slot_rec_t;
   begin
+    -- ------------------------------------------------------------------
+    -- Signals, from the registers before the edge
+    -- ------------------------------------------------------------------
+    going := write_back.valid & !hold;
+    pop := write_fill > 0 & (!write_back.valid | going);
+    if pop then
+      pop_context := write_fifo[0];
+    else
+      pop_context := 0;
+    endif;
+
+    leaving := out_fill > 0 & ready;
+    -- verdict_pop: a record enters the link while the skid buffer is empty
+    record_pop := false;
+    record_context := 0;
+    if out_fill < OUTPUT then
+      if VARIANT = 1 then
+        for c : context_t do
+          if !record_pop & contexts[c].record_pending & contexts[c].done then
+            record_pop := true;
+            record_context := c;
+          endif;
+        endfor;
+      elsif verdict_fill > 0 then
+        record_pop := true;
+        record_context := verdict_fifo[0];
+      endif;
+    endif;
+
+    -- lane ring: the compare register ends or continues its walk
+    ending := false;
+    continuing := false;
+    if compare_slot.valid then
+      if contexts[compare_slot.context].adu.depth = 1 then
+        ending := true;
+      else
+        continuing := true;
+      endif;
+    endif;
+
+    -- issue register: a read of the session in the write-back register is
+    -- forwarded and needs no macro cycle, other reads wait behind a write
+    -- or an AHB access
+    forward := false;
+    consume := false;
+    offer := false;
+    if issue.valid then
+      forward := write_back.valid & write_back.session = issue.adu.session;
+      consume := (forward | (!going & !hold))
+                 & (issue.adu.kind = RESPONSE | !next_walk.valid);
+      offer := consume & issue.adu.kind != RESPONSE;
+      -- the macro read sees the table as it stands before this edge
+      if forward & VARIANT = 6 then
+        read_entry := write_back.word;
+      elsif forward & VARIANT != 5 then
+        read_entry := write_back.entry;
+      else
+        read_entry := table[issue.adu.session];
+      endif;
+    endif;
+    start_new := (!compare_slot.valid | ending) & (next_walk.valid | offer);
+
+    -- window pick, with the lowest free context
+    found := false;
+    free := 0;
+    for c : context_t do
+      if !found & !contexts[c].write_pending & !contexts[c].record_pending then
+        found := true;
+        free := c;
+      endif;
+    endfor;
+    picked := QUEUE;
+    if found & (!issue.valid | consume) then
+      for i : 0..WINDOW-1 do
+        if picked = QUEUE & i < queue_fill
+           & !in_flight_session(queue[i].session, pop_context, pop)
+           & forall j : 0..QUEUE-1 do
+               j >= i | queue[j].session != queue[i].session
+             end then
+          picked := i;
+        endif;
+      endfor;
+    endif;
+
+    -- completions: the walk's result first, then the session check's
+    walk_push := ending;
+    walk_context := 0;
+    if ending then
+      walk_context := compare_slot.context;
+    endif;
+    check_push := false;
+    check_context := 0;
+    if check.valid then
+      if contexts[check.context].adu.kind = RESPONSE then
+        check_push := true;
+        check_context := check.context;
+      endif;
+    endif;
+
+    -- ------------------------------------------------------------------
+    -- Edge
+    -- ------------------------------------------------------------------
     next_contexts := contexts;
-    next_order := order;
-    next_order_fill := order_fill;
-    undefine next_write;
-    next_write.valid := false;
 
     -- verdict link; an age counts the older ADUs of its session not yet sent
-    if out_fill > 0 & ready then
+    if leaving then
       head := output[0];
       if head.age != 0 then
         error "order: record out of acceptance order";
@@ -250,8 +392,8 @@ ruleset s : session_t; txn : txn_t; input : 0..4; ready : boolean do
       if head.pass != head.expect then
         error "data: verdict differs from the sequential result";
       endif;
-      for j : 0..OUTPUT-1 do
-        if j + 1 < OUTPUT then output[j] := output[j+1]; endif;
+      for j : 0..OUTPUT-2 do
+        output[j] := output[j+1];
       endfor;
       undefine output[OUTPUT-1];
       out_fill := out_fill - 1;
@@ -264,9 +406,8 @@ ruleset s : session_t; txn : txn_t; input : 0..4; ready : boolean do
         issue.adu.age := issue.adu.age - 1;
       endif;
       for c : context_t do
-        if contexts[c].busy & contexts[c].adu.session = head.session then
-          contexts[c].adu.age := contexts[c].adu.age - 1;
-          next_contexts[c].adu.age := next_contexts[c].adu.age - 1;
+        if contexts[c].record_pending & contexts[c].adu.session = head.session then
+          next_contexts[c].adu.age := contexts[c].adu.age - 1;
         endif;
       endfor;
       for j : 0..OUTPUT-1 do
@@ -277,152 +418,189 @@ ruleset s : session_t; txn : txn_t; input : 0..4; ready : boolean do
       in_flight[head.session] := in_flight[head.session] - 1;
     endif;
 
-    -- record selection into the output buffer
-    found := false;
-    if out_fill < OUTPUT then
-      if VARIANT = 1 then
-        for c : context_t do
-          if !found & contexts[c].busy & contexts[c].phase = FINISHED then
-            chosen := c;
-            found := true;
-          endif;
-        endfor;
-      elsif order_fill > 0 then
-        chosen := order[0];
-        found := true;
-      endif;
-    endif;
-    if found then
-      alias done : contexts[chosen] do
-        if done.phase != FINISHED then
-          error "verdict unit: context chosen before its record";
+    -- record into the link register or the skid buffer
+    if record_pop then
+      alias done : contexts[record_context] do
+        if !done.done then
+          error "verdict unit: context sent before its record";
         endif;
         output[out_fill].session := done.adu.session;
-        output[out_fill].age := done.adu.age;
+        output[out_fill].age := next_contexts[record_context].adu.age;
         output[out_fill].pass := done.pass;
         output[out_fill].expect := done.adu.expect;
         out_fill := out_fill + 1;
       end;
-      undefine next_contexts[chosen];
-      next_contexts[chosen].busy := false;
-      next_order_fill := 0;
-      undefine next_order;
+      next_contexts[record_context].record_pending := false;
+      -- the sent context leaves the completion order (the head, but for
+      -- variant 1)
+      removed := false;
       for j : 0..CONTEXTS-1 do
-        if j < order_fill & order[j] != chosen then
-          next_order[next_order_fill] := order[j];
-          next_order_fill := next_order_fill + 1;
+        if j < verdict_fill then
+          if verdict_fifo[j] = record_context then
+            removed := true;
+          endif;
+          if removed then
+            if j + 1 < verdict_fill then
+              verdict_fifo[j] := verdict_fifo[j+1];
+            else
+              undefine verdict_fifo[j];
+            endif;
+          endif;
         endif;
       endfor;
+      verdict_fill := verdict_fill - 1;
     endif;
 
-    -- walks and record assembly; the write-back register takes one write a
-    -- cycle, so of two contexts assembling together the lower waits a cycle
-    assembled := false;
-    for c : context_t do
-      alias ctx : contexts[c] do
-        if ctx.busy then
-          switch ctx.phase
-          case WALK:
-            if ctx.timer = 0 then
-              if VARIANT = 2 & ctx.adu.kind != RESPONSE then
-                if !assembled then
-                  assembled := true;
-                  next_write.valid := true;
-                  next_write.session := ctx.adu.session;
-                  next_write.entry := written_at_walk_end(ctx.entry, ctx.adu);
-                  next_contexts[c].pending := false;
-                  next_contexts[c].phase := ASSEMBLE;
-                  undefine next_contexts[c].timer;
-                endif;
-              else
-                next_contexts[c].phase := ASSEMBLE;
-                undefine next_contexts[c].timer;
-              endif;
-            else
-              next_contexts[c].timer := ctx.timer - 1;
-            endif;
-          case ASSEMBLE:
-            if VARIANT = 2 & ctx.adu.kind != RESPONSE then
-              finish(next_contexts[c]);
-              next_order[next_order_fill] := c;
-              next_order_fill := next_order_fill + 1;
-            elsif !assembled then
-              assembled := true;
-              next_write.valid := true;
-              next_write.session := ctx.adu.session;
-              next_write.entry := updated(ctx.entry, ctx.adu);
-              next_contexts[c].pending := false;
-              finish(next_contexts[c]);
-              next_order[next_order_fill] := c;
-              next_order_fill := next_order_fill + 1;
-            endif;
-          case FINISHED:
-          endswitch;
+    -- session table write and the write-back register
+    if going then
+      table[write_back.session] := write_back.entry;
+    endif;
+    next_write := write_back;
+    if pop then
+      alias ctx : contexts[pop_context] do
+        if !ctx.read then
+          error "tracker: write-back before the session read";
+        endif;
+        next_write.valid := true;
+        next_write.session := ctx.adu.session;
+        if VARIANT = 2 & ctx.adu.kind != RESPONSE then
+          next_write.entry := written_at_walk_end(ctx.entry, ctx.adu);
+        else
+          next_write.entry := updated(ctx.entry, ctx.adu);
+        endif;
+        if VARIANT = 6 then
+          next_write.word := written_word(ctx.entry, ctx.adu, ctx.pass);
         endif;
       end;
-    endfor;
-
-    -- issue from the window, with the session read at issue; a read of
-    -- another session waits while the write-back register holds the port
-    picked := QUEUE;
-    if free_context(target) then
-      for i : 0..WINDOW-1 do
-        if picked = QUEUE & i < queue_fill
-           & !in_flight_session(queue[i].session)
-           & forall j : 0..QUEUE-1 do
-               j >= i | queue[j].session != queue[i].session
-             end then
-          picked := i;
+      next_contexts[pop_context].write_pending := false;
+      for j : 0..CONTEXTS-1 do
+        if j + 1 < write_fill then
+          write_fifo[j] := write_fifo[j+1];
+        else
+          undefine write_fifo[j];
         endif;
       endfor;
+      write_fill := write_fill - 1;
+    elsif going then
+      undefine next_write;
+      next_write.valid := false;
     endif;
-    if picked < QUEUE & write_back.valid then
-      if write_back.session != queue[picked].session then
-        picked := QUEUE;
+
+    -- check stage: the context captures the entry, a response is matched
+    if check.valid then
+      next_contexts[check.context].entry := check.entry;
+      next_contexts[check.context].read := true;
+      if check_push then
+        next_contexts[check.context].pass :=
+          matches(check.entry, contexts[check.context].adu);
       endif;
     endif;
+    if walk_push then
+      next_contexts[walk_context].pass :=
+        contexts[walk_context].adu.kind = REQ_PASS;
+    endif;
+    if walk_push then
+      next_contexts[walk_context].done := true;
+      verdict_fifo[verdict_fill] := walk_context;
+      verdict_fill := verdict_fill + 1;
+      write_fifo[write_fill] := walk_context;
+      write_fill := write_fill + 1;
+    endif;
+    if check_push then
+      next_contexts[check_context].done := true;
+      verdict_fifo[verdict_fill] := check_context;
+      verdict_fill := verdict_fill + 1;
+      write_fifo[write_fill] := check_context;
+      write_fill := write_fill + 1;
+    endif;
+    check := flight;
 
-    -- issue register into its context
-    if issue.valid then
-      alias next : next_contexts[issue.context] do
-        next.busy := true;
-        next.pending := true;
-        next.phase := WALK;
-        next.timer := walk_cycles(issue.adu);
-        next.adu := issue.adu;
-        next.entry := issue.entry;
-      end;
+    -- flight stage: the forwarded entry or the macro read at this edge
+    undefine next_flight;
+    next_flight.valid := false;
+    if consume then
+      next_flight.valid := true;
+      next_flight.context := issue.context;
+      next_flight.forward := forward;
+      next_flight.held := forward & hold;
+      next_flight.entry := read_entry;
+    endif;
+    flight := next_flight;
+
+    -- lane ring and next walk register
+    undefine next_read_slot;
+    next_read_slot.valid := false;
+    if continuing then
+      next_read_slot.valid := true;
+      next_read_slot.context := compare_slot.context;
+      next_contexts[compare_slot.context].adu.depth :=
+        contexts[compare_slot.context].adu.depth - 1;
+    elsif start_new then
+      next_read_slot.valid := true;
+      if next_walk.valid then
+        next_read_slot.context := next_walk.context;
+      else
+        next_read_slot.context := issue.context;
+      endif;
+    endif;
+    next_next_walk := next_walk;
+    if next_walk.valid then
+      if start_new then
+        undefine next_next_walk;
+        next_next_walk.valid := false;
+      endif;
+    elsif offer & !start_new then
+      next_next_walk.valid := true;
+      next_next_walk.context := issue.context;
+    endif;
+    compare_slot := read_slot;
+    read_slot := next_read_slot;
+    next_walk := next_next_walk;
+    if ending then
+      undefine next_contexts[walk_context].adu.depth;
+    endif;
+
+    -- issue register and context allocation
+    if consume then
       undefine issue;
       issue.valid := false;
     endif;
-
-    -- window pick loads the issue register
     if picked < QUEUE then
       adu := queue[picked];
-      if write_back.valid & VARIANT != 5 then
-        read_entry := write_back.entry;
-      else
-        read_entry := table[adu.session];
-      endif;
       issue.valid := true;
-      issue.context := target;
+      issue.context := free;
       issue.adu := adu;
-      issue.entry := read_entry;
-      for j : 0..QUEUE-1 do
-        if j >= picked & j + 1 < QUEUE then queue[j] := queue[j+1]; endif;
+      undefine next_contexts[free];
+      next_contexts[free].write_pending := true;
+      next_contexts[free].record_pending := true;
+      next_contexts[free].read := false;
+      next_contexts[free].done := false;
+      next_contexts[free].adu := adu;
+      for j : 0..QUEUE-2 do
+        if j >= picked then queue[j] := queue[j+1]; endif;
       endfor;
       undefine queue[QUEUE-1];
       queue_fill := queue_fill - 1;
     endif;
 
-    -- session table write
-    if write_back.valid then
-      table[write_back.session] := write_back.entry;
+    -- a context whose record and write-back are both done keeps nothing
+    for c : context_t do
+      if !next_contexts[c].write_pending & !next_contexts[c].record_pending then
+        undefine next_contexts[c];
+        next_contexts[c].write_pending := false;
+        next_contexts[c].record_pending := false;
+      endif;
+    endfor;
+    if next_write.valid & VARIANT != 6 then
+      undefine next_write.word;
     endif;
-    write_back := next_write;
+    if next_write.valid then
+      if next_write.entry.outstanding = false then
+        undefine next_write.entry.txn;
+      endif;
+    endif;
     contexts := next_contexts;
-    order := next_order;
-    order_fill := next_order_fill;
+    write_back := next_write;
 
     -- accepted ADU, with its sequential result as a ghost
     if input > 0 then
@@ -464,14 +642,27 @@ begin
   queue_fill := 0;
   undefine issue;
   issue.valid := false;
+  undefine flight;
+  flight.valid := false;
+  undefine check;
+  check.valid := false;
   for c : context_t do
     undefine contexts[c];
-    contexts[c].busy := false;
+    contexts[c].write_pending := false;
+    contexts[c].record_pending := false;
   endfor;
+  undefine next_walk;
+  next_walk.valid := false;
+  undefine read_slot;
+  read_slot.valid := false;
+  undefine compare_slot;
+  compare_slot.valid := false;
+  undefine verdict_fifo;
+  verdict_fill := 0;
+  undefine write_fifo;
+  write_fill := 0;
   undefine write_back;
   write_back.valid := false;
-  undefine order;
-  order_fill := 0;
   undefine output;
   out_fill := 0;
   for s : session_t do
@@ -488,13 +679,15 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
+-- ADUs of a session that have read their entry and not yet loaded the
+-- write-back register
 function reads_in_flight(s : session_t) : age_t;
 var count : age_t;
 begin
   count := 0;
-  if issue.valid & issue.adu.session = s then count := count + 1; endif;
   for c : context_t do
-    if contexts[c].busy & contexts[c].pending & contexts[c].adu.session = s then
+    if contexts[c].write_pending & contexts[c].adu.session = s
+       & !(issue.valid & issue.context = c) then
       count := count + 1;
     endif;
   endfor;
@@ -523,10 +716,18 @@ invariant "data: settled entry equals the sequential result"
 cover "younger ADU held back"
   exists i : 0..WINDOW-1 do
     i < queue_fill
+    & queue[i].kind = RESPONSE
     & exists c : context_t do
-        contexts[c].busy & contexts[c].pending
+        contexts[c].write_pending
         & contexts[c].adu.session = queue[i].session
-        & contexts[c].phase = WALK
-        & contexts[c].timer > walk_cycles(queue[i])
+        & contexts[c].adu.kind != RESPONSE
+        & !contexts[c].done
       end
   end;
+
+-- variant 3 waits for the record to leave, and then has nothing to forward
+cover "read forwarded from the write-back register"
+  VARIANT = 3 | (flight.valid & flight.forward);
+
+cover "read forwarded while an AHB access holds the write back"
+  VARIANT = 3 | (flight.valid & flight.held);

@@ -129,6 +129,9 @@ committed files.
   It shows only if a new transfer's fields change while an access abandoned
   by hresetn still waits in the core, which the 100 ns minimum reset and the
   4-cycle AHB patience do not allow in any run that was tried.
-- The session read of a second ADU of one session comes one cycle after the
-  write-back, so the RTL has no forwarding path; the session pipeline model
-  checks the tighter timing of the plan, with forwarding.
+- The session read of a second ADU of one session is forwarded from the
+  write-back register in the cycle of the write (design review R9); the
+  session pipeline model follows that RTL, cut down to a queue of 2 and
+  one-step walks to stay under five minutes (`doc/model.rst`). The issue
+  window now also sees the write-back of the same cycle, a deeper path that
+  no layout run has timed yet.
