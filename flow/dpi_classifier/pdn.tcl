@@ -16,14 +16,101 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Grid sizes
+# ----------------------------------------------------------------------------
+set rail_width      0.48
+set stripe_width    1.60
+set pair_spacing    1.16
+set open_pitch      108.56
+set strap_width     2.80
+set strap_pitch     27.20
+set strap_offset    13.60
+set track_pitch     0.92
+
+# Channel stripes stand only where the macro's channel edge has no pin: x 29.6
+# to 77.5 um and 334.3 to 413.4 um in the macro's own frame. A stripe under a
+# met4 pin would leave that pin no straight access from the channel.
+set channel_windows {53.6 373.9}
+
+# ----------------------------------------------------------------------------
+# Macro columns
+# ----------------------------------------------------------------------------
+set pdn_block [ord::get_db_block]
+set pdn_dbu   [$pdn_block getDefUnits]
+set pdn_core  [$pdn_block getCoreArea]
+set grid_lx   [expr {double([$pdn_core xMin]) / $pdn_dbu}]
+set grid_ux   [expr {double([$pdn_core xMax]) / $pdn_dbu}]
+
+set columns {}
+foreach inst [$pdn_block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set box [$inst getBBox]
+        lappend columns [list [expr {double([$box xMin]) / $pdn_dbu}] \
+                              [expr {double([$box xMax]) / $pdn_dbu}]]
+    }
+}
+set columns [lsort -unique -real -index 0 $columns]
+
+# Stripe centres lie midway between met4 tracks, so that a stripe blocks two
+# tracks and not three.
+proc between_tracks {x} {
+    global track_pitch
+    return [expr {$track_pitch * round($x / $track_pitch)}]
+}
+
+proc add_stripe_pairs {first pitch count} {
+    global grid_lx stripe_width pair_spacing
+    add_pdn_stripe -grid core_grid -layer met4 -width $stripe_width -spacing $pair_spacing \
+        -offset [expr {[between_tracks $first] - $grid_lx}] \
+        -pitch  [between_tracks $pitch] -number_of_straps $count
+}
+
+# ----------------------------------------------------------------------------
 # Standard-cell grid
 # ----------------------------------------------------------------------------
-# met1 rails, met4 stripes and met5 straps; the met5 straps are the block's
-# supply pins.
+# met5 straps run to the die edges, where the chip's straps abut them; they
+# are the block's supply pins. They are 2.80 um and not wider because a wider
+# strap clips the ends of the channel stripes at the north halo by too little
+# for a via.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
-add_pdn_stripe  -grid core_grid -layer met1 -width 0.48 -followpins
-add_pdn_stripe  -grid core_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe  -grid core_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+add_pdn_stripe  -grid core_grid -layer met1 -width $rail_width -followpins
+add_pdn_stripe  -grid core_grid -layer met5 -width $strap_width -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_boundary
+
+# Open areas west of, between and east of the macro clusters
+set edges [list $grid_lx]
+foreach column $columns {
+    lassign $column lx ux
+    lappend edges [expr {$lx - $macro_halo}] [expr {$ux + $macro_halo}]
+}
+lappend edges $grid_ux
+foreach {lx ux} $edges {
+    if {$ux - $lx < $open_pitch} {
+        continue
+    }
+    set count [expr {round(($ux - $lx) / $open_pitch)}]
+    set pitch [expr {($ux - $lx) / $count}]
+    add_stripe_pairs [expr {$lx + $pitch / 2}] $pitch $count
+}
+
+# Channel pairs under each macro column
+foreach column $columns {
+    set lx [lindex $column 0]
+    set first [lindex $channel_windows 0]
+    set pitch [expr {[lindex $channel_windows 1] - $first}]
+    add_stripe_pairs [expr {$lx + $first}] $pitch [llength $channel_windows]
+}
+
+# A pair in each driver column beside a high-word macro, whose rows no other
+# stripe reaches
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    set gap_lx [lindex $west 1]
+    set gap_ux [lindex $east 0]
+    if {$gap_ux - $gap_lx < $open_pitch} {
+        add_stripe_pairs [expr {$gap_ux - ($driver_column + $macro_halo) / 2}] $open_pitch 1
+    }
+}
+
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
