@@ -27,10 +27,11 @@ set strap_pitch     27.20
 set strap_offset    13.60
 set track_pitch     0.92
 
-# Channel stripes stand only where the macro's channel edge has no pin: x 29.6
-# to 77.5 um and 334.3 to 413.4 um in the macro's own frame. A stripe under a
-# met4 pin would leave that pin no straight access from the channel.
-set channel_windows {53.6 373.9}
+# Channel pairs stand only where the macro's channel edge has no pin (x 29.6
+# to 77.5 um and 334.3 to 413.4 um in the macro's own frame), at the inner end
+# of each gap and 4 to 6 um clear of the nearest pin. A stripe under a met4 pin
+# would leave that pin no straight access from the channel.
+set channel_pairs   {70.0 341.7}
 
 # ----------------------------------------------------------------------------
 # Macro columns
@@ -96,9 +97,9 @@ foreach {lx ux} $edges {
 # Channel pairs under each macro column
 foreach column $columns {
     set lx [lindex $column 0]
-    set first [lindex $channel_windows 0]
-    set pitch [expr {[lindex $channel_windows 1] - $first}]
-    add_stripe_pairs [expr {$lx + $first}] $pitch [llength $channel_windows]
+    set first [lindex $channel_pairs 0]
+    set pitch [expr {[lindex $channel_pairs 1] - $first}]
+    add_stripe_pairs [expr {$lx + $first}] $pitch [llength $channel_pairs]
 }
 
 # A pair in each driver column beside a high-word macro, whose rows no other
