@@ -14,6 +14,89 @@ gds   = "build/dpi_classifier/6_final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The chip feeds every met5 strap at both die edges and nowhere else, so the
+# drop is measured from there (block plan, power grid).
+[power]
+sources.VDD = [
+    ["met5", 0.8,   38.08], ["met5", 3623.2,   38.08],
+    ["met5", 0.8,   65.28], ["met5", 3623.2,   65.28],
+    ["met5", 0.8,   92.48], ["met5", 3623.2,   92.48],
+    ["met5", 0.8,  119.68], ["met5", 3623.2,  119.68],
+    ["met5", 0.8,  146.88], ["met5", 3623.2,  146.88],
+    ["met5", 0.8,  174.08], ["met5", 3623.2,  174.08],
+    ["met5", 0.8,  201.28], ["met5", 3623.2,  201.28],
+    ["met5", 0.8,  228.48], ["met5", 3623.2,  228.48],
+    ["met5", 0.8,  255.68], ["met5", 3623.2,  255.68],
+    ["met5", 0.8,  282.88], ["met5", 3623.2,  282.88],
+    ["met5", 0.8,  310.08], ["met5", 3623.2,  310.08],
+    ["met5", 0.8,  337.28], ["met5", 3623.2,  337.28],
+    ["met5", 0.8,  364.48], ["met5", 3623.2,  364.48],
+    ["met5", 0.8,  391.68], ["met5", 3623.2,  391.68],
+    ["met5", 0.8,  418.88], ["met5", 3623.2,  418.88],
+    ["met5", 0.8,  446.08], ["met5", 3623.2,  446.08],
+    ["met5", 0.8,  473.28], ["met5", 3623.2,  473.28],
+    ["met5", 0.8,  500.48], ["met5", 3623.2,  500.48],
+    ["met5", 0.8,  527.68], ["met5", 3623.2,  527.68],
+    ["met5", 0.8,  554.88], ["met5", 3623.2,  554.88],
+    ["met5", 0.8,  582.08], ["met5", 3623.2,  582.08],
+    ["met5", 0.8,  609.28], ["met5", 3623.2,  609.28],
+    ["met5", 0.8,  636.48], ["met5", 3623.2,  636.48],
+    ["met5", 0.8,  663.68], ["met5", 3623.2,  663.68],
+    ["met5", 0.8,  690.88], ["met5", 3623.2,  690.88],
+    ["met5", 0.8,  718.08], ["met5", 3623.2,  718.08],
+    ["met5", 0.8,  745.28], ["met5", 3623.2,  745.28],
+    ["met5", 0.8,  772.48], ["met5", 3623.2,  772.48],
+    ["met5", 0.8,  799.68], ["met5", 3623.2,  799.68],
+    ["met5", 0.8,  826.88], ["met5", 3623.2,  826.88],
+    ["met5", 0.8,  854.08], ["met5", 3623.2,  854.08],
+    ["met5", 0.8,  881.28], ["met5", 3623.2,  881.28],
+    ["met5", 0.8,  908.48], ["met5", 3623.2,  908.48],
+    ["met5", 0.8,  935.68], ["met5", 3623.2,  935.68],
+    ["met5", 0.8,  962.88], ["met5", 3623.2,  962.88],
+    ["met5", 0.8,  990.08], ["met5", 3623.2,  990.08],
+    ["met5", 0.8, 1017.28], ["met5", 3623.2, 1017.28]
+]
+sources.VSS = [
+    ["met5", 0.8,   24.48], ["met5", 3623.2,   24.48],
+    ["met5", 0.8,   51.68], ["met5", 3623.2,   51.68],
+    ["met5", 0.8,   78.88], ["met5", 3623.2,   78.88],
+    ["met5", 0.8,  106.08], ["met5", 3623.2,  106.08],
+    ["met5", 0.8,  133.28], ["met5", 3623.2,  133.28],
+    ["met5", 0.8,  160.48], ["met5", 3623.2,  160.48],
+    ["met5", 0.8,  187.68], ["met5", 3623.2,  187.68],
+    ["met5", 0.8,  214.88], ["met5", 3623.2,  214.88],
+    ["met5", 0.8,  242.08], ["met5", 3623.2,  242.08],
+    ["met5", 0.8,  269.28], ["met5", 3623.2,  269.28],
+    ["met5", 0.8,  296.48], ["met5", 3623.2,  296.48],
+    ["met5", 0.8,  323.68], ["met5", 3623.2,  323.68],
+    ["met5", 0.8,  350.88], ["met5", 3623.2,  350.88],
+    ["met5", 0.8,  378.08], ["met5", 3623.2,  378.08],
+    ["met5", 0.8,  405.28], ["met5", 3623.2,  405.28],
+    ["met5", 0.8,  432.48], ["met5", 3623.2,  432.48],
+    ["met5", 0.8,  459.68], ["met5", 3623.2,  459.68],
+    ["met5", 0.8,  486.88], ["met5", 3623.2,  486.88],
+    ["met5", 0.8,  514.08], ["met5", 3623.2,  514.08],
+    ["met5", 0.8,  541.28], ["met5", 3623.2,  541.28],
+    ["met5", 0.8,  568.48], ["met5", 3623.2,  568.48],
+    ["met5", 0.8,  595.68], ["met5", 3623.2,  595.68],
+    ["met5", 0.8,  622.88], ["met5", 3623.2,  622.88],
+    ["met5", 0.8,  650.08], ["met5", 3623.2,  650.08],
+    ["met5", 0.8,  677.28], ["met5", 3623.2,  677.28],
+    ["met5", 0.8,  704.48], ["met5", 3623.2,  704.48],
+    ["met5", 0.8,  731.68], ["met5", 3623.2,  731.68],
+    ["met5", 0.8,  758.88], ["met5", 3623.2,  758.88],
+    ["met5", 0.8,  786.08], ["met5", 3623.2,  786.08],
+    ["met5", 0.8,  813.28], ["met5", 3623.2,  813.28],
+    ["met5", 0.8,  840.48], ["met5", 3623.2,  840.48],
+    ["met5", 0.8,  867.68], ["met5", 3623.2,  867.68],
+    ["met5", 0.8,  894.88], ["met5", 3623.2,  894.88],
+    ["met5", 0.8,  922.08], ["met5", 3623.2,  922.08],
+    ["met5", 0.8,  949.28], ["met5", 3623.2,  949.28],
+    ["met5", 0.8,  976.48], ["met5", 3623.2,  976.48],
+    ["met5", 0.8, 1003.68], ["met5", 3623.2, 1003.68],
+    ["met5", 0.8, 1030.88], ["met5", 3623.2, 1030.88]
+]
+
 # Modes
 [[mode]]
 name = "func"

@@ -22,9 +22,9 @@ set rail_width      0.48
 set stripe_width    1.60
 set pair_spacing    1.16
 set open_pitch      108.56
-set strap_width     3.20
+set strap_width     6.40
 set strap_pitch     27.20
-set strap_offset    12.00
+set strap_offset    13.60
 set track_pitch     0.92
 
 # Channel pairs stand only where the macro's channel edge has no pin (x 29.6
@@ -70,9 +70,7 @@ proc add_stripe_pairs {first pitch count} {
 # Standard-cell grid
 # ----------------------------------------------------------------------------
 # met5 straps run to the die edges, where the chip's straps abut them; they
-# are the block's supply pins. The offset is 12.00 um and not half the pitch,
-# because at 13.60 um a 3.20 um strap overlaps the north ends of the channel
-# stripes by 0.12 um, too little for a via.
+# are the block's supply pins.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe  -grid core_grid -layer met1 -width $rail_width -followpins
 add_pdn_stripe  -grid core_grid -layer met5 -width $strap_width -pitch $strap_pitch \
