@@ -343,22 +343,179 @@ The north pins fit 680 um at a pitch of about 7 um, and the west pins fit
 7.4 Power grid
 --------------
 
-The grid has met4 stripes over the standard-cell areas and met5 straps along
-the strip. Every met5 strap crosses the macros under it and reaches their met4
-supply pins through vias, and the straps are the block's supply pins. Static
-IR drop is held to 3% per rail with 5 mW per SRAM. The block current at 1.8 V
-is estimated below.
+The grid has met1 followpin rails, met4 stripes in VDD and VSS pairs, and
+met5 straps along the strip. The met5 straps are the block's supply pins and
+run to the west and east die edges. Met5 is the top layer and the block's
+neighbors lie to the north and south, so the chip's grid reaches the straps
+at those two edges. Every strap crosses the macros under it and drops onto
+their met4 supply rings (vccd1, vssd1).
 
-===============================  =====  =======
-Load                             Power  Current
-===============================  =====  =======
-Eight SRAMs at 5 mW              40 mW  22 mA
-Logic and clock tree (estimate)  20 mW  11 mA
-Total                            60 mW  33 mA
-===============================  =====  =======
+The specification limits the static drop to 3% per rail, with 5 mW per SRAM.
+The chip's grid in front of the met5 pins and the block's own grid drop in
+series, so the 3% is split between them. The chip takes 2% and the block 1%,
+because the chip's grid brings this block's current and that of its
+neighbors from the pads over several millimetres of the same met4 and met5
+stack, while the block's current travels at most half the strip, 1.8 mm.
+Metal and via resistances are those of the kit's technology LEF, at its
+maximum for ss, nominal for tt and minimum for ff. The budget per corner is
+given below.
 
-The budget is 54 mV per rail at 1.8 V, and the SRAMs draw two thirds of the
-current.
+======================  =======  ==========  ========  =========  ==========
+Corner                  Supply   Resistance  3% total  Chip, 2%   Block, 1%
+======================  =======  ==========  ========  =========  ==========
+ss, 100 C               1.60 V   maximum     48.0 mV   32.0 mV    16.0 mV
+tt, 25 C                1.80 V   nominal     54.0 mV   36.0 mV    18.0 mV
+ff, -40 C               1.95 V   minimum     58.5 mV   39.0 mV    19.5 mV
+======================  =======  ==========  ========  =========  ==========
+
+The block's 1% is shared out as 0.50% for transport along the met5 straps,
+0.30% for the local path from a strap through met4, the via stacks and the
+met1 rails to a cell, and 0.20% held back for changes of placement.
+
+7.4.1 Current
+~~~~~~~~~~~~~
+
+The block current was taken from report_power at each corner on the placed
+database, with the tool's default activity, and 5 mW for each SRAM. This estimate lies
+13% above run-5's sign-off power at tt (86.7 mW, commit 6b7c0f1, in which
+each SRAM counts its Liberty power plus 5 mW), so it covers the measured
+workload. The grid is sized on it, as listed below.
+
+==========================  ========  ========  =========
+Load                        ss        tt        ff
+==========================  ========  ========  =========
+Cells, report_power         46.1 mW   57.7 mW   66.5 mW
+Eight SRAMs at 5 mW         40.0 mW   40.0 mW   40.0 mW
+Total                       86.1 mW   97.7 mW   106.5 mW
+Current                     53.8 mA   54.3 mA   54.6 mA
+==========================  ========  ========  =========
+
+The logic lies mostly in the western half and in the channel, so the current
+enters mainly at the west edge.
+
+7.4.2 Met5 straps
+~~~~~~~~~~~~~~~~~
+
+Within a macro cluster only the eight straps of each net that cross the
+channel reach the channel's cells, since the straps over the macros connect
+to it only through the macros' rings. The channel current of a cluster
+therefore flows along those straps from the open areas on either side, and
+this transport sets the strap width. The drop scales inversely with the
+width at a fixed pitch. The placed estimate at ss, fed at both die edges,
+gives the widths below (3.20 um on the placement of commit 64149f6, 6.40 um
+on that of commit 6cade4a).
+
+============  ========  ===============  =============  ================
+Strap width   Pitch     Fed at the ends  Fed over pins  Transport part
+============  ========  ===============  =============  ================
+3.20 um       27.20 um  1.07%            0.30%          0.77%
+6.40 um       27.20 um  0.73%            0.29%          0.44%
+============  ========  ===============  =============  ================
+
+A transport part of 0.50% needs at least 3.20 x 0.77 / 0.50 = 4.9 um, and
+the straps are 6.40 um wide at the platform's pitch of 27.20 um. The straps
+are not used for signals, so the width costs no routing. Each met4 crossing
+then holds four via4 cuts, against one on the platform grid.
+
+7.4.3 Met1 rails and met4 pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A met1 rail is 0.48 um wide, 0.30 ohm per um at the maximum resistance, and
+is fed at each met4 stripe of its net. A rail span of length L that carries
+a current I spread along it drops about I x R / 8 at its middle, where R is
+the span's resistance, so the drop grows with the square of the stripe
+pitch. The worst spans of the placement, with the drop computed from the
+cells' own positions at ss, are listed below.
+
+==================  ==========  ============  ==========  =========
+Area                Span        Rail current  Rail drop   Share
+==================  ==========  ============  ==========  =========
+Open areas          114 um      102 uA        0.59 mV     0.04%
+Channel             272 um      187 uA        2.34 mV     0.15%
+==================  ==========  ============  ==========  =========
+
+The channel holds the densest rows, at about 0.69 uA per um of rail, and at
+that density a span can reach 320 um before the rail alone takes 0.20%. The
+channel pairs are therefore placed at the inner ends of the two gaps in each
+macro's channel edge that hold no pin (x 29.6 to 77.5 um and 334.3 to
+413.4 um in the macro's frame), 272 um apart, and so leave the macros' met4
+pins free. One more pair runs full height in each driver column, whose rows
+no other stripe reaches. In the open areas the stripes are kept at about
+110 um (114.08, 103.04 and 112.24 um in the west, context and east areas),
+where the via stacks and not the rails set the pitch. A stack of five via,
+four via2 and four via3 cuts has 7.0 ohm at the maximum resistance, and the
+worst stack carries 0.34 mA at ss, so it drops 2.4 mV. With its rail that
+is 0.19%, and the channel's worst path, 2.34 mV of rail and a stack that carries
+about the span's own 0.19 mA, comes to 0.23%, both within the local 0.30%.
+
+The pitches and widths are listed below.
+
+================  ========  ============================================  ==========
+Layer             Width     Pitch or position                             VDD to VSS
+================  ========  ============================================  ==========
+met1 rails        0.48 um   every row boundary                            one row
+met4, open areas  1.60 um   pairs at 103.04 to 114.08 um                  2.76 um
+met4, channel     1.60 um   two pairs per macro column, one per driver    2.76 um
+met5 straps       6.40 um   27.20 um, offset 13.60 um, to the die edges   13.60 um
+================  ========  ============================================  ==========
+
+Each stripe centre lies midway between two met4 tracks, so a stripe blocks
+two tracks, and a pair four.
+
+7.4.4 Electromigration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are the DC current densities of the kit's technology LEF at a
+junction temperature of 90 C. The worst currents of the placed estimate at
+each corner are compared with them below.
+
+==========================  ============  ===============  ==========================================
+Element                     Limit         Worst, estimate  Place
+==========================  ============  ===============  ==========================================
+met1 rail, 0.48 um          2.8 mA/um     0.55 mA/um (ff)  stack at x = 412 um in the west area
+met4 stripe or ring         6.8 mA/um     1.61 mA/um (ss)  east ring of u_rule_b1_hi and u_rule_b0_hi
+met5 strap, 6.40 um         10.17 mA/um   0.48 mA/um (ff)  west die edge
+Via stack, five via cuts    1.45 mA       0.44 mA (ff)     stack at x = 412 um in the west area
+via4, four cuts             9.96 mA       2.67 mA (ff)     east ring of u_rule_b0_hi
+==========================  ============  ===============  ==========================================
+
+The via4 and ring figures are high because the solver attaches each macro's
+whole current at one node of its ring, near the ring's middle, where in the
+macro it spreads over the crossings of both rings. Even so, every figure is below a
+third of its limit.
+
+7.4.5 Channel tracks
+~~~~~~~~~~~~~~~~~~~~
+
+Between the macro rows, over the two cluster widths, the channel has 2,217
+met4 tracks. The platform grid blocked 415 of them and this grid blocks 40,
+so 375 tracks are given back to the walk and session loops.
+
+7.4.6 Results
+~~~~~~~~~~~~~
+
+The placed estimate of the drop per rail is given below, fed at both ends of
+every met5 strap. This grid is that of commit 6cade4a and the platform grid
+that of commit 1188c31, each on its own placement, and both placements give
+the cell power of section 7.4.1.
+
+======  ====  =======================  =======================
+Corner  Rail  Platform grid            This grid
+======  ====  =======================  =======================
+ss      VDD   19.8 mV, 1.24%           11.6 mV, 0.73%
+ss      VSS   19.4 mV, 1.21%           11.8 mV, 0.74%
+tt      VDD   16.3 mV, 0.91%           9.97 mV, 0.55%
+tt      VSS   15.9 mV, 0.88%           9.90 mV, 0.55%
+ff      VDD   12.5 mV, 0.64%           8.05 mV, 0.41%
+ff      VSS   12.1 mV, 0.62%           7.93 mV, 0.41%
+======  ====  =======================  =======================
+
+The platform grid breaks the block's 1% at ss. This grid leaves 0.26% of it
+at the worst rail, most of the reserve.
+
+Fed over the whole met5 pins, as in run-5's sign-off (0.039%), the estimate
+gives only the local part. The sign-off configuration feeds the straps at
+both die edges, so that sign-off measures the block's own 1%.
 
 7.5 Clock structure
 -------------------
