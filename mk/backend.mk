@@ -56,8 +56,14 @@ $(CTS): $(STAMPS)/cts.sha
 $(ROUTE): $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/5_route.tcl
 
+# A second attempt reroutes the cell whose pin lost its access point in the
+# first (eco.tcl)
 $(ECO): $(STAMPS)/eco.sha
+	rm -f $(BLOCK_DIR)/5_eco_reroute.txt
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/dpi_classifier/eco.tcl
+	if grep -q 'next attempt reroutes' $(REPORTS)/5_eco.rpt; then \
+	    $(OPENROAD) -log $(LOGS)/5_eco_second.log flow/dpi_classifier/eco.tcl; \
+	fi
 
 $(FINAL): $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/6_finish.tcl

@@ -104,7 +104,23 @@ if {!$clean && $repair} {
             }
         }
     }
+    # New and resized cells keep a site from their neighbours, so that no
+    # existing pin loses its access point
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $snapshot $name]
+            || [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 1 1
+    }
     detailed_placement
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 0 0
+    }
     foreach entry $locked {
         lassign $entry inst status
         $inst setPlacementStatus $status
@@ -134,6 +150,25 @@ if {!$clean && $repair} {
             dict set nets $name $net
         }
     }
+    # Cells whose pin lost its access point in an earlier attempt on this
+    # routed database (see below) have every net rerouted
+    set reroute_file $stage_dir/5_eco_reroute.txt
+    if {[file exists $reroute_file]} {
+        set stream_reroute [open $reroute_file]
+        foreach inst_name [split [string trim [read $stream_reroute]] \n] {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "$reroute_file: no instance $inst_name"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        close $stream_reroute
+    }
     dict for {name net} $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -144,41 +179,33 @@ if {!$clean && $repair} {
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-    # The router can stop on a pin without an access point on a cell that
-    # the round did not touch (DRT-1231 at pass_count[27]/RESET_B ended
-    # run-5's round). The wires of every net on that cell are then taken off
-    # and the route runs again, up to three times; a stop after that rejects
-    # the round like a worse result does.
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        # The error carries only its number, so the pin is read from the log.
-        utl::teeStringBegin
-        set stopped [catch {
-            detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$stopped || $attempt == 3
-            || ![regexp {Pin (\S+)/([^/ ]+) does not have access point} $route_log -> inst_name pin_name]} {
-            break
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            break
-        }
-        puts "eco: route stopped at $inst_name/$pin_name, rerouting the nets of [$inst getName]"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+    # A router stop, or violations left, rejects the round like a worse
+    # result does. Run-5's round stopped on DRT-1231 (no access point at
+    # pass_count[27]/RESET_B, a cell that the round did not touch) among the
+    # cells it had legalized, which now keep a site from their neighbours.
+    # Routing again in the same session after that stop left 1,025
+    # violations that no iteration reduced, so the round is not retried.
+    utl::teeStringBegin
+    set stopped [catch {
+        detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
+        antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {[regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_log -> inst_name]} {
+        set message "$message at $inst_name, which the next attempt reroutes"
+        set stream_reroute [open $reroute_file a]
+        puts $stream_reroute $inst_name
+        close $stream_reroute
     }
-    if {!$stopped} {
-        set stopped [catch {
-            antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
-        } message]
+    set markers 0
+    if {[file exists $report_dir/5_eco_drc.rpt]} {
+        set stream_drc [open $report_dir/5_eco_drc.rpt]
+        set markers [regexp -all {violation type} [read $stream_drc]]
+        close $stream_drc
+    }
+    if {!$stopped && $markers} {
+        set stopped 1
+        set message "$markers router violations left"
     }
     elapsed "eco route"
     if {$stopped} {

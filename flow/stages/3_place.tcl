@@ -33,29 +33,34 @@ stitch_scan_chains scan_en $scan_chains_clk $scan_chains_hclk $report_dir/3_scan
 # ----------------------------------------------------------------------------
 # SRAM pin buffers
 # ----------------------------------------------------------------------------
-# Every port-0 input of a macro gets its own buffer beside the pin, and every
-# read-data bit its first buffer there. In run-5 the long nets into the
-# macros collected up to 11 antenna diodes each and broke the slew limit
-# (0.90 ns at a din0 pin at the slow corner), and dout0[11] of u_rule_b0_lo
-# drove 31.9 fF against its 27.56 fF limit. The buffers on the high macros'
-# left-edge pins land in the driver column beside them. They are kept out of
-# later repair, which would otherwise remove them as redundant.
+# Every read-data bit gets its first buffer at the macro pin, because
+# dout0[11] of u_rule_b0_lo drove 31.9 fF against its 27.56 fF limit in
+# run-5. Every address, chip-select and write-enable pin gets its own driver
+# there (the block plan's address drive), and on the high macros those land
+# in the driver column beside the left edge. The write-data pins share the
+# bottom edge with the read data and take no buffer: with one on every din0
+# and dout0 pin, global route ended with an overflow of 21 in the gcells
+# along the session macros' pin edge on run-5's placement. The buffers are kept
+# out of later repair, which would otherwise remove them as redundant.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set pin_buffer_cell  sky130_fd_sc_hd__buf_4
 set read_buffer_cell sky130_fd_sc_hd__buf_8
-set pin_offset       [expr {$macro_halo + 3.0}]
+set pin_offsets      [list [expr {$macro_halo + 8.0}] [expr {$macro_halo + 20.0}]]
 set pin_buffers      {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set macro [$inst getBBox]
+    set count 0
     foreach iterm [$inst getITerms] {
         set name [[$iterm getMTerm] getName]
-        if {![regexp {^(addr0|din0|csb0|web0|dout0)} $name]} continue
+        if {![regexp {^(addr0|csb0|web0|dout0)} $name]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
 
-        # Just outside the macro edge that carries the pin
+        # Outside the macro edge that carries the pin, at two distances by
+        # turns, so that the buffers fill two rows in front of the pins
+        set pin_offset [lindex $pin_offsets [expr {[incr count] % 2}]]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
