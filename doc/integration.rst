@@ -83,10 +83,25 @@ x = 700 um, block met1 to met4 up to the north edge.
 ==============
 
 The supply pins are the met5 straps VDD (power) and VSS (ground) of
-section 3.6, which run east-west across the strip at 1.8 V. The SRAM macros'
-vccd1 and vssd1 pins are connected to the same nets inside the block, so the
-chip connects VDD and VSS alone. The share of the static IR drop left to the
-block is stated in the block specification, section 7.4.
+section 3.6, 6.40 um wide at a 27.20 um pitch, alternating from the south
+core edge and running the full width of the die. The SRAM macros' vccd1 and
+vssd1 pins are connected to the same nets inside the block, so the chip
+connects VDD and VSS alone.
+
+The chip's grid must connect to every strap at both the west edge (x = 0)
+and the east edge (x = 3,624 um), with met5 at least as wide as the strap,
+abutting it at the strap's y position. Met5 is the top layer and the block
+uses it over its whole area, so the straps cannot be reached anywhere else.
+
+The specification allows 3% of static drop per rail, shared between the
+chip's grid and the block because their drops add. The block takes 1% and
+the chip 2% (block specification, section 7.4). The chip's grid must hold
+its own drop, from the supply to the strap ends, to 2% per rail (32.0 mV at
+1.60 V, 36.0 mV at 1.80 V, 39.0 mV at 1.95 V) while the block draws about
+54 mA, of which at least 60% can come through the west edge. The block's
+own drop with both edges fed is given in section 11. If the chip feeds only
+one edge, or only some of the straps, the block's drop is no longer held to
+1%.
 
 5 Clocks
 ========

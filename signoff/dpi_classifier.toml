@@ -14,6 +14,12 @@ gds   = "build/dpi_classifier/6_final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The block's share of the specification's 3% per rail; the chip's grid
+# takes the other 2% (block plan, power grid)
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.0
+
 # The chip feeds every met5 strap at both die edges and nowhere else, so the
 # drop is measured from there (block plan, power grid).
 [power]
