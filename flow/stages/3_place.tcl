@@ -85,10 +85,14 @@ foreach inst [$block getInsts] {
         if {$buffer eq "" || $buffer eq "NULL"} {
             error "no buffer inserted at [$inst getName]/$name"
         }
-        set buffer [sta::sta_to_db_inst $buffer]
-        $buffer setDoNotTouch 1
-        lappend pin_buffers $buffer
+        lappend pin_buffers [sta::sta_to_db_inst $buffer]
     }
+}
+
+# Supplies first: global_connect skips a cell that is marked do-not-touch
+global_connect
+foreach buffer $pin_buffers {
+    $buffer setDoNotTouch 1
 }
 puts "[llength $pin_buffers] SRAM pin buffers"
 
