@@ -57,6 +57,7 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 # A small margin on extracted wires covers the difference to sign-off's own
 # extraction.
 set eco_slew_margin 10
+set eco_rounds      3
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -72,7 +73,23 @@ proc net_pins {net} {
     }]]
 }
 
-if {!$clean && $repair} {
+# A round stands only if it made no slack negative or worse and left no
+# more electrical misses than before; slack that stays positive may be spent
+# on slew and capacitance. Each round repairs on the parasitics extracted
+# before it, so the next round sees the wires of the one before. On run-3's
+# routed database a single round took extracted setup from -1.161 to
+# -2.736 ns, and on run-5's from +0.051 to -1.821 ns (trial ECO) while slew
+# misses fell from 249 to 158.
+proc stands {after before} {
+    set setup_floor [expr {min(0.0, [dict get $before setup])}]
+    set hold_floor  [expr {min(0.0, [dict get $before hold])}]
+    return [expr {[dict get $after setup] >= $setup_floor && [dict get $after hold] >= $hold_floor
+                  && [dict get $after slew] + [dict get $after cap]
+                     <= [dict get $before slew] + [dict get $before cap]}]
+}
+
+proc eco_round {round spef_dir} {
+    global block sdc_func eco_slew_margin stage_dir report_dir
     set snapshot {}
     foreach inst [$block getInsts] {
         dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -85,11 +102,11 @@ if {!$clean && $repair} {
 
     global_route -start_incremental
     read_constraints $sdc_func
-    read_corner_spefs $stage_dir/eco_spef_before
+    read_corner_spefs $spef_dir
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
     read_flow_constraints
-    read_corner_spefs $stage_dir/eco_spef_before
+    read_corner_spefs $spef_dir
     repair_timing -hold -hold_margin 0.05 -verbose
 
     set locked {}
@@ -175,16 +192,17 @@ if {!$clean && $repair} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: [llength $touched] new, resized or moved cells, [dict size $nets] nets rerouted"
+    puts "eco round $round: [llength $touched] new, resized or moved cells, [dict size $nets] nets rerouted"
     global_connect
     global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-    # A router stop, or violations left, rejects the round like a worse
-    # result does. Run-5's round stopped on DRT-1231 (no access point at
-    # pass_count[27]/RESET_B, a cell that the round did not touch) among the
-    # cells it had legalized, which now keep a site from their neighbours.
-    # Routing again in the same session after that stop left 1,025
-    # violations that no iteration reduced, so the round is not retried.
+    # A router stop, or violations left, ends the rounds. The first trial of
+    # this stage on run-5's database stopped on DRT-1231 (no access point at
+    # pass_count[27]/RESET_B, a cell that the round did not touch), and
+    # routing again in the same session left 1,025 violations that no
+    # iteration reduced. The cell is therefore written down, and the stage's
+    # second attempt (backend.mk) reroutes all of its nets, which then
+    # routed clean.
     utl::teeStringBegin
     set stopped [catch {
         detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
@@ -207,32 +225,42 @@ if {!$clean && $repair} {
         set stopped 1
         set message "$markers router violations left"
     }
-    elapsed "eco route"
-    if {$stopped} {
-        puts $stream "round rejected: detailed route stopped ([lindex [split $message \n] 0]), routed database kept"
-        file copy -force $route_db $eco_db
-    } else {
-        write_db $eco_db
-        extract_corners $eco_db $stage_dir/eco_spef_after
-        set after [violations $stage_dir/eco_spef_after]
-        puts $stream [format "%-8s %10.3f %10.3f %6d %6d" after \
+    elapsed "eco round $round"
+    return [expr {$stopped ? [lindex [split $message \n] 0] : ""}]
+}
+
+if {!$clean && $repair} {
+    set best    before
+    set figures [dict create before $before]
+    set spef    $stage_dir/eco_spef_before
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        set stop [eco_round $round $spef]
+        if {$stop ne ""} {
+            puts $stream "round $round stopped: detailed route ($stop)"
+            break
+        }
+        write_db $stage_dir/5_eco_$round.odb
+        set spef $stage_dir/eco_spef_$round
+        extract_corners $stage_dir/5_eco_$round.odb $spef
+        set after [violations $spef]
+        dict set figures $round $after
+        puts $stream [format "%-8s %10.3f %10.3f %6d %6d" "round $round" \
             [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
             [dict get $after slew] [dict get $after cap]]
-
-        # The round stands only if it made no slack negative or worse and left
-        # no more electrical misses than before. On run-3's
-        # routed database it did not: repair worked from parasitics extracted
-        # before its own changes, and extracted setup went from -1.161 to
-        # -2.736 ns (trial ECO; the startpoint compare_node[8] was left driving
-        # 0.08 pF from an sdfxtp_1). A rejected round leaves the routed database.
-        # Slack that stays positive may be spent on slew and capacitance.
-        set setup_floor [expr {min(0.0, [dict get $before setup])}]
-        set hold_floor  [expr {min(0.0, [dict get $before hold])}]
-        if {[dict get $after setup] < $setup_floor || [dict get $after hold] < $hold_floor
-            || [dict get $after slew] + [dict get $after cap] > [dict get $before slew] + [dict get $before cap]} {
-            puts $stream "round rejected: setup, hold or electrical misses worse than before, routed database kept"
-            file copy -force $route_db $eco_db
+        if {[stands $after $before]} {
+            set best $round
         }
+        if {[dict get $after setup] >= 0 && [dict get $after hold] >= 0
+            && [dict get $after slew] == 0 && [dict get $after cap] == 0} {
+            break
+        }
+    }
+    if {$best eq "before"} {
+        puts $stream "no round stands, routed database kept"
+        file copy -force $route_db $eco_db
+    } else {
+        puts $stream "round $best stands"
+        file copy -force $stage_dir/5_eco_$best.odb $eco_db
     }
 } else {
     puts $stream [expr {$clean ? "no violations, database unchanged"
