@@ -33,8 +33,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=registers", "+test=order",
-                 "+test=tree_load", "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-                 "+test=protocol", "+test=backpressure", "+test=backpressure +seed=3",
+                 "+test=session", "+test=tree_load",
+                 "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+                 "+test=protocol", "+test=backpressure +second_seed=3",
                  "+test=tree_load +seed=2", "+test=mixed +seed=1", "+test=mixed +seed=2"]
   },
   "spec": "doc/interface.rst",

@@ -495,6 +495,7 @@ module dpi_classifier_tb;
   int last_latency = 0;
   bit [31:0] last_record = '0;
   int record_cycles[$];
+  int accept_cycles[$];
   int order_log[$];
 
   function automatic string hex_list(verdict_q_t list);
@@ -561,6 +562,7 @@ module dpi_classifier_tb;
     last_record  = record;
     record_count++;
     record_cycles.push_back(core_cycle);
+    accept_cycles.push_back(item.accept_cycle);
     order_log.push_back(int'(record[15:0]));
   endfunction
 
@@ -1788,6 +1790,141 @@ module dpi_classifier_tb;
   endtask
 
   // ==========================================================================
+  // Test: session
+  // ==========================================================================
+
+  // A request issued at edge I loads its write-back register at edge I + 2d + 2
+  // (edge 16 for depth 6), and the next request of its session issues at that
+  // edge and takes the entry by forwarding. Two requests of depth d of one
+  // session therefore issue, and send their records, 2d + 2 cycles apart.
+  function automatic int turnaround_cycles(int depth);
+    return 2 * depth + 2;
+  endfunction
+
+  int    turnaround_pairs  = 0;
+  int    turnaround_misses = 0;
+  string turnaround_miss   = "";
+
+  // Two passing requests of one session accepted back to back, with nothing
+  // else in the block, then a response to each in the other order
+  task automatic turnaround_pair(int session, int device, int depth);
+    bit [15:0] first_txn;
+    int        gap;
+
+    ready_mode = 1;
+    gap_percent = 0;
+    repeat (8) @(posedge clk);
+    record_cycles.delete();
+    accept_cycles.delete();
+    void'(read_at_depth(session, device, depth, 0));
+    first_txn = last_txn[session];
+    void'(read_at_depth(session, device, depth, 0));
+    wait_drained();
+    if (record_cycles.size() != 2 || accept_cycles[1] - accept_cycles[0] != 1) begin
+      fail($sformatf("session %0d depth %0d: pair not accepted back to back", session, depth));
+      return;
+    end
+
+    gap = record_cycles[1] - record_cycles[0];
+    turnaround_pairs++;
+    $display("session %0d (bank %0d) depth %0d: records %0d cycles apart, plan %0d",
+             session, session / 256, depth, gap, turnaround_cycles(depth));
+    if (depth == 6 && session < 256)
+      $display("FIGURE session_turnaround_cycles %0d", gap);
+    if (gap != turnaround_cycles(depth)) begin
+      if (turnaround_misses == 0 || (depth == 6 && session < 256))
+        turnaround_miss = $sformatf("session %0d depth %0d gave %0d cycles where the plan gives %0d",
+                                    session, depth, gap, turnaround_cycles(depth));
+      turnaround_misses++;
+    end
+
+    void'(response(session, device, last_txn[session], 8'h11, 8'd3, 0));
+    void'(response(session, device, first_txn, 8'h11, 8'd3, 6));
+    wait_drained();
+  endtask
+
+  task automatic test_session();
+    int        bank_sessions[2] = '{70, 326};
+    int        session_a;
+    int        session_b;
+    int        session_c;
+    int        session_d;
+    int        vmax;
+    bit [15:0] txn_a;
+    bit [15:0] txn_b;
+    bit [15:0] txn_c;
+
+    // Turnaround in each bank
+    foreach (bank_sessions[i]) begin
+      for (int depth = 1; depth <= 6; depth++)
+        turnaround_pair(bank_sessions[i], 25 + i, depth);
+      expect_entry(bank_sessions[i], 1'b0, 12, 6, "turnaround pairs and their responses");
+    end
+
+    // Two sessions per bank, back to back
+    session_a = 71;
+    session_b = 327;
+    session_c = 72;
+    session_d = 328;
+    vmax = int'(standard_node(path_node(27, 3))[59:44]);
+    void'(read_at_depth(session_a, 26, 6, 0));
+    txn_a = last_txn[session_a];
+    void'(request(session_a, 26, 3, pdu_pair(2550, 1), 3));
+    void'(read_at_depth(session_b, 27, 3, 0));
+    txn_b = last_txn[session_b];
+    void'(read_at_depth(session_a, 26, 2, 0));
+    void'(read_at_depth(session_c, 28, 6, 0));
+    txn_c = last_txn[session_c];
+    void'(response(session_a, 26, txn_a, 8'h11, 8'd3, 6));
+    void'(response(session_b, 27, txn_b, 8'h11, 8'd3, 0));
+    void'(response(session_a, 26, last_txn[session_a], 8'h11, 8'h83, 0));
+    void'(read_at_depth(session_d, 29, 1, 0));
+    void'(response(session_a, 26, last_txn[session_a], 8'h11, 8'd3, 6));
+    void'(request(session_b, 27, 6, pdu_pair(3010, vmax + 1), 5));
+    void'(response(session_b, 27, txn_b, 8'h11, 8'd3, 6));
+    void'(response(session_c, 28, txn_c, 8'h11, 8'd3, 0));
+    wait_drained();
+    expect_entry(session_a, 1'b0, 2, 3, "pass, drop, pass and three responses");
+    expect_entry(session_b, 1'b0, 1, 2, "pass, matched response, value drop, stale response");
+    expect_entry(session_c, 1'b0, 1, 0, "pass and its response");
+    expect_entry(session_d, 1'b1, 1, 0, "one pass");
+
+    // Drop between a pass and its response, in each bank
+    foreach (bank_sessions[i]) begin
+      session_a = bank_sessions[i] + 3;
+      void'(read_at_depth(session_a, 30, 4, 0));
+      txn_a = last_txn[session_a];
+      void'(request(session_a, 30, 99, pdu_pair(2010, 1), 2));
+      void'(read_at_depth(session_a + 1, 31, 5, 0));
+      void'(request(session_a, 30, 3, pdu_pair(1010, 0), 1));
+      void'(response(session_a, 30, txn_a, 8'h11, 8'd3, 0));
+      void'(read_at_depth(session_a, 30, 4, 0));
+    end
+    wait_drained();
+    foreach (bank_sessions[i]) begin
+      expect_entry(bank_sessions[i] + 3, 1'b1, 2, 2, "pass, two drops, matched response, pass");
+      check_session(bank_sessions[i] + 4);
+    end
+
+    // Random ADUs of four sessions over both banks
+    hot_sessions = '{71, 72, 327, 328};
+    enqueue_random(240, 100);
+    wait_drained();
+    ready_mode = 2;
+    ready_percent = 40;
+    enqueue_random(120, 100);
+    wait_drained();
+    ready_mode = 1;
+    foreach (hot_sessions[i])
+      check_session(hot_sessions[i]);
+    check_counters();
+
+    if (turnaround_misses > 0)
+      fail($sformatf("session turnaround off the plan in %0d of %0d pairs: %s",
+                     turnaround_misses, turnaround_pairs, turnaround_miss));
+  endtask
+
+  // ==========================================================================
   // Test: tree_load
   // ==========================================================================
 
@@ -2484,13 +2621,38 @@ module dpi_classifier_tb;
     finish_run();
   end
 
+  // A second seed runs the test again in the same run, from the state the
+  // first left, to save a run.
+  int second_seed = 0;
+
+  function automatic void set_seed(int value);
+    rng_state = 32'h2545F491 ^ (32'(value) * 32'h9E3779B9);
+    if (rng_state == 0)
+      rng_state = 1;
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "registers":    test_registers();
+      "order":        test_order();
+      "session":      test_session();
+      "tree_load":    test_tree_load();
+      "reset":        test_reset();
+      "protocol":     test_protocol();
+      "backpressure": test_backpressure(500);
+      "mixed":        test_mixed(600);
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
-    if (rng_state == 0)
-      rng_state = 1;
+    void'($value$plusargs("second_seed=%d", second_seed));
+    set_seed(seed);
     foreach (last_txn[s]) begin
       last_txn[s]  = '0;
       last_unit[s] = '0;
@@ -2524,18 +2686,13 @@ module dpi_classifier_tb;
     load_standard_trees();
     ahb_idle(4);
 
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "registers":    test_registers();
-      "order":        test_order();
-      "tree_load":    test_tree_load();
-      "reset":        test_reset();
-      "protocol":     test_protocol();
-      "backpressure": test_backpressure(500);
-      "mixed":        test_mixed(600);
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test();
+    if (second_seed != 0) begin
+      wait_drained();
+      set_seed(second_seed);
+      $display("dpi_classifier_tb: test %s again, seed %0d", test_name, second_seed);
+      run_test();
+    end
 
     wait_drained();
     $display("%0d ADUs accepted, %0d records checked, %0d AHB transfers, ahb_hrdata held in %0d hclk cycles",
