@@ -2172,6 +2172,133 @@ module dpi_classifier_tb;
     check_node(24);
   endtask
 
+  // Root of a device without traffic with vmax raised by 500, so that a
+  // single-register write of vmax + 100 passes on the new node and not on
+  // the old one
+  function automatic bit [63:0] raised_root(int node);
+    bit [63:0] value;
+
+    value = standard_node(node);
+    value[59:44] = value[59:44] + 16'd500;
+    value[63:60] = ~value[63:60];
+    value[15:0]  = value[15:0] - 16'd100;
+    return value;
+  endfunction
+
+  // Depth-6 walks on bank 0 from an empty block, so that the two lanes start
+  // one cycle apart and keep their walk boundaries together
+  task automatic aligned_traffic(output int start);
+    int first;
+
+    wait_drained();
+    first = accepted_count;
+    for (int i = 0; i < 60; i++)
+      void'(read_at_depth(400 + i, below(16) + 32 * below(2), 6, 0));
+    while (accepted_count == first)
+      @(posedge clk);
+    start = core_cycle;
+  endtask
+
+  // Verdicts of the roots around a cut: raised roots pass, standard ones
+  // drop for the value
+  task automatic root_verdicts(int node, bit raised);
+    for (int device = node - 1; device <= node + 1; device++)
+      void'(request(490 + device % 8, device, 6, pdu_pair(1010, 1000 + device + 100), -1));
+    void'(request(490 + node % 8, node, 6, pdu_pair(1010, 1000 + node + 100), raised ? 0 : 5));
+  endtask
+
+  int longest_phase_wait = 0;
+
+  // High-word write of node_x at a phase of the aligned walks. With cut set,
+  // hresetn falls 61 ns after its address phase, once the request register
+  // and the 3-cycle synchronizer of the block specification have taken it
+  // into the core, and rises exactly 100 ns later. The first transfer after
+  // release goes to node_y while the write to node_x may still wait for a
+  // walk boundary, so node_x must still get its own address and data.
+  task automatic write_at_phase(int phase, bit cut, bit read_first, int node_x, int node_y);
+    bit [63:0] x_value;
+    bit [63:0] y_value;
+    bit [31:0] rdata;
+    bit        resp;
+    bit        aborted;
+    int        x_waits;
+    int        y_waits;
+    int        start;
+    string     label;
+
+    if (read_first)
+      label = $sformatf("hresetn at phase %0d of the walks, node %0d then a read of node %0d", phase, node_x, node_y);
+    else
+      label = $sformatf("hresetn at phase %0d of the walks, node %0d then a high-word write to node %0d", phase,
+                        node_x, node_y);
+    x_value = raised_root(node_x);
+    y_value = raised_root(node_y);
+    x_waits = 0;
+    y_waits = 0;
+    aligned_traffic(start);
+    wait_cycles_from(start, 36 + phase);
+    ahb_write(RULE_BASE + 8 * node_x, x_value[31:0]);
+    fork
+      ahb_access(1'b1, RULE_BASE + 8 * node_x + 4, x_value[63:32], 3'd2, rdata, resp, x_waits, aborted);
+      if (cut) begin
+        #1;
+        repeat (4) @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+        #(RESET_NS);
+        hresetn = 1'b1;
+
+        // The abandoned write crosses ahead of this one, so two crossings bound it
+        if (read_first)
+          ahb_access(1'b0, RULE_BASE + 8 * node_y, '0, 3'd2, rdata, resp, y_waits, aborted);
+        else
+          ahb_access(1'b1, RULE_BASE + 8 * node_y + 4, y_value[63:32], 3'd2, rdata, resp, y_waits, aborted);
+        if (resp || aborted || y_waits > BOUND_STAGED)
+          fail($sformatf("%s: first transfer gave resp %0d after %0d waits", label, resp, y_waits));
+        if (read_first && rdata != rule_view[node_y][31:0])
+          fail($sformatf("%s: read gave %08h, expected %08h", label, rdata, rule_view[node_y][31:0]));
+      end
+    join
+    if (!cut && (resp || x_waits > BOUND_TABLE))
+      fail($sformatf("node write at phase %0d gave resp %0d after %0d waits", phase, resp, x_waits));
+
+    // Bench view
+    stage_valid    = 1'b0;
+    stage_busy_end = 0;
+    capture_valid  = 1'b0;
+    rule_view[node_x] = x_value;
+    rule_load(node_x, x_value);
+    if (cut) begin
+      if (read_first) begin
+        load_node(node_y, y_value);
+      end else begin
+        y_value[31:0] = rule_view[node_y][31:0];
+        rule_view[node_y] = y_value;
+        rule_load(node_y, y_value);
+      end
+      $display("%s: first transfer waited %0d hclk cycles", label, y_waits);
+    end else begin
+      if (x_waits > longest_phase_wait)
+        longest_phase_wait = x_waits;
+      $display("node write at phase %0d of the walks: %0d wait cycles", phase, x_waits);
+    end
+
+    // Read-back and verdicts
+    for (int node = node_x - 1; node <= node_x + 1; node++)
+      check_node(node);
+    for (int node = node_y - 1; node <= node_y + 1; node++)
+      check_node(node);
+    wait_drained();
+    root_verdicts(node_x, 1'b1);
+    root_verdicts(node_y, cut);
+    wait_drained();
+
+    // Standard roots again
+    load_node(node_x, standard_node(node_x));
+    load_node(node_y, standard_node(node_y));
+    ahb_idle(4);
+  endtask
+
   task automatic test_reset();
     bit [31:0] data;
     int        waits;
@@ -2319,6 +2446,17 @@ module dpi_classifier_tb;
     if (core_cuts == 0)
       fail("no node write waited long enough for an hresetn cut in the core");
     wait_drained();
+    check_untouched_nodes();
+
+    // hresetn of 100 ns at the longest wait behind aligned walks
+    for (int node = 15; node <= 56; node++)
+      if (node <= 23 || node >= 48)
+        load_node(node, standard_node(node));
+    for (int phase = 0; phase < 12; phase++)
+      write_at_phase(phase, 1'b0, 1'b0, 20, 50);
+    $display("node write behind aligned walks: up to %0d wait cycles", longest_phase_wait);
+    for (int phase = 0; phase < 12; phase++)
+      write_at_phase(phase, 1'b1, phase % 2, cut_nodes[phase % 4], cut_nodes[phase % 4 + 4]);
     check_untouched_nodes();
 
     // Traffic after all of it
