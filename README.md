@@ -59,6 +59,7 @@ sign-off figures are also in `runs/signoff.csv`.
 | Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains; 5 outputs known from cycle 10) | run-5, make signoff |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
+| Session turnaround, records of two requests of one session at depth 6 | 14 cycles (2d + 2, the later request issues at the write-back and takes the entry by forwarding) | 15 cycles (RTL), the session run fails | bench +test=session, 9dd1e59 |
 | Throughput | at most 6.0 cycles per verdict | 5.995 (RTL) | bench +test=workload, 81a507d |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
 | Cells | about 35,000 (ceiling 70,000) | 19,220 after synthesis at WALKS 12 | place-2, da96201 |
@@ -131,4 +132,7 @@ committed files.
   4-cycle AHB patience do not allow in any run that was tried.
 - The session read of a second ADU of one session comes one cycle after the
   write-back, so the RTL has no forwarding path; the session pipeline model
-  checks the tighter timing of the plan, with forwarding.
+  checks the tighter timing of the plan, with forwarding. The session run
+  measures 2d + 3 cycles between the records of two requests of one session
+  (15 at depth 6) against the 2d + 2 of that timing, fails on it, and stands
+  in `signoff/pending`.
