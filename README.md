@@ -59,7 +59,7 @@ sign-off figures are also in `runs/signoff.csv`.
 | Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains; 5 outputs known from cycle 10) | run-5, make signoff |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
-| Session turnaround, records of two requests of one session at depth 6 | 14 cycles (2d + 2, the later request issues at the write-back and takes the entry by forwarding) | 15 cycles (RTL), the session run fails | bench +test=session, 9dd1e59 |
+| Session turnaround, records of two requests of one session at depth 6 | 14 cycles (2d + 2, the later request issues at the write-back and takes the entry by forwarding) | 15 cycles (RTL), the session run fails | make bench, fb9ca49 |
 | Throughput | at most 6.0 cycles per verdict | 5.995 (RTL) | bench +test=workload, 81a507d |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
 | Cells | about 35,000 (ceiling 70,000) | 19,220 after synthesis at WALKS 12 | place-2, da96201 |
@@ -126,10 +126,15 @@ committed files.
   were tried and not kept (runs/trial-fence.rst).
 - The cell count is about half the planned 35,000 at the top of the WALKS
   range, because a context is smaller than the estimate assumed.
-- One mutant survives the bench: the bridge's capture enable stuck at one.
-  It shows only if a new transfer's fields change while an access abandoned
-  by hresetn still waits in the core, which the 100 ns minimum reset and the
-  4-cycle AHB patience do not allow in any run that was tried.
+- Coverage and mutants do not run while a bench run fails on the RTL, so
+  both end in ERROR as long as the session run fails. With the session run
+  left out of design.json (a copy of 7bb427e, not committed), coverage was
+  100% of lines and 99.3% of branches, and the benches caught 30 of 30
+  mutants and 20 of 20 in control logic. The bridge's capture enable stuck
+  at one, which survived before, is caught by the reset run: an hresetn of
+  100 ns 61 ns after a node write's address phase, at the longest waits
+  behind aligned bank-0 walks, lets the first transfer after release reach
+  the abandoned write.
 - The session read of a second ADU of one session comes one cycle after the
   write-back, so the RTL has no forwarding path; the session pipeline model
   checks the tighter timing of the plan, with forwarding. The session run
