@@ -495,6 +495,7 @@ module dpi_classifier_tb;
   int last_latency = 0;
   bit [31:0] last_record = '0;
   int record_cycles[$];
+  int accept_cycles[$];
   int order_log[$];
 
   function automatic string hex_list(verdict_q_t list);
@@ -561,6 +562,7 @@ module dpi_classifier_tb;
     last_record  = record;
     record_count++;
     record_cycles.push_back(core_cycle);
+    accept_cycles.push_back(item.accept_cycle);
     order_log.push_back(int'(record[15:0]));
   endfunction
 
@@ -1788,6 +1790,141 @@ module dpi_classifier_tb;
   endtask
 
   // ==========================================================================
+  // Test: session
+  // ==========================================================================
+
+  // A request issued at edge I loads its write-back register at edge I + 2d + 2
+  // (edge 16 for depth 6), and the next request of its session issues at that
+  // edge and takes the entry by forwarding. Two requests of depth d of one
+  // session therefore issue, and send their records, 2d + 2 cycles apart.
+  function automatic int turnaround_cycles(int depth);
+    return 2 * depth + 2;
+  endfunction
+
+  int    turnaround_pairs  = 0;
+  int    turnaround_misses = 0;
+  string turnaround_miss   = "";
+
+  // Two passing requests of one session accepted back to back, with nothing
+  // else in the block, then a response to each in the other order
+  task automatic turnaround_pair(int session, int device, int depth);
+    bit [15:0] first_txn;
+    int        gap;
+
+    ready_mode = 1;
+    gap_percent = 0;
+    repeat (8) @(posedge clk);
+    record_cycles.delete();
+    accept_cycles.delete();
+    void'(read_at_depth(session, device, depth, 0));
+    first_txn = last_txn[session];
+    void'(read_at_depth(session, device, depth, 0));
+    wait_drained();
+    if (record_cycles.size() != 2 || accept_cycles[1] - accept_cycles[0] != 1) begin
+      fail($sformatf("session %0d depth %0d: pair not accepted back to back", session, depth));
+      return;
+    end
+
+    gap = record_cycles[1] - record_cycles[0];
+    turnaround_pairs++;
+    $display("session %0d (bank %0d) depth %0d: records %0d cycles apart, plan %0d",
+             session, session / 256, depth, gap, turnaround_cycles(depth));
+    if (depth == 6 && session < 256)
+      $display("FIGURE session_turnaround_cycles %0d", gap);
+    if (gap != turnaround_cycles(depth)) begin
+      if (turnaround_misses == 0 || (depth == 6 && session < 256))
+        turnaround_miss = $sformatf("session %0d depth %0d gave %0d cycles where the plan gives %0d",
+                                    session, depth, gap, turnaround_cycles(depth));
+      turnaround_misses++;
+    end
+
+    void'(response(session, device, last_txn[session], 8'h11, 8'd3, 0));
+    void'(response(session, device, first_txn, 8'h11, 8'd3, 6));
+    wait_drained();
+  endtask
+
+  task automatic test_session();
+    int        bank_sessions[2] = '{70, 326};
+    int        session_a;
+    int        session_b;
+    int        session_c;
+    int        session_d;
+    int        vmax;
+    bit [15:0] txn_a;
+    bit [15:0] txn_b;
+    bit [15:0] txn_c;
+
+    // Turnaround in each bank
+    foreach (bank_sessions[i]) begin
+      for (int depth = 1; depth <= 6; depth++)
+        turnaround_pair(bank_sessions[i], 25 + i, depth);
+      expect_entry(bank_sessions[i], 1'b0, 12, 6, "turnaround pairs and their responses");
+    end
+
+    // Two sessions per bank, back to back
+    session_a = 71;
+    session_b = 327;
+    session_c = 72;
+    session_d = 328;
+    vmax = int'(standard_node(path_node(27, 3))[59:44]);
+    void'(read_at_depth(session_a, 26, 6, 0));
+    txn_a = last_txn[session_a];
+    void'(request(session_a, 26, 3, pdu_pair(2550, 1), 3));
+    void'(read_at_depth(session_b, 27, 3, 0));
+    txn_b = last_txn[session_b];
+    void'(read_at_depth(session_a, 26, 2, 0));
+    void'(read_at_depth(session_c, 28, 6, 0));
+    txn_c = last_txn[session_c];
+    void'(response(session_a, 26, txn_a, 8'h11, 8'd3, 6));
+    void'(response(session_b, 27, txn_b, 8'h11, 8'd3, 0));
+    void'(response(session_a, 26, last_txn[session_a], 8'h11, 8'h83, 0));
+    void'(read_at_depth(session_d, 29, 1, 0));
+    void'(response(session_a, 26, last_txn[session_a], 8'h11, 8'd3, 6));
+    void'(request(session_b, 27, 6, pdu_pair(3010, vmax + 1), 5));
+    void'(response(session_b, 27, txn_b, 8'h11, 8'd3, 6));
+    void'(response(session_c, 28, txn_c, 8'h11, 8'd3, 0));
+    wait_drained();
+    expect_entry(session_a, 1'b0, 2, 3, "pass, drop, pass and three responses");
+    expect_entry(session_b, 1'b0, 1, 2, "pass, matched response, value drop, stale response");
+    expect_entry(session_c, 1'b0, 1, 0, "pass and its response");
+    expect_entry(session_d, 1'b1, 1, 0, "one pass");
+
+    // Drop between a pass and its response, in each bank
+    foreach (bank_sessions[i]) begin
+      session_a = bank_sessions[i] + 3;
+      void'(read_at_depth(session_a, 30, 4, 0));
+      txn_a = last_txn[session_a];
+      void'(request(session_a, 30, 99, pdu_pair(2010, 1), 2));
+      void'(read_at_depth(session_a + 1, 31, 5, 0));
+      void'(request(session_a, 30, 3, pdu_pair(1010, 0), 1));
+      void'(response(session_a, 30, txn_a, 8'h11, 8'd3, 0));
+      void'(read_at_depth(session_a, 30, 4, 0));
+    end
+    wait_drained();
+    foreach (bank_sessions[i]) begin
+      expect_entry(bank_sessions[i] + 3, 1'b1, 2, 2, "pass, two drops, matched response, pass");
+      check_session(bank_sessions[i] + 4);
+    end
+
+    // Random ADUs of four sessions over both banks
+    hot_sessions = '{71, 72, 327, 328};
+    enqueue_random(240, 100);
+    wait_drained();
+    ready_mode = 2;
+    ready_percent = 40;
+    enqueue_random(120, 100);
+    wait_drained();
+    ready_mode = 1;
+    foreach (hot_sessions[i])
+      check_session(hot_sessions[i]);
+    check_counters();
+
+    if (turnaround_misses > 0)
+      fail($sformatf("session turnaround off the plan in %0d of %0d pairs: %s",
+                     turnaround_misses, turnaround_pairs, turnaround_miss));
+  endtask
+
+  // ==========================================================================
   // Test: tree_load
   // ==========================================================================
 
@@ -2035,6 +2172,133 @@ module dpi_classifier_tb;
     check_node(24);
   endtask
 
+  // Root of a device without traffic with vmax raised by 500, so that a
+  // single-register write of vmax + 100 passes on the new node and not on
+  // the old one
+  function automatic bit [63:0] raised_root(int node);
+    bit [63:0] value;
+
+    value = standard_node(node);
+    value[59:44] = value[59:44] + 16'd500;
+    value[63:60] = ~value[63:60];
+    value[15:0]  = value[15:0] - 16'd100;
+    return value;
+  endfunction
+
+  // Depth-6 walks on bank 0 from an empty block, so that the two lanes start
+  // one cycle apart and keep their walk boundaries together
+  task automatic aligned_traffic(output int start);
+    int first;
+
+    wait_drained();
+    first = accepted_count;
+    for (int i = 0; i < 60; i++)
+      void'(read_at_depth(400 + i, below(16) + 32 * below(2), 6, 0));
+    while (accepted_count == first)
+      @(posedge clk);
+    start = core_cycle;
+  endtask
+
+  // Verdicts of the roots around a cut: raised roots pass, standard ones
+  // drop for the value
+  task automatic root_verdicts(int node, bit raised);
+    for (int device = node - 1; device <= node + 1; device++)
+      void'(request(490 + device % 8, device, 6, pdu_pair(1010, 1000 + device + 100), -1));
+    void'(request(490 + node % 8, node, 6, pdu_pair(1010, 1000 + node + 100), raised ? 0 : 5));
+  endtask
+
+  int longest_phase_wait = 0;
+
+  // High-word write of node_x at a phase of the aligned walks. With cut set,
+  // hresetn falls 61 ns after its address phase, once the request register
+  // and the 3-cycle synchronizer of the block specification have taken it
+  // into the core, and rises exactly 100 ns later. The first transfer after
+  // release goes to node_y while the write to node_x may still wait for a
+  // walk boundary, so node_x must still get its own address and data.
+  task automatic write_at_phase(int phase, bit cut, bit read_first, int node_x, int node_y);
+    bit [63:0] x_value;
+    bit [63:0] y_value;
+    bit [31:0] rdata;
+    bit        resp;
+    bit        aborted;
+    int        x_waits;
+    int        y_waits;
+    int        start;
+    string     label;
+
+    if (read_first)
+      label = $sformatf("hresetn at phase %0d of the walks, node %0d then a read of node %0d", phase, node_x, node_y);
+    else
+      label = $sformatf("hresetn at phase %0d of the walks, node %0d then a high-word write to node %0d", phase,
+                        node_x, node_y);
+    x_value = raised_root(node_x);
+    y_value = raised_root(node_y);
+    x_waits = 0;
+    y_waits = 0;
+    aligned_traffic(start);
+    wait_cycles_from(start, 36 + phase);
+    ahb_write(RULE_BASE + 8 * node_x, x_value[31:0]);
+    fork
+      ahb_access(1'b1, RULE_BASE + 8 * node_x + 4, x_value[63:32], 3'd2, rdata, resp, x_waits, aborted);
+      if (cut) begin
+        #1;
+        repeat (4) @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+        #(RESET_NS);
+        hresetn = 1'b1;
+
+        // The abandoned write crosses ahead of this one, so two crossings bound it
+        if (read_first)
+          ahb_access(1'b0, RULE_BASE + 8 * node_y, '0, 3'd2, rdata, resp, y_waits, aborted);
+        else
+          ahb_access(1'b1, RULE_BASE + 8 * node_y + 4, y_value[63:32], 3'd2, rdata, resp, y_waits, aborted);
+        if (resp || aborted || y_waits > BOUND_STAGED)
+          fail($sformatf("%s: first transfer gave resp %0d after %0d waits", label, resp, y_waits));
+        if (read_first && rdata != rule_view[node_y][31:0])
+          fail($sformatf("%s: read gave %08h, expected %08h", label, rdata, rule_view[node_y][31:0]));
+      end
+    join
+    if (!cut && (resp || x_waits > BOUND_TABLE))
+      fail($sformatf("node write at phase %0d gave resp %0d after %0d waits", phase, resp, x_waits));
+
+    // Bench view
+    stage_valid    = 1'b0;
+    stage_busy_end = 0;
+    capture_valid  = 1'b0;
+    rule_view[node_x] = x_value;
+    rule_load(node_x, x_value);
+    if (cut) begin
+      if (read_first) begin
+        load_node(node_y, y_value);
+      end else begin
+        y_value[31:0] = rule_view[node_y][31:0];
+        rule_view[node_y] = y_value;
+        rule_load(node_y, y_value);
+      end
+      $display("%s: first transfer waited %0d hclk cycles", label, y_waits);
+    end else begin
+      if (x_waits > longest_phase_wait)
+        longest_phase_wait = x_waits;
+      $display("node write at phase %0d of the walks: %0d wait cycles", phase, x_waits);
+    end
+
+    // Read-back and verdicts
+    for (int node = node_x - 1; node <= node_x + 1; node++)
+      check_node(node);
+    for (int node = node_y - 1; node <= node_y + 1; node++)
+      check_node(node);
+    wait_drained();
+    root_verdicts(node_x, 1'b1);
+    root_verdicts(node_y, cut);
+    wait_drained();
+
+    // Standard roots again
+    load_node(node_x, standard_node(node_x));
+    load_node(node_y, standard_node(node_y));
+    ahb_idle(4);
+  endtask
+
   task automatic test_reset();
     bit [31:0] data;
     int        waits;
@@ -2182,6 +2446,17 @@ module dpi_classifier_tb;
     if (core_cuts == 0)
       fail("no node write waited long enough for an hresetn cut in the core");
     wait_drained();
+    check_untouched_nodes();
+
+    // hresetn of 100 ns at the longest wait behind aligned walks
+    for (int node = 15; node <= 56; node++)
+      if (node <= 23 || node >= 48)
+        load_node(node, standard_node(node));
+    for (int phase = 0; phase < 12; phase++)
+      write_at_phase(phase, 1'b0, 1'b0, 20, 50);
+    $display("node write behind aligned walks: up to %0d wait cycles", longest_phase_wait);
+    for (int phase = 0; phase < 12; phase++)
+      write_at_phase(phase, 1'b1, phase % 2, cut_nodes[phase % 4], cut_nodes[phase % 4 + 4]);
     check_untouched_nodes();
 
     // Traffic after all of it
@@ -2484,13 +2759,38 @@ module dpi_classifier_tb;
     finish_run();
   end
 
+  // A second seed runs the test again in the same run, from the state the
+  // first left, to save a run.
+  int second_seed = 0;
+
+  function automatic void set_seed(int value);
+    rng_state = 32'h2545F491 ^ (32'(value) * 32'h9E3779B9);
+    if (rng_state == 0)
+      rng_state = 1;
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "registers":    test_registers();
+      "order":        test_order();
+      "session":      test_session();
+      "tree_load":    test_tree_load();
+      "reset":        test_reset();
+      "protocol":     test_protocol();
+      "backpressure": test_backpressure(500);
+      "mixed":        test_mixed(600);
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
-    if (rng_state == 0)
-      rng_state = 1;
+    void'($value$plusargs("second_seed=%d", second_seed));
+    set_seed(seed);
     foreach (last_txn[s]) begin
       last_txn[s]  = '0;
       last_unit[s] = '0;
@@ -2524,18 +2824,13 @@ module dpi_classifier_tb;
     load_standard_trees();
     ahb_idle(4);
 
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "registers":    test_registers();
-      "order":        test_order();
-      "tree_load":    test_tree_load();
-      "reset":        test_reset();
-      "protocol":     test_protocol();
-      "backpressure": test_backpressure(500);
-      "mixed":        test_mixed(600);
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test();
+    if (second_seed != 0) begin
+      wait_drained();
+      set_seed(second_seed);
+      $display("dpi_classifier_tb: test %s again, seed %0d", test_name, second_seed);
+      run_test();
+    end
 
     wait_drained();
     $display("%0d ADUs accepted, %0d records checked, %0d AHB transfers, ahb_hrdata held in %0d hclk cycles",

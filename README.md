@@ -59,6 +59,7 @@ sign-off figures are also in `runs/signoff.csv`.
 | Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains; 5 outputs known from cycle 10) | run-5, make signoff |
 | Verdict latency | at most 19 cycles | 18 cycles (RTL) | bench +test=latency, 81a507d |
 | Tree step | exactly 2 cycles | 2 cycles (RTL) | bench +test=latency, 81a507d |
+| Session turnaround, records of two requests of one session at depth 6 | 14 cycles (2d + 2, the later request issues at the write-back and takes the entry by forwarding) | 15 cycles (RTL), the session run fails | make bench, fb9ca49 |
 | Throughput | at most 6.0 cycles per verdict | 5.995 (RTL) | bench +test=workload, 81a507d |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
 | Cells | about 35,000 (ceiling 70,000) | 19,220 after synthesis at WALKS 12 | place-2, da96201 |
@@ -125,13 +126,13 @@ committed files.
   were tried and not kept (runs/trial-fence.rst).
 - The cell count is about half the planned 35,000 at the top of the WALKS
   range, because a context is smaller than the estimate assumed.
-- One mutant survives the bench: the bridge's capture enable stuck at one.
-  It shows only if a new transfer's fields change while an access abandoned
-  by hresetn still waits in the core, which the 100 ns minimum reset and the
-  4-cycle AHB patience do not allow in any run that was tried.
+- The bridge's capture enable stuck at one, the one mutant that survived
+  before, is caught by the reset run: an hresetn of exactly 100 ns, 61 ns
+  after a node write's address phase at the longest waits behind aligned
+  bank-0 walks, lets the first transfer after release reach the abandoned
+  write.
 - The session read of a second ADU of one session is forwarded from the
   write-back register in the cycle of the write (design review R9); the
   session pipeline model follows that RTL, cut down to a queue of 2 and
   one-step walks to stay under five minutes (`doc/model.rst`). The issue
-  window now also sees the write-back of the same cycle, a deeper path that
-  no layout run has timed yet.
+  window now also sees the write-back of the same cycle, a deeper path.
