@@ -622,17 +622,27 @@ hclk   insertion   Mean insertion delay (ns)        2.60   1.50   1.10
 hclk   slew        Register clock-pin slew (ns)     0.25   0.15   0.12
 =====  ==========  ===============================  =====  =====  =====
 
-7.6 SRAM address drive
-----------------------
+7.6 SRAM pin drive
+------------------
 
 The macro Liberty limits the transition on addr0 and wmask0 to 0.04 ns, the
 top of its characterization table, which no sky130hd cell meets at the slow
-corner even into the bare pin. wmask0 is tied high, and each address pin is
-driven by its own strong inverter within about 50 um of the pin. The left-edge
-pins of a low-word macro face open logic area, but those of a high-word macro
-face the 60 um gap, so a placeable column is kept beside the left edge of
-each high-word macro. These pins are listed as macro pins held to the
-transition limit of the SDC, with that reason.
+corner even into the bare pin. wmask0 is tied high, and these pins are
+listed as macro pins held to the transition limit of the SDC, with that
+reason.
+
+Each address, chip-select and write-enable pin of port 0 is driven by its
+own buffer (buf_4) placed just outside the macro edge that carries the pin,
+and each read-data bit drives a buffer (buf_8) there before its long wire.
+The left-edge pins of a high-word macro face the 60 um gap, so the buffers
+for them land in the placeable column kept beside that edge. The
+placement step inserts these 336 buffers after global placement and keeps
+them out of later repair. In run-5, without them, dout0[11] of u_rule_b0_lo
+drove 31.9 fF against its 27.56 fF limit, and the long nets into the macros
+took up to 11 antenna diodes each. The write-data pins take no buffer,
+because buffers on every din0 and dout0 pin overflowed global routing along
+the session macros' pin edge. The buffers sit 12 um and 24 um from the edge
+by turns, so that they fill two rows.
 
 8 Risks
 =======

@@ -57,7 +57,7 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 # A small margin on extracted wires covers the difference to sign-off's own
 # extraction.
 set eco_slew_margin 10
-set eco_rounds      3
+set eco_rounds      2
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -237,6 +237,7 @@ if {!$clean && $repair} {
         set stop [eco_round $round $spef]
         if {$stop ne ""} {
             puts $stream "round $round stopped: detailed route ($stop)"
+            puts "eco round $round stopped: $stop"
             break
         }
         write_db $stage_dir/5_eco_$round.odb
@@ -244,6 +245,7 @@ if {!$clean && $repair} {
         extract_corners $stage_dir/5_eco_$round.odb $spef
         set after [violations $spef]
         dict set figures $round $after
+        puts "eco round $round: $after"
         puts $stream [format "%-8s %10.3f %10.3f %6d %6d" "round $round" \
             [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
             [dict get $after slew] [dict get $after cap]]
