@@ -15,12 +15,15 @@ read_built_constraints
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
-# Signals on met1 to met4 only. The adjustments keep met1 and met2 free for pin
-# access under the channel logic, and are set here rather than before
-# placement, where the placer would read them as cell inflation.
+# Signals on met1 to met4 only. The adjustments keep part of met1 and met2
+# free for pin access under the channel logic, and are set here rather than
+# before placement, where the placer would read them as cell inflation. At
+# 0.45 and 0.35 the session cluster overflowed by 467 with the forwarded
+# session loop's 2,500 more cells (run-6's first route); at 0.30 and 0.25 it
+# routed with none.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.30
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
