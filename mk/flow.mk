@@ -75,7 +75,8 @@ $(PLACE): $(STAMPS)/place.sha
 # ----------------------------------------------------------------------------
 ci-flow: place
 	@start=$$SECONDS; status=0; \
-	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-clock-targets; do \
+	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-clock-targets \
+	        test-figures-pass test-figures-fails; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
 	echo "ci-flow: checks took $$((SECONDS - start)) s"; exit $$status
