@@ -10,7 +10,8 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it step by step and recomputed its budgets. Each finding below was
 fixed in the plan, and the interface specification fixes each of C1 to C4.
-R9 was found after RTL freeze, against the RTL and the requirements.
+R9 to R13 were found after RTL freeze, against the RTL, the layout and the
+requirements.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -60,10 +61,13 @@ covers the finding.
        even by buf_16 into the bare pin, and the left-edge pins of the
        high-word macros lie 130 to 180 um from the channel.
      - high
-     - wmask0 tied high, a strong inverter within about 50 um of each address
-       pin in a column beside each high-word macro, and the pins held to the
-       SDC's limit with that reason.
-     - Electrical timing items on the routed layout
+     - wmask0 tied high, a buffer of its own at each address, chip-select
+       and write-enable pin, placed just outside the pin's macro edge (in the
+       column beside each high-word macro for its left-edge pins), and the
+       pins held to the SDC's limit with that reason (block specification,
+       section 7.6). The plan first named an inverter within about 50 um;
+       the placed driver is a buf_4 12 or 24 um from the edge.
+     - Sign-off electrical items on the routed layout (run-6)
    * - R6
      - A synchronized hresetn holds the slave in reset through the first
        edge after release, so the first transfer is lost and answered OKAY.
@@ -137,3 +141,41 @@ covers the finding.
        specification, section 4.2; session_turnaround_cycles 2d + 2 and 4).
      - +test=session, and its gate-level run on the final netlist;
        make model
+   * - R10
+     - The long nets into the macros took up to 11 antenna diodes each at
+       global route and were routed with detours of up to six times their
+       bounding box, so 249 pins broke the 0.75 ns slew limit at ss, and
+       dout0[11] of u_rule_b0_lo drove 31.9 fF against 27.56 fF (run-5).
+     - high
+     - A buffer at every dout0 pin and at every address, chip-select and
+       write-enable pin (R5), and an ECO stage of up to two rounds that
+       repairs slew, capacitance and timing on extracted parasitics.
+     - Sign-off electrical items (run-6)
+   * - R11
+     - The tree builder hung registers on buffers that also drive the next
+       tree level: on hclk they shared a 0.17 pF net (188.75 ps of clock-pin
+       slew at tt against 150 ps), on clk they were up to 0.46 ns early at
+       ss (run-5).
+     - medium
+     - Such registers get a leaf buffer of their own, and a leaf over
+       0.16 ns at ss on the estimate is split (block specification,
+       section 7.5).
+     - Sign-off clocks check; make clock-targets (run-6)
+   * - R12
+     - The clock report extracted the routed wires but never read them
+       back, so it timed the tree without wires (0.123 ns of slew where
+       sign-off read 0.189 ns, and a clk mean of 2.276 ns for 3.608 ns at
+       ss), and the clock conclusions of run-4 and run-5 were drawn from it.
+     - medium
+     - The report reads its own SPEF (with the kit's cut resistances) and
+       agreed with sign-off on run-5's database; the records were corrected.
+     - make test-clock-targets; clock reports of run-6
+   * - R13
+     - The stock power grid was fed at every met5 pin shape, which no chip
+       can do, and kept the whole 3% for the block although the chip's grid
+       drop adds to it.
+     - medium
+     - The grid is derived from the block's current with 1% for the block
+       and 2% for the chip, and is fed at the strap ends on both die edges
+       (block specification, section 7.4; integration notes, section 4).
+     - Sign-off IR drop with the die-edge sources and the 1% goal (run-6)
