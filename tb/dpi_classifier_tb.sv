@@ -353,13 +353,21 @@ module dpi_classifier_tb;
     return adu;
   endfunction
 
+  // A txn of -1 takes the next of the running sequence
   function automatic Adu request(int session, int device, int fc, byte_q_t pdu, int intent = -1,
-                                 bit [7:0] unit = 8'h11);
-    next_txn++;
-    last_txn[session]  = next_txn;
+                                 bit [7:0] unit = 8'h11, int txn = -1);
+    bit [15:0] value;
+
+    if (txn < 0) begin
+      next_txn++;
+      value = next_txn;
+    end else begin
+      value = 16'(txn);
+    end
+    last_txn[session]  = value;
     last_unit[session] = unit;
     last_fc[session]   = 8'(fc);
-    return enqueue(mbap(next_txn, unit, 8'(fc), pdu), session, device, 1'b0, intent);
+    return enqueue(mbap(value, unit, 8'(fc), pdu), session, device, 1'b0, intent);
   endfunction
 
   function automatic Adu response(int session, int device, bit [15:0] txn, bit [7:0] unit, bit [7:0] fc,
@@ -1641,6 +1649,40 @@ module dpi_classifier_tb;
 
   int pair_spacing[6] = '{1, 4, 2, 3, 5, 6};
 
+  // More ADUs than contexts are sent while verdict_ready is low. A context
+  // holds its ADU until the record is accepted, so every context takes one
+  // of the requests and later one of the responses, whichever the window
+  // picks. Each response matches only if its request's context wrote back
+  // the txn and unit it was given, and the table read then shows what the
+  // response's context wrote back.
+  task automatic held_context_fill(bit [15:0] txn, bit [7:0] unit);
+    int count;
+    int depth;
+
+    count = WALKS + 4;
+    ready_mode = 0;
+    for (int i = 0; i < count; i++) begin
+      depth = 1 + below(6);
+      void'(request(200 + i, i, 3, pdu_pair(1000 * depth + below(400), 1 + below(8)), 0, unit, txn));
+    end
+    while (tx_queue.size() > 0 || tx_active)
+      @(posedge clk);
+    repeat (150) @(posedge clk);
+    ready_mode = 1;
+    wait_drained();
+
+    ready_mode = 0;
+    for (int i = 0; i < count; i++)
+      void'(response(200 + i, i, txn, unit, (i % 2 == 0) ? 8'h03 : 8'h83, 0));
+    while (tx_queue.size() > 0 || tx_active)
+      @(posedge clk);
+    repeat (60) @(posedge clk);
+    ready_mode = 1;
+    wait_drained();
+    for (int i = 0; i < count; i++)
+      check_session(200 + i);
+  endtask
+
   task automatic test_order();
     int        session;
     bit [15:0] first_txn;
@@ -1787,6 +1829,10 @@ module dpi_classifier_tb;
     void'(response(session, 5, first_txn, 8'h11, 8'd3, 0, 4));
     wait_drained();
     expect_entry(session, 1'b0, 1, 1, "pass, no-rule drop, matched response");
+
+    // Stored txn and unit of every context, each bit at 0 and at 1
+    held_context_fill(16'h0000, 8'h00);
+    held_context_fill(16'hFFFF, 8'hFF);
   endtask
 
   // ==========================================================================
