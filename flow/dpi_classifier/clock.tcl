@@ -340,7 +340,7 @@ elapsed "delay matching"
 read_constraints $sdc_func
 estimate_parasitics -placement
 report_clock_skew
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -verbose
 elapsed "setup repair"
 
 read_flow_constraints

@@ -104,7 +104,7 @@ proc eco_round {round spef_dir} {
     read_constraints $sdc_func
     read_corner_spefs $spef_dir
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+    repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -repair_tns 100 -verbose
     read_flow_constraints
     read_corner_spefs $spef_dir
     repair_timing -hold -hold_margin 0.05 -verbose

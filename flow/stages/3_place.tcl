@@ -40,8 +40,10 @@ stitch_scan_chains scan_en $scan_chains_clk $scan_chains_hclk $report_dir/3_scan
 # in the driver column beside the left edge. The write-data pins share the
 # bottom edge with the read data and take no buffer: with one on every din0
 # and dout0 pin, global route ended with an overflow of 21 in the gcells
-# along the session macros' pin edge on run-5's placement. The buffers are kept
-# out of later repair, which would otherwise remove them as redundant.
+# along the session macros' pin edge on run-5's placement. Setup repair in later
+# stages runs without buffer removal, so that they stay. They are not marked
+# do-not-touch: repair_design then stops when it buffers the net in front of
+# one (RSZ-3006, run-6's first route).
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set pin_buffer_cell  sky130_fd_sc_hd__buf_4
@@ -87,12 +89,6 @@ foreach inst [$block getInsts] {
         }
         lappend pin_buffers [sta::sta_to_db_inst $buffer]
     }
-}
-
-# Supplies first: global_connect skips a cell that is marked do-not-touch
-global_connect
-foreach buffer $pin_buffers {
-    $buffer setDoNotTouch 1
 }
 puts "[llength $pin_buffers] SRAM pin buffers"
 

@@ -59,7 +59,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_d
 read_constraints $sdc_func
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -verbose
 read_flow_constraints
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement -max_displacement {1000 200}
