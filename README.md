@@ -83,20 +83,23 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement |
-| `make finish` | Clock tree, routing, the guarded ECO round (ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
-| `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8), the scan shift check and the four-state check on the final netlist, the clock reports and the floorplan check; the skew and insertion delay at the port registers, the starting utilization and the AHB wait bound (asserted by the bench) are the targets that `signoff` does not measure |
+| `make finish` | Clock tree, routing, the ECO stage (up to two repair rounds on extracted parasitics; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
+| `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
+| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
-committed files.
+committed files. Every OpenROAD stage runs on THREADS threads (default 8),
+and a run record names its count. The stages repeat exactly at a fixed
+count: two clock-tree runs of one placement at 4 threads wrote
+byte-identical databases (trial on run-5's netlist, commit 9585614).
 
 ## Documents
 
 - `doc/plan.rst`: the block specification (units, pipeline, floorplan, clocks, resets, memories)
 - `doc/interface.rst`: ports, records, tables, registers and resets, for verification
-- `doc/integration.rst` and `doc/bank_map.rst`: notes for the chip integrator
+- `doc/integration.rst` (with the generated `doc/pin_table.rst`) and `doc/bank_map.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/model.rst`: the model checking of the session protocol
 
