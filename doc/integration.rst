@@ -121,20 +121,19 @@ north edge within the AHB group, and each is balanced inside the block from
 its pin.
 
 The insertion delay from each clock pin to the block's registers is given
-below for chip clock balancing. The figures are run-5's, from the clock
-report of commit 7172848 on the run-5 final database with extracted
-parasitics, and the minimum and maximum equal the clock-tree paths of the
-Liberty to 1 ps.
+below for chip clock balancing. The figures are run-6's, from the clock
+report of the final database with extracted parasitics (flow commit
+0f9896e).
 
 =====  ======  ===========  ============  ============
 Clock  Corner  Minimum, ns  Mean, ns      Maximum, ns
 =====  ======  ===========  ============  ============
-clk    ss      3.148        3.607         3.793
-clk    tt      1.761        2.024         2.164
-clk    ff      1.167        1.335         1.427
-hclk   ss      1.919        2.333         2.539
-hclk   tt      1.085        1.312         1.423
-hclk   ff      0.719        0.865         0.932
+clk    ss      3.525        3.876         4.176
+clk    tt      1.963        2.175         2.342
+clk    ff      1.306        1.431         1.526
+hclk   ss      2.417        2.454         2.467
+hclk   tt      1.373        1.394         1.404
+hclk   ff      0.897        0.914         0.919
 =====  ======  ===========  ============  ============
 
 6 Port budgets
@@ -243,4 +242,7 @@ so the frame buffer can abut the south edge.
 The SRAM macro has typical Liberty only. Block timing uses it with a 10%
 derate at the slow and fast corners, so every timing figure that crosses a
 macro, and the block Liberty built from it, is an estimate. The power and IR
-figures rest on the 5 mW per SRAM assumption and are estimates too.
+figures rest on the 5 mW per SRAM assumption and are estimates too. With
+every met5 strap fed at both die edges, sign-off measured a worst static
+drop of 3.94 mV (0.22%) on VDD and 3.71 mV (0.21%) on VSS (run-6, commit
+bf038e1), inside the block's 1% share.

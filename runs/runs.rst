@@ -24,6 +24,7 @@ run-3          45838c8  sign-off (g)        -1.161    -16.760   +0.056     0    
 trial-fence    45838c8  clock tree (h)      +0.065    0         +0.150     n/a       n/a    0.174
 run-4          e745849  sign-off (i)        -0.185    -0.678    +0.070     0         0      0.174
 run-5          6b7c0f1  sign-off (j)        +0.051    0         +0.099     0         0      0.174
+run-6          0f9896e  sign-off (k)        -0.378    see (k)   +0.103     0         n/a     0.190
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -70,3 +71,10 @@ rows above; the final design area is 1,815,084 um2 with the macros (49%).
 (j) Built from the sources in a second worktree; the stitcher's fix changes
 the placement. Sign-off figures; the ECO round was rejected when its
 detailed route stopped. See run-5.rst.
+
+(k) Forwarded session loop, grid from the IR budget, leaf-only trees and
+SRAM pin buffers, on 8 threads; slacks from the ECO stage's extraction at
+the slow corner; both ECO rounds were rejected. Sign-off at bf038e1. Area is
+the standard-cell area of the synthesized netlist (1,694,167 um2 with the
+macros, so 0.168 mm2 of cells before scan replacement, about 0.190 mm2
+after). See run-6.rst.

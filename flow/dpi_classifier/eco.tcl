@@ -264,6 +264,9 @@ if {!$clean && $repair} {
         puts $stream "round $best stands"
         file copy -force $stage_dir/5_eco_$best.odb $eco_db
     }
+    # A copy keeps its source's date, which make would take for a stale
+    # stage (run-6's sign-off started the ECO again)
+    file mtime $eco_db [clock seconds]
 } else {
     puts $stream [expr {$clean ? "no violations, database unchanged"
                        : "repair not run (ECO_REPAIR=0), database unchanged"}]
