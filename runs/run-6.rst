@@ -116,7 +116,28 @@ corner.
   on long nets whose routes took detours, and 1.03 ns at the session macros'
   clk0 pins. The pin buffers removed the capacitance misses of run-5.
 
-4 Next run
+4 Sign-off
+==========
+
+``make signoff`` (SIGNOFF_JOBS=12) on the final database, with the pending
+rows of bf038e1 (slack and electrical):
+
+.. code-block:: text
+
+   PASS  lock design size structure equiv crossings antenna parasitics
+         corners bench grid placement routing macros coverage gatesim
+         constrained clocks exceptions sdc rtl mutants power ir lvs
+   OPEN  electrical  13 of 19: slew at ss 397 pins over 0.75 ns, worst
+         1.829 ns at _30967_/B; 114 pins at tt, 47 at ff; no capacitance miss
+   OPEN  slack       47 of 48: setup/func/ss -0.378 ns; shift +3.073 ns;
+         hold +0.118 ns at ff
+   IR    VDD 3.94 mV (0.22%), VSS 3.71 mV (0.21%), fed at the strap ends
+   DRC   not finished at this commit
+
+Mutant 18 of the earlier check (context 9's transaction bit 4 stuck at one)
+is caught by the order run's context fill; mutants report no survivor.
+
+5 Next run
 ==========
 
 * ECO: keep the smallest buffers (buf_1, buf_2, clkbuf_1, clkbuf_2) out of
@@ -129,5 +150,5 @@ corner.
   registers moved 0.30 ns against the west's between the estimate and the
   route.
 * The stage's copy of an unchanged database kept the source's date, so the
-  sign-off run started the ECO again until the copy was touched; the stage
-  now sets the date (commit after this record).
+  sign-off run started the ECO again until the copy was touched by hand;
+  the stage now sets the date itself (commit 4a7de69, not yet run).
