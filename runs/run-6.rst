@@ -132,7 +132,20 @@ rows of bf038e1 (slack and electrical):
    OPEN  slack       47 of 48: setup/func/ss -0.378 ns; shift +3.073 ns;
          hold +0.118 ns at ff
    IR    VDD 3.94 mV (0.22%), VSS 3.71 mV (0.21%), fed at the strap ends
-   DRC   not finished at this commit
+   PASS  drc (density not checked, SRAMs as black boxes), goals 8 of 8
+   SIGNOFF OPEN dpi_classifier (not signed off): 27 passed; open: slack,
+         electrical
+
+The project's checks after it: bench figures of the final netlist PASS
+(latency 18, tree step 2, session turnaround 14, 5.995 cycles per verdict,
+equal on all four starts and on the RTL), scan shift PASS (8 chains, 4,220
+flops), four-state PASS, floorplan check without a failure (utilization
+46.6%), view check PASS, clock targets FAIL (clk skew at all three corners,
+3 of 18 figures). The make target started the ECO stage again for the
+clock reports, because the ECO script had changed after the run (the date
+fix), and was stopped; the floorplan, view and clock-target checks were then
+run by hand on the same database. The pin table was not regenerated from
+run-6's LEF, so check-pin-table would fail on it.
 
 Mutant 18 of the earlier check (context 9's transaction bit 4 stuck at one)
 is caught by the order run's context fill; mutants report no survivor.

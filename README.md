@@ -19,7 +19,7 @@ straps left out); the picture of run-6's GDS was not made in this session.
 bf038e1, 8 threads) built the forwarded session loop, the power grid from
 the IR budget, leaf-only clock trees and buffers at the SRAM pins from the
 sources to GDS and the hand-off views, and `make signoff` ran to its verdict
-on them; its verdict is given in `runs/run-6.rst` once DRC has finished. Two items are open and stand in `signoff/pending`:
+on them: **SIGNOFF OPEN**, 27 checks passed, open: slack and electrical. Two items are open and stand in `signoff/pending`:
 setup at the slow corner misses by 0.378 ns on the issue window's paths to
 the context clock-gate enables, and 397 pins break the 0.75 ns slew limit at
 the slow corner. Every other check that ran passed, the clock-pin slew and
@@ -50,13 +50,13 @@ sign-off figures are also in `runs/signoff.csv`.
 | Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-6 sign-off, bf038e1 |
 | Slew and capacitance, extracted | Liberty and 0.75 ns | 397 pins over 0.75 ns at ss (open), worst 1.829 ns; no capacitance miss (run-5: 2) | run-6 sign-off, bf038e1 |
 | LVS | clean | passes (SRAMs as black boxes) | run-6 sign-off, bf038e1 |
-| DRC | clean | not finished at this commit | run-6 sign-off, bf038e1 |
+| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-6 sign-off, bf038e1 |
 | Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.94 mV) on VDD, 0.21% on VSS | run-6 sign-off, bf038e1 |
 | Equivalence of the final netlist | proved | pass | run-6 sign-off, bf038e1 |
 | Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-6 sign-off, bf038e1 |
 | Clock-domain crossings | every crossing listed and of its scheme | pass | run-6 sign-off, bf038e1 |
-| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | not finished at this commit | run-6, make signoff |
-| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
+| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229 flops; 5 outputs known from cycle 10) | run-6, make signoff |
+| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-6 sign-off, bf038e1 |
 | Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
 | Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
 | Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
