@@ -186,18 +186,18 @@ section 7, gives the full effect of each reset.
 
 The block has full scan with eight chains, seven on clk and one on hclk,
 and both clocks shift at 20 MHz. The chains are listed below with their
-lengths from the scan-chain report of run-5.
+lengths from the scan check of run-6.
 
 =====  =====  ===========  ============  ======  =====================
 Chain  Clock  Input        Output        Flops   Output edge
 =====  =====  ===========  ============  ======  =====================
-0      clk    scan_in[0]   scan_out[0]   498     East
-1      clk    scan_in[1]   scan_out[1]   498     East
-2      clk    scan_in[2]   scan_out[2]   498     East
-3      clk    scan_in[3]   scan_out[3]   498     East
-4      clk    scan_in[4]   scan_out[4]   494     East
-5      clk    scan_in[5]   scan_out[5]   495     East
-6      clk    scan_in[6]   scan_out[6]   498     East
+0      clk    scan_in[0]   scan_out[0]   571     East
+1      clk    scan_in[1]   scan_out[1]   571     East
+2      clk    scan_in[2]   scan_out[2]   571     East
+3      clk    scan_in[3]   scan_out[3]   568     East
+4      clk    scan_in[4]   scan_out[4]   571     East
+5      clk    scan_in[5]   scan_out[5]   567     East
+6      clk    scan_in[6]   scan_out[6]   572     East
 7      hclk   scan_in[7]   scan_out[7]   229     West
 =====  =====  ===========  ============  ======  =====================
 
