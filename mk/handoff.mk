@@ -80,7 +80,7 @@ test-view-check-fails:
 # ----------------------------------------------------------------------------
 # PIN_RUN names the run whose LEF the table is made from
 PIN_TABLE      := doc/pin_table.rst
-PIN_RUN        ?= run-5 (database of commit 6b7c0f1)
+PIN_RUN        ?= run-6 (flow commit 0f9896e)
 PIN_SECTION    := 3.2
 
 pin-table:

@@ -144,8 +144,8 @@ flops), four-state PASS, floorplan check without a failure (utilization
 3 of 18 figures). The make target started the ECO stage again for the
 clock reports, because the ECO script had changed after the run (the date
 fix), and was stopped; the floorplan, view and clock-target checks were then
-run by hand on the same database. The pin table was not regenerated from
-run-6's LEF, so check-pin-table would fail on it.
+run by hand on the same database. The pin table was then made from run-6's
+LEF, and check-pin-table passes on it.
 
 Mutant 18 of the earlier check (context 9's transaction bit 4 stuck at one)
 is caught by the order run's context fill; mutants report no survivor.
