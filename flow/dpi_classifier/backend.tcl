@@ -45,6 +45,24 @@ set setup_margin  0.05
 set slew_margin   20
 set cap_margin    20
 set hold_margin   0.15
+# Global route estimates against sign-off's extraction of the same nets at
+# the slow corner (run-6): setup on the worst loop, issue window to the
+# context clock-gate enables, read +0.052 ns at global route and -0.378 ns
+# at sign-off, a gap of 0.43 ns; the slew on long nets read 1.11 ns and
+# 1.52 ns (place6828/A), a factor of 1.37. The repairs at global route
+# therefore hold margins that cover both, and no net runs longer than the
+# reach below, so that the wire resistance that the estimate misses stays
+# small (1,000 um of met1 is about 0.9 kOhm).
+set route_setup_margin 0.45
+set route_slew_margin  40
+set route_wire_length  1000
+# Resistance-aware layer assignment puts long nets on met3 and met4, whose
+# resistance per um is a sixth of met1's and met2's: run-6's worst slew net
+# ran 1,736 um on met1 and 1,057 um on met2 for a 1,423 um span (1.76 ns at
+# its loads, 0.39 ns at its driver). On run-6's placement it routed without
+# overflow, 0.5% shorter, and antenna repair then placed 1,640 diodes in five
+# rounds instead of 2,503 (trial at global route, 7 threads).
+set route_gr_options   -resistance_aware
 set diode_cell    sky130_fd_sc_hd__diode_2
 set fill_cells    {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 

@@ -170,6 +170,8 @@ foreach iterm $loads {
 # gated nets carry escaped brackets, which a Tcl list would quote once more.
 set tree_nets {}
 foreach name $tap_names {
+    # SRAM taps get no tree: each macro has a buffer of its own below
+    if {[string match *_macros $name]} continue
     lappend tree_nets [$tap_net($name) getName]
 }
 foreach inst [$block getInsts] {
@@ -242,6 +244,50 @@ foreach net [$block getNets] {
     incr leaf_count
 }
 puts "$leaf_count leaf buffers added for registers on inner tree buffers"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# In run-6 the tree builder hung all four clock pins of a macro row on one
+# leaf, a net of about 2 mm with clk1 on the far edge of each macro: at the
+# slow corner the session row's leaf had 0.375 pF and its pins 0.74 to
+# 1.03 ns of slew after routing, with 830 um of it on met2. A trial with a
+# buffer at each pin behind that leaf still left 0.84 to 1.20 ns at the
+# buffers' inputs. The SRAM taps therefore get no tree: each tap drives one
+# buffer a macro, in the channel row below the middle of the macro's edge,
+# and that buffer drives the macro's clk0 and clk1 alone.
+set macro_clock_cell sky130_fd_sc_hd__clkbuf_16
+set macro_clock_count 0
+foreach name $tap_names {
+    if {![string match *_macros $name]} continue
+    set macros {}
+    foreach iterm [$tap_net($name) getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macros [[$iterm getInst] getName] $iterm
+        }
+    }
+    dict for {macro_name iterms} $macros {
+        set inst [$block findInst $macro_name]
+        set box  [$inst getBBox]
+        # clk0 faces the channel on both rows (R0 north, MX south)
+        set north [expr {[$box yMin] > [[$block getCoreArea] yMin] + [um 100]}]
+        set row_y [expr {$north ? [$box yMin] / double($dbu) - $macro_halo - 4.0
+                                : [$box yMax] / double($dbu) + $macro_halo + 1.3}]
+        set mid_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set buffer_name clkbuf_macro_$macro_clock_count
+        set pin_net [new_net $buffer_name]
+        new_buffer $macro_clock_cell $buffer_name $tap_net($name) $pin_net $mid_x $row_y
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $pin_net
+        }
+        incr macro_clock_count
+    }
+}
+puts "$macro_clock_count SRAM clock buffers"
+if {$macro_clock_count != 8} {
+    error "expected a clock buffer for each of the 8 SRAMs, made $macro_clock_count"
+}
 
 # ----------------------------------------------------------------------------
 # Heavy leaves

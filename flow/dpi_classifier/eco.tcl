@@ -58,6 +58,10 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 # extraction.
 set eco_slew_margin 10
 set eco_rounds      2
+set eco_weak_buffers {
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+}
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -89,7 +93,7 @@ proc stands {after before} {
 }
 
 proc eco_round {round spef_dir} {
-    global block sdc_func eco_slew_margin stage_dir report_dir
+    global block sdc_func eco_slew_margin eco_weak_buffers stage_dir report_dir
     set snapshot {}
     foreach inst [$block getInsts] {
         dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -103,8 +107,17 @@ proc eco_round {round spef_dir} {
     global_route -start_incremental
     read_constraints $sdc_func
     read_corner_spefs $spef_dir
+    # A net that the repair makes has no extracted parasitics, and the
+    # resizer sizes its driver on the pins alone (EST-0027): in run-6 it put
+    # a clkbuf_1 on a new net that routed to 0.295 pF (5.4 ns of slew). New
+    # slew buffers are therefore drawn only from the strong ones, and setup
+    # is repaired without new nets (sizing and pin swaps), so that every
+    # change it makes is timed on extracted wires.
+    set_dont_use $eco_weak_buffers
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -repair_tns 100 -verbose
+    repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+        -setup_margin 0.02 -repair_tns 100 -verbose
+    unset_dont_use $eco_weak_buffers
     read_flow_constraints
     read_corner_spefs $spef_dir
     repair_timing -hold -hold_margin 0.05 -verbose

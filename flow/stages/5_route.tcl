@@ -33,7 +33,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Global route
 # ----------------------------------------------------------------------------
 pin_access
-global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose {*}$route_gr_options
 elapsed "global route"
 
 # ----------------------------------------------------------------------------
@@ -48,7 +48,7 @@ elapsed "global route"
 # routing (GRT-0232, run-4's first attempt).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $route_wire_length
 # A repair buffer on a long wire over a macro can stand farther from a free
 # row than the default reach (DPL-0036 on wire8836, run-5's first attempt).
 detailed_placement -max_displacement {1000 200}
@@ -59,7 +59,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_congestion_d
 read_constraints $sdc_func
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -repair_tns 100 -verbose
 read_flow_constraints
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement -max_displacement {1000 200}
@@ -71,8 +71,32 @@ elapsed "repair on global route"
 # ----------------------------------------------------------------------------
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
-check_antennas -report_file $report_dir/5_antennas_global.rpt
 global_connect
+
+# Slew with the diodes and jumpers in place. In run-6 nothing repaired after
+# antenna repair, which left 158 pins over the slew limit on this estimate
+# (nets of 600 to 1,400 um with up to 56 diodes, mostly on met1 and met2), and
+# 397 at sign-off. Buffers split the long nets, so the antenna check that
+# follows sees shorter ones; a net it still finds gets one more round.
+# Setup and hold are repaired again after it: in the first trial of this
+# step, without that, its buffers on the window loop left setup at -0.551 ns
+# on this estimate, from +0.455 ns before the antenna repair.
+read_constraints $sdc_func
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $route_wire_length
+repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -repair_tns 100 -verbose
+read_flow_constraints
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_antenna_design.rpt
+if {[check_antennas] > 0} {
+    repair_antennas $diode_cell -iterations 3 -ratio_margin 30
+    check_placement -verbose
+    global_connect
+}
+check_antennas -report_file $report_dir/5_antennas_global.rpt
+elapsed "repair after antennas"
 
 read_constraints $sdc_func
 estimate_parasitics -global_routing
@@ -80,6 +104,13 @@ report_stage 5_global_route_func
 read_flow_constraints
 write_db $stage_dir/5_1_global_route.odb
 elapsed "antennas"
+
+# ROUTE_STOP=global ends a trial here, so that a change can be judged at
+# global route before a detailed route is spent on it
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    puts "ROUTE_STOP=global: detailed route not run"
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
