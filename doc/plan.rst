@@ -583,6 +583,13 @@ with the second half on a sibling leaf, because routing raised the leaf slew
 by a factor of 1.22 over that estimate (run-5). Every register clock pin is
 therefore the load of a leaf buffer.
 
+The SRAM taps get no tree. Each drives one clkbuf_16 a macro, in the channel
+row below the middle of the macro's channel edge, and that buffer drives the
+macro's clk0 and clk1 alone. In run-6 the tree builder hung all four clock
+pins of a macro row on one leaf of about 2 mm, with clk1 on the far edge of
+each macro, and the session macros' clock pins reached 0.74 to 1.03 ns of
+slew at the slow corner after routing.
+
 The taps are then matched by delay stages in front of them on the placement
 estimate, at the slow corner. The estimate was within 0.05 ns of the routed
 latency at the West and session taps and 0.12 to 0.18 ns short at the

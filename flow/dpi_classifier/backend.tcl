@@ -52,10 +52,11 @@ set hold_margin   0.15
 # 1.52 ns (place6828/A), a factor of 1.37. The repairs at global route
 # therefore hold margins that cover both, and no net runs longer than the
 # reach below, so that the wire resistance that the estimate misses stays
-# small (1,000 um of met1 is about 0.9 kOhm).
+# small (700 um of met1 is about 0.6 kOhm). At 1,000 um, antenna repair
+# placed 2,344 diodes against 1,640 at 700 um (run-7's first attempt and a trial).
 set route_setup_margin 0.45
 set route_slew_margin  40
-set route_wire_length  1000
+set route_wire_length  700
 # Resistance-aware layer assignment puts long nets on met3 and met4, whose
 # resistance per um is a sixth of met1's and met2's: run-6's worst slew net
 # ran 1,736 um on met1 and 1,057 um on met2 for a 1,423 um span (1.76 ns at

@@ -89,7 +89,11 @@ repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -rep
 read_flow_constraints
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -congestion_report_file $report_dir/5_congestion_antenna_design.rpt
+# Allowed to end with overflow, which the detailed route then clears: with
+# nets split at 1,000 um, 2,344 diodes and this repair's 137 buffers, run-7's
+# first attempt stopped here on GRT-0232 after a full repair; the overflow is
+# in the congestion report and the router's violations decide.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_congestion_antenna_design.rpt
 if {[check_antennas] > 0} {
     repair_antennas $diode_cell -iterations 3 -ratio_margin 30
     check_placement -verbose
