@@ -76,28 +76,33 @@ global_connect
 # Slew with the diodes and jumpers in place. In run-6 nothing repaired after
 # antenna repair, which left 158 pins over the slew limit on this estimate
 # (nets of 600 to 1,400 um with up to 56 diodes, mostly on met1 and met2), and
-# 397 at sign-off. Buffers split the long nets, so the antenna check that
-# follows sees shorter ones; a net it still finds gets one more round.
-# Setup and hold are repaired again after it: in the first trial of this
-# step, without that, its buffers on the window loop left setup at -0.551 ns
-# on this estimate, from +0.455 ns before the antenna repair.
-read_constraints $sdc_func
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $route_wire_length
-repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -repair_tns 100 -verbose
-read_flow_constraints
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement -max_displacement {1000 200}
-# Allowed to end with overflow, which the detailed route then clears: with
-# nets split at 1,000 um, 2,344 diodes and this repair's 137 buffers, run-7's
-# first attempt stopped here on GRT-0232 after a full repair; the overflow is
-# in the congestion report and the router's violations decide.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_congestion_antenna_design.rpt
-if {[check_antennas] > 0} {
-    repair_antennas $diode_cell -iterations 3 -ratio_margin 30
-    check_placement -verbose
-    global_connect
+# 397 at sign-off. Setup and hold are repaired again after it: in the first
+# trial of this step, without that, its buffers on the window loop left setup
+# at -0.551 ns on this estimate, from +0.455 ns before the antenna repair.
+# Nets were split at the reach before the antenna repair, so this repair
+# only mends slew and capacitance.
+#
+# Both the incremental route and the antenna round after it may end with
+# overflow, which the detailed route then clears. In run-7's second attempt
+# the incremental route ended with congestion (GRT-0115) after this repair's
+# 172 buffers, and the antenna round after it stopped on GRT-0232 when it
+# routed its diodes' nets; the first attempt, with nets split at 1,000 um,
+# stopped on GRT-0232 in the incremental route itself.
+if {$route_antenna_repair} {
+    read_constraints $sdc_func
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin
+    repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -repair_tns 100 -verbose
+    read_flow_constraints
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_congestion_antenna_design.rpt
+    if {[check_antennas] > 0} {
+        repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
+        check_placement -verbose
+        global_connect
+    }
 }
 check_antennas -report_file $report_dir/5_antennas_global.rpt
 elapsed "repair after antennas"
