@@ -55,9 +55,11 @@ set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
 # A small margin on extracted wires covers the difference to sign-off's own
-# extraction.
+# extraction. One round: in run-6 the second round did not win back what the
+# first had lost (-2.891 against -3.758 ns), and each round with its detailed
+# route and extraction took about 15 minutes at 8 threads.
 set eco_slew_margin 10
-set eco_rounds      2
+set eco_rounds      1
 set eco_weak_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
