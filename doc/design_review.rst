@@ -179,3 +179,25 @@ covers the finding.
        and 2% for the chip, and is fed at the strap ends on both die edges
        (block specification, section 7.4; integration notes, section 4).
      - Sign-off IR drop with the die-edge sources and the 1% goal (run-6)
+   * - R14
+     - Antenna repair at global route added diodes and jumpers after the
+       last slew repair, and nothing repaired after it: 158 pins broke the
+       0.75 ns slew limit on the global-route estimate and 397 at sign-off
+       (run-6). The estimate also read the worst loop 0.43 ns and the long
+       nets' slew a factor of 1.37 better than sign-off's extraction, on
+       nets that ran up to 2,800 um on met1 and met2 for a 1,423 um span.
+     - high
+     - Slew, setup and hold are repaired again after the antenna repair,
+       with margins that cover the measured gap (0.45 ns, 40%), nets are
+       split at 700 um before it, and layers are assigned by resistance
+       (block flow, route stage).
+     - Sign-off slack and electrical items (run-7)
+   * - R15
+     - The tree builder hung the four clock pins of a macro row on one leaf
+       of about 2 mm, with clk1 on the far edge of each macro: the session
+       macros' clock pins reached 0.74 to 1.03 ns of slew at ss (run-6).
+     - medium
+     - Each SRAM gets one clock buffer of its own in the channel row at the
+       middle of its edge, which drives its clk0 and clk1 alone (block
+       specification, section 7.5).
+     - Sign-off electrical items (run-7)

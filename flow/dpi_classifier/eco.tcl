@@ -94,6 +94,72 @@ proc stands {after before} {
                      <= [dict get $before slew] + [dict get $before cap]}]
 }
 
+# Clock nets are left alone by repair_design, so a clock net whose load sees
+# more slew than the limit below on extracted wires is split in two by
+# position, and the second half gets a sibling of its driver on the same
+# input net, as the clock stage splits heavy leaves. In run-7 an hclk tree
+# net of 0.49 pF over 13 leaf buffers read 0.73 to 0.84 ns at its loads on
+# the global-route estimate at the slow corner.
+proc split_clock_nets {limit} {
+    global block
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $loads] < 4} continue
+        set worst 0.0
+        foreach iterm $loads {
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                error "no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} continue
+
+        set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+        set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $loads]
+        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set total_x 0.0
+        set total_y 0.0
+        foreach iterm $moved {
+            lassign [[$iterm getInst] getLocation] x y
+            set total_x [expr {$total_x + $x}]
+            set total_y [expr {$total_y + $y}]
+        }
+        set name clkbuf_eco_split_$count
+        set sibling_net [odb::dbNet_create $block ${name}_net]
+        $sibling_net setSigType CLOCK
+        set sibling [odb::dbInst_create $block [$driver getMaster] $name]
+        [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+        [$sibling findITerm X] connect $sibling_net
+        $sibling setLocation [expr {round($total_x / [llength $moved])}] [expr {round($total_y / [llength $moved])}]
+        $sibling setPlacementStatus PLACED
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $sibling_net
+        }
+        puts [format "%-24s %3d of %3d loads from %s, %.3f ns" $name [llength $moved] \
+            [llength $loads] [$net getName] $worst]
+        incr count
+    }
+    puts "$count clock nets split"
+    return $count
+}
+
 proc eco_round {round spef_dir} {
     global block sdc_func eco_slew_margin eco_weak_buffers stage_dir report_dir
     set snapshot {}
@@ -115,6 +181,8 @@ proc eco_round {round spef_dir} {
     # slew buffers are therefore drawn only from the strong ones, and setup
     # is repaired without new nets (sizing and pin swaps), so that every
     # change it makes is timed on extracted wires.
+    # The limit in ns, as the timer's slew properties read
+    split_clock_nets [expr {0.75 * (1.0 - $eco_slew_margin / 100.0)}]
     set_dont_use $eco_weak_buffers
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
