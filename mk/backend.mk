@@ -10,6 +10,7 @@ BACKEND        := flow/dpi_classifier/backend.tcl
 KLAYOUT        := klayout -zz
 
 CTS            := $(BLOCK_DIR)/4_cts.odb
+GLOBAL         := $(BLOCK_DIR)/5_1_global_route.odb
 ROUTE          := $(BLOCK_DIR)/5_route.odb
 ECO            := $(BLOCK_DIR)/5_eco.odb
 FINAL          := $(BLOCK_DIR)/6_final.odb
@@ -19,13 +20,14 @@ VIEW_CORNERS   := slow fast typ
 CLOCK_CORNERS  := slow fast typ
 REPORTS        := $(BLOCK_DIR)/reports
 
-.PHONY: cts route eco finish gds views clock-reports clock-targets test-clock-targets
+.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets
 
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
 $(eval $(call content_stamp,cts,$(PLACE) flow/stages/4_cts.tcl flow/dpi_classifier/clock.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
-$(eval $(call content_stamp,route,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,global,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,route,$(GLOBAL) flow/stages/5_detail.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
@@ -33,7 +35,8 @@ $(eval $(call content_stamp,views,$(FINAL) $(FINAL_GDS) flow/stages/7_views.tcl 
 
 # Each stamp hashes the database before it, which must be up to date first.
 $(STAMPS)/cts.sha:    | $(PLACE)
-$(STAMPS)/route.sha:  | $(CTS)
+$(STAMPS)/global.sha: | $(CTS)
+$(STAMPS)/route.sha:  | $(GLOBAL)
 $(STAMPS)/eco.sha:    | $(ROUTE)
 $(STAMPS)/finish.sha: | $(ECO)
 $(STAMPS)/gds.sha:    | $(FINAL)
@@ -43,6 +46,7 @@ $(STAMPS)/views.sha:  | $(FINAL) $(FINAL_GDS)
 # Stages
 # ----------------------------------------------------------------------------
 cts:    $(CTS)
+global: $(GLOBAL)
 route:  $(ROUTE)
 eco:    $(ECO)
 finish: $(FINAL) $(FINAL_GDS)
@@ -53,8 +57,11 @@ $(CTS): $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/stages/4_cts.tcl
 	$(call clock_reports,4_cts)
 
-$(ROUTE): $(STAMPS)/route.sha
+$(GLOBAL): $(STAMPS)/global.sha
 	$(OPENROAD) -log $(LOGS)/5_route.log flow/stages/5_route.tcl
+
+$(ROUTE): $(STAMPS)/route.sha
+	$(OPENROAD) -log $(LOGS)/5_detail.log flow/stages/5_detail.tcl
 
 # A second attempt reroutes the cell whose pin lost its access point in the
 # first (eco.tcl)

@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_route.tcl: global route, repair, antennas and detailed route
+# 5_route.tcl: global route, repair and antennas (5_1_global_route.odb)
 # ============================================================================
 source flow/dpi_classifier/setup.tcl
 source flow/lib/flow.tcl
@@ -113,27 +113,3 @@ report_stage 5_global_route_func
 read_flow_constraints
 write_db $stage_dir/5_1_global_route.odb
 elapsed "antennas"
-
-# ROUTE_STOP=global ends a trial here, so that a change can be judged at
-# global route before a detailed route is spent on it
-if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
-    puts "ROUTE_STOP=global: detailed route not run"
-    exit
-}
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-detailed_route \
-    -output_drc           $report_dir/5_route_drc.rpt \
-    -drc_report_iter_step 10 \
-    -or_seed              42 \
-    -verbose              1
-elapsed "detailed route"
-
-# Diodes that the detailed route still needs: rerouted long nets can break
-# the rule again (run-3 left 4 nets after one round), so up to three rounds
-antenna_rounds $report_dir/5_antennas_route.rpt $report_dir/5_route_drc.rpt
-elapsed "antenna rounds"
-
-write_db $route_db
