@@ -55,11 +55,11 @@ set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 
 # A small margin on extracted wires covers the difference to sign-off's own
-# extraction. One round: in run-6 the second round did not win back what the
-# first had lost (-2.891 against -3.758 ns), and each round with its detailed
-# route and extraction took about 15 minutes at 8 threads.
+# extraction. Two rounds, each judged against the best before it: a round
+# with its detailed route and extraction took about 12 minutes at 4 threads
+# on run-7's database.
 set eco_slew_margin 10
-set eco_rounds      1
+set eco_rounds      2
 set eco_weak_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
@@ -115,6 +115,11 @@ proc split_clock_nets {limit} {
             }
         }
         if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $loads] < 4} continue
+        # The trunk repeaters and taps set the insertion of whole regions and
+        # are matched by delay stages (balance.tcl): in run-7's ECO round a
+        # split of the west trunk's net (0.686 ns at its loads, under the
+        # 0.75 ns limit) took setup from -0.220 to -0.345 ns
+        if {[regexp {^(clk_trunk_|clk_tap_|hclk_root|hclk_tap)} [$driver getName]]} continue
         set worst 0.0
         foreach iterm $loads {
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -186,7 +191,7 @@ proc eco_round {round spef_dir} {
     set_dont_use $eco_weak_buffers
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-        -setup_margin 0.02 -repair_tns 100 -verbose
+        -setup_margin 0.05 -repair_tns 100 -verbose
     unset_dont_use $eco_weak_buffers
     read_flow_constraints
     read_corner_spefs $spef_dir
@@ -332,7 +337,9 @@ if {!$clean && $repair} {
         puts $stream [format "%-8s %10.3f %10.3f %6d %6d" "round $round" \
             [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
             [dict get $after slew] [dict get $after cap]]
-        if {[stands $after $before]} {
+        # Against the best standing figures so far, so that a later round
+        # is kept only if it is no worse than the one before it
+        if {[stands $after [dict get $figures $best]]} {
             set best $round
         }
         if {[dict get $after setup] >= 0 && [dict get $after hold] >= 0
