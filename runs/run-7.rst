@@ -59,13 +59,26 @@ Two attempts stopped before the run recorded here:
 * the second, at 700 um, ended that incremental route with congestion
   (GRT-0115) and stopped on GRT-0232 in the antenna round after it. That
   repair now needs no wire-length buffers, and both steps may end with
-  overflow for the detailed route to clear.
+  overflow for the detailed route to clear;
+* the third, from commit 4e5f9f3, routed globally as recorded below and its
+  detailed route reached 0 violations in 3,588 s of the stage, in the
+  global-route session; its first antenna round (124 nets, 375 diodes) then
+  stopped on DRT-0352 (input route guides congested) before routing the
+  diodes, and the routed database was not written. The detailed route and
+  the antenna rounds now run in a session of their own, read from the
+  global-route database, as the stock flow runs them (5_detail.tcl).
+
+The run recorded here continued from that attempt's global-route database
+(5_1_global_route.odb, written at 1,959 s of its stage), whose stage script
+is 5_route.tcl of 4e5f9f3 up to that point; commit 38c12d7 moves the rest of
+that script into 5_detail.tcl without change. The stages from the detailed
+route on ran on 14 threads (THREADS=14).
 
 2 Results by stage
 ==================
 
-All stages ran on 8 threads from commit 4e5f9f3 (the ECO stage from
-a9c4f92).
+The clock tree and global route ran on 8 threads from commit 4e5f9f3, the
+detailed route and the stages after it on 14 threads from commit 38c12d7.
 
 .. code-block:: text
 
@@ -83,3 +96,34 @@ a9c4f92).
        in the last antenna round, and 0.84 ns at an hclk leaf buffer); one
        capacitance miss, u_sess_b1_lo dout0[11] 0.05 pF (limit 0.03 pF);
        stage 1,959 s to here
+   detailed route (14 threads, own session): 22824 13591 13352 2346 296 98
+       70 10 8 8 0 violations, 1,417 s; antenna rounds 52 nets, 6 nets,
+       then 0 nets; stage 2,203 s
+   ECO stage, first attempt (eco.tcl of a9c4f92; extracted, slow corner,
+   func; one round):
+
+       round      setup_ns    hold_ns   slew    cap
+       before       -0.220      0.032     17      1
+       round 1      -0.345      0.034      5      1
+       no round stands, routed database kept
+
+   finish of that attempt: 1,965 diodes in the final netlist (run-6:
+       3,092); 153 s
+
+The ECO round split three clock nets over 0.675 ns at their loads (an hclk
+tree net at 1.163 ns, a session-entry gated net, and the west trunk's net
+at 0.686 ns), sized four cells for setup (+0.011 ns on its own view) and
+added 30 hold buffers against hold misses of up to -0.238 ns that the trunk
+split made on its estimate; after routing its setup read -0.345 ns, so it was
+rejected. The split of the west trunk moves the clock of every region east
+of it, which the round's repair could not see on the new net.
+
+A sign-off run on that final database was started and stopped after its
+first checks (electrical 9 of 19 items and slack 47 of 48 open, the rest
+that had run passing), since a trial ECO on the same routed database (4
+threads) stood: without the trunk split and with setup sized to a 0.05 ns
+margin its round read setup -0.013 ns, hold +0.067 ns, 5 slew pins and the
+one capacitance miss. The ECO stage now leaves the trunk repeaters and taps
+unsplit and runs two rounds, each judged against the best before it
+(commit c0b499f), and the stages from the ECO on ran again from it on 14
+threads.

@@ -12,18 +12,20 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run-5, commit 6b7c0f1 (fill shown, supply
-straps left out); the picture of run-6's GDS was not made in this session.
+The picture is the final GDS of run-7's first ECO attempt (routed at
+commit 38c12d7, no ECO round kept; fill shown, supply straps left out).
 
-**Status: not signed off.** run-6 (flow at commit 0f9896e, sign-off at
-bf038e1, 8 threads) built the forwarded session loop, the power grid from
-the IR budget, leaf-only clock trees and buffers at the SRAM pins from the
-sources to GDS and the hand-off views, and `make signoff` ran to its verdict
-on them: **SIGNOFF OPEN**, 27 checks passed, open: slack and electrical. Two items are open and stand in `signoff/pending`:
-setup at the slow corner misses by 0.378 ns on the issue window's paths to
-the context clock-gate enables, and 397 pins break the 0.75 ns slew limit at
-the slow corner. Every other check that ran passed, the clock-pin slew and
-capacitance misses of run-5 among them. Release 1.0 waits for SIGNOFF PASS.
+**Status: not signed off.** The last complete sign-off is run-6's
+(flow at commit 0f9896e, sign-off at bf038e1, 8 threads): **SIGNOFF OPEN**,
+27 checks passed, open: slack (setup -0.378 ns at ss) and electrical (397
+pins over the 0.75 ns slew limit at ss). run-7 (`runs/run-7.rst`) repairs
+slew, setup and hold again after the antenna diodes, with margins measured
+on run-6, assigns layers by resistance and gives each SRAM its own clock
+buffer; routed, its ECO stage's extraction reads setup -0.220 ns, 17 slew
+pins and one capacitance miss at ss before any ECO round, and the ECO stage
+is being run again with the changes that a trial on that database showed
+(setup -0.013 ns, 5 slew pins). `signoff/pending` lists slack and
+electrical with run-7's figures. Release 1.0 waits for SIGNOFF PASS.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -85,7 +87,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement |
-| `make finish` | Clock tree, routing, the ECO stage (up to two repair rounds on extracted parasitics; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
+| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (one repair round on extracted parasitics, kept only if it makes nothing worse; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make model` | The Murphi models of the session protocol and pipeline |
