@@ -282,7 +282,10 @@ proc eco_round {round spef_dir} {
     }
     puts "eco round $round: [llength $touched] new, resized or moved cells, [dict size $nets] nets rerouted"
     global_connect
-    global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+    # No congestion report file: in run-7's second round the incremental
+    # route stopped on ODB-0269, opening a marker file whose name came out
+    # garbled, the second time that option was given in one session
+    global_route -end_incremental
 
     # A router stop, or violations left, ends the rounds. The first trial of
     # this stage on run-5's database stopped on DRT-1231 (no access point at
