@@ -127,3 +127,114 @@ one capacitance miss. The ECO stage now leaves the trunk repeaters and taps
 unsplit and runs two rounds, each judged against the best before it
 (commit c0b499f), and the stages from the ECO on ran again from it on 14
 threads.
+
+The ECO stage of the run recorded here (commits c0b499f and e9bb647, 14
+threads; a first try of the two rounds stopped in its second round on
+ODB-0269, a garbled congestion-report file name, and the stage now writes
+no such report):
+
+.. code-block:: text
+
+   round      setup_ns    hold_ns   slew    cap
+   before       -0.220      0.032     17      1
+   round 1      -0.013      0.067      5      1
+   round 2       0.118      0.067      5      1
+   round 2 stands
+
+   round 1: 2 clock nets split (an hclk tree net at 1.163 ns, a session-entry
+       gated net at 0.681 ns), 3 cells resized for slew, 4 for setup, 7 hold
+       buffers; round 2: 1 cell resized for setup; stage 754 s
+   finish: 1,965 diodes in the final netlist; 154 s
+
+Clock reports of the final database (tests/clock_report.tcl, extracted),
+against the targets of the block plan, section 7.5:
+
+=======================  ======  ======  ======  ===============
+Figure (ns)              ss      tt      ff      Target ss/tt/ff
+=======================  ======  ======  ======  ===============
+clk mean insertion       3.902   2.196   1.444   4.00/2.30/1.60
+clk register skew        0.848   0.488   0.281   0.45/0.28/0.20
+clk register slew        0.176   0.112   0.080   0.25/0.15/0.12
+port registers from the  0.268   0.166   0.094
+mean (worst)
+SRAM clock pins (mean)   4.148   2.342   1.533
+hclk mean insertion      2.455   1.402   0.920   2.60/1.50/1.10
+hclk register skew       0.368   0.226   0.146   0.35/0.22/0.16
+hclk register slew       0.116   0.074   0.055   0.25/0.15/0.12
+=======================  ======  ======  ======  ===============
+
+The worst clock slew of any pin at ss is 0.672 ns, at clk_trunk_session/A;
+the SRAM clock pins, 1.03 ns in run-6, are below it (0.437 ns worst at tt).
+The clk skew grew from run-6's 0.651 to 0.848 ns at ss: the session
+cluster's registers again come out latest (mean 4.052 ns against the west's
+3.750 ns, latest 4.415 ns). The hclk skew grew from 0.050 to 0.368 ns,
+because the ECO split an hclk tree net, so that half of its leaves are fed
+by a sibling buffer on a different wire. Both miss their targets.
+
+3 Diagnosis
+===========
+
+* Slew: the repair after the antenna diodes and the resistance-aware
+  layers took the routed slew misses from 331 to 17 before the ECO (ECO
+  stage's extraction), and the ECO to 5. The pins left sit on three routes
+  that detour in the session cluster, each about four times its span; the
+  ECO's repair_design finds them and inserts nothing, since the buffers it
+  may use see no parasitics on the new nets (EST-0027).
+* Setup: the global-route estimate read +0.461 ns after the repair with the
+  0.45 ns margin, and the routed extraction -0.220 ns, a gap of 0.68 ns
+  (run-6: 0.43 ns), on other endpoints than run-6's (the verdict link's
+  data registers and the AHB read data). Sizing on extracted wires closed
+  it in the ECO's two rounds (+0.118 ns in its extraction).
+* The clock split in the ECO mends slew but moves latencies it cannot see:
+  in the rejected first attempt, a split of the west trunk took setup from
+  -0.220 to -0.345 ns; the trunk and taps are now left alone.
+
+4 Sign-off
+==========
+
+``make signoff`` (THREADS=14, SIGNOFF_JOBS=14) on the final database of the
+ECO stage above, flow at commit e9bb647, with the pending row of f822a4f
+(electrical):
+
+.. code-block:: text
+
+   PASS  lock design size structure crossings equiv placement grid
+         parasitics corners slack routing rtl power clocks constrained
+         exceptions sdc ir mutants lvs antenna macros bench coverage
+         gatesim drc goals (28)
+   OPEN  electrical  11 of 19: slew at ss 5 pins over 0.75 ns (func and
+         shift), worst 1.064 ns at place7228/A; none at tt or ff;
+         capacitance 1 pin over at every corner, dout0[24] of u_sess_b1_lo
+         43.70 / 38.42 / 34.32 fF at ss / tt / ff against 27.56 fF
+   slack setup/func/ss +0.116 ns (scan_in[1] to context_field[356] SCD);
+         setup/shift/ss +8.349 ns; hold/func/ff +0.067 ns
+   IR    VDD 3.95 mV (0.22%), VSS 3.86 mV (0.21%), fed at the strap ends
+   power 88.04 mW at tt (test=workload)
+   SIGNOFF OPEN dpi_classifier (not signed off): 28 passed; open:
+         electrical
+
+Ten worst setup paths by loop (scripts/path_excerpt.py): scan_in[1] to
+context_field[356] +0.116 ns (ports); verdict_pointer[0] to
+verdict_data[11] +0.135 ns and to verdict_data[2] +0.234 ns (verdict link);
+ahb_haddr[8] to ahb_hrdata[4], [22], [8], [3], [21] +0.194 to +0.234 ns
+(AHB read path); writeback_pointer[0] to issue-window entries +0.254 and
++0.283 ns (window). Ten worst hold paths: all in the AHB slave's capture and
+staging registers at ff, +0.067 to +0.096 ns.
+
+The project's checks after it: bench figures of the final netlist PASS
+(latency 18, tree step 2, session turnaround 14, 5.995 cycles per verdict),
+scan shift PASS (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229
+flops), four-state PASS, view check PASS, pin table current, clock targets
+FAIL (clk skew at ss, tt and ff, hclk skew at ss and tt; 5 of 18 figures).
+
+5 Next
+======
+
+* The three nets left (two slew nets, one capacitance miss) are detoured
+  routes; the ECO stage now reroutes every net still over a limit after
+  its repair from new guides (commit 9af194d).
+* Clock skew: the taps are matched on the placement estimate, and the
+  session cluster comes out 0.30 ns late once routed in both run-6 and
+  run-7; matching on routed parasitics is still not part of the flow. The
+  ECO's clock-net split raised the hclk skew to 0.368 ns; a split that
+  keeps the branch delays equal (both halves behind siblings) would not.

@@ -12,20 +12,19 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run-7's first ECO attempt (routed at
-commit 38c12d7, no ECO round kept; fill shown, supply straps left out).
+The picture is the final GDS of run-7 (flow at commit e9bb647; fill shown,
+supply straps left out).
 
-**Status: not signed off.** The last complete sign-off is run-6's
-(flow at commit 0f9896e, sign-off at bf038e1, 8 threads): **SIGNOFF OPEN**,
-27 checks passed, open: slack (setup -0.378 ns at ss) and electrical (397
-pins over the 0.75 ns slew limit at ss). run-7 (`runs/run-7.rst`) repairs
-slew, setup and hold again after the antenna diodes, with margins measured
-on run-6, assigns layers by resistance and gives each SRAM its own clock
-buffer; routed, its ECO stage's extraction reads setup -0.220 ns, 17 slew
-pins and one capacitance miss at ss before any ECO round, and the ECO stage
-is being run again with the changes that a trial on that database showed
-(setup -0.013 ns, 5 slew pins). `signoff/pending` lists slack and
-electrical with run-7's figures. Release 1.0 waits for SIGNOFF PASS.
+**Status: not signed off.** run-7 (`runs/run-7.rst`; clock tree and global
+route at 4e5f9f3 on 8 threads, the stages from the detailed route on at
+e9bb647 on 14 threads) ran `make signoff` to **SIGNOFF OPEN**: 28 checks
+passed, open: electrical. Setup and hold now pass in both modes at every
+corner (setup +0.116 ns at ss, hold +0.067 ns at ff; run-6 missed setup by
+0.378 ns). One item stands in `signoff/pending`: 5 pins over the 0.75 ns
+slew limit at ss (397 in run-6) and one capacitance miss at every corner
+(dout0[24] of u_sess_b1_lo, 43.7 fF at ss against 27.56 fF), all on three
+routes that detour in the session cluster. Release 1.0 waits for SIGNOFF
+PASS.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -42,36 +41,36 @@ sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | -0.378 ns in func (open); shift +3.073 ns | run-6 sign-off, bf038e1 |
-| Hold at ss and ff, extracted | 50 ps uncertainty | +0.118 ns (ff) | run-6 sign-off, bf038e1 |
-| Clock-pin slew at typical | at most 150 ps | passes (register worst 0.111 ns, clock report) | run-6 sign-off, bf038e1 |
-| Port registers from the mean clock arrival | 500 ps | passes (worst 0.281 ns at ss, clock report) | run-6 sign-off, bf038e1 |
-| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.651 / 0.379 / 0.220 ns (missed), mean 3.876 / 2.175 / 1.431 ns | run-6, tests/clock_report.tcl |
-| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.050 / 0.031 / 0.022 ns, mean 2.454 / 1.394 / 0.914 ns | run-6, tests/clock_report.tcl |
-| Global route | no overflow | 0 overflow, 2.23 m of wire | run-6, 0f9896e |
-| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-6 sign-off, bf038e1 |
-| Slew and capacitance, extracted | Liberty and 0.75 ns | 397 pins over 0.75 ns at ss (open), worst 1.829 ns; no capacitance miss (run-5: 2) | run-6 sign-off, bf038e1 |
-| LVS | clean | passes (SRAMs as black boxes) | run-6 sign-off, bf038e1 |
-| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-6 sign-off, bf038e1 |
-| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.94 mV) on VDD, 0.21% on VSS | run-6 sign-off, bf038e1 |
-| Equivalence of the final netlist | proved | pass | run-6 sign-off, bf038e1 |
-| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-6 sign-off, bf038e1 |
-| Clock-domain crossings | every crossing listed and of its scheme | pass | run-6 sign-off, bf038e1 |
-| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229 flops; 5 outputs known from cycle 10) | run-6, make signoff |
-| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-6 sign-off, bf038e1 |
-| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
-| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
-| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-6 sign-off, bf038e1 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | +0.116 ns in func; shift +8.349 ns | run-7 sign-off, e9bb647 |
+| Hold at ss and ff, extracted | 50 ps uncertainty | +0.067 ns (ff) | run-7 sign-off, e9bb647 |
+| Clock-pin slew at typical | at most 150 ps | passes (register worst 0.112 ns, clock report) | run-7 sign-off, e9bb647 |
+| Port registers from the mean clock arrival | 500 ps | passes (worst 0.268 ns at ss, clock report) | run-7 sign-off, e9bb647 |
+| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.848 / 0.488 / 0.281 ns (missed), mean 3.902 / 2.196 / 1.444 ns | run-7, tests/clock_report.tcl |
+| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.368 / 0.226 / 0.146 ns (missed at ss and tt), mean 2.455 / 1.402 / 0.920 ns | run-7, tests/clock_report.tcl |
+| Global route | no overflow | 0 overflow before the repairs (2.23 m); the repair after the antenna diodes may end with overflow, which the detailed route cleared | run-7, 4e5f9f3 |
+| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-7 sign-off, e9bb647 |
+| Slew and capacitance, extracted | Liberty and 0.75 ns | 5 pins over 0.75 ns at ss (open), worst 1.064 ns, none at tt or ff; 1 capacitance miss at every corner (open) | run-7 sign-off, e9bb647 |
+| LVS | clean | passes (SRAMs as black boxes) | run-7 sign-off, e9bb647 |
+| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-7 sign-off, e9bb647 |
+| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.95 mV) on VDD, 0.21% on VSS | run-7 sign-off, e9bb647 |
+| Equivalence of the final netlist | proved | pass | run-7 sign-off, e9bb647 |
+| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-7 sign-off, e9bb647 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass | run-7 sign-off, e9bb647 |
+| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229 flops; 5 outputs known from cycle 10) | run-7, make signoff |
+| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-7 sign-off, e9bb647 |
+| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-7 sign-off, e9bb647 |
+| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-7 sign-off, e9bb647 |
+| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-7 sign-off, e9bb647 |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
 | Cells | about 35,000 (ceiling 70,000) | 21,697 after synthesis at WALKS 12 | run-6, 46febe9 |
 | AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
-| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-6 sign-off, bf038e1 |
+| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-7 sign-off, e9bb647 |
 
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing
 figure that includes a macro path is an estimate (10% derate on the macro).
 The register tests show each table as 512 contiguous 64-bit entries on the
-RTL and on the final netlist (+test=registers, run-6 sign-off bench and
+RTL and on the final netlist (+test=registers, run-7 sign-off bench and
 gate-level simulation).
 
 ## Using the repository
@@ -109,21 +108,20 @@ byte-identical databases (trial on run-5's netlist, commit 9585614).
 
 ## Open items and known weaknesses
 
-- Setup at ss misses by 0.378 ns (run-6): the issue window's paths from the
-  verdict unit's write-back pointer to the context clock-gate enables and the
-  window entries, deepened by the session forward.
-- 397 pins break the 0.75 ns slew limit at ss (run-6 sign-off; 331 in the
-  ECO stage's own extraction), mostly at antenna
-  diodes on long nets whose routes took detours, and the session macros'
-  clk0 pins reach 1.03 ns.
-- The ECO stage's rounds repaired both on their own view (setup +0.024 ns)
-  and came out at -3.758 and -2.891 ns after routing, so neither stood: the
-  repair sized new long-wire buffers on wire-load models (EST-0027), and a
-  clkbuf_1 drove 0.295 pF. runs/run-6.rst lists what the next run changes.
-- The clk skew misses the plan's targets at every corner (0.651 ns at ss
-  routed against 0.332 ns on the placement estimate), because the session
-  cluster's registers come out 0.30 ns later than the west's once routed.
-  The taps are matched on the placement estimate only.
+- 5 pins break the 0.75 ns slew limit at ss and dout0[24] of u_sess_b1_lo
+  drives 43.7 fF against its 27.56 fF limit (run-7 sign-off), on three
+  routes that detour in the session cluster to about four times their
+  span; the ECO stage's repair found them and inserted nothing. The ECO now
+  reroutes such nets from new guides (commit 9af194d, not yet in a
+  sign-off run).
+- The clk skew misses the plan's targets at every corner (0.848 ns at ss,
+  run-7), because the session cluster's registers come out about 0.30 ns
+  later than the west's once routed while the taps are matched on the
+  placement estimate; the hclk skew misses at ss and tt (0.368 ns), because
+  the ECO split an hclk tree net into two branches of unequal delay.
+- The global-route estimate read setup 0.68 ns better than the routed
+  extraction in run-7 (0.43 ns in run-6); sizing on extracted wires in the
+  ECO stage closed it, so the margin is thin (+0.116 ns at ss).
 - The placer follows the netlist, not the plan's regions: the logic lies in
   the western half and the channel. Fences for the walk lanes and contexts
   were tried and not kept (runs/trial-fence.rst).
