@@ -165,28 +165,6 @@ proc split_clock_nets {limit} {
     return $count
 }
 
-# Nets still over a slew or capacitance limit on the current parasitics, as
-# database nets
-proc violating_nets {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [sta::redirect_string_end]
-    set found {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} continue
-        set pins [get_pins -quiet $pin_name]
-        if {![llength $pins]} {
-            error "violating pin $pin_name: no such pin"
-        }
-        set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
-        if {$net eq "NULL" || $net eq ""} {
-            error "violating pin $pin_name: no database net"
-        }
-        dict set found [$net getName] $net
-    }
-    return $found
-}
-
 proc eco_round {round spef_dir} {
     global block sdc_func eco_slew_margin eco_weak_buffers stage_dir report_dir
     set snapshot {}
@@ -215,12 +193,6 @@ proc eco_round {round spef_dir} {
     repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
         -setup_margin 0.05 -repair_tns 100 -verbose
     unset_dont_use $eco_weak_buffers
-    # Nets that the repair left over a limit lose their wires and are laid
-    # again by the incremental and the detailed route: in run-7 they were
-    # three routes that detour in the session cluster, about four times
-    # their span, where repair_design inserted nothing
-    set violating [violating_nets]
-    puts "eco round $round: [dict size $violating] nets over a slew or capacitance limit rerouted"
     read_flow_constraints
     read_corner_spefs $spef_dir
     repair_timing -hold -hold_margin 0.05 -verbose
@@ -282,18 +254,6 @@ proc eco_round {round spef_dir} {
         if {![dict exists $net_snapshot $name] || [dict get $net_snapshot $name] ne [net_pins $net]} {
             dict set nets $name $net
         }
-    }
-    # A load is taken off and put back, so that the incremental route sees
-    # the net as changed and lays new guides for it, not the detour
-    dict for {name net} $violating {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-        dict set nets $name $net
     }
     # Cells whose pin lost its access point in an earlier attempt on this
     # routed database (see below) have every net rerouted
