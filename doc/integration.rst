@@ -121,19 +121,19 @@ north edge within the AHB group, and each is balanced inside the block from
 its pin.
 
 The insertion delay from each clock pin to the block's registers is given
-below for chip clock balancing. The figures are run-6's, from the clock
+below for chip clock balancing. The figures are run-7's, from the clock
 report of the final database with extracted parasitics (flow commit
-0f9896e).
+e9bb647).
 
 =====  ======  ===========  ============  ============
 Clock  Corner  Minimum, ns  Mean, ns      Maximum, ns
 =====  ======  ===========  ============  ============
-clk    ss      3.525        3.876         4.176
-clk    tt      1.963        2.175         2.342
-clk    ff      1.306        1.431         1.526
-hclk   ss      2.417        2.454         2.467
-hclk   tt      1.373        1.394         1.404
-hclk   ff      0.897        0.914         0.919
+clk    ss      3.567        3.902         4.415
+clk    tt      1.989        2.196         2.476
+clk    ff      1.321        1.444         1.603
+hclk   ss      2.172        2.455         2.540
+hclk   tt      1.229        1.402         1.455
+hclk   ff      0.810        0.920         0.955
 =====  ======  ===========  ============  ============
 
 6 Port budgets
@@ -186,7 +186,7 @@ section 7, gives the full effect of each reset.
 
 The block has full scan with eight chains, seven on clk and one on hclk,
 and both clocks shift at 20 MHz. The chains are listed below with their
-lengths from the scan check of run-6.
+lengths from the scan check of run-7 (the same as run-6's).
 
 =====  =====  ===========  ============  ======  =====================
 Chain  Clock  Input        Output        Flops   Output edge
@@ -244,5 +244,5 @@ derate at the slow and fast corners, so every timing figure that crosses a
 macro, and the block Liberty built from it, is an estimate. The power and IR
 figures rest on the 5 mW per SRAM assumption and are estimates too. With
 every met5 strap fed at both die edges, sign-off measured a worst static
-drop of 3.94 mV (0.22%) on VDD and 3.71 mV (0.21%) on VSS (run-6, commit
-bf038e1), inside the block's 1% share.
+drop of 3.95 mV (0.22%) on VDD and 3.86 mV (0.21%) on VSS (run-7, flow
+commit e9bb647), inside the block's 1% share.

@@ -231,8 +231,14 @@ FAIL (clk skew at ss, tt and ff, hclk skew at ss and tt; 5 of 18 figures).
 ======
 
 * The three nets left (two slew nets, one capacitance miss) are detoured
-  routes; the ECO stage now reroutes every net still over a limit after
-  its repair from new guides (commit 9af194d).
+  routes. An ECO that rerouted every net still over a limit after its
+  repair from new guides (commit 9af194d, reverted in cbbef3c) was run on
+  the same routed database at 14 threads: its first round read setup
+  -0.013 ns, hold +0.067 ns, 9 slew pins and the capacitance miss (5 pins
+  without the reroute), and the run was stopped in its second round. A
+  buffer at the midpoint of each long slew net, placed by the ECO, and a
+  route for dout0[24] that leaves the pin edge directly are what the next
+  run tries.
 * Clock skew: the taps are matched on the placement estimate, and the
   session cluster comes out 0.30 ns late once routed in both run-6 and
   run-7; matching on routed parasitics is still not part of the flow. The

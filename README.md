@@ -111,9 +111,10 @@ byte-identical databases (trial on run-5's netlist, commit 9585614).
 - 5 pins break the 0.75 ns slew limit at ss and dout0[24] of u_sess_b1_lo
   drives 43.7 fF against its 27.56 fF limit (run-7 sign-off), on three
   routes that detour in the session cluster to about four times their
-  span; the ECO stage's repair found them and inserted nothing. The ECO now
-  reroutes such nets from new guides (commit 9af194d, not yet in a
-  sign-off run).
+  span; the ECO stage's repair found them and inserted nothing. Rerouting
+  such nets from new guides in the ECO was tried on run-7's routed database
+  and reverted: they came back as long, and 9 slew pins were left after its
+  first round against 5 without it.
 - The clk skew misses the plan's targets at every corner (0.848 ns at ss,
   run-7), because the session cluster's registers come out about 0.30 ns
   later than the west's once routed while the taps are matched on the
