@@ -179,7 +179,12 @@ by a sibling buffer on a different wire. Both miss their targets.
   stage's extraction), and the ECO to 5. The pins left sit on three routes
   that detour in the session cluster, each about four times its span; the
   ECO's repair_design finds them and inserts nothing, since the buffers it
-  may use see no parasitics on the new nets (EST-0027).
+  may use see no parasitics on the new nets (EST-0027). Read from the final
+  DEF, the routes stay on the low layers despite the resistance-aware
+  assignment: net9667 runs 1,039 um on met2 and 610 um on met1 (span
+  592 um), net7152 766 um on met2 and 717 um on met1 (span 463 um), and the
+  dout0[24] net 147 um on met2 and 49 um on met1 to a buffer 31 um from the
+  pin.
 * Setup: the global-route estimate read +0.461 ns after the repair with the
   0.45 ns margin, and the routed extraction -0.220 ns, a gap of 0.68 ns
   (run-6: 0.43 ns), on other endpoints than run-6's (the verdict link's
