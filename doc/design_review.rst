@@ -201,3 +201,14 @@ covers the finding.
        middle of its edge, which drives its clk0 and clk1 alone (block
        specification, section 7.5).
      - Sign-off electrical items (run-7)
+   * - R16
+     - After the repair at global route, three routes in the session cluster
+       detoured on met1 and met2 to about four times their span (1.06 and
+       0.87 ns of slew at ss, and 43.7 fF on dout0[24] of u_sess_b1_lo
+       against 27.56 fF), and the ECO's repair_design inserted nothing,
+       since new nets carry no extracted parasitics (run-7).
+     - high
+     - The ECO stage puts a buf_12 halfway along each route still over the
+       slew limit after its repair, and one in front of an SRAM output over
+       its capacitance limit, laid on new wires (block flow, ECO stage).
+     - Sign-off electrical items (run-7, final ECO)

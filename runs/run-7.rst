@@ -249,3 +249,29 @@ FAIL (clk skew at ss, tt and ff, hclk skew at ss and tt; 5 of 18 figures).
   run-7; matching on routed parasitics is still not part of the flow. The
   ECO's clock-net split raised the hclk skew to 0.368 ns; a split that
   keeps the branch delays equal (both halves behind siblings) would not.
+
+6 Final ECO and sign-off
+========================
+
+The three routes left over a limit in section 4 got a buffer each in the
+ECO stage of commit fe81599 (14 threads, from the same routed database): a
+buf_12 halfway between driver and loads on the two slew nets, and one in
+front of dout0[24] of u_sess_b1_lo, laid on new wires.
+
+.. code-block:: text
+
+   round      setup_ns    hold_ns   slew    cap
+   before       -0.220      0.032     17      1
+   round 1      -0.009      0.097      0      0
+   round 2       0.119      0.097      0      0
+   round 2 stands
+
+   round 1: 3 buffers on long routes over a limit, 4 cells sized for setup,
+       7 hold buffers; round 2: 1 cell sized for setup; stage 967 s
+   finish: 1,965 diodes in the final netlist; 176 s
+
+Clock reports of this final database (extracted, ss / tt / ff): clk mean
+3.901 / 2.195 / 1.443 ns, skew 0.842 / 0.484 / 0.279 ns; hclk mean 2.232 /
+1.285 / 0.850 ns, skew 0.304 / 0.182 / 0.117 ns; worst register clock-pin
+slew 0.176 / 0.112 / 0.080 ns on clk and 0.115 / 0.073 / 0.054 ns on hclk;
+worst clock slew of any pin 0.671 ns at ss (clk_trunk_session/A).
