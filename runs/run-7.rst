@@ -275,3 +275,22 @@ Clock reports of this final database (extracted, ss / tt / ff): clk mean
 1.285 / 0.850 ns, skew 0.304 / 0.182 / 0.117 ns; worst register clock-pin
 slew 0.176 / 0.112 / 0.080 ns on clk and 0.115 / 0.073 / 0.054 ns on hclk;
 worst clock slew of any pin 0.671 ns at ss (clk_trunk_session/A).
+
+``make signoff`` (THREADS=14, SIGNOFF_JOBS=15) on this final database, flow
+at commit fe81599, with signoff/pending empty (e3d1500):
+
+.. code-block:: text
+
+   PASS  29 checks, among them slack, electrical (19 of 19), clocks, drc,
+         lvs, antenna, routing, ir, power, equiv, gatesim, bench, coverage,
+         mutants, crossings and goals
+   slack setup/func/ss +0.116 ns; setup/shift/ss +8.348 ns; hold/func/ff +0.097 ns
+   IR    VDD 3.95 mV (0.22%), VSS 3.84 mV (0.21%)
+   power 88.01 mW at tt (test=workload)
+   SIGNOFF PASS dpi_classifier: 29 passed; not applicable: frozen, rebuilt,
+         levels, faults, record
+
+This is not a clean-checkout run: the build folder was restarted from the
+stage that changed, the detailed route continued from the global-route
+database of the third attempt (section 1), and `signoff run --release` was
+not run. The project's clock-target check still misses the clk skew targets.

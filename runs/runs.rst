@@ -25,7 +25,7 @@ trial-fence    45838c8  clock tree (h)      +0.065    0         +0.150     n/a  
 run-4          e745849  sign-off (i)        -0.185    -0.678    +0.070     0         0      0.174
 run-5          6b7c0f1  sign-off (j)        +0.051    0         +0.099     0         0      0.174
 run-6          0f9896e  sign-off (k)        -0.378    see (k)   +0.103     0         n/a     0.190
-run-7          e9bb647  sign-off (l)        +0.116    0         +0.067     0 (m)     0      0.190
+run-7          fe81599  sign-off (l)        +0.116    0         +0.097     0 (m)     0      0.190
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -84,8 +84,10 @@ after). See run-6.rst.
 resistance-aware layers, one clock buffer an SRAM, detailed route in a
 session of its own, and an ECO stage of two sizing rounds that stood; clock
 tree and global route at 4e5f9f3 on 8 threads, the rest on 14 threads.
-Sign-off figures (SIGNOFF OPEN, open: electrical, 5 slew pins at ss and one
-capacitance miss). See run-7.rst.
+A first sign-off at e9bb647 was SIGNOFF OPEN (setup +0.116 ns, hold
++0.067 ns; open: electrical, 5 slew pins at ss and one capacitance miss);
+the final ECO of fe81599 buffered those three routes, and its sign-off is
+SIGNOFF PASS (29 checks; figures in the row). See run-7.rst, section 6.
 
 (m) Before the repairs; the repair after the antenna diodes may end global
 route with overflow, which the detailed route cleared (0 violations).

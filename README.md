@@ -12,19 +12,19 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run-7 (flow at commit e9bb647; fill shown,
+The picture is the final GDS of run-7 (flow at commit fe81599; fill shown,
 supply straps left out).
 
-**Status: not signed off.** run-7 (`runs/run-7.rst`; clock tree and global
-route at 4e5f9f3 on 8 threads, the stages from the detailed route on at
-e9bb647 on 14 threads) ran `make signoff` to **SIGNOFF OPEN**: 28 checks
-passed, open: electrical. Setup and hold now pass in both modes at every
-corner (setup +0.116 ns at ss, hold +0.067 ns at ff; run-6 missed setup by
-0.378 ns). One item stands in `signoff/pending`: 5 pins over the 0.75 ns
-slew limit at ss (397 in run-6) and one capacitance miss at every corner
-(dout0[24] of u_sess_b1_lo, 43.7 fF at ss against 27.56 fF), all on three
-routes that detour in the session cluster. Release 1.0 waits for SIGNOFF
-PASS.
+**Status: signed off, not released.** run-7 (`runs/run-7.rst`; clock tree
+and global route at 4e5f9f3 on 8 threads, detailed route at 38c12d7 and the
+final ECO and stages after it at fe81599, on 14 threads) ran `make signoff`
+to **SIGNOFF PASS**, 29 checks passed, signoff/pending empty. Setup +0.116 ns at ss in func (+8.348 ns in shift), hold
++0.097 ns at ff, no slew or capacitance miss at any corner in either mode
+(run-6: setup -0.378 ns and 397 slew pins). The project's own clock-target
+check still misses the plan's clk skew targets (section 7.5). The sign-off
+ran on a build folder in which the stages were restarted from the stage
+that changed, not from a clean checkout, and `signoff run --release` has
+not been run, so release 1.0 is not declared.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -41,30 +41,30 @@ sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | +0.116 ns in func; shift +8.349 ns | run-7 sign-off, e9bb647 |
-| Hold at ss and ff, extracted | 50 ps uncertainty | +0.067 ns (ff) | run-7 sign-off, e9bb647 |
-| Clock-pin slew at typical | at most 150 ps | passes (register worst 0.112 ns, clock report) | run-7 sign-off, e9bb647 |
-| Port registers from the mean clock arrival | 500 ps | passes (worst 0.268 ns at ss, clock report) | run-7 sign-off, e9bb647 |
-| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.848 / 0.488 / 0.281 ns (missed), mean 3.902 / 2.196 / 1.444 ns | run-7, tests/clock_report.tcl |
-| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.368 / 0.226 / 0.146 ns (missed at ss and tt), mean 2.455 / 1.402 / 0.920 ns | run-7, tests/clock_report.tcl |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | +0.116 ns in func; shift +8.348 ns | run-7 sign-off, fe81599 |
+| Hold at ss and ff, extracted | 50 ps uncertainty | +0.097 ns (ff) | run-7 sign-off, fe81599 |
+| Clock-pin slew at typical | at most 150 ps | passes (register worst 111.7 ps) | run-7 sign-off, fe81599 |
+| Port registers from the mean clock arrival | 500 ps | passes (worst 0.268 ns at ss, clock report) | run-7 sign-off, fe81599 |
+| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.842 / 0.484 / 0.279 ns (missed), mean 3.901 / 2.195 / 1.443 ns | run-7, tests/clock_report.tcl |
+| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.304 / 0.182 / 0.117 ns, mean 2.232 / 1.285 / 0.850 ns | run-7, tests/clock_report.tcl |
 | Global route | no overflow | 0 overflow before the repairs (2.23 m); the repair after the antenna diodes may end with overflow, which the detailed route cleared | run-7, 4e5f9f3 |
-| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-7 sign-off, e9bb647 |
-| Slew and capacitance, extracted | Liberty and 0.75 ns | 5 pins over 0.75 ns at ss (open), worst 1.064 ns, none at tt or ff; 1 capacitance miss at every corner (open) | run-7 sign-off, e9bb647 |
-| LVS | clean | passes (SRAMs as black boxes) | run-7 sign-off, e9bb647 |
-| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-7 sign-off, e9bb647 |
-| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.95 mV) on VDD, 0.21% on VSS | run-7 sign-off, e9bb647 |
-| Equivalence of the final netlist | proved | pass | run-7 sign-off, e9bb647 |
-| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-7 sign-off, e9bb647 |
-| Clock-domain crossings | every crossing listed and of its scheme | pass | run-7 sign-off, e9bb647 |
+| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-7 sign-off, fe81599 |
+| Slew and capacitance, extracted | Liberty and 0.75 ns | no pin over at any corner in either mode | run-7 sign-off, fe81599 |
+| LVS | clean | passes (SRAMs as black boxes) | run-7 sign-off, fe81599 |
+| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-7 sign-off, fe81599 |
+| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.95 mV) on VDD, 0.21% on VSS | run-7 sign-off, fe81599 |
+| Equivalence of the final netlist | proved | pass | run-7 sign-off, fe81599 |
+| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-7 sign-off, fe81599 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass | run-7 sign-off, fe81599 |
 | Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229 flops; 5 outputs known from cycle 10) | run-7, make signoff |
-| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-7 sign-off, e9bb647 |
-| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-7 sign-off, e9bb647 |
-| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-7 sign-off, e9bb647 |
-| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-7 sign-off, e9bb647 |
+| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-7 sign-off, fe81599 |
+| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-7 sign-off, fe81599 |
+| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-7 sign-off, fe81599 |
+| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-7 sign-off, fe81599 |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
 | Cells | about 35,000 (ceiling 70,000) | 21,697 after synthesis at WALKS 12 | run-6, 46febe9 |
 | AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
-| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-7 sign-off, e9bb647 |
+| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-7 sign-off, fe81599 |
 
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing
@@ -108,18 +108,15 @@ byte-identical databases (trial on run-5's netlist, commit 9585614).
 
 ## Open items and known weaknesses
 
-- 5 pins break the 0.75 ns slew limit at ss and dout0[24] of u_sess_b1_lo
-  drives 43.7 fF against its 27.56 fF limit (run-7 sign-off), on three
-  routes that detour in the session cluster to about four times their
-  span; the ECO stage's repair found them and inserted nothing. Rerouting
-  such nets from new guides in the ECO was tried on run-7's routed database
-  and reverted: they came back as long, and 9 slew pins were left after its
-  first round against 5 without it.
-- The clk skew misses the plan's targets at every corner (0.848 ns at ss,
+- Release 1.0 is not declared: the sign-off of run-7 ran on a build folder
+  restarted stage by stage (and a routed database continued from an attempt
+  whose detailed route stopped, runs/run-7.rst), not from one clean
+  checkout, and `signoff run --release` has not been run.
+- The clk skew misses the plan's targets at every corner (0.842 ns at ss,
   run-7), because the session cluster's registers come out about 0.30 ns
   later than the west's once routed while the taps are matched on the
-  placement estimate; the hclk skew misses at ss and tt (0.368 ns), because
-  the ECO split an hclk tree net into two branches of unequal delay.
+  placement estimate. The ECO's split of an hclk tree net gives its two halves
+  unequal delay (hclk skew 0.304 ns at ss, inside its target).
 - The global-route estimate read setup 0.68 ns better than the routed
   extraction in run-7 (0.43 ns in run-6); sizing on extracted wires in the
   ECO stage closed it, so the margin is thin (+0.116 ns at ss).
