@@ -293,4 +293,12 @@ at commit fe81599, with signoff/pending empty (e3d1500):
 This is not a clean-checkout run: the build folder was restarted from the
 stage that changed, the detailed route continued from the global-route
 database of the third attempt (section 1), and `signoff run --release` was
-not run. The project's clock-target check still misses the clk skew targets.
+not run.
+
+The project's checks after it, on the same final database: bench figures of
+the final netlist PASS (latency 18, tree step 2, session turnaround 14,
+5.995 cycles per verdict), scan shift PASS (8 chains, lengths as in
+section 4), four-state PASS, floorplan checks pass, view check PASS, pin
+table current, clock targets FAIL (clk skew 0.842 / 0.484 / 0.279 ns at
+ss / tt / ff; the hclk figures and every insertion and slew figure meet
+theirs), so ``make signoff`` exits non-zero on that check alone.

@@ -21,7 +21,9 @@ final ECO and stages after it at fe81599, on 14 threads) ran `make signoff`
 to **SIGNOFF PASS**, 29 checks passed, signoff/pending empty. Setup +0.116 ns at ss in func (+8.348 ns in shift), hold
 +0.097 ns at ff, no slew or capacitance miss at any corner in either mode
 (run-6: setup -0.378 ns and 397 slew pins). The project's own clock-target
-check still misses the plan's clk skew targets (section 7.5). The sign-off
+check still misses the plan's clk skew targets (section 7.5), so `make
+signoff` exits non-zero on that check; its other checks (final-netlist
+figures, scan shift, four-state, floorplan, views, pin table) pass. The sign-off
 ran on a build folder in which the stages were restarted from the stage
 that changed, not from a clean checkout, and `signoff run --release` has
 not been run, so release 1.0 is not declared.
