@@ -15,6 +15,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 set block [ord::get_db_block]
+source flow/dpi_classifier/balance.tcl
+source flow/dpi_classifier/clock_eco.tcl
 
 # ----------------------------------------------------------------------------
 # Violations on extracted parasitics
@@ -30,22 +32,32 @@ proc violations {spef_dir} {
     set setup [sta::worst_slack_cmd max]
     set slew  [sta::max_slew_violation_count]
     set cap   [sta::max_capacitance_violation_count]
+    set skew  [eco_clock_skew]
     read_flow_constraints
     read_corner_spefs $spef_dir
     set hold  [sta::worst_slack_cmd min]
-    return [list setup $setup hold $hold slew $slew cap $cap]
+    return [list setup $setup hold $hold slew $slew cap $cap skew $skew]
 }
 
 set before [violations $stage_dir/eco_spef_before]
 puts "before: $before"
 set stream [open $report_dir/5_eco.rpt w]
-puts $stream [format "%-8s %10s %10s %6s %6s" round setup_ns hold_ns slew cap]
-puts $stream [format "%-8s %10.3f %10.3f %6d %6d" before \
+puts $stream [format "%-8s %10s %10s %6s %6s %10s" round setup_ns hold_ns slew cap clk_skew_ns]
+puts $stream [format "%-8s %10.3f %10.3f %6d %6d %10.3f" before \
     [expr {[dict get $before setup] * 1e9}] [expr {[dict get $before hold] * 1e9}] \
-    [dict get $before slew] [dict get $before cap]]
+    [dict get $before slew] [dict get $before cap] [expr {[dict get $before skew] * 1e9}]]
 
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
-                 && [dict get $before slew] == 0 && [dict get $before cap] == 0}]
+# The clk skew of the registers at the slow corner, on these extracted
+# wires, is brought under the bound below by the clock steps of each round
+# (clock_eco.tcl); the plan's target at that corner is 0.45 ns.
+set eco_skew_bound 0.40e-9
+proc done {figures} {
+    global eco_skew_bound
+    return [expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+                  && [dict get $figures slew] == 0 && [dict get $figures cap] == 0
+                  && [dict get $figures skew] <= $eco_skew_bound}]
+}
+set clean [done $before]
 
 # ECO_REPAIR=0 passes the routed database through unchanged, with the
 # violations above on record. The round below is guarded: on run-3's routed
@@ -59,7 +71,7 @@ set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
 # with its detailed route and extraction took about 12 minutes at 4 threads
 # on run-7's database.
 set eco_slew_margin 10
-set eco_rounds      2
+set eco_rounds      3
 set eco_weak_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
@@ -86,12 +98,15 @@ proc net_pins {net} {
 # routed database a single round took extracted setup from -1.161 to
 # -2.736 ns, and on run-5's from +0.051 to -1.821 ns (trial ECO) while slew
 # misses fell from 249 to 158.
+# The clk skew may not rise above both the figure before and the bound.
 proc stands {after before} {
+    global eco_skew_bound
     set setup_floor [expr {min(0.0, [dict get $before setup])}]
     set hold_floor  [expr {min(0.0, [dict get $before hold])}]
     return [expr {[dict get $after setup] >= $setup_floor && [dict get $after hold] >= $hold_floor
                   && [dict get $after slew] + [dict get $after cap]
-                     <= [dict get $before slew] + [dict get $before cap]}]
+                     <= [dict get $before slew] + [dict get $before cap]
+                  && [dict get $after skew] <= max([dict get $before skew], $eco_skew_bound)}]
 }
 
 # Clock nets are left alone by repair_design, so a clock net whose load sees
@@ -99,7 +114,11 @@ proc stands {after before} {
 # position, and the second half gets a sibling of its driver on the same
 # input net, as the clock stage splits heavy leaves. In run-7 an hclk tree
 # net of 0.49 pF over 13 leaf buffers read 0.73 to 0.84 ns at its loads on
-# the global-route estimate at the slow corner.
+# the global-route estimate at the slow corner. The sibling stands beside
+# its driver, so that the input net keeps its length: placed at the middle
+# of its loads, 165 um from the session entry gate 1 that fed both, it made
+# that gate 0.30 ns slower than its siblings in run-7's ECO.
+set ::split_serial 0
 proc split_clock_nets {limit} {
     global block
     set count 0
@@ -138,20 +157,16 @@ proc split_clock_nets {limit} {
             expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
         }} $axis] $loads]
         set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-        set total_x 0.0
-        set total_y 0.0
-        foreach iterm $moved {
-            lassign [[$iterm getInst] getLocation] x y
-            set total_x [expr {$total_x + $x}]
-            set total_y [expr {$total_y + $y}]
-        }
-        set name clkbuf_eco_split_$count
+        # Numbered across rounds, so that a later round's name is new
+        set name clkbuf_eco_split_$::split_serial
+        incr ::split_serial
         set sibling_net [odb::dbNet_create $block ${name}_net]
         $sibling_net setSigType CLOCK
         set sibling [odb::dbInst_create $block [$driver getMaster] $name]
         [$sibling findITerm A] connect [[$driver findITerm A] getNet]
         [$sibling findITerm X] connect $sibling_net
-        $sibling setLocation [expr {round($total_x / [llength $moved])}] [expr {round($total_y / [llength $moved])}]
+        lassign [$driver getLocation] driver_x driver_y
+        $sibling setLocation $driver_x [expr {$driver_y + round(2.72 * [$block getDefUnits])}]
         $sibling setPlacementStatus PLACED
         foreach iterm $moved {
             $iterm disconnect
@@ -244,6 +259,15 @@ proc eco_round {round spef_dir} {
     global_route -start_incremental
     read_constraints $sdc_func
     read_corner_spefs $spef_dir
+    # The clock steps time the tree on this round's extracted wires, so
+    # they come before the split, whose new nets have none. The last round
+    # repairs only, on the clock of the rounds before: the hold repair of a
+    # round sees its own clock changes only once they are routed (run-7's
+    # database: hold -0.008 ns after a round that moved the trunk loads).
+    global eco_rounds
+    if {$round < $eco_rounds} {
+        puts "eco round $round: [eco_clock_round $round]"
+    }
     # A net that the repair makes has no extracted parasitics, and the
     # resizer sizes its driver on the pins alone (EST-0027): in run-6 it put
     # a clkbuf_1 on a new net that routed to 0.295 pF (5.4 ns of slew). New
@@ -252,6 +276,7 @@ proc eco_round {round spef_dir} {
     # change it makes is timed on extracted wires.
     # The limit in ns, as the timer's slew properties read
     split_clock_nets [expr {0.75 * (1.0 - $eco_slew_margin / 100.0)}]
+    puts "eco round $round: [eco_size_split_gates] split clock gates sized up"
     set_dont_use $eco_weak_buffers
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
@@ -266,7 +291,7 @@ proc eco_round {round spef_dir} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $snapshot $name]
-            && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+            && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
             set status [$inst getPlacementStatus]
             if {$status ni {LOCKED FIRM COVER}} {
                 $inst setPlacementStatus LOCKED
@@ -280,7 +305,7 @@ proc eco_round {round spef_dir} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $snapshot $name]
-            || [lindex [dict get $snapshot $name] 0] ne [[$inst getMaster] getName]} {
+            || [dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
             lappend changed $inst
         }
     }
@@ -402,16 +427,15 @@ if {!$clean && $repair} {
         set after [violations $spef]
         dict set figures $round $after
         puts "eco round $round: $after"
-        puts $stream [format "%-8s %10.3f %10.3f %6d %6d" "round $round" \
+        puts $stream [format "%-8s %10.3f %10.3f %6d %6d %10.3f" "round $round" \
             [expr {[dict get $after setup] * 1e9}] [expr {[dict get $after hold] * 1e9}] \
-            [dict get $after slew] [dict get $after cap]]
+            [dict get $after slew] [dict get $after cap] [expr {[dict get $after skew] * 1e9}]]
         # Against the best standing figures so far, so that a later round
         # is kept only if it is no worse than the one before it
         if {[stands $after [dict get $figures $best]]} {
             set best $round
         }
-        if {[dict get $after setup] >= 0 && [dict get $after hold] >= 0
-            && [dict get $after slew] == 0 && [dict get $after cap] == 0} {
+        if {[done $after]} {
             break
         }
     }
