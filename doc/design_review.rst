@@ -212,3 +212,19 @@ covers the finding.
        slew limit after its repair, and one in front of an SRAM output over
        its capacitance limit, laid on new wires (block flow, ECO stage).
      - Sign-off electrical items (run-7, final ECO)
+   * - R17
+     - The clock taps are matched on the placement estimate, and once routed
+       the clk registers spread 0.842 ns at ss against the plan's 0.45 ns
+       (run-7): the West trunk repeater's net ran out to two delay stages
+       that the tree builder had moved up to 460 um away (0.41 pF, 0.646 ns
+       of slew), so the session cluster came 0.30 ns late; the ECO's split
+       of a net behind session entry gate 1 put a sibling 165 um from that
+       gate and made it 0.30 ns slower than its siblings.
+     - medium
+     - The ECO stage moves far trunk loads beside their repeater and
+       matches tree branches and taps by delay stages on extracted
+       parasitics; split clock siblings stand beside their driver and a
+       clock gate that drives two is sized up (block specification,
+       section 7.5).
+     - Clock targets of the final database, checked by make signoff
+       (run-9: clk skew 0.361 / 0.247 / 0.152 ns at ss / tt / ff)

@@ -48,9 +48,9 @@ The view check compares the port lists of the LEF, the GDS labels, the
 netlist and the three Liberty files, bit by bit, with their directions and
 supplies. It checks each pin against its edge and layer, the blockages of
 the abstract, and the Liberty port timing against the SDC budgets of
-section 6 within 20 ps. The check of commit dbcafb9 passes on the views
-that the views stage of commit 84d5995 writes from the run-5 database. The views of run-5 as first
-written failed it on the supply pins of the Liberty, on a blockage that left
+section 6 within 20 ps. It passes on the views of release 1.0 (run-9,
+commit a1cddc0), written by make signoff from the final database. The views
+of run-5 as first written failed it on the supply pins of the Liberty, on a blockage that left
 the lowest 0.835 um of the outline open and covered met5, and on a false path
 to the scan outputs in the shift SDC.
 
@@ -121,19 +121,18 @@ north edge within the AHB group, and each is balanced inside the block from
 its pin.
 
 The insertion delay from each clock pin to the block's registers is given
-below for chip clock balancing. The figures are run-7's, from the clock
-report of the final database with extracted parasitics (flow commit
-e9bb647).
+below for chip clock balancing. The figures are run-9's, from the clock
+report of the final database with extracted parasitics (commit a1cddc0).
 
 =====  ======  ===========  ============  ============
 Clock  Corner  Minimum, ns  Mean, ns      Maximum, ns
 =====  ======  ===========  ============  ============
-clk    ss      3.567        3.902         4.415
-clk    tt      1.989        2.196         2.476
-clk    ff      1.321        1.444         1.603
-hclk   ss      2.172        2.455         2.540
-hclk   tt      1.229        1.402         1.455
-hclk   ff      0.810        0.920         0.955
+clk    ss      3.580        3.755         3.941
+clk    tt      2.001        2.110         2.248
+clk    ff      1.338        1.398         1.490
+hclk   ss      2.172        2.373         2.461
+hclk   tt      1.242        1.361         1.414
+hclk   ff      0.820        0.897         0.932
 =====  ======  ===========  ============  ============
 
 6 Port budgets
@@ -186,7 +185,7 @@ section 7, gives the full effect of each reset.
 
 The block has full scan with eight chains, seven on clk and one on hclk,
 and both clocks shift at 20 MHz. The chains are listed below with their
-lengths from the scan check of run-7 (the same as run-6's).
+lengths from the scan check of run-9 (the same as run-6's and run-7's).
 
 =====  =====  ===========  ============  ======  =====================
 Chain  Clock  Input        Output        Flops   Output edge
@@ -244,5 +243,5 @@ derate at the slow and fast corners, so every timing figure that crosses a
 macro, and the block Liberty built from it, is an estimate. The power and IR
 figures rest on the 5 mW per SRAM assumption and are estimates too. With
 every met5 strap fed at both die edges, sign-off measured a worst static
-drop of 3.95 mV (0.22%) on VDD and 3.86 mV (0.21%) on VSS (run-7, flow
-commit e9bb647), inside the block's 1% share.
+drop of 3.95 mV (0.22%) on VDD and 3.85 mV (0.21%) on VSS (run-9, commit
+a1cddc0), inside the block's 1% share.

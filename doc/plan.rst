@@ -603,18 +603,39 @@ half from dout0 to the rule capture registers had 2.69 ns (run-5). The
 session macros are matched to the registers, since both halves of the
 session loop had more than 2 ns.
 
+Once routed, that match does not hold. In run-7 the clk registers spread
+0.842 ns at the slow corner, the session cluster 0.30 ns after the West
+region: the tree builder had moved the West taps' delay stages up to 460 um
+from the trunk, so the West repeater's net carried 0.41 pF of wire and
+0.646 ns of slew at its loads, and the session repeater behind it took
+0.74 ns. The ECO stage therefore balances clk again on extracted
+parasitics, in each of its rounds but the last (flow script clock_eco.tcl):
+
+* a tap or first delay stage on a trunk net more than 40 um from its
+  repeater is moved beside it, so that the trunk carries only the trunk;
+* below each tap, the branches of one driver are matched to the latest
+  branch (a single branch far after its siblings excepted) by clkbuf_8
+  stages in front of the early ones, the deepest drivers first;
+* the taps are matched to the latest register tap, with the rule macros'
+  intended 0.40 ns kept, once the moved nets have been routed and
+  extracted.
+
+A clock net that the ECO stage splits for slew gets its sibling driver
+beside the original, and a clock gate that then drives both is sized up to
+sdlclkp_4. The stage repeats until the skew at the slow corner is under
+0.40 ns, with setup, hold and the electrical limits met, on its own
+extraction.
+
 The targets below hold for the routed, extracted layout. Skew is the spread
 of register clock-pin latencies of one clock (clock gates and macros
 excluded), insertion delay the mean latency from the clock port, and slew
 the worst register clock pin. The slew target at the typical corner is the
 specification's 150 ps, and the bounds at the other corners scale with the
 cells' drive. The skew target at the slow corner keeps every port register
-within the port budget's 0.5 ns of the mean. It is looser than the 0.35 ns
-that a strip of this length could reach, because the gated context trees
-spread 0.29 ns among themselves on the estimate and the routed trunk adds
-up to 0.18 ns east of the session cluster; matching on routed parasitics is
-not part of the flow. ``make signoff`` checks each figure from the clock
-reports of the final database (tests/clock/check_clock_targets.tcl).
+within the port budget's 0.5 ns of the mean. ``make signoff`` checks each
+figure from the clock reports of the final database
+(tests/clock/check_clock_targets.tcl). The figures of run-9 are given after
+the table.
 
 .. clock targets
 
@@ -628,6 +649,14 @@ hclk   skew        Register skew (ns)               0.35   0.22   0.16
 hclk   insertion   Mean insertion delay (ns)        2.60   1.50   1.10
 hclk   slew        Register clock-pin slew (ns)     0.25   0.15   0.12
 =====  ==========  ===============================  =====  =====  =====
+
+Measured in run-9 (clock reports of the final database, extracted, ss / tt
+/ ff): clk skew 0.361 / 0.247 / 0.152 ns, mean insertion 3.755 / 2.110 /
+1.398 ns, register slew 0.177 / 0.112 / 0.080 ns; hclk skew 0.290 / 0.172 /
+0.112 ns, mean insertion 2.373 / 1.361 / 0.897 ns, register slew 0.116 /
+0.074 / 0.054 ns. Every target is met. The ECO stage's own figure went from
+0.972 ns on the routed database to 0.551 ns after its first round and
+0.361 ns after its second.
 
 7.6 SRAM pin drive
 ------------------

@@ -26,6 +26,8 @@ run-4          e745849  sign-off (i)        -0.185    -0.678    +0.070     0    
 run-5          6b7c0f1  sign-off (j)        +0.051    0         +0.099     0         0      0.174
 run-6          0f9896e  sign-off (k)        -0.378    see (k)   +0.103     0         n/a     0.190
 run-7          fe81599  sign-off (l)        +0.116    0         +0.097     0 (m)     0      0.190
+run-8          206750b  sign-off (n)        +0.116    0         +0.097     0 (m)     0      0.190
+run-9          a1cddc0  release (o)         +0.076    0         +0.032     0 (m)     0      0.190
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -91,3 +93,14 @@ SIGNOFF PASS (29 checks; figures in the row). See run-7.rst, section 6.
 
 (m) Before the repairs; the repair after the antenna diodes may end global
 route with overflow, which the detailed route cleared (0 violations).
+
+(n) One make signoff from a clean checkout at 10 threads: SIGNOFF PASS
+(29 checks) and ``signoff run --release`` PASS (30 checks); databases
+byte-identical to run-7's from placement to detailed route. The project's
+clock-target check missed the clk skew targets, so make signoff exited 2.
+See run-8.rst.
+
+(o) As run-8, with the ECO stage's clk balance on extracted parasitics:
+SIGNOFF PASS (29 checks), every project check passing, clk skew 0.361 ns
+at ss, and ``signoff run --release`` on the same clone. Release 1.0. See
+run-9.rst.

@@ -12,21 +12,19 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run-7 (flow at commit fe81599; fill shown,
+The picture is the final GDS of run-9 (commit a1cddc0; fill shown,
 supply straps left out).
 
-**Status: signed off, not released.** run-7 (`runs/run-7.rst`; clock tree
-and global route at 4e5f9f3 on 8 threads, detailed route at 38c12d7 and the
-final ECO and stages after it at fe81599, on 14 threads) ran `make signoff`
-to **SIGNOFF PASS**, 29 checks passed, signoff/pending empty. Setup +0.116 ns at ss in func (+8.348 ns in shift), hold
-+0.097 ns at ff, no slew or capacitance miss at any corner in either mode
-(run-6: setup -0.378 ns and 397 slew pins). The project's own clock-target
-check still misses the plan's clk skew targets (section 7.5), so `make
-signoff` exits non-zero on that check; its other checks (final-netlist
-figures, scan shift, four-state, floorplan, views, pin table) pass. The sign-off
-ran on a build folder in which the stages were restarted from the stage
-that changed, not from a clean checkout, and `signoff run --release` has
-not been run, so release 1.0 is not declared.
+**Status: release 1.0, commit a1cddc0.** run-9 (`runs/run-9.rst`) ran one
+`make signoff THREADS=10 SIGNOFF_JOBS=10` from a clean checkout of commit
+a1cddc0 to **SIGNOFF PASS**, 29 checks passed, signoff/pending empty, with
+every one of the project's own checks passing (exit 0), and `signoff run
+signoff/dpi_classifier.toml --release` then passed on the same clone
+(SIGNOFF PASS, 30 checks passed, in 26 minutes). Setup +0.076 ns at ss in func (+8.352 ns in shift), hold
++0.032 ns at ff, no slew or capacitance miss at any corner in either mode,
+and the clock targets of the plan met at every corner (clk skew 0.361 ns at
+ss). The release is described in `doc/release.rst`: its contents, known
+limitations and the checks that were skipped, waived or estimated.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -43,36 +41,36 @@ sign-off figures are also in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | +0.116 ns in func; shift +8.348 ns | run-7 sign-off, fe81599 |
-| Hold at ss and ff, extracted | 50 ps uncertainty | +0.097 ns (ff) | run-7 sign-off, fe81599 |
-| Clock-pin slew at typical | at most 150 ps | passes (register worst 111.7 ps) | run-7 sign-off, fe81599 |
-| Port registers from the mean clock arrival | 500 ps | passes (worst 0.268 ns at ss, clock report) | run-7 sign-off, fe81599 |
-| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.842 / 0.484 / 0.279 ns (missed), mean 3.901 / 2.195 / 1.443 ns | run-7, tests/clock_report.tcl |
-| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.304 / 0.182 / 0.117 ns, mean 2.232 / 1.285 / 0.850 ns | run-7, tests/clock_report.tcl |
-| Global route | no overflow | 0 overflow before the repairs (2.23 m); the repair after the antenna diodes may end with overflow, which the detailed route cleared | run-7, 4e5f9f3 |
-| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-7 sign-off, fe81599 |
-| Slew and capacitance, extracted | Liberty and 0.75 ns | no pin over at any corner in either mode | run-7 sign-off, fe81599 |
-| LVS | clean | passes (SRAMs as black boxes) | run-7 sign-off, fe81599 |
-| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-7 sign-off, fe81599 |
-| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.95 mV) on VDD, 0.21% on VSS | run-7 sign-off, fe81599 |
-| Equivalence of the final netlist | proved | pass | run-7 sign-off, fe81599 |
-| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-7 sign-off, fe81599 |
-| Clock-domain crossings | every crossing listed and of its scheme | pass | run-7 sign-off, fe81599 |
-| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229 flops; 5 outputs known from cycle 10) | run-7, make signoff |
-| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-7 sign-off, fe81599 |
-| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-7 sign-off, fe81599 |
-| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-7 sign-off, fe81599 |
-| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-7 sign-off, fe81599 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack | +0.076 ns in func; shift +8.352 ns | run-9 sign-off, a1cddc0 |
+| Hold at ss and ff, extracted | 50 ps uncertainty | +0.032 ns (ff) | run-9 sign-off, a1cddc0 |
+| Clock-pin slew at typical | at most 150 ps | passes (register worst 111.73 ps) | run-9 sign-off, a1cddc0 |
+| Port registers from the mean clock arrival | 500 ps | passes (worst 0.179 ns on clk, 0.201 ns on hclk, at ss) | run-9 sign-off, a1cddc0 |
+| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.361 / 0.247 / 0.152 ns, mean 3.755 / 2.110 / 1.398 ns | run-9, tests/clock_report.tcl in make signoff |
+| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.290 / 0.172 / 0.112 ns, mean 2.373 / 1.361 / 0.897 ns | run-9, tests/clock_report.tcl in make signoff |
+| Global route | no overflow | 0 overflow before the repairs (2.23 m); the repair after the antenna diodes may end with overflow, which the detailed route cleared | run-9, a1cddc0 |
+| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-9 sign-off, a1cddc0 |
+| Slew and capacitance, extracted | Liberty and 0.75 ns | no pin over at any corner in either mode | run-9 sign-off, a1cddc0 |
+| LVS | clean | passes (SRAMs as black boxes) | run-9 sign-off, a1cddc0 |
+| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-9 sign-off, a1cddc0 |
+| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.22% (3.95 mV) on VDD, 0.21% (3.85 mV) on VSS | run-9 sign-off, a1cddc0 |
+| Equivalence of the final netlist | proved | pass | run-9 sign-off, a1cddc0 |
+| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-9 sign-off, a1cddc0 |
+| Clock-domain crossings | every crossing listed and of its scheme | pass | run-9 sign-off, a1cddc0 |
+| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 568, 571, 567, 572 and 229 flops; 5 outputs known from cycle 10) | run-9, make signoff |
+| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-9 sign-off, a1cddc0 |
+| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-9 sign-off, a1cddc0 |
+| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-9 sign-off, a1cddc0 |
+| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-9 sign-off, a1cddc0 |
 | Starting utilization | 46% | 46.0% at the floorplan | place-2, da96201 |
-| Cells | about 35,000 (ceiling 70,000) | 21,697 after synthesis at WALKS 12 | run-6, 46febe9 |
+| Cells | about 35,000 (ceiling 70,000) | 21,689 after synthesis at WALKS 12; 20,225 counted by sign-off's size check | run-9 sign-off, a1cddc0 |
 | AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
-| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-7 sign-off, fe81599 |
+| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-9 sign-off, a1cddc0 |
 
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing
 figure that includes a macro path is an estimate (10% derate on the macro).
 The register tests show each table as 512 contiguous 64-bit entries on the
-RTL and on the final netlist (+test=registers, run-7 sign-off bench and
+RTL and on the final netlist (+test=registers, run-9 sign-off bench and
 gate-level simulation).
 
 ## Using the repository
@@ -88,7 +86,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement |
-| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (one repair round on extracted parasitics, kept only if it makes nothing worse; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
+| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make model` | The Murphi models of the session protocol and pipeline |
@@ -97,8 +95,10 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. Every OpenROAD stage runs on THREADS threads (default 8),
 and a run record names its count. The stages repeat exactly at a fixed
-count: two clock-tree runs of one placement at 4 threads wrote
-byte-identical databases (trial on run-5's netlist, commit 9585614).
+count: two clean checkouts built at 10 threads (run-8 and run-9) wrote
+byte-identical synthesis, placement, clock-tree and detailed-route
+databases (md5), and the placement, clock-tree and detailed-route ones
+equal run-7's, whose stages ran at 8 and 14 threads.
 
 ## Documents
 
@@ -107,21 +107,23 @@ byte-identical databases (trial on run-5's netlist, commit 9585614).
 - `doc/integration.rst` (with the generated `doc/pin_table.rst`) and `doc/bank_map.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/model.rst`: the model checking of the session protocol
+- `doc/release.rst`: release 1.0: contents, checks skipped, waived or estimated, known limitations
 
 ## Open items and known weaknesses
 
-- Release 1.0 is not declared: the sign-off of run-7 ran on a build folder
-  restarted stage by stage (and a routed database continued from an attempt
-  whose detailed route stopped, runs/run-7.rst), not from one clean
-  checkout, and `signoff run --release` has not been run.
-- The clk skew misses the plan's targets at every corner (0.842 ns at ss,
-  run-7), because the session cluster's registers come out about 0.30 ns
-  later than the west's once routed while the taps are matched on the
-  placement estimate. The ECO's split of an hclk tree net gives its two halves
-  unequal delay (hclk skew 0.304 ns at ss, inside its target).
+Nothing is open in sign-off. The limitations of the release are listed in
+`doc/release.rst`; the weaknesses below were found by the runs or by
+reading them.
+
+- Hold margin is thin: +0.032 ns at ff (run-9), on scan-chain links between
+  walk registers, after the ECO stage's clock balance moved their clock
+  leaves (run-8 without it: +0.097 ns). Setup margin is +0.076 ns at ss.
+- The clock stage matches its taps on the placement estimate; the match on
+  routed parasitics is the ECO stage's (block plan, section 7.5), which put
+  19 delay stages into the clk tree in run-9.
 - The global-route estimate read setup 0.68 ns better than the routed
   extraction in run-7 (0.43 ns in run-6); sizing on extracted wires in the
-  ECO stage closed it, so the margin is thin (+0.116 ns at ss).
+  ECO stage closes it.
 - The placer follows the netlist, not the plan's regions: the logic lies in
   the western half and the channel. Fences for the walk lanes and contexts
   were tried and not kept (runs/trial-fence.rst).
@@ -131,3 +133,5 @@ byte-identical databases (trial on run-5's netlist, commit 9585614).
   to stay under five minutes (`doc/model.rst`).
 - The IR figures rest on 5 mW per SRAM and on the chip feeding every met5
   strap at both die edges (`doc/integration.rst`, section 4).
+- The SRAM has a typical Liberty view only, so every timing figure on a
+  macro path is an estimate (10% derate on the macro).
