@@ -10,7 +10,8 @@ POWER_LIMITS   ?= signoff/$(BLOCK).limits.toml
 POWER_DB       ?= $(BLOCK_DIR)/6_final.odb
 POWER_REPORT   ?= $(BLOCK_DIR)/reports/power_groups.rpt
 POWER_THREADS  ?= 2
-POWER_OPENROAD := openroad -exit -no_init -threads $(POWER_THREADS)
+POWER_TIMEOUT  ?= 600
+POWER_OPENROAD := timeout $(POWER_TIMEOUT) openroad -exit -no_init -threads $(POWER_THREADS)
 
 POWER_CASES    := tests/cases/power
 POWER_CASE_DIR := $(BUILD)/power_cases
