@@ -17,6 +17,7 @@ include mk/backend.mk
 include mk/checks.mk
 include mk/model.mk
 include mk/handoff.mk
+include mk/power.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of the sign-off tool on the sources
@@ -36,9 +37,9 @@ ci:
 # Every part runs even when an earlier one fails, and the target fails at the
 # end if any did. The flow's own checks stand where the sign-off tool has no
 # check: scan shift through every chain, the four-state reset check, the
-# clock reports, the floorplan targets, the bench figures of the final
-# netlist, the agreement of the hand-off views and the pin table of the
-# integration notes.
+# clock reports, the power by cell group, the floorplan targets, the bench
+# figures of the final netlist, the agreement of the hand-off views and the
+# pin table of the integration notes.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
@@ -51,6 +52,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
+	$(MAKE) --no-print-directory power-groups || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory check-pin-table || status=1; \
