@@ -10,7 +10,9 @@ module sram_256x32 (
   output logic [31:0] read_data
 );
 
-  // Port 1 has its pins on the far edges and is left inactive
+  // Port 1 has its pins on the far edges and is left inactive. Its clock is
+  // held low too, because the macro's power model charges every clk1 edge,
+  // selected or not (1.44 mW a macro at the typical corner).
   logic [31:0] unused_data;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
@@ -21,7 +23,7 @@ module sram_256x32 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (read_data),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (8'h00),
     .dout1  (unused_data)
