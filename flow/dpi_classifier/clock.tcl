@@ -18,9 +18,16 @@ set gate_pattern   {sky130_fd_sc_hd__sdlclkp_*}
 set regions        {west session context rule east}
 set root_x         30.0
 
+# Leaves are clkbuf_8 with up to 20 registers within 60 um. The tree
+# builder's own choice was clkbuf_16 at every leaf, about six registers each,
+# and in run-9 those 704 leaves took 11.7 mW of the 12.1 mW that the clock
+# nets drew at the typical corner. A clkbuf_8 meets 150 ps at that corner
+# into about 75 fF. The tree builder's dummy loads are left out as well
+# (485 cells and 1.70 mW in run-9).
 set cts_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cluster_size   10
-set cluster_reach  30
+set leaf_buffer    sky130_fd_sc_hd__clkbuf_8
+set cluster_size   20
+set cluster_reach  60
 
 # The channel lies between the tops of the south macros and the bottoms of
 # the north macros.
@@ -131,6 +138,7 @@ foreach region $regions {
         set name clk_tap_${region}_$kind
         set net  [new_net $name]
         set tap($name) [new_buffer $tap_cell $name $trunk_net $net $x [expr {$trunk_y + $offset}]]
+        set tap_home($name) [list $x [expr {$trunk_y + $offset}]]
         set tap_net($name) $net
         foreach iterm $iterms {
             $iterm disconnect
@@ -188,10 +196,36 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size         $cluster_size \
     -sink_clustering_max_diameter $cluster_reach \
+    -sink_clustering_buffer       $leaf_buffer \
     -apply_ndr                    none \
+    -dont_use_dummy_load \
     -repair_clock_nets
 global_connect
 elapsed "clock tree"
+
+# From here on the clock buffers serve the clock alone: repair takes data
+# buffers, and the steps below name their clock cells.
+set_dont_use $clock_cells
+
+# ----------------------------------------------------------------------------
+# Taps beside their repeater
+# ----------------------------------------------------------------------------
+# The tree builder moves each tap to the root of its tree, up to 465 um from
+# the trunk repeater. The trunk net then carries every tap's leg, and the
+# delay stages in front of a tap follow it there. In run-9 the West
+# repeater's net had 0.41 pF and 0.646 ns of slew at the slow corner once
+# routed, and the ECO stage had to move those loads back. Each tap returns
+# to its place beside the repeater, so that the trunk carries only the trunk
+# and each leg is timed as part of its own tap.
+foreach name $tap_names {
+    lassign $tap_home($name) x y
+    lassign [$tap($name) getLocation] old_x old_y
+    set moved [expr {(abs($old_x - [um $x]) + abs($old_y - [um $y])) / double($dbu)}]
+    if {$moved > 1.0} {
+        $tap($name) setLocation [um $x] [um $y]
+        puts [format "%-28s back beside its repeater, %6.1f um" $name $moved]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Registers on inner tree buffers
@@ -201,7 +235,7 @@ elapsed "clock tree"
 # corner, and on hclk they shared a 0.17 pF net whose slew broke 150 ps at
 # the typical corner (run-5). Each such group gets a leaf buffer of the
 # tree's own size, so every register clock pin is the load of a leaf.
-set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set leaf_cell $leaf_buffer
 set leaf_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -296,11 +330,13 @@ if {$macro_clock_count != 8} {
 # split in two by position, and the second half gets a sibling leaf on the
 # same parent net. Leaves of 14 registers in the gated context trees reached
 # 152 ps at the typical corner after routing against 125 ps on this estimate
-# (run-5), so the limit leaves that factor of 1.22 below 150 ps.
+# (run-5), a factor of 1.22. A clkbuf_8 leaf's slew at the slow corner is
+# about 1.55 times that at the typical one, so the limit stands for 0.11 ns
+# there and leaves that factor and some margin below 150 ps.
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
-set leaf_slew_limit 0.16
+set leaf_slew_limit 0.17
 set split_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

@@ -10,6 +10,7 @@ set ::start [clock seconds]
 file mkdir $report_dir
 read_stage $route_db
 set_dont_use $dont_use_cells
+set_dont_use $clock_cells
 read_built_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -49,11 +50,17 @@ puts $stream [format "%-8s %10.3f %10.3f %6d %6d %10.3f" before \
 
 # The clk skew of the registers at the slow corner, on these extracted
 # wires, is brought under the bound below by the clock steps of each round
-# (clock_eco.tcl); the plan's target at that corner is 0.45 ns.
-set eco_skew_bound 0.40e-9
+# (clock_eco.tcl); the plan's target at that corner is 0.45 ns. Setup and
+# hold must keep the margins below on the stage's own extraction: release
+# 1.0 ended its ECO at +0.025 ns of hold, short of the repair's margin, and
+# sign-off then read +0.032 ns.
+set eco_skew_bound  0.40e-9
+set eco_setup_bound 0.08e-9
+set eco_hold_bound  0.05e-9
 proc done {figures} {
-    global eco_skew_bound
-    return [expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+    global eco_skew_bound eco_setup_bound eco_hold_bound
+    return [expr {[dict get $figures setup] >= $eco_setup_bound
+                  && [dict get $figures hold] >= $eco_hold_bound
                   && [dict get $figures slew] == 0 && [dict get $figures cap] == 0
                   && [dict get $figures skew] <= $eco_skew_bound}]
 }
@@ -74,7 +81,6 @@ set eco_slew_margin 10
 set eco_rounds      3
 set eco_weak_buffers {
     sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
-    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 }
 
 # ----------------------------------------------------------------------------
@@ -280,12 +286,12 @@ proc eco_round {round spef_dir} {
     set_dont_use $eco_weak_buffers
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-        -setup_margin 0.05 -repair_tns 100 -verbose
+        -setup_margin 0.10 -repair_tns 100 -verbose
     unset_dont_use $eco_weak_buffers
     puts "eco round $round: [midpoint_buffers] buffers on long routes over a limit"
     read_flow_constraints
     read_corner_spefs $spef_dir
-    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_timing -hold -hold_margin 0.08 -verbose
 
     set locked {}
     foreach inst [$block getInsts] {

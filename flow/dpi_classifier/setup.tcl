@@ -54,6 +54,11 @@ set dont_use_cells {
     sky130_fd_sc_hd__sedf*
     sky130_fd_sc_hd__sdf*
 }
+# Kept for the clock tree once it is built, so that no repair puts a clock
+# buffer on a data net (run-9 had 149 clkbuf_16 and 128 clkbuf_8 there)
+set clock_cells {
+    sky130_fd_sc_hd__clkbuf_*
+}
 
 # ----------------------------------------------------------------------------
 # Floorplan

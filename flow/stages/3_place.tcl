@@ -10,6 +10,7 @@ set ::start [clock seconds]
 read_stage $floorplan_db
 read_flow_constraints
 set_dont_use $dont_use_cells
+set_dont_use $clock_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # One tie cell for each constant pin, placed at its load; a shared tie net

@@ -16,6 +16,7 @@ set ::start [clock seconds]
 file mkdir $report_dir
 read_stage $stage_dir/5_1_global_route.odb
 set_dont_use $dont_use_cells
+set_dont_use $clock_cells
 read_built_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_placement_padding -masters $tie_cell -left 1 -right 1

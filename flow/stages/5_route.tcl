@@ -10,6 +10,7 @@ set ::start [clock seconds]
 file mkdir $report_dir
 read_stage $cts_db
 set_dont_use $dont_use_cells
+set_dont_use $clock_cells
 read_built_constraints
 
 # ----------------------------------------------------------------------------
