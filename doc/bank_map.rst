@@ -67,5 +67,4 @@ u_rule_b1_hi  south  MX (DEF FS)  2,679.96 to 3,159.74  10.88 to 408.38
 
 Each macro is 479.78 by 397.5 um, and the two macros of a row within a
 cluster are 60 um apart. Only port 0 carries data. Port 1 is held inactive
-with csb1 high and addr1 low, but its clk1 pin is on clk, and wmask0 is tied
-high.
+with csb1 high and clk1 and addr1 low, and wmask0 is tied high.

@@ -241,10 +241,13 @@ Only port 0 (read and write) is used. Its pins lie on the bottom edge and the
 lower part of the left edge (addr0[7:1], csb0, web0), so they face the channel
 in both rows. Port 1 has pins on the top and right edges, with its read data
 on the top edge against the core boundary, so it is tied off (csb1 high, clk1
-and addr1 low, dout1 open). wmask0 is tied high, because every macro write is
-a whole word. The registers that drive macro pins take no asynchronous reset,
-and the synchronized core reset forces their chip selects inactive, so a macro
-input changes only at a clock edge and a reset cannot corrupt a table.
+and addr1 low, dout1 open). clk1 is held low rather than clocked, because
+the macro's Liberty charges 9.59 pJ for every clock edge whether or not the
+port is selected, 1.44 mW a macro at 75 MHz. wmask0 is tied high, because
+every macro write is a whole word. The registers that drive macro pins take
+no asynchronous reset, and the synchronized core reset forces their chip
+selects inactive, so a macro input changes only at a clock edge and a reset
+cannot corrupt a table.
 
 5.2 AHB access to the tables
 ----------------------------
