@@ -72,3 +72,15 @@ test-four-state-fails: $(X_NETLIST)
 	fi
 	grep -m1 '^FAIL ahb_hreadyout is x' $(CHECKS)/unreset_hreadyout.out
 	@echo "test-four-state-fails: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Placement by unit
+# ----------------------------------------------------------------------------
+# Register groups against the floorplan's regions, for the block plan
+REGION_DB ?= $(BLOCK_DIR)/6_final.odb
+
+.PHONY: region-report
+region-report:
+	@mkdir -p $(REPORTS)
+	REGION_DB=$(REGION_DB) timeout 600 openroad -exit -no_init -threads 2 scripts/region_report.tcl | tee $(REPORTS)/regions.rpt; \
+	    exit $${PIPESTATUS[0]}
