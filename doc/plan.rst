@@ -370,6 +370,39 @@ The fit is checked as follows.
 Halos keep general logic out of the macro gaps, except for the driver column
 of section 7.6, and soft blockages keep the channel mouths clear.
 
+The regions fix the macros, the pins, the clock taps and the power grid. The
+logic itself is placed by timing, with no fence, and does not follow the
+table above. The placement of run-9 is given below, as the x range (10th to
+90th percentile) of each unit's registers (make region-report).
+
+================  =========  ================  ===============  ===============
+Registers         Count      x (um)            Median region    Plan's region
+================  =========  ================  ===============  ===============
+adu_parser        398        12 to 287         West             West
+issue_window      899        164 to 659        West             West
+Walk contexts     648        529 to 870        West             Context column
+session_tracker   1,186      949 to 1,587      Session cluster  Session cluster
+AHB side          391        1,096 to 1,570    Session cluster  West
+Walk lanes        262        1,684 to 2,058    Context column   Rule cluster
+verdict_unit      367        1,227 to 2,084    Context column   East
+Verdict outputs   66         2,099 to 2,408    Rule cluster     East
+================  =========  ================  ===============  ===============
+
+The logic fills the western half and the channel, and 90% of the standard
+cells lie west of x = 1,924 um. The verdict output registers stand at x
+2,055 to 2,434 um, about 1,200 um from the east pins, and their outputs
+cross the rule cluster's channel inside the 6.0 ns output budget. The
+contexts sit beside the issue window and the tracker, which read and write
+them every cycle, and the AHB side beside the table port and the session
+macros, whose words it carries.
+
+Fences that held the walk lanes in the rule channel and the contexts in the
+context column were tried on run-3's floorplan (runs/trial-fence.rst). The
+lane fence lengthened the walk loop's data path by 0.47 ns after the clock
+tree, because the lanes moved away from the contexts and the issue window
+that feed them, and with the context fence as well placed setup fell to
+-4.5 ns at ss. Neither was kept.
+
 7.3 Pins
 --------
 
