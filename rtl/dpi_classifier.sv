@@ -174,6 +174,7 @@ module dpi_classifier
   ) u_issue_window (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .descriptor_valid    (descriptor_valid),
     .descriptor          (descriptor),
     .queue_count         (queue_count),

@@ -9,6 +9,7 @@ module issue_window
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic                    descriptor_valid,
   input  descriptor_t             descriptor,
@@ -107,10 +108,24 @@ module issue_window
   // Queue update
   // ==========================================================================
   logic [3:0] write_position;
+  logic       issue_open;
+  logic       queue_clk;
 
   assign write_position = count - {3'd0, issue_fire};
 
-  always_ff @(posedge clk) begin
+  // The gates open on issue_fire without its session hazards, which end on
+  // the worst path of the block. The registers keep their own load
+  // conditions behind them.
+  assign issue_open = (count != 4'd0) & any_free & (!issue_valid | issue_consume);
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (descriptor_valid | issue_open),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (descriptor_valid && 4'(slot) == write_position) begin
         entry[slot] <= descriptor;
@@ -142,7 +157,16 @@ module issue_window
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (issue_open),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (issue_fire) begin
       issue_context    <= free_context;
       issue_descriptor <= entry[{1'b0, pick}];
