@@ -201,6 +201,7 @@ module dpi_classifier
   logic [63:0]             rule_data_b0;
   logic [63:0]             rule_data_b1;
   logic [127:0]            rule_capture;
+  logic                    walk_compare_valid;
   logic                    walk_done_valid;
   logic [CONTEXT_BITS-1:0] walk_done_context;
   logic                    walk_done_pass;
@@ -234,6 +235,7 @@ module dpi_classifier
     .rule_data_b0        (rule_data_b0),
     .rule_data_b1        (rule_data_b1),
     .rule_capture        (rule_capture),
+    .walk_compare_valid  (walk_compare_valid),
     .walk_done_valid     (walk_done_valid),
     .walk_done_context   (walk_done_context),
     .walk_done_pass      (walk_done_pass),
@@ -353,6 +355,8 @@ module dpi_classifier
   ) u_verdict_unit (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
+    .walk_compare_valid     (walk_compare_valid),
     .walk_done_valid        (walk_done_valid),
     .walk_done_context      (walk_done_context),
     .walk_done_pass         (walk_done_pass),

@@ -27,6 +27,7 @@ module rule_walker
   input  logic [63:0]             rule_data_b1,
   output logic [127:0]            rule_capture,
 
+  output logic                    walk_compare_valid,
   output logic                    walk_done_valid,
   output logic [CONTEXT_BITS-1:0] walk_done_context,
   output logic                    walk_done_pass,
@@ -192,11 +193,12 @@ module rule_walker
   assign lane_read_address = continuing ? {child, above} : {3'd0, next_valid ? next_device : offer_descriptor.device};
 
   // Outcome
-  assign walk_done_valid   = ending;
-  assign walk_done_context = compare_context;
-  assign walk_done_pass    = matched && !denied && !excess;
-  assign walk_done_depth   = compare_depth;
-  assign walk_done_node    = matched ? compare_node : 9'd0;
+  assign walk_compare_valid = compare_valid;
+  assign walk_done_valid    = ending;
+  assign walk_done_context  = compare_context;
+  assign walk_done_pass     = matched && !denied && !excess;
+  assign walk_done_depth    = compare_depth;
+  assign walk_done_node     = matched ? compare_node : 9'd0;
 
   always_comb begin
     if (!matched) begin

@@ -9,7 +9,9 @@ module verdict_unit
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
+  input  logic                    walk_compare_valid,
   input  logic                    walk_done_valid,
   input  logic [CONTEXT_BITS-1:0] walk_done_context,
   input  logic                    walk_done_pass,
@@ -81,15 +83,36 @@ module verdict_unit
   assign check_entry = '{check_done_context, check_done_pass, check_done_reason, 3'd0, 9'd0};
   assign push_count  = {1'b0, walk_done_valid} + {1'b0, check_done_valid};
 
-  always_ff @(posedge clk) begin
-    if (walk_done_valid) begin
-      completion[write_pointer] <= walk_entry;
-      if (check_done_valid) begin
-        completion[advance(write_pointer)] <= check_entry;
+  // An entry gate opens while a lane compares, not on walk_done_valid, to
+  // keep the rule compare off the gate enables. The entries keep their own
+  // write conditions.
+  for (genvar index = 0; index < WALKS; index++) begin : g_completion
+    logic entry_clk;
+    logic entry_enable;
+
+    assign entry_enable = ((walk_compare_valid | check_done_valid) & (write_pointer == CONTEXT_BITS'(index)))
+                        | ((walk_compare_valid & check_done_valid) & (advance(write_pointer) == CONTEXT_BITS'(index)));
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_enable),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    completion_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      if (walk_done_valid && write_pointer == CONTEXT_BITS'(index)) begin
+        entry <= walk_entry;
+      end else if (check_done_valid && write_pointer == CONTEXT_BITS'(index)) begin
+        entry <= check_entry;
+      end else if (walk_done_valid && check_done_valid && advance(write_pointer) == CONTEXT_BITS'(index)) begin
+        entry <= check_entry;
       end
-    end else if (check_done_valid) begin
-      completion[write_pointer] <= check_entry;
     end
+
+    assign completion[index] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -162,6 +185,20 @@ module verdict_unit
     if (link_free) begin
       verdict_data <= skid_valid ? skid_data : record;
     end
+  end
+
+  // The skid gate opens on registers alone and leaves verdict_ready, an
+  // input with a 5.3 ns budget, to the load condition.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (verdict_valid & record_valid & !skid_valid),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (!link_free && verdict_pop) begin
       skid_data <= record;
     end
@@ -191,9 +228,6 @@ module verdict_unit
       accepted_pass      <= 1'b0;
       accepted_drop      <= 1'b0;
       accepted_malformed <= 1'b0;
-      pass_count         <= 32'd0;
-      drop_count         <= 32'd0;
-      malformed_count    <= 32'd0;
       irq_status         <= 2'd0;
       irq_enable         <= 2'd0;
       irq_level          <= 1'b0;
@@ -201,21 +235,68 @@ module verdict_unit
       accepted_pass      <= verdict_valid & verdict_ready & verdict_data[16];
       accepted_drop      <= verdict_valid & verdict_ready & !verdict_data[16];
       accepted_malformed <= verdict_valid & verdict_ready & verdict_data[19:17] == REASON_MALFORMED;
-      if (clear_counts) begin
-        pass_count      <= 32'd0;
-        drop_count      <= 32'd0;
-        malformed_count <= 32'd0;
-      end else begin
-        pass_count      <= pass_count + {31'd0, accepted_pass};
-        drop_count      <= drop_count + {31'd0, accepted_drop};
-        malformed_count <= malformed_count + {31'd0, accepted_malformed};
-      end
       irq_status <= (irq_status & ~(write_status ? register_write_data[1:0] : 2'b00))
                   | {accepted_malformed, accepted_drop};
       if (write_enable) begin
         irq_enable <= register_write_data[1:0];
       end
       irq_level <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Counter gates
+  logic pass_clk;
+  logic drop_clk;
+  logic malformed_clk;
+
+  clock_gate u_pass_gate (
+    .clk       (clk),
+    .enable    (accepted_pass | clear_counts),
+    .scan_en   (scan_en),
+    .gated_clk (pass_clk)
+  );
+
+  clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (accepted_drop | clear_counts),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clk)
+  );
+
+  clock_gate u_malformed_gate (
+    .clk       (clk),
+    .enable    (accepted_malformed | clear_counts),
+    .scan_en   (scan_en),
+    .gated_clk (malformed_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_count <= 32'd0;
+    end else if (clear_counts) begin
+      pass_count <= 32'd0;
+    end else begin
+      pass_count <= pass_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= 32'd0;
+    end else if (clear_counts) begin
+      drop_count <= 32'd0;
+    end else begin
+      drop_count <= drop_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge malformed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      malformed_count <= 32'd0;
+    end else if (clear_counts) begin
+      malformed_count <= 32'd0;
+    end else begin
+      malformed_count <= malformed_count + 32'd1;
     end
   end
 
