@@ -7,6 +7,7 @@ module ahb_bridge (
   input  logic        rst_n,
   input  logic        hresetn,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   // fabric request
   input  logic        xfer_req,
@@ -88,15 +89,22 @@ module ahb_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_write    <= xfer_write;
-      access_region   <= xfer_region;
-      access_entry    <= xfer_entry;
-      access_words    <= xfer_words;
-      access_register <= xfer_register;
-      access_wdata    <= xfer_wdata;
-    end
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write    <= xfer_write;
+    access_region   <= xfer_region;
+    access_entry    <= xfer_entry;
+    access_words    <= xfer_words;
+    access_register <= xfer_register;
+    access_wdata    <= xfer_wdata;
   end
 
   // ==========================================================================
@@ -124,10 +132,17 @@ module ahb_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_done && owed) begin
-      xfer_rdata <= access_rdata;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access_done & owed),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    xfer_rdata <= access_rdata;
   end
 
 endmodule

@@ -114,6 +114,7 @@ module dpi_classifier
     .rst_n           (core_rst_n),
     .hresetn         (hresetn),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .xfer_req        (xfer_req),
     .xfer_write      (xfer_write),
     .xfer_region     (xfer_region),
