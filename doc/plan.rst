@@ -295,6 +295,48 @@ chain crosses a domain. Chains 0 to 6 run from the west edge to the east
 edge, and chain 7 stays in the West region. Clock gates are
 sky130_fd_sc_hd__sdlclkp cells with their test enable driven by scan_en.
 
+Every register group that holds its value in most cycles is placed behind a
+clock gate. The gate's clock pin sits higher in the tree than its flops and
+sees the edge about 1 to 2 ns earlier at the slow corner, so each enable is
+taken from registers through a few gates at most. Where the exact load
+condition is deep, as in the issue window and the completion queue, the gate
+opens on a wider condition and the registers keep their own load condition
+behind it. The window's session compare and the rule compare are kept off
+every enable for this reason. verdict_data loads in every cycle without
+backpressure and the capture registers of the tables load in every cycle, so
+they stay on the free clock.
+
+The gated groups are listed below with their flops in the synthesized
+netlist and the fraction of clk (or hclk) cycles in which the gate is open in
+the workload run of the testbench. With them, 3,368 of the 4,220 flops are
+gated.
+
+===============  ===========================  =====  =====  ==============================================  ============
+Unit             Registers                    Flops  Gates  Gate opens on                                   Open
+===============  ===========================  =====  =====  ==============================================  ============
+adu_parser       Beat register                162    1      accepted beat                                   7.5%
+adu_parser       Header register              120    1      first beat in the beat register                 7.5%
+issue_window     Queue entries                792    1      descriptor_valid or an issue without hazards    15.0%
+issue_window     Issue register               102    1      an issue without hazards                        7.5%
+rule_walker      Walk contexts                47     12     allocation of the context                       0 to 1.6%
+rule_walker      Next walk register           60     1      offer with the register empty                   7.5%
+rule_walker      Read ring registers          66     1      compare_valid or a walk waiting to start        45.1%
+rule_walker      Compare ring registers       66     1      read_valid                                      45.1%
+session_tracker  Session entries              64     12     check of the context                            0 to 1.6%
+verdict_unit     Completion entries           20     12     compare or check at the entry's write position  0.6 to 6.9%
+verdict_unit     Skid register                32     1      verdict_valid, record waiting, skid empty       3.8%
+verdict_unit     Outcome counters             32     3      accepted outcome of its kind or clear           0 to 7.5%
+ahb_bridge       Access registers             81     1      capture of a request                            3.2%
+ahb_bridge       Read data                    64     1      access_done of an owed access                   3.2%
+ahb_slave        Transfer registers           81     1      issue_flush or issue_op                         4.8%
+ahb_slave        Stage data                   32     1      stage_load or stage_now                         4.8%
+ahb_slave        Read capture                 42     1      completed low-word table read                   0%
+===============  ===========================  =====  =====  ==============================================  ============
+
+Flops are counted for each gate where a unit has several. The ring registers
+hold while a lane is idle instead of taking the offer, which no output sees
+because every reader of them also reads the valid bit.
+
 rst_n is asserted asynchronously and released through a two-stage
 synchronizer on clk, which test_mode bypasses. hresetn is released by the
 fabric synchronously to hclk, so ahb_slave uses it directly, with recovery
