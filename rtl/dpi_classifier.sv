@@ -75,6 +75,7 @@ module dpi_classifier
   ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (hresetn),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -114,6 +115,7 @@ module dpi_classifier
     .rst_n           (core_rst_n),
     .hresetn         (hresetn),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .xfer_req        (xfer_req),
     .xfer_write      (xfer_write),
     .xfer_region     (xfer_region),
@@ -174,6 +176,7 @@ module dpi_classifier
   ) u_issue_window (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .descriptor_valid    (descriptor_valid),
     .descriptor          (descriptor),
     .queue_count         (queue_count),
@@ -200,6 +203,7 @@ module dpi_classifier
   logic [63:0]             rule_data_b0;
   logic [63:0]             rule_data_b1;
   logic [127:0]            rule_capture;
+  logic                    walk_compare_valid;
   logic                    walk_done_valid;
   logic [CONTEXT_BITS-1:0] walk_done_context;
   logic                    walk_done_pass;
@@ -233,6 +237,7 @@ module dpi_classifier
     .rule_data_b0        (rule_data_b0),
     .rule_data_b1        (rule_data_b1),
     .rule_capture        (rule_capture),
+    .walk_compare_valid  (walk_compare_valid),
     .walk_done_valid     (walk_done_valid),
     .walk_done_context   (walk_done_context),
     .walk_done_pass      (walk_done_pass),
@@ -352,6 +357,8 @@ module dpi_classifier
   ) u_verdict_unit (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
+    .walk_compare_valid     (walk_compare_valid),
     .walk_done_valid        (walk_done_valid),
     .walk_done_context      (walk_done_context),
     .walk_done_pass         (walk_done_pass),
