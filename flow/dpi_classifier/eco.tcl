@@ -244,8 +244,8 @@ proc midpoint_buffers {} {
     return $count
 }
 
-proc eco_round {round spef_dir} {
-    global block sdc_func eco_slew_margin eco_weak_buffers stage_dir report_dir
+proc eco_snapshot {} {
+    global block
     set snapshot {}
     foreach inst [$block getInsts] {
         dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -255,7 +255,12 @@ proc eco_round {round spef_dir} {
         if {[$net isSpecial]} continue
         dict set net_snapshot [$net getName] [net_pins $net]
     }
+    return [list $snapshot $net_snapshot]
+}
 
+proc eco_round {round spef_dir} {
+    global sdc_func eco_slew_margin eco_weak_buffers
+    lassign [eco_snapshot] snapshot net_snapshot
     global_route -start_incremental
     read_constraints $sdc_func
     read_corner_spefs $spef_dir
@@ -286,7 +291,12 @@ proc eco_round {round spef_dir} {
     read_flow_constraints
     read_corner_spefs $spef_dir
     repair_timing -hold -hold_margin 0.05 -verbose
+    return [eco_route $round $snapshot $net_snapshot]
+}
 
+# Legalization and route of the cells and nets changed since the snapshot
+proc eco_route {round snapshot net_snapshot} {
+    global block stage_dir report_dir
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
