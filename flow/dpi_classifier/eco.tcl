@@ -464,5 +464,6 @@ if {!$clean && $repair} {
                        : "repair not run (ECO_REPAIR=0), database unchanged"}]
     write_db $eco_db
 }
+source flow/dpi_classifier/recover.tcl
 close $stream
 elapsed "eco"
