@@ -20,7 +20,8 @@ VIEW_CORNERS   := slow fast typ
 CLOCK_CORNERS  := slow fast typ
 REPORTS        := $(BLOCK_DIR)/reports
 
-.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets
+.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets \
+        test-recover-power
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -71,6 +72,11 @@ $(ECO): $(STAMPS)/eco.sha
 	if grep -q 'next attempt reroutes' $(REPORTS)/5_eco.rpt; then \
 	    $(OPENROAD) -log $(LOGS)/5_eco_second.log flow/dpi_classifier/eco.tcl; \
 	fi
+
+# The recovery's power reader must fail on every file of the cases
+test-recover-power:
+	@mkdir -p $(BUILD)
+	CASE_DIR=tests/cases/power_recovery tclsh tests/recover/power_file.tcl
 
 $(FINAL): $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/6_finish.tcl
