@@ -86,7 +86,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement |
-| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
+| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, then a power recovery round that downsizes cells with slack and takes out short repair buffers, kept only if setup and hold stay at +0.076 and +0.050 ns (or no lower than before) and slew, capacitance and clk skew get no worse; ECO_RECOVER=0 skips the recovery, ECO_REPAIR=0 the whole stage), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make model` | The Murphi models of the session protocol and pipeline |
