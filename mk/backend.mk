@@ -20,7 +20,8 @@ VIEW_CORNERS   := slow fast typ
 CLOCK_CORNERS  := slow fast typ
 REPORTS        := $(BLOCK_DIR)/reports
 
-.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets
+.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets \
+        test-recover-power
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -28,7 +29,7 @@ REPORTS        := $(BLOCK_DIR)/reports
 $(eval $(call content_stamp,cts,$(PLACE) flow/stages/4_cts.tcl flow/dpi_classifier/clock.tcl flow/dpi_classifier/balance.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,global,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,route,$(GLOBAL) flow/stages/5_detail.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
-$(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/clock_eco.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/recover.tcl flow/dpi_classifier/data_power.tcl flow/dpi_classifier/clock_eco.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
 $(eval $(call content_stamp,views,$(FINAL) $(FINAL_GDS) flow/stages/7_views.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
@@ -71,6 +72,11 @@ $(ECO): $(STAMPS)/eco.sha
 	if grep -q 'next attempt reroutes' $(REPORTS)/5_eco.rpt; then \
 	    $(OPENROAD) -log $(LOGS)/5_eco_second.log flow/dpi_classifier/eco.tcl; \
 	fi
+
+# The recovery's power reader must fail on every file of the cases
+test-recover-power:
+	@mkdir -p $(BUILD)
+	CASE_DIR=tests/cases/power_recovery tclsh tests/recover/power_file.tcl
 
 $(FINAL): $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/6_finish.tcl
