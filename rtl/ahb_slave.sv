@@ -5,7 +5,6 @@
 module ahb_slave (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -240,23 +239,14 @@ module ahb_slave (
     end
   end
 
-  logic xfer_clk;
-
-  clock_gate u_xfer_gate (
-    .clk       (hclk),
-    .enable    (issue_flush | issue_op),
-    .scan_en   (scan_en),
-    .gated_clk (xfer_clk)
-  );
-
-  always_ff @(posedge xfer_clk) begin
+  always_ff @(posedge hclk) begin
     if (issue_flush) begin
       xfer_write       <= 1'b1;
       xfer_region      <= {1'b0, stage_session};
       xfer_entry       <= stage_entry;
       xfer_words       <= 2'b01;
       xfer_wdata[31:0] <= stage_data;
-    end else begin
+    end else if (issue_op) begin
       xfer_write        <= op_write;
       xfer_region       <= op_region;
       xfer_entry        <= op_entry;
@@ -315,6 +305,7 @@ module ahb_slave (
     end
   end
 
+  // write data follows its address phase by one cycle
   always_ff @(posedge hclk) begin
     if (accept_stage) begin
       stage_session <= address_session;
@@ -323,20 +314,10 @@ module ahb_slave (
       stage_session <= op_region[0];
       stage_entry   <= op_entry;
     end
-  end
 
-  // write data follows its address phase by one cycle
-  logic stage_clk;
-
-  clock_gate u_stage_gate (
-    .clk       (hclk),
-    .enable    (stage_load | stage_now),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_data <= ahb_hwdata;
+    if (stage_load || stage_now) begin
+      stage_data <= ahb_hwdata;
+    end
   end
 
   // ==========================================================================
@@ -355,19 +336,12 @@ module ahb_slave (
     end
   end
 
-  logic capture_clk;
-
-  clock_gate u_capture_gate (
-    .clk       (hclk),
-    .enable    (op_complete & op_table & !op_write & !op_high),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    capture_session <= op_region[0];
-    capture_entry   <= op_entry;
-    capture_data    <= xfer_rdata[63:32];
+  always_ff @(posedge hclk) begin
+    if (op_complete && op_table && !op_write && !op_high) begin
+      capture_session <= op_region[0];
+      capture_entry   <= op_entry;
+      capture_data    <= xfer_rdata[63:32];
+    end
   end
 
   // ==========================================================================

@@ -75,7 +75,6 @@ module dpi_classifier
   ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -231,40 +231,15 @@ module rule_walker
     end
   end
 
-  logic next_clk;
-  logic read_clk;
-  logic compare_clk;
-
-  clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (!next_valid && offer_valid),
-    .scan_en   (scan_en),
-    .gated_clk (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    next_context <= offer_context;
-    next_device  <= offer_descriptor.device;
-    next_walk    <= offer_walk;
+  always_ff @(posedge clk) begin
+    if (!next_valid && offer_valid) begin
+      next_context <= offer_context;
+      next_device  <= offer_descriptor.device;
+      next_walk    <= offer_walk;
+    end
   end
 
-  // The ring registers hold while the lanes are idle instead of taking the
-  // offer. Every reader of their contents also reads the valid bit.
-  clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (compare_valid | start_available),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
-
-  clock_gate u_compare_gate (
-    .clk       (clk),
-    .enable    (read_valid),
-    .scan_en   (scan_en),
-    .gated_clk (compare_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (continuing) begin
       read_context <= compare_context;
       read_walk    <= compare_walk;
@@ -281,9 +256,6 @@ module rule_walker
       read_depth   <= 3'd1;
       read_node    <= {3'd0, offer_descriptor.device};
     end
-  end
-
-  always_ff @(posedge compare_clk) begin
     compare_context <= read_context;
     compare_walk    <= read_walk;
     compare_depth   <= read_depth;
