@@ -311,8 +311,9 @@ they stay on the free clock.
 
 The gated groups are listed below with their flops in the synthesized
 netlist and the fraction of clk (or hclk) cycles in which the gate is open in
-the workload run of the testbench. With them, 3,368 of the 4,220 flops are
-gated.
+the workload run of the testbench. With them, 3,021 of the 4,220 flops of
+the synthesized netlist are behind one of 46 clock gates (1,614 behind 26 in
+release 1.0).
 
 ===============  ===========================  =====  =====  ==============================================  ============
 Unit             Registers                    Flops  Gates  Gate opens on                                   Open
@@ -322,23 +323,26 @@ adu_parser       Header register              120    1      first beat in the be
 issue_window     Queue entries                792    1      descriptor_valid or an issue without hazards    15.0%
 issue_window     Issue register               102    1      an issue without hazards                        7.5%
 rule_walker      Walk contexts                47     12     allocation of the context                       0 to 1.6%
-rule_walker      Next walk register           60     1      offer with the register empty                   7.5%
-rule_walker      Read ring registers          66     1      compare_valid or a walk waiting to start        45.1%
-rule_walker      Compare ring registers       66     1      read_valid                                      45.1%
 session_tracker  Session entries              64     12     check of the context                            0 to 1.6%
 verdict_unit     Completion entries           20     12     compare or check at the entry's write position  0.6 to 6.9%
 verdict_unit     Skid register                32     1      verdict_valid, record waiting, skid empty       3.8%
 verdict_unit     Outcome counters             32     3      accepted outcome of its kind or clear           0 to 7.5%
 ahb_bridge       Access registers             81     1      capture of a request                            3.2%
 ahb_bridge       Read data                    64     1      access_done of an owed access                   3.2%
-ahb_slave        Transfer registers           81     1      issue_flush or issue_op                         4.8%
-ahb_slave        Stage data                   32     1      stage_load or stage_now                         4.8%
-ahb_slave        Read capture                 42     1      completed low-word table read                   0%
 ===============  ===========================  =====  =====  ==============================================  ============
 
-Flops are counted for each gate where a unit has several. The ring registers
-hold while a lane is idle instead of taking the offer, which no output sees
-because every reader of them also reads the valid bit.
+Flops are counted for each gate where a unit has several. The walk lanes'
+registers stay on the free clock. Their ring registers load in every cycle
+of a walk, 45% of the workload run, and the next-walk register in 7.5% of
+it, but behind their gates all three groups were clocked 0.4 ns after every
+other branch at the slow corner on the clock stage's estimate, and
+matching the other gates to them would have put the mean insertion delay at
+that corner past the target of section 7.5. The AHB slave's transfer,
+stage and capture registers (155 flops on hclk, open 0 to 4.8% of the run)
+also stay free: behind gates they raised the mean hclk insertion delay at
+the slow corner to 2.55 ns on that estimate, against the target of 2.60 ns
+for the routed tree, for a saving of about 0.3 mW (run-9's power of a free
+flop, scaled to 50 MHz).
 
 rst_n is asserted asynchronously and released through a two-stage
 synchronizer on clk, which test_mode bypasses. hresetn is released by the

@@ -29,15 +29,15 @@ proc balance_key {pin} {
     return "[$inst getName]/[$pin port_name]"
 }
 
-# Slow-corner latency of every register and SRAM clock pin of clk
-proc balance_latencies {} {
+# Slow-corner latency of every register and SRAM clock pin of a clock
+proc balance_latencies {{clock clk}} {
     sta::worst_slack_cmd max
     set found {}
     set pins [concat [sta::all_registers -clock_pins] [get_pins -quiet */clk0] [get_pins -quiet */clk1]]
     foreach pin $pins {
         set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {[dict exists $arrival clk slow]} {
-            dict set found [balance_key $pin] [dict get $arrival clk slow]
+        if {[dict exists $arrival $clock slow]} {
+            dict set found [balance_key $pin] [dict get $arrival $clock slow]
         }
     }
     return $found

@@ -227,6 +227,60 @@ foreach name $tap_names {
     }
 }
 
+# The tree builder starts each tree with a root buffer of its own, so a tap
+# drove that one buffer alone, and it separates registers from gates by
+# another buffer of one load. Such a level adds about 0.25 ns at the slow
+# corner and drives nothing that its driver could not: on the gated RTL the
+# mean clk insertion was 4.007 ns with them, against the plan's 4.00 ns
+# (trial of this stage, 4 threads). A tree buffer that is the one load of
+# another buffer is therefore removed, and its driver takes its loads, where
+# they lie within the reach below. Trunk repeaters, taps and the SRAM
+# buffers stay.
+set merge_reach 400.0
+set merged 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [$driver findITerm X] eq "NULL" || [llength $loads] != 1} continue
+        set inner [[lindex $loads 0] getInst]
+        if {[$inner findITerm X] eq "NULL" || [regexp {^(clk_trunk_|clk_tap_|hclk_|clkbuf_macro_)} [$inner getName]]} continue
+        set inner_net [[$inner findITerm X] getNet]
+        if {$inner_net eq "NULL"} continue
+        lassign [$driver getLocation] dx dy
+        set far 0.0
+        foreach iterm [$inner_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] lx ly
+            set far [expr {max($far, (abs($lx - $dx) + abs($ly - $dy)) / double($dbu))}]
+        }
+        if {$far > $merge_reach} continue
+        foreach iterm [$inner_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        odb::dbInst_destroy $inner
+        odb::dbNet_destroy $inner_net
+        incr merged
+        # The net list in hand may hold the destroyed net
+        set changed 1
+        break
+    }
+}
+puts "$merged tree buffers of one load merged into their drivers"
+
 # ----------------------------------------------------------------------------
 # Registers on inner tree buffers
 # ----------------------------------------------------------------------------
@@ -401,9 +455,31 @@ puts "$split_count heavy leaves split"
 # ----------------------------------------------------------------------------
 # Delay matching
 # ----------------------------------------------------------------------------
-# Stages in front of the early taps, on the placement estimate (balance.tcl)
+# Branches below each tap and the hclk root are matched first, by the ECO
+# stage's procedure on the placement estimate (clock_eco.tcl). With 52
+# clock gates, the gated branches of one tap spread over 1.38 ns at the
+# slow corner on that estimate, because the tree builder builds each gate's
+# tree alone, from 20 to 792 registers (trial of this stage on the gated
+# RTL, 4 threads). Then stages in front of the early taps (balance.tcl).
 read_flow_constraints
 source flow/dpi_classifier/balance.tcl
+source flow/dpi_classifier/clock_eco.tcl
+set branch_roots {}
+foreach name $tap_names {
+    if {![string match *_macros $name]} {
+        lappend branch_roots $tap_net($name)
+    }
+}
+# A pass adds at most one stage in front of each early branch, so passes
+# repeat, each on the estimate of the one before, until none adds a stage.
+foreach {clock roots} [list clk $branch_roots hclk [list $fabric_root]] {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        estimate_parasitics -placement
+        set added [eco_balance_branches $roots cts_${clock}_$pass $clock]
+        puts "clock stage: $clock branch pass $pass, $added stages"
+        if {!$added} break
+    }
+}
 balance_taps_add cts
 global_connect
 

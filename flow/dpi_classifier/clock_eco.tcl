@@ -196,9 +196,9 @@ proc eco_delay_stage {inst tag} {
     puts "clock eco: delay stage $name"
 }
 
-proc eco_balance_branches {roots tag} {
+proc eco_balance_branches {roots tag {clock clk}} {
     global eco_clock_step
-    set latency [balance_latencies]
+    set latency [balance_latencies $clock]
     set added 0
     set serial 0
     foreach net [eco_tree_nets $roots] {
@@ -235,7 +235,7 @@ proc eco_balance_branches {roots tag} {
         }
         if {$changed} {
             incr added $changed
-            set latency [balance_latencies]
+            set latency [balance_latencies $clock]
         }
     }
     return $added
