@@ -11,7 +11,7 @@ were given only the requirements and the plan. They worked concrete cases
 through it step by step and recomputed its budgets. Each finding below was
 fixed in the plan, and the interface specification fixes each of C1 to C4.
 R9 to R13 were found after RTL freeze, against the RTL, the layout and the
-requirements.
+requirements, and R18 to R25 in the power table of release 1.0.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -228,3 +228,71 @@ covers the finding.
        section 7.5).
      - Clock targets of the final database, checked by make signoff
        (run-9: clk skew 0.361 / 0.247 / 0.152 ns at ss / tt / ff)
+   * - R18
+     - Every clock leaf was a clkbuf_16 for about six registers: the 704 of
+       them took 11.74 mW of release 1.0's 88.16 mW at tt, and the tree
+       builder's 485 dummy loads another 1.70 mW (run-9 power table).
+     - medium
+     - Leaves are clkbuf_8 for up to 20 registers within 60 um, the split
+       limit follows the smaller leaf, and dummy loads are left out (block
+       specification, section 7.5).
+     - Power by group and clock targets in make signoff (run-10, run-11)
+   * - R19
+     - Each SRAM's port 1 is never selected, yet its clk1 was clocked, and
+       the macro's Liberty charges 9.59 pJ for every edge: 1.44 mW a macro,
+       11.5 mW for the eight (run-9 power table).
+     - medium
+     - clk1 is held low in the SRAM wrapper (block specification, section
+       5.1).
+     - Bench on RTL and netlists; power by group (run-10, run-11)
+   * - R20
+     - Repairs after the tree took clock buffers for data nets: 149
+       clkbuf_16 and 128 clkbuf_8 (run-9).
+     - low
+     - Every clock buffer is kept from repair once the tree is built (block
+       flow, setup).
+     - Power by group, clkbuf on data nets (run-10, run-11)
+   * - R21
+     - The tree builder moves each tap to the root of its tree, up to 465 um
+       from the trunk repeater, and the routed database reached the ECO
+       stage with 0.972 ns of clk skew at ss, against the plan's 0.45 ns
+       (run-9).
+     - medium
+     - Each tap returns beside its repeater in the clock stage (block
+       specification, section 7.5).
+     - ECO report, skew before the stage (run-10: 0.556 ns)
+   * - R22
+     - Hold at ff ended at +0.032 ns, under the ECO stage's own repair
+       margin of 0.05 ns, because the stage stopped once setup, slew and
+       skew were met (run-9).
+     - medium
+     - The stage repeats until its own extraction has +0.08 ns of setup and
+       +0.05 ns of hold, with repair margins of 0.10 and 0.08 ns (block
+       flow, ECO stage).
+     - Sign-off slack (run-10, run-11)
+   * - R23
+     - 2,606 of 4,220 flops ran on the free clock and took 7.89 mW, though
+       the issue window, the verdict buffer, the counters and the AHB
+       bridge's registers load in at most 15% of the workload's cycles
+       (run-9 power table, bench workload run).
+     - medium
+     - Those groups are behind clock gates with scan_en as test enable,
+       3,021 of 4,220 flops in all (block specification, section 6).
+     - Bench, equivalence and power by group (run-11)
+   * - R24
+     - With 46 gates, each with a tree of its own, the gated branches of
+       one tap spread over 1.38 ns at ss on the clock stage's estimate, and
+       a tree root of one load cost each path about 0.25 ns.
+     - high
+     - The clock stage merges one-load tree buffers and matches the
+       branches below each tap before the taps (block specification,
+       section 7.5).
+     - Clock targets of the final database (run-11)
+   * - R25
+     - The placement does not follow the plan's regions: the contexts lie
+       in the West region, the AHB side in the session cluster and the
+       verdict outputs about 1,200 um from the east pins (run-9).
+     - low
+     - The regions are stated as built, with the reason from the fence
+       trial (block specification, section 7.2).
+     - make region-report on the final database

@@ -656,27 +656,57 @@ one for its SRAM clock pins, and the tree builder builds a local tree below
 each tap. hclk enters with the AHB group and clocks only the West region and
 the AHB side of the table ports.
 
-Two steps follow the tree builder. Registers that it hangs on a buffer that
-also drives the next tree level get a leaf buffer of their own, because they
-were up to 0.46 ns early at the slow corner and shared a heavily loaded net
-on hclk (run-5). A leaf whose registers see more than 0.16 ns of clock slew
-at the slow corner on the placement estimate is split in two by position,
-with the second half on a sibling leaf, because routing raised the leaf slew
-by a factor of 1.22 over that estimate (run-5). Every register clock pin is
-therefore the load of a leaf buffer.
+The tree builder builds the tree below each tap and each clock gate. Its
+leaves are clkbuf_8 with up to 20 registers within 60 um, since a clkbuf_8
+meets the typical corner's 150 ps into about 75 fF. Left to itself it put a
+clkbuf_16 at every leaf for about six registers, and in release 1.0 those
+704 leaves took 11.7 mW of the 12.1 mW that the clock nets drew at the
+typical corner. Its dummy loads are left out (1.70 mW in release 1.0).
+
+Four steps follow the tree builder, on the placement estimate.
+
+* Each tap returns beside its trunk repeater. The tree builder moves a tap
+  to the root of its tree, up to 465 um from the trunk, and the trunk net
+  then carries every tap's leg. In run-9 the West repeater's net had
+  0.41 pF and 0.646 ns of slew at the slow corner once routed.
+* A tree buffer that is the one load of another buffer is removed, and its
+  driver takes its loads where they lie within 400 um. The tree builder
+  starts each tree with such a root and separates registers from gates by
+  another, and each costs about 0.25 ns at the slow corner.
+* Registers that the tree builder hangs on a buffer that also drives the
+  next tree level get a leaf buffer of their own, because they were up to
+  0.46 ns early at the slow corner and shared a heavily loaded net on hclk
+  (run-5).
+* A leaf whose registers see more than 0.17 ns of clock slew at the slow
+  corner is split in two by position, with the second half on a sibling
+  leaf. Routing raised the leaf slew by a factor of 1.22 over the estimate
+  (run-5), and 0.17 ns at the slow corner is about 0.11 ns at the typical
+  one for a clkbuf_8 leaf.
+
+Every register clock pin is therefore the load of a leaf buffer. Once the
+tree is built, no repair may use a clock buffer: in release 1.0, 149
+clkbuf_16 and 128 clkbuf_8 drove data nets.
 
 The SRAM taps get no tree. Each drives one clkbuf_16 a macro, in the channel
 row below the middle of the macro's channel edge, and that buffer drives the
-macro's clk0 and clk1 alone. In run-6 the tree builder hung all four clock
-pins of a macro row on one leaf of about 2 mm, with clk1 on the far edge of
-each macro, and the session macros' clock pins reached 0.74 to 1.03 ns of
-slew at the slow corner after routing.
+macro's clk0 alone, since clk1 is held low (section 5.1). In run-6 the tree
+builder hung all four clock pins of a macro row on one leaf of about 2 mm,
+with clk1 on the far edge of each macro, and the session macros' clock pins
+reached 0.74 to 1.03 ns of slew at the slow corner after routing.
 
-The taps are then matched by delay stages in front of them on the placement
-estimate, at the slow corner. The estimate was within 0.05 ns of the routed
-latency at the West and session taps and 0.12 to 0.18 ns short at the
-context and rule taps (run-5), because the trunk segment east of the
-session cluster was routed partly on met1 and met2.
+The tree is then matched by delay stages (clkbuf_8) at the slow corner on
+the placement estimate, in two steps. First, below each tap and below the
+hclk root, the branches of one driver are matched to the latest branch (a
+single branch far after its siblings excepted) by stages in front of the
+early ones, the deepest drivers first, in passes until a pass adds none.
+This is the ECO stage's procedure (flow script clock_eco.tcl). The tree
+builder builds each gate's tree alone, for 20 to 792 registers, and before
+this step the gated branches spread over 1.38 ns at the slow corner.
+Second, the taps are matched by stages in front of them. In run-5 the
+estimate was within 0.05 ns of the routed latency at the West and session
+taps and 0.12 to 0.18 ns short at the context and rule taps, because the
+trunk segment east of the session cluster was routed partly on met1 and
+met2.
 
 The rule macros are clocked 0.40 ns after the latest register tap on
 purpose. Their address, chip-select and write-enable pins end the half of
@@ -685,13 +715,12 @@ half from dout0 to the rule capture registers had 2.69 ns (run-5). The
 session macros are matched to the registers, since both halves of the
 session loop had more than 2 ns.
 
-Once routed, that match does not hold. In run-7 the clk registers spread
-0.842 ns at the slow corner, the session cluster 0.30 ns after the West
-region: the tree builder had moved the West taps' delay stages up to 460 um
-from the trunk, so the West repeater's net carried 0.41 pF of wire and
-0.646 ns of slew at its loads, and the session repeater behind it took
-0.74 ns. The ECO stage therefore balances clk again on extracted
-parasitics, in each of its rounds but the last (flow script clock_eco.tcl):
+Once routed, that match does not hold exactly. In run-7 the clk registers
+spread 0.842 ns at the slow corner, the session cluster 0.30 ns after the
+West region, because of the West repeater's load above, and the routed
+database of run-9 came to the ECO stage with 0.972 ns. With the taps beside
+their repeaters, run-10 came with 0.556 ns. The ECO stage therefore still
+balances clk on extracted parasitics, in each of its rounds but the last:
 
 * a tap or first delay stage on a trunk net more than 40 um from its
   repeater is moved beside it, so that the trunk carries only the trunk;
