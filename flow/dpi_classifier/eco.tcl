@@ -24,19 +24,24 @@ source flow/dpi_classifier/clock_eco.tcl
 # ----------------------------------------------------------------------------
 extract_corners $route_db $stage_dir/eco_spef_before
 
-# Setup, slew and capacitance in functional mode with the test inputs held,
-# hold with them free, as in the stages before
+# Setup, slew and capacitance in functional mode with the test inputs held.
+# Hold in both of sign-off's modes, functional and shift, each with its case
+# analysis. The repairs still work with the test inputs free, as in the
+# stages before, but the scan-enable paths that only that view has do not
+# judge a round: in run-10 they alone left -0.033 ns (scan_en to the issue
+# window's SCE pins at ff) after a round that met setup, and no round stood.
 proc violations {spef_dir} {
-    global sdc_func
+    global sdc_func sdc_shift
     read_constraints $sdc_func
     read_corner_spefs $spef_dir
     set setup [sta::worst_slack_cmd max]
     set slew  [sta::max_slew_violation_count]
     set cap   [sta::max_capacitance_violation_count]
     set skew  [eco_clock_skew]
-    read_flow_constraints
-    read_corner_spefs $spef_dir
     set hold  [sta::worst_slack_cmd min]
+    read_constraints $sdc_shift
+    read_corner_spefs $spef_dir
+    set hold  [expr {min($hold, [sta::worst_slack_cmd min])}]
     return [list setup $setup hold $hold slew $slew cap $cap skew $skew]
 }
 
