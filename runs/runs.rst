@@ -28,6 +28,8 @@ run-6          0f9896e  sign-off (k)        -0.378    see (k)   +0.103     0    
 run-7          fe81599  sign-off (l)        +0.116    0         +0.097     0 (m)     0      0.190
 run-8          206750b  sign-off (n)        +0.116    0         +0.097     0 (m)     0      0.190
 run-9          a1cddc0  release (o)         +0.076    0         +0.032     0 (m)     0      0.190
+run-10         b799f52  sign-off (p)        -0.055    -0.055    +0.086     0 (m)     0      0.190
+run-11         ea2e556  global route (q)    n/a       n/a       n/a        0 (r)     n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -104,3 +106,15 @@ See run-8.rst.
 SIGNOFF PASS (29 checks), every project check passing, clk skew 0.361 ns
 at ss, and ``signoff run --release`` on the same clone. Release 1.0. See
 run-9.rst.
+
+(p) Sized clock tree and clk1 held low, from a clean checkout at 7 threads;
+no ECO round stood, so the routed database went to sign-off: SIGNOFF FAIL
+(slack, electrical), 69.38 mW. A trial of the ECO stage of 8e766aa on its
+routed database let round 3 stand (setup +0.039 ns, hold +0.047 ns). See
+run-10.rst.
+
+(q) Gated RTL and branch matching in the clock stage, from a clean
+checkout at 8 threads; stopped in the global-route stage (GRT-0232 after
+1,637 antenna diodes). See run-11.rst.
+
+(r) The global route before the repairs.
