@@ -521,6 +521,13 @@ Current                     53.8 mA   54.3 mA   54.6 mA
 The logic lies mostly in the western half and in the channel, so the current
 enters mainly at the west edge.
 
+The power work after release 1.0 lowers the measured power at tt from
+88.16 mW (run-9) to 69.38 mW (run-10), each with the eight SRAMs' 40 mW of
+the specification. That is 38.5 mA at 1.80 V against the 54.3 mA that the
+grid is sized on, so the widths below are kept. Sign-off's static drop went
+from 0.220% (3.95 mV) in run-9 to 0.215% (3.87 mV) in run-10, on the worst
+rail.
+
 7.4.2 Met5 straps
 ~~~~~~~~~~~~~~~~~
 

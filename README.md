@@ -26,6 +26,16 @@ and the clock targets of the plan met at every corner (clk skew 0.361 ns at
 ss). The release is described in `doc/release.rst`: its contents, known
 limitations and the checks that were skipped, waived or estimated.
 
+**Work toward release 1.1 (power recovery) is in progress, and the current
+commit is not signed off.** Release 1.0 stays the signed-off release and
+rebuilds from commit a1cddc0. The changes since then (the unused SRAM port's
+clock held low, a clock tree sized from its loads, wider clock gating, and
+matching of the gated branches in the clock stage) have been run twice from
+clean checkouts. run-10 (b799f52, without the wider gating) came to 69.38 mW
+at tt, but no ECO round stood and sign-off failed on slack and electrical.
+run-11 (ea2e556, with it) stopped in the global-route stage. signoff/pending
+lists what they left open, and the section "Power" below gives the figures.
+
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
 of macros at 46%): die 3,624 by 1,047.2 um (3.795 mm2), core 3,603.64 by
@@ -66,6 +76,31 @@ sign-off figures are also in `runs/signoff.csv`.
 | AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
 | Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-9 sign-off, a1cddc0 |
 
+## Power
+
+Sign-off's power at tt on the workload run, split by cell group with
+`make power-groups` (tests/power/power_groups.tcl). Release 1.0 is run-9;
+run-10 is the first clean-checkout run of the sized clock tree, whose
+sign-off failed on slack and electrical, so its figures are not a release's.
+
+| Group | Release 1.0 (run-9) | run-10 (b799f52) |
+|---|---|---|
+| Clock-net drivers | 12.08 mW (742 cells) | 6.63 mW (562 cells) |
+| Clock-tree dummy loads | 1.70 mW (485 cells) | none |
+| Clock gates | 0.06 mW (26) | 0.06 mW (26) |
+| Flip-flops behind a gate | 0.13 mW (1,614) | 0.13 mW (1,614) |
+| Free flip-flops | 7.89 mW (2,606) | 7.88 mW (2,606) |
+| SRAMs, Liberty | 23.14 mW | 11.63 mW |
+| SRAMs, specification (5 mW each) | 40.00 mW | 40.00 mW |
+| Data buffers, inverters, delay cells | 2.70 mW | 2.62 mW |
+| Other logic | 0.45 mW | 0.44 mW |
+| Total (sign-off power_mw) | 88.16 mW | 69.38 mW |
+
+The targets of the power work are at most 80.0 mW in all and 6.0 mW in the
+clock-net drivers, with every target of release 1.0 held. run-11's netlist
+puts 3,021 of the 4,220 flops behind 46 gates (block plan, section 6), but
+that run did not reach a power figure.
+
 The layout is flat, one hardened level, so flat timing across a hierarchy
 does not apply. The SRAM has a typical Liberty view only, so every timing
 figure that includes a macro path is an estimate (10% derate on the macro).
@@ -89,6 +124,8 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, then a power recovery round that downsizes cells with slack and takes out short repair buffers, kept only if setup and hold stay at +0.076 and +0.050 ns (or no lower than before) and slew, capacitance and clk skew get no worse, run only with ECO_RECOVER=1; ECO_REPAIR=0 skips the whole stage), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
+| `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level and the SRAM ports' access rates (also run by `make signoff`) |
+| `make region-report` | The x range of each unit's registers against the floorplan's regions |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
 
@@ -111,9 +148,33 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off. The limitations of the release are listed in
-`doc/release.rst`; the weaknesses below were found by the runs or by
+Release 1.0 has nothing open in sign-off; its limitations are listed in
+`doc/release.rst`. The current commit has the open rows of signoff/pending
+(from run-10 and run-11). The weaknesses below were found by the runs or by
 reading them.
+
+- run-11 stopped in the global-route stage: its first antenna repair put in
+  1,637 diodes and the incremental route of their nets stopped on GRT-0232.
+  That repair is the stage's only one without -allow_congestion.
+- In run-10 the ECO stage's first round of clock stages made verdict_data[0]
+  0.36 ns late, and the third round was rejected on scan_en-to-SCE hold
+  paths that sign-off does not time. The stage now judges hold in
+  sign-off's two modes (commit 8e766aa); a trial on run-10's routed
+  database let round 3 stand at +0.039 ns of setup and +0.047 ns of hold,
+  short of the +0.076 and +0.050 ns that the power work must hold.
+- The ECO stage's power recovery round (flow/dpi_classifier/recover.tcl) runs
+  only with ECO_RECOVER=1: on release 1.0's ECO database it resized 1,447
+  cells and removed 794 buffers, and no whole ECO stage with it has been
+  judged.
+- A mutant of a first form of the AHB slave's clock gating (a term of the
+  capture gate's enable stuck at 1) survived the bench, which has no case
+  that tells when the high word of a table read completes. That form is not
+  in the current RTL (its gates were taken out for the hclk insertion
+  delay), and the bench is locked.
+- The port buffers that placement inserts are clkdlybuf4s15_1 delay cells
+  (182 input and 77 output buffers in run-9, run-10 and run-11):
+  buffer_ports chooses them itself, and the port_buffer setting is not
+  passed to it.
 
 - Hold margin is thin: +0.032 ns at ff (run-9), on scan-chain links between
   walk registers, after the ECO stage's clock balance moved their clock
