@@ -120,3 +120,26 @@ Sign-off's power_mw is 69.38 mW (run-9: 88.16 mW). By group
 The clock-net drivers fell from 12.08 to 6.63 mW, the dummy loads from
 1.70 mW to none and the SRAMs' Liberty part from 23.14 to 11.63 mW. No
 clock buffer drives a data net.
+
+By tree level and by cell (level 1 drives the port's net, and a clock gate
+counts as a level); run-9's levels 9 to 13, where its leaves were, took
+10.18 mW of its 11.40 mW on clk:
+
+.. code-block:: text
+
+   clock level                              cells   internal  switching    leakage   total_mw
+   clk 1 to 7                                  35     0.3341     0.3549     0.0000     0.6893
+   clk 8                                       33     0.1033     0.2993     0.0000     0.4026
+   clk 9                                      243     0.6821     1.0724     0.0000     1.7545
+   clk 10                                      90     0.5318     0.8330     0.0000     1.3649
+   clk 11                                     126     0.8069     1.0561     0.0000     1.8630
+   clk 12                                       4     0.0519     0.0440     0.0000     0.0959
+   clk all                                    531     2.5103     3.6598     0.0000     6.1701
+   hclk all                                    31     0.1607     0.2980     0.0000     0.4588
+
+   master                                   cells   internal  switching    leakage   total_mw
+   sky130_fd_sc_hd__clkbuf_8                  294     1.8836     2.4236     0.0000     4.3072
+   sky130_fd_sc_hd__clkbuf_16                 268     0.7874     1.5343     0.0000     2.3217
+
+Levels 1 to 7 are summed here from the report's rows.
+
