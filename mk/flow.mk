@@ -75,7 +75,7 @@ $(PLACE): $(STAMPS)/place.sha
 # ----------------------------------------------------------------------------
 ci-flow: place
 	@start=$$SECONDS; status=0; \
-	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-clock-targets test-power-groups test-recover-power \
+	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-check-place test-clock-targets test-power-groups test-recover-power \
 	        test-figures-pass test-figures-fails; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
@@ -94,6 +94,18 @@ ci-early: $(PLACE)
 	    | tee $(LOGS)/ci_early.log; \
 	status=$${PIPESTATUS[0]}; \
 	tail -1 $(LOGS)/ci_early.log | grep -q '^SIGNOFF PARTIAL' && [ $$status -eq 0 ]
+
+# The constraint check must fail once an SRAM clk1 is off its tie cell
+UNTIED_DB := $(BLOCK_DIR)/untied_clk1.odb
+
+test-check-place: $(PLACE)
+	IN_DB=$(PLACE) OUT_DB=$(UNTIED_DB) $(OPENROAD) -log $(LOGS)/untie_clk1.log tests/cases/untie_clk1.tcl
+	@if CHECK_DB=$(UNTIED_DB) $(OPENROAD) -log $(LOGS)/test_check_place.log flow/checks/check_place.tcl \
+	        > $(LOGS)/test_check_place.out 2>&1; then \
+	    echo "test-check-place: the untied clk1 passed"; exit 1; \
+	fi
+	grep -E '^FAIL  check_setup/func .*1 not a tied SRAM clk1: .*u_rule_b0_lo.u_macro/clk1' $(LOGS)/test_check_place.out
+	@echo "test-check-place: failed as expected"
 
 # The flow must refuse a netlist of the withdrawn 512x32 macro
 test-withdrawn: setup

@@ -5,7 +5,8 @@ source flow/dpi_classifier/setup.tcl
 source flow/lib/flow.tcl
 
 set_thread_count $threads
-read_stage $place_db
+# CHECK_DB stands in for the placed database in the check's failing case
+read_stage [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $place_db}]
 estimate_parasitics -placement
 
 set failures {}
@@ -20,6 +21,44 @@ proc verdict {name passed detail} {
 # ----------------------------------------------------------------------------
 # Constraints in each mode
 # ----------------------------------------------------------------------------
+# The warnings of check_setup with the pins listed below each
+proc setup_warnings {log} {
+    set warnings {}
+    foreach line [split $log \n] {
+        if {[regexp {^Warning: (.*)$} $line -> text]} {
+            lappend warnings [list $text {}]
+        } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [llength $warnings]} {
+            set last [lindex $warnings end]
+            lset warnings end [list [lindex $last 0] [concat [lindex $last 1] [list $pin]]]
+        }
+    }
+    return $warnings
+}
+
+# Port 1 of every SRAM is unused, and the SRAM wrapper ties its clk1 low, so
+# those pins have no clock by design. An unclocked pin that is anything else,
+# or a clk1 that is not driven by a tie cell's LO output, still fails.
+proc tied_port1_clock {pin} {
+    if {![regexp {^(.*)/clk1$} $pin -> inst_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        return 0
+    }
+    set net [[$inst findITerm clk1] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[string match *__conb_* [[[$iterm getInst] getMaster] getName]]
+                          && [[$iterm getMTerm] getName] eq "LO"}]
+        }
+    }
+    return 0
+}
+
 # A warning while reading (a name that matches nothing) fails the mode. rst_n
 # has no input delay by design, so check_setup runs without -no_input_delay.
 foreach {mode file} [list func $sdc_func shift $sdc_shift] {
@@ -29,9 +68,20 @@ foreach {mode file} [list func $sdc_func shift $sdc_shift] {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     set log [utl::teeStringEnd]
-    set warnings [regexp -all -inline -line {^Warning: .*$} $log]
-    verdict "check_setup/$mode" [expr {![llength $warnings]}] \
-        [expr {[llength $warnings] ? [join $warnings "; "] : "clean"}]
+    set left {}
+    set tied 0
+    foreach warning [setup_warnings $log] {
+        lassign $warning text pins
+        if {[string match {*unclocked register/latch pins*} $text] && [llength $pins]} {
+            set others [lmap pin $pins {expr {[tied_port1_clock $pin] ? [continue] : $pin}}]
+            set tied [expr {[llength $pins] - [llength $others]}]
+            if {![llength $others]} continue
+            set text "$text ([llength $others] not a tied SRAM clk1: [lrange $others 0 4])"
+        }
+        lappend left $text
+    }
+    verdict "check_setup/$mode" [expr {![llength $left]}] \
+        [expr {[llength $left] ? [join $left "; "] : "clean, $tied tied SRAM clk1 pins without a clock"}]
 }
 
 # ----------------------------------------------------------------------------
