@@ -40,9 +40,15 @@ lists what they left open, and the section "Power" below gives the figures.
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
 of macros at 46%): die 3,624 by 1,047.2 um (3.795 mm2), core 3,603.64 by
 1,025.44 um (3.695 mm2), derived in `doc/plan.rst`, section 7.1. After it,
-one RTL change was made, with its reason in its commit (c066b10): the
+these RTL changes were made, each with its reason in its commit: the
 session write is forwarded to the next read of the same session, as the
-requirements ask (design review R9).
+requirements ask (c066b10, design review R9); after release 1.0, the SRAM
+port 1 clock is held low (bf6ee2c, R19) and more register groups are
+behind clock gates (6615c9f, 3330faa and df4b91e, with the walk-lane and
+AHB-slave gates of 9ffc5e8 and 5ead81a taken out again in d52eed9; R23).
+The bench (locked) passes with its figures unchanged on the RTL of
+bf6ee2c, of the gating commits taken together, and of d52eed9; the gating
+commits were not run one by one.
 
 ## Targets and results
 
