@@ -249,6 +249,19 @@ no asynchronous reset, and the synchronized core reset forces their chip
 selects inactive, so a macro input changes only at a clock edge and a reset
 cannot corrupt a table.
 
+The port 0 clocks are not gated. In the workload run csb0 is low 27.4% of
+the time on rule bank 0, 20.9% on rule bank 1 and 9.0 to 9.2% on the
+session banks (run-9, make power-groups), so a gate in front of each
+macro's clock buffer could save up to about 4.4 mW on the rule macros and
+5.2 mW on the session macros at tt. The rule macros' chip select is formed
+in the second cycle of a tree step, on the half of the walk loop that had
+0.05 ns of setup slack in run-5 and is helped by the macros' late clock
+(section 7.5), so a gate's enable there would take that time back. The
+session loop has more than 2 ns on both halves, so its macros could be
+gated, but the gate and its buffer would move the session macros' clock
+from the register taps that section 7.5 matches them to. Neither is done in
+this release, and the session macros are the largest saving left.
+
 5.2 AHB access to the tables
 ----------------------------
 

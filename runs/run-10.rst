@@ -62,7 +62,9 @@ most of the routed mismatch. The report:
    round 3       0.039     -0.033      0      0      0.373
    no round stands, routed database kept
 
-The first round's clock steps (4 branch and 7 tap stages) made
+The clock steps put 18 delay stages in: 4 branch and 7 tap stages in
+round 1, 3 and 4 in round 2 (run-9: 19), and no trunk load needed moving.
+The first round's clock steps made
 verdict_data[0] late by 0.36 ns, and the third round repaired setup. Its
 hold of -0.033 ns is the flow's own view, with scan_en free: the paths from
 the scan_en port to the SCE pins of the issue window's entries. Sign-off
