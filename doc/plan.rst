@@ -259,8 +259,8 @@ in the second cycle of a tree step, on the half of the walk loop that had
 (section 7.5), so a gate's enable there would take that time back. The
 session loop has more than 2 ns on both halves, so its macros could be
 gated, but the gate and its buffer would move the session macros' clock
-from the register taps that section 7.5 matches them to. Neither is done in
-this release, and the session macros are the largest saving left.
+from the register taps that section 7.5 matches them to. Neither is done,
+and the session macros are the largest saving left.
 
 5.2 AHB access to the tables
 ----------------------------
