@@ -69,6 +69,14 @@ repair of the stage was the only one without -allow_congestion, although
 the stage's own notes record that the detailed route clears the overflow
 that a later antenna round leaves (run-7).
 
+A trial of the global-route stage from run-11's clock-tree database (7
+threads) with -allow_congestion on that first repair (commit dede60c)
+repeated the run to the same 1,637 diodes, went on to 2,388 diodes in five
+iterations, and then stopped on GRT-0232 in the incremental route that ends
+the repair after the antenna diodes, although that route allows congestion
+too. The diodes, not the flag, are the cause. Fewer diodes from a smaller
+ratio margin were being tried when this record was written.
+
 5 Not run
 =========
 

@@ -72,9 +72,10 @@ elapsed "repair on global route"
 # ----------------------------------------------------------------------------
 # Overflow that the diodes leave is cleared by the detailed route, as after
 # the second antenna round below. In run-11 the incremental route of the
-# first 1,637 diodes' nets stopped on GRT-0232 without it, and with it the
-# repair went on to 2,388 diodes and 2 violations left (trial from run-11's
-# clock-tree database, 7 threads).
+# first 1,637 diodes' nets stopped on GRT-0232 without it. With it the
+# repair went on to 2,388 diodes, and the incremental route of the repair
+# after it stopped on GRT-0232 in turn (trial from run-11's clock-tree
+# database, 7 threads), so this alone does not route run-11's design.
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
