@@ -161,7 +161,9 @@ reading them.
 
 - run-11 stopped in the global-route stage: its first antenna repair put in
   1,637 diodes and the incremental route of their nets stopped on GRT-0232.
-  That repair is the stage's only one without -allow_congestion.
+  With congestion allowed there (commit dede60c), a trial from the same
+  clock-tree database went on to 2,388 diodes and stopped on GRT-0232 one
+  incremental route later, so the gated design does not yet route.
 - In run-10 the ECO stage's first round of clock stages made verdict_data[0]
   0.36 ns late, and the third round was rejected on scan_en-to-SCE hold
   paths that sign-off does not time. The stage now judges hold in
