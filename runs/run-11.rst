@@ -74,8 +74,18 @@ threads) with -allow_congestion on that first repair (commit dede60c)
 repeated the run to the same 1,637 diodes, went on to 2,388 diodes in five
 iterations, and then stopped on GRT-0232 in the incremental route that ends
 the repair after the antenna diodes, although that route allows congestion
-too. The diodes, not the flag, are the cause. Fewer diodes from a smaller
-ratio margin were being tried when this record was written.
+too. A second trial with a ratio margin of 10 in place of 30 on that
+first repair found 397 violations in place of 609 and put in 1,152 diodes
+in all, leaving 2 violations, and stopped on GRT-0232 at the same
+incremental route. So the diodes alone are not the cause either.
+
+The first global route already had three gcells of vertical overflow, all
+at the channel edge of u_sess_b1_hi (y 407 to 414 um, x 1,477 to 1,573 um),
+where its dout0 buffers and the session_capture nets meet. run-10 had five
+such gcells, in other places. The incremental routes after the antenna
+diodes and the repairs that follow them push that spot past what the
+router accepts. Relief there (a blockage or a lower density beside the
+session macros' pin edges) has not been tried.
 
 5 Not run
 =========
