@@ -163,7 +163,9 @@ reading them.
   1,637 diodes and the incremental route of their nets stopped on GRT-0232.
   With congestion allowed there (commit dede60c), a trial from the same
   clock-tree database went on to 2,388 diodes and stopped on GRT-0232 one
-  incremental route later, so the gated design does not yet route.
+  incremental route later, and a second trial with about half the diodes
+  stopped there too. The first global route's overflow sits at the channel
+  edge of u_sess_b1_hi, so the gated design does not yet route.
 - In run-10 the ECO stage's first round of clock stages made verdict_data[0]
   0.36 ns late, and the third round was rejected on scan_en-to-SCE hold
   paths that sign-off does not time. The stage now judges hold in
