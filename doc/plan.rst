@@ -718,7 +718,8 @@ The tree is then matched by delay stages (clkbuf_8) at the slow corner on
 the placement estimate, in two steps. First, below each tap and below the
 hclk root, the branches of one driver are matched to the latest branch (a
 single branch far after its siblings excepted) by stages in front of the
-early ones, the deepest drivers first, in passes until a pass adds none.
+early ones, the deepest drivers first, in up to four passes, until a pass
+adds none.
 This is the ECO stage's procedure (flow script clock_eco.tcl). The tree
 builder builds each gate's tree alone, for 20 to 792 registers, and before
 this step the gated branches spread over 1.38 ns at the slow corner.
