@@ -280,9 +280,10 @@ covers the finding.
        3,021 of 4,220 flops in all (block specification, section 6).
      - Bench, equivalence and power by group (run-11)
    * - R24
-     - With 46 gates, each with a tree of its own, the gated branches of
-       one tap spread over 1.38 ns at ss on the clock stage's estimate, and
-       a tree root of one load cost each path about 0.25 ns.
+     - With the wider gating (52 gates in its first form), each gate with
+       a tree of its own, the gated branches of one tap spread over 1.38 ns
+       at ss on the clock stage's estimate, and a tree root of one load cost
+       each path about 0.25 ns.
      - high
      - The clock stage merges one-load tree buffers and matches the
        branches below each tap before the taps (block specification,
