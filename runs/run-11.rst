@@ -35,9 +35,10 @@ run stopped after 1,987 s (exit 2).
 ============
 
 The clock stage merged 7 one-load buffers and put 17 clk and 1 hclk branch
-stages in (passes of 9, 4, 3 and 1). The gated RTL without those two steps
+stages in (passes of 9, 4, 3 and 1). The first form of the gated RTL (52
+gates, with the walk lanes' and the AHB slave's) without those two steps
 had 1.376 ns of clk skew at ss on the estimate (trial of the clock stage, 4
-threads); with them (placement estimate, ss / tt / ff):
+threads). run-11's clock stage gave (placement estimate, ss / tt / ff):
 
 =====  ======================  ======================
 Clock  Skew, ns                Mean insertion, ns
