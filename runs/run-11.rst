@@ -88,6 +88,14 @@ diodes and the repairs that follow them push that spot past what the
 router accepts. Relief there (a blockage or a lower density beside the
 session macros' pin edges) has not been tried.
 
+A third trial kept the margin of 10 and left out the repair after the
+antenna diodes (ROUTE_ANTENNA_REPAIR=0, which leaves that repair to the ECO
+stage). The stage then ended in 1,337 s with its database: 1,152 diodes,
+setup met with the stage's margin and hold +0.152 ns on the global-route
+estimate, and 45 pins over the slew limit, among them session_capture[105]
+and [107] at the same channel edge. Its detailed route was started from
+that database; no figure of it is in this record.
+
 5 Not run
 =========
 
