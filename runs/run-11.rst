@@ -93,8 +93,12 @@ antenna diodes (ROUTE_ANTENNA_REPAIR=0, which leaves that repair to the ECO
 stage). The stage then ended in 1,337 s with its database: 1,152 diodes,
 setup met with the stage's margin and hold +0.152 ns on the global-route
 estimate, and 45 pins over the slew limit, among them session_capture[105]
-and [107] at the same channel edge. Its detailed route was started from
-that database; no figure of it is in this record.
+and [107] at the same channel edge. Its detailed route (8 threads) from
+that database came to 0 violations in 2,237 s (20,427 after the first
+iteration), and the first antenna check found 59 nets (run-10: 56). The
+antenna rounds, the ECO stage and sign-off had not run when this record
+was written, so the margin of 10 and the repair left to the ECO stage are
+not committed.
 
 5 Not run
 =========

@@ -165,7 +165,10 @@ reading them.
   clock-tree database went on to 2,388 diodes and stopped on GRT-0232 one
   incremental route later, and a second trial with about half the diodes
   stopped there too. The first global route's overflow sits at the channel
-  edge of u_sess_b1_hi, so the gated design does not yet route.
+  edge of u_sess_b1_hi. With that margin and the repair after the diodes
+  left to the ECO stage, a third trial ended the stage (45 slew pins left)
+  and its detailed route came to 0 violations; its antenna rounds, ECO and
+  sign-off have not run, and those two settings are not committed.
 - In run-10 the ECO stage's first round of clock stages made verdict_data[0]
   0.36 ns late, and the third round was rejected on scan_en-to-SCE hold
   paths that sign-off does not time. The stage now judges hold in
