@@ -64,9 +64,13 @@ set route_wire_length  700
 # overflow, 0.5% shorter, and antenna repair then placed 1,640 diodes in five
 # rounds instead of 2,503 (trial at global route, 7 threads).
 set route_gr_options   -resistance_aware
-# Repair after the antenna diodes (5_route.tcl); ROUTE_ANTENNA_REPAIR=0 leaves
-# it to the ECO stage in a trial
-set route_antenna_repair [expr {[info exists ::env(ROUTE_ANTENNA_REPAIR)] ? $::env(ROUTE_ANTENNA_REPAIR) : 1}]
+# Repair after the antenna diodes (5_route.tcl). Off by default: on run-11's
+# clock-tree database (gated RTL) its incremental route, or the antenna
+# round after it, stopped on GRT-0232 in each trial. Without it the slew and
+# capacitance pins that the diodes leave (45 in that trial) go to the ECO
+# stage, whose rounds run repair_design on extracted wires.
+# ROUTE_ANTENNA_REPAIR=1 runs it.
+set route_antenna_repair [expr {[info exists ::env(ROUTE_ANTENNA_REPAIR)] ? $::env(ROUTE_ANTENNA_REPAIR) : 0}]
 set diode_cell    sky130_fd_sc_hd__diode_2
 set fill_cells    {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 

@@ -76,7 +76,11 @@ elapsed "repair on global route"
 # repair went on to 2,388 diodes, and the incremental route of the repair
 # after it stopped on GRT-0232 in turn (trial from run-11's clock-tree
 # database, 7 threads), so this alone does not route run-11's design.
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+# A ratio margin of 10 placed 1,152 diodes on the same database, and with
+# the repair after the diodes left to the ECO stage (route_antenna_repair,
+# backend.tcl) the stage completed and its detailed route reached 0
+# violations (trial, 7 threads).
+repair_antennas $diode_cell -iterations 5 -ratio_margin 10 -allow_congestion
 check_placement -verbose
 global_connect
 
