@@ -244,8 +244,16 @@ proc eco_balance_branches {roots tag {clock clk}} {
 # ----------------------------------------------------------------------------
 # 3. Taps matched
 # ----------------------------------------------------------------------------
-# The target is the latest tap that has no intended delay, taken once; the
-# rule macros keep theirs (balance.tcl). A stage adds about 0.2 to 0.27 ns
+# The target is the latest register or clock-gate tap, taken once; the
+# rule macros keep their intended delay after it (balance.tcl). An SRAM tap
+# is raised to the target when it is early, but is not itself a target: on
+# the gated design's routed database (runs/trial-eco-12.rst) the
+# session macros' tap drove its four macro buffers over about 1.9 mm and
+# came at 4.013 ns, 0.41 ns after the latest register tap, and matching
+# every tap to it put 23 stages into the first round and would have taken
+# the registers' mean insertion delay at the slow corner to about 4.0 ns,
+# the plan's bound. Both halves of the session loop had more than 2 ns of
+# setup slack (block plan, section 7.5). A stage adds about 0.2 to 0.27 ns
 # at the slow corner, so stages go in a pass at a time, each pass timed
 # again, until every tap is within the step of its target.
 set eco_tap_passes 3
@@ -259,6 +267,7 @@ proc eco_balance_taps {tag} {
         if {$floor eq ""} {
             dict for {tap entry} $means {
                 if {[dict exists $balance_late [$tap getName]]} continue
+                if {[string match *_macros [$tap getName]]} continue
                 set mean [lindex $entry 0]
                 if {$floor eq "" || $mean > $floor} {
                     set floor $mean

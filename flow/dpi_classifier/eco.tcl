@@ -148,8 +148,14 @@ proc split_clock_nets {limit} {
         # The trunk repeaters and taps set the insertion of whole regions and
         # are matched by delay stages (balance.tcl): in run-7's ECO round a
         # split of the west trunk's net (0.686 ns at its loads, under the
-        # 0.75 ns limit) took setup from -0.220 to -0.345 ns
-        if {[regexp {^(clk_trunk_|clk_tap_|hclk_root|hclk_tap)} [$driver getName]]} continue
+        # 0.75 ns limit) took setup from -0.220 to -0.345 ns. An SRAM tap
+        # is split all the same: its four macro buffers are no target of the
+        # tap match (clock_eco.tcl), and on the gated design's routed
+        # database the session macros' tap net ran 2.4 mm with five antenna
+        # diodes, 0.77 to 0.80 ns at its loads after the first round, the
+        # only slew misses left (runs/trial-eco-12.rst)
+        if {[regexp {^(clk_trunk_|clk_tap_|hclk_root|hclk_tap)} [$driver getName]]
+            && ![regexp {^clk_tap_[a-z]+_macros$} [$driver getName]]} continue
         set worst 0.0
         foreach iterm $loads {
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
