@@ -748,9 +748,20 @@ balances clk on extracted parasitics, in each of its rounds but the last:
 * below each tap, the branches of one driver are matched to the latest
   branch (a single branch far after its siblings excepted) by clkbuf_8
   stages in front of the early ones, the deepest drivers first;
-* the taps are matched to the latest register tap, with the rule macros'
-  intended 0.40 ns kept, once the moved nets have been routed and
-  extracted.
+* the taps are matched to the latest register or clock-gate tap, with the
+  rule macros' intended 0.40 ns kept, once the moved nets have been routed
+  and extracted. An SRAM tap is raised when it is early but sets no
+  target: on the gated design's routed database the session macros' tap
+  net ran 2.4 mm for loads within 540 by 218 um and arrived 0.41 ns after
+  the latest register tap, and matching every tap to it would have put 23
+  stages in the first round and the registers' mean insertion at about
+  the 4.00 ns bound (runs/trial-eco-12.rst). The session macros may
+  therefore be clocked after the registers by that much; both halves of
+  the session loop had more than 2 ns of setup slack in run-5.
+
+An SRAM tap net over the slew limit is split in two by position like a
+leaf, with a sibling of the tap beside it; the trunk repeaters and register
+taps are not split, since they set whole regions' insertion.
 
 A clock net that the ECO stage splits for slew gets its sibling driver
 beside the original, and a clock gate that then drives both is sized up to
