@@ -109,4 +109,37 @@ macros' clock arrival at ss spans 3.446 to 4.042 ns.
 5 Sign-off of the trial
 =======================
 
-(Filled in from the trial's sign-off run.)
+The GDS step ran on the trial's final DEF, and ``signoff run
+signoff/dpi_classifier.toml -j 7`` ran on the trial's synthesis netlist
+(run-13's clean checkout of fcc5be1, byte-equal to run-11's), final
+database and GDS, in a clone outside the project's folder, so the lock
+check had nothing to compare (N/A). It ended SIGNOFF FAIL with 28 checks
+passed and one failed: record, whose figures in runs/signoff.csv are
+run-9's (a trial run does not write them). Every other check passed,
+DRC, LVS, antenna, routing, electrical, slack, clocks, crossings, IR,
+power, equivalence, the RTL comparison and gate-level simulation among
+them.
+
+===========================================  ==================
+Figure                                       Trial
+===========================================  ==================
+Setup at ss, functional mode                 +0.111 ns
+Setup at ss, shift mode                      +4.721 ns
+Hold at ff                                   +0.085 ns
+Register clock-pin slew at tt                114.09 ps
+Static IR drop                               0.170% (3.06 mV)
+power_mw at tt, workload run                 63.82 mW
+Bench figures of the final netlist           18 / 2 / 14 / 5.995
+Wire length                                  1.704 m, 0 router violations
+===========================================  ==================
+
+Power by group (make power-groups on the trial's sign-off folder):
+clock-net drivers 4.85 mW (611 cells: 224 clkbuf_8, 387 clkbuf_16),
+clock gates 0.10 mW (46), flip-flops behind a gate 0.61 mW (3,021 of
+4,220), free flip-flops 3.58 mW (1,199), SRAMs 11.63 mW Liberty and
+40.00 mW by the specification, data buffers, inverters and delay cells
+2.62 mW, other logic 0.43 mW; no clkbuf on a data net.
+
+The project's own checks after sign-off (scan shift, four-state, the
+bench figures of the final netlist, views, pin table, floorplan) were not
+run on the trial; the clock reports are in section 4.
