@@ -11,7 +11,8 @@ were given only the requirements and the plan. They worked concrete cases
 through it step by step and recomputed its budgets. Each finding below was
 fixed in the plan, and the interface specification fixes each of C1 to C4.
 R9 to R13 were found after RTL freeze, against the RTL, the layout and the
-requirements, and R18 to R25 in the power table of release 1.0.
+requirements, R18 to R25 in the power table of release 1.0, and R26 and
+R27 in the runs of the power work.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -236,7 +237,7 @@ covers the finding.
      - Leaves are clkbuf_8 for up to 20 registers within 60 um, the split
        limit follows the smaller leaf, and dummy loads are left out (block
        specification, section 7.5).
-     - Power by group and clock targets in make signoff (run-10, run-11)
+     - Power by group and clock targets in make signoff (run-10, run-14)
    * - R19
      - Each SRAM's port 1 is never selected, yet its clk1 was clocked, and
        the macro's Liberty charges 9.59 pJ for every edge: 1.44 mW a macro,
@@ -244,14 +245,14 @@ covers the finding.
      - medium
      - clk1 is held low in the SRAM wrapper (block specification, section
        5.1).
-     - Bench on RTL and netlists; power by group (run-10, run-11)
+     - Bench on RTL and netlists; power by group (run-10, run-14)
    * - R20
      - Repairs after the tree took clock buffers for data nets: 149
        clkbuf_16 and 128 clkbuf_8 (run-9).
      - low
      - Every clock buffer is kept from repair once the tree is built (block
        flow, setup).
-     - Power by group, clkbuf on data nets (run-10, run-11)
+     - Power by group, clkbuf on data nets (run-10, run-14)
    * - R21
      - The tree builder moves each tap to the root of its tree, up to 465 um
        from the trunk repeater, and the routed database reached the ECO
@@ -269,7 +270,7 @@ covers the finding.
      - The stage repeats until its own extraction has +0.08 ns of setup and
        +0.05 ns of hold, with repair margins of 0.10 and 0.08 ns (block
        flow, ECO stage).
-     - Sign-off slack (run-10, run-11)
+     - Sign-off slack (run-10, run-14)
    * - R23
      - 2,606 of 4,220 flops ran on the free clock and took 7.89 mW, though
        the issue window, the verdict buffer, the counters and the AHB
@@ -278,7 +279,7 @@ covers the finding.
      - medium
      - Those groups are behind clock gates with scan_en as test enable,
        3,021 of 4,220 flops in all (block specification, section 6).
-     - Bench, equivalence and power by group (run-11)
+     - Bench, equivalence and power by group (run-14)
    * - R24
      - With the wider gating (52 gates in its first form), each gate with
        a tree of its own, the gated branches of one tap spread over 1.38 ns
@@ -288,7 +289,7 @@ covers the finding.
      - The clock stage merges one-load tree buffers and matches the
        branches below each tap before the taps (block specification,
        section 7.5).
-     - Clock targets of the final database (run-11)
+     - Clock targets of the final database (run-14)
    * - R25
      - The placement does not follow the plan's regions: the contexts lie
        in the West region, the AHB side in the session cluster and the
@@ -297,3 +298,27 @@ covers the finding.
      - The regions are stated as built, with the reason from the fence
        trial (block specification, section 7.2).
      - make region-report on the final database
+   * - R26
+     - With the wider gating, the global-route stage stopped on GRT-0232:
+       the first antenna repair put in 1,637 diodes and the incremental
+       route of their nets overflowed, and with congestion allowed the
+       repair after the diodes stopped there in turn (run-11 and its
+       trials).
+     - high
+     - The first antenna repair keeps a ratio margin of 10, and the slew
+       and capacitance repair after the diodes is left to the ECO stage,
+       which repairs on extracted wires (block flow, global route).
+     - Global route, detailed route and the ECO report (trial-eco-12,
+       run-14)
+   * - R27
+     - The ECO's tap match took the session macros' tap, 0.41 ns after the
+       latest register tap on routed wires, as its target, which would
+       have put 23 stages in and taken the mean insertion to about the
+       4.00 ns bound; and that tap's 2.4 mm net, which no step splits, was
+       the only slew miss left (trial-eco-12).
+     - high
+     - The target is the latest register or clock-gate tap, and an SRAM
+       tap net over the slew limit is split like a leaf (block
+       specification, section 7.5).
+     - ECO report and clock targets of the final database (trial-eco-12,
+       run-14)

@@ -48,8 +48,8 @@ The view check compares the port lists of the LEF, the GDS labels, the
 netlist and the three Liberty files, bit by bit, with their directions and
 supplies. It checks each pin against its edge and layer, the blockages of
 the abstract, and the Liberty port timing against the SDC budgets of
-section 6 within 20 ps. It passes on the views of release 1.0 (run-9,
-commit a1cddc0), written by make signoff from the final database. The views
+section 6 within 20 ps. It passes on the views of release 1.1 (run-14,
+commit 2c74cd6) and of release 1.0 (run-9, commit a1cddc0), written by make signoff from the final database. The views
 of run-5 as first written failed it on the supply pins of the Liberty, on a blockage that left
 the lowest 0.835 um of the outline open and covered met5, and on a false path
 to the scan outputs in the shift SDC.
@@ -98,7 +98,9 @@ chip's grid and the block because their drops add. The block takes 1% and
 the chip 2% (block specification, section 7.4). The chip's grid must hold
 its own drop, from the supply to the strap ends, to 2% per rail (32.0 mV at
 1.60 V, 36.0 mV at 1.80 V, 39.0 mV at 1.95 V) while the block draws about
-54 mA, of which at least 60% can come through the west edge. The block's
+54 mA (the grid's sizing estimate; release 1.1 drew 63.82 mW at tt on the
+workload run, 35.5 mA at 1.80 V, in run-14), of which at least 60% can come
+through the west edge. The block's
 own drop with both edges fed is given in section 11. If the chip feeds only
 one edge, or only some of the straps, the block's drop is no longer held to
 1%.
@@ -120,20 +122,34 @@ needs no timed path between them. clk enters on the west edge and hclk on the
 north edge within the AHB group, and each is balanced inside the block from
 its pin.
 
+Inside the block, clk runs east along the channel on a buffered trunk with
+a repeater in each region, and each repeater feeds taps for the region's
+registers, its clock gates and its SRAMs (block specification, section
+7.5). 3,021 of the 4,220 registers are behind 46 clock gates, whose test
+enable is scan_en. The leaves are clkbuf_8 and clkbuf_16 buffers; the
+SRAMs' port 1 clock is held low. The session macros' clock pins arrive up
+to 0.45 ns after the registers' mean at ss, on purpose for the rule
+macros (0.40 ns) and as routed for the session macros.
+
 The insertion delay from each clock pin to the block's registers is given
-below for chip clock balancing. The figures are run-9's, from the clock
-report of the final database with extracted parasitics (commit a1cddc0).
+below for chip clock balancing. The figures are run-14's (release 1.1,
+commit 2c74cd6), from the clock report of the final database with
+extracted parasitics.
 
 =====  ======  ===========  ============  ============
 Clock  Corner  Minimum, ns  Mean, ns      Maximum, ns
 =====  ======  ===========  ============  ============
-clk    ss      3.580        3.755         3.941
-clk    tt      2.001        2.110         2.248
-clk    ff      1.338        1.398         1.490
-hclk   ss      2.172        2.373         2.461
-hclk   tt      1.242        1.361         1.414
-hclk   ff      0.820        0.897         0.932
+clk    ss      3.450        3.593         3.715
+clk    tt      1.929        2.018         2.093
+clk    ff      1.273        1.331         1.386
+hclk   ss      2.027        2.115         2.136
+hclk   tt      1.150        1.205         1.216
+hclk   ff      0.751        0.784         0.798
 =====  ======  ===========  ============  ============
+
+Release 1.0 (run-9) had a clk mean of 3.755 / 2.110 / 1.398 ns and an hclk
+mean of 2.373 / 1.361 / 0.897 ns at ss / tt / ff, so a chip balanced to
+release 1.0 must move its clock arrival at the block's pins for 1.1.
 
 6 Port budgets
 ==============
@@ -185,7 +201,7 @@ section 7, gives the full effect of each reset.
 
 The block has full scan with eight chains, seven on clk and one on hclk,
 and both clocks shift at 20 MHz. The chains are listed below with their
-lengths from the scan check of run-9 (the same as run-6's and run-7's).
+lengths from the scan check of run-14 (release 1.1).
 
 =====  =====  ===========  ============  ======  =====================
 Chain  Clock  Input        Output        Flops   Output edge
@@ -193,9 +209,9 @@ Chain  Clock  Input        Output        Flops   Output edge
 0      clk    scan_in[0]   scan_out[0]   571     East
 1      clk    scan_in[1]   scan_out[1]   571     East
 2      clk    scan_in[2]   scan_out[2]   571     East
-3      clk    scan_in[3]   scan_out[3]   568     East
-4      clk    scan_in[4]   scan_out[4]   571     East
-5      clk    scan_in[5]   scan_out[5]   567     East
+3      clk    scan_in[3]   scan_out[3]   567     East
+4      clk    scan_in[4]   scan_out[4]   568     East
+5      clk    scan_in[5]   scan_out[5]   571     East
 6      clk    scan_in[6]   scan_out[6]   572     East
 7      hclk   scan_in[7]   scan_out[7]   229     West
 =====  =====  ===========  ============  ======  =====================
@@ -243,5 +259,6 @@ derate at the slow and fast corners, so every timing figure that crosses a
 macro, and the block Liberty built from it, is an estimate. The power and IR
 figures rest on the 5 mW per SRAM assumption and are estimates too. With
 every met5 strap fed at both die edges, sign-off measured a worst static
-drop of 3.95 mV (0.22%) on VDD and 3.85 mV (0.21%) on VSS (run-9, commit
-a1cddc0), inside the block's 1% share.
+drop of 3.06 mV (0.17%) on VDD and 2.86 mV (0.16%) on VSS (run-14,
+commit 2c74cd6; release 1.0: 3.95 and 3.85 mV), inside the block's 1%
+share.

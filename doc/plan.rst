@@ -535,11 +535,12 @@ The logic lies mostly in the western half and in the channel, so the current
 enters mainly at the west edge.
 
 The power work after release 1.0 lowers the measured power at tt from
-88.16 mW (run-9) to 69.38 mW (run-10), each with the eight SRAMs' 40 mW of
-the specification. That is 38.5 mA at 1.80 V against the 54.3 mA that the
-grid is sized on, so the widths below are kept. Sign-off's static drop went
-from 0.220% (3.95 mV) in run-9 to 0.215% (3.87 mV) in run-10, on the worst
-rail.
+88.16 mW (run-9) to 69.38 mW (run-10) and 63.82 mW in release 1.1
+(run-14), each with the eight SRAMs' 40 mW of the specification. That is
+35.5 mA at 1.80 V against the 54.3 mA that the grid is sized on, so the
+widths below are kept. Sign-off's static drop went from 0.220% (3.95 mV)
+in run-9 to 0.215% (3.87 mV) in run-10 and 0.170% (3.06 mV) in run-14, on
+the worst rail.
 
 7.4.2 Met5 straps
 ~~~~~~~~~~~~~~~~~
@@ -681,7 +682,11 @@ leaves are clkbuf_8 with up to 20 registers within 60 um, since a clkbuf_8
 meets the typical corner's 150 ps into about 75 fF. Left to itself it put a
 clkbuf_16 at every leaf for about six registers, and in release 1.0 those
 704 leaves took 11.7 mW of the 12.1 mW that the clock nets drew at the
-typical corner. Its dummy loads are left out (1.70 mW in release 1.0).
+typical corner. Its dummy loads are left out (1.70 mW in release 1.0). As
+built in release 1.1 (run-14), the clkbuf_8 leaves drive 169 of the 450
+clock nets that reach registers; the other 281 are driven by the tree
+builder's own clkbuf_16 level buffers below the clock gates and taps, with
+a median of 8 registers each, and the clock-net drivers took 4.85 mW.
 
 Four steps follow the tree builder, on the placement estimate.
 
@@ -740,7 +745,9 @@ Once routed, that match does not hold exactly. In run-7 the clk registers
 spread 0.842 ns at the slow corner, the session cluster 0.30 ns after the
 West region, because of the West repeater's load above, and the routed
 database of run-9 came to the ECO stage with 0.972 ns. With the taps beside
-their repeaters, run-10 came with 0.556 ns. The ECO stage therefore still
+their repeaters, run-10 came with 0.556 ns, and with the branches
+matched in the clock stage as well, run-14 (release 1.1) came with 0.437 /
+0.256 / 0.166 ns at ss / tt / ff, inside the targets below. The ECO stage therefore still
 balances clk on extracted parasitics, in each of its rounds but the last:
 
 * a tap or first delay stage on a trunk net more than 40 um from its
@@ -800,6 +807,15 @@ Measured in run-9 (clock reports of the final database, extracted, ss / tt
 0.074 / 0.054 ns. Every target is met. The ECO stage's own figure went from
 0.972 ns on the routed database to 0.551 ns after its first round and
 0.361 ns after its second.
+
+Measured in run-14, release 1.1 (same reports): clk skew 0.265 / 0.163 /
+0.112 ns, mean insertion 3.593 / 2.018 / 1.331 ns, register slew 0.181 /
+0.114 / 0.084 ns; hclk skew 0.109 / 0.066 / 0.047 ns, mean insertion 2.115
+/ 1.205 / 0.784 ns, register slew 0.150 / 0.092 / 0.068 ns. Every target
+is met. The ECO stage's one round put 10 delay stages in (3 branch, 7 tap)
+and split the session macros' tap net, and took its own figure from
+0.437 to 0.265 ns. The macros' clock pins arrive at 3.446 to 4.042 ns at
+ss.
 
 7.6 SRAM pin drive
 ------------------

@@ -23,7 +23,9 @@ on 7 threads and STAGE_DIR set to the trial's folder:
   and of fcc5be1 (run to its end);
 * 6_finish.tcl and tests/clock_report.tcl at ss, tt and ff on the final
   database;
-* the GDS step and ``signoff run`` on the trial's files (section 5).
+* the GDS step and ``signoff run`` on the trial's files (section 5);
+* eco.tcl of fcc5be1 with ECO_RECOVER=1 on the same routed database, in a
+  folder of its own (section 6).
 
 run-12, a clean checkout of 8b6ad05 at 8 threads (``make signoff
 THREADS=8 SIGNOFF_JOBS=8``), came to its ECO stage with the same figures
@@ -143,3 +145,16 @@ clock gates 0.10 mW (46), flip-flops behind a gate 0.61 mW (3,021 of
 The project's own checks after sign-off (scan shift, four-state, the
 bench figures of the final netlist, views, pin table, floorplan) were not
 run on the trial; the clock reports are in section 4.
+
+6 ECO stage with the recovery round
+===================================
+
+eco.tcl of fcc5be1 with ECO_RECOVER=1 (7 threads) repeated round 1 to
+the figures of section 3 and let it stand. The recovery round then held
+35,318 cells and 659 clock nets, downsized cells on paths with slack, put
+89 of them back to their old size under its 0.106 ns guard (setup
++0.111 ns before routing), and took out 797 buffers: 1,618 cells changed
+and 3,825 nets to reroute. OpenROAD stopped with signal 11 in that route
+(after two EST-0026 warnings on midbuf_2/X of net6838, a midpoint buffer of
+round 1), so the round has no figure of its own extraction and nothing of
+it stands. The crash was not analysed further.
