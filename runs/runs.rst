@@ -30,6 +30,10 @@ run-8          206750b  sign-off (n)        +0.116    0         +0.097     0 (m)
 run-9          a1cddc0  release (o)         +0.076    0         +0.032     0 (m)     0      0.190
 run-10         b799f52  sign-off (p)        -0.055    -0.055    +0.086     0 (m)     0      0.190
 run-11         ea2e556  global route (q)    n/a       n/a       n/a        0 (r)     n/a    not read
+run-12         8b6ad05  ECO stage (s)       +0.068    n/a       +0.118     0 (r)     0      not read
+trial-eco-12   fcc5be1  sign-off (t)        +0.111    0         +0.085     0 (r)     0      not read
+run-13         fcc5be1  global route (u)    n/a       n/a       n/a        n/a       n/a    not read
+run-14         2c74cd6  release (v)         +0.111    0         +0.085     0 (r)     0      not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -118,3 +122,22 @@ checkout at 8 threads; stopped in the global-route stage (GRT-0232 after
 1,637 antenna diodes). See run-11.rst.
 
 (r) The global route before the repairs.
+
+(s) Margin 10 at the first antenna repair and the repair after the diodes
+left to the ECO stage, from a clean checkout at 8 threads. Stopped by hand
+in the first round of its ECO stage; the figures are the stage's own
+extraction of the routed database. See trial-eco-12.rst, section 1.
+
+(t) The detailed route, ECO stage and finish of the gated design, from
+run-11's third global-route trial, at 7 threads; the ECO stage is
+fcc5be1's. Sign-off on its files passed every check but the record. See
+trial-eco-12.rst.
+
+(u) A clean checkout at 8 threads, stopped by hand in its global-route
+stage because its commit still held pending rows. See run-14.rst,
+section 1.
+
+(v) As trial-eco-12, from a clean checkout at 8 threads: SIGNOFF PASS,
+every project check passing, and ``signoff run --release`` on the same
+clone. Release 1.1. See run-14.rst.
+
