@@ -179,11 +179,12 @@ partly done, and the weaknesses found by the runs or by reading them:
   drive registers directly, with a median of 8 registers; the
   clock stage's clkbuf_8 leaves drive the other 169. The clock-net
   drivers' power target is met all the same.
-- The session macros are clocked after the registers: their clock pins
-  arrive at 3.446 to 4.042 ns at ss against the registers'
-  mean of 3.593 ns. The ECO's tap match no longer raises the whole
-  tree to them (design review R27); the session macros' tap net was routed
-  about 2.4 mm for loads within 540 by 218 um, and the ECO stage splits it.
+- The SRAM clock pins arrive at 3.446 to 4.042 ns at ss, up to 0.45 ns
+  after the registers' mean of 3.593 ns (run-14); the rule macros are 0.40
+  ns late on purpose, and the session macros' tap is no longer a target of
+  the ECO's tap match (design review R27). Before the ECO, the session
+  macros' tap net was routed about 2.4 mm for loads within 540 by 218 um;
+  the ECO stage splits it.
 - The repair after the antenna diodes is left to the ECO stage by default
   (ROUTE_ANTENNA_REPAIR=1 runs it), because its incremental route stopped
   on GRT-0232 on the gated design (design review R26).
