@@ -20,8 +20,7 @@ VIEW_CORNERS   := slow fast typ
 CLOCK_CORNERS  := slow fast typ
 REPORTS        := $(BLOCK_DIR)/reports
 
-.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets \
-        test-recover-power
+.PHONY: cts global route eco finish gds views clock-reports clock-targets test-clock-targets
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -29,10 +28,10 @@ REPORTS        := $(BLOCK_DIR)/reports
 $(eval $(call content_stamp,cts,$(PLACE) flow/stages/4_cts.tcl flow/dpi_classifier/clock.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/clock_eco.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,global,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,route,$(GLOBAL) flow/stages/5_detail.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
-$(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/recover.tcl flow/dpi_classifier/data_power.tcl flow/dpi_classifier/clock_eco.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/clock_eco.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
-$(eval $(call content_stamp,views,$(FINAL) $(FINAL_GDS) flow/stages/7_views.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,views,$(FINAL) $(FINAL_GDS) flow/stages/7_views.tcl scripts/spare_list.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 
 # Each stamp hashes the database before it, which must be up to date first.
 $(STAMPS)/cts.sha:    | $(PLACE)
@@ -73,11 +72,6 @@ $(ECO): $(STAMPS)/eco.sha
 	    $(OPENROAD) -log $(LOGS)/5_eco_second.log flow/dpi_classifier/eco.tcl; \
 	fi
 
-# The recovery's power reader must fail on every file of the cases
-test-recover-power:
-	@mkdir -p $(BUILD)
-	CASE_DIR=tests/cases/power_recovery tclsh tests/recover/power_file.tcl
-
 $(FINAL): $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/6_finish.tcl
 	$(call clock_reports,6_final)
@@ -96,6 +90,33 @@ $(VIEWS): $(STAMPS)/views.sha
 	        flow/stages/7_views.tcl || exit 1; \
 	done
 	CORNER=slow MODE=shift $(OPENROAD) -log $(LOGS)/7_views_shift.log flow/stages/7_views.tcl
+	$(call spare_list,$(FINAL),$(SPARE_LIST),$(PLACE_SPARES))
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The list of the final database goes with the views, and every spare cell
+# must stand as placement left it.
+SPARE_LIST   := $(BLOCK_DIR)/views/$(BLOCK)_spares.csv
+PLACE_SPARES := $(REPORTS)/3_place_spares.csv
+
+define spare_list
+	SPARE_DB=$(1) SPARE_LIST=$(2) SPARE_REFERENCE=$(3) \
+	    openroad -exit -no_init -threads 1 -log $(LOGS)/spare_list.log scripts/spare_list.tcl
+endef
+
+.PHONY: test-spare-list
+# The comparison must fail once a spare cell has moved
+test-spare-list: $(PLACE)
+	@mkdir -p $(LOGS)
+	bash tests/cases/move_spare.sh $(PLACE_SPARES) $(BLOCK_DIR)/moved_spares.csv
+	@if SPARE_DB=$(PLACE) SPARE_LIST=$(BLOCK_DIR)/test_spares.csv SPARE_REFERENCE=$(BLOCK_DIR)/moved_spares.csv \
+	        openroad -exit -no_init -threads 1 -log $(LOGS)/test_spare_list.log scripts/spare_list.tcl \
+	        > $(LOGS)/test_spare_list.out 2>&1; then \
+	    echo "test-spare-list: the moved spare passed"; exit 1; \
+	fi
+	grep -E '^FAIL spare changed or lost: spare_[a-z_0-9]+,sky130_fd_sc_hd__' $(LOGS)/test_spare_list.out
+	@echo "test-spare-list: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Clock measurements

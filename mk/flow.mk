@@ -42,7 +42,7 @@ endef
 
 $(eval $(call content_stamp,synth,$(RTL) flow/stages/1_synth.tcl $(SETUP) $(KIT_COPIES)))
 $(eval $(call content_stamp,floorplan,$(SYNTH) flow/stages/2_floorplan.tcl flow/dpi_classifier/floorplan.tcl flow/dpi_classifier/pdn.tcl $(LIBRARY) $(SETUP) $(SDC) $(KIT_COPIES)))
-$(eval $(call content_stamp,place,$(FLOORPLAN) flow/stages/3_place.tcl $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,place,$(FLOORPLAN) flow/stages/3_place.tcl flow/dpi_classifier/spares.tcl scripts/spare_list.tcl $(LIBRARY) $(SETUP) $(SDC)))
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -75,7 +75,7 @@ $(PLACE): $(STAMPS)/place.sha
 # ----------------------------------------------------------------------------
 ci-flow: place
 	@start=$$SECONDS; status=0; \
-	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-check-place test-clock-targets test-power-groups test-recover-power \
+	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-check-place test-spare-list test-clock-targets test-power-groups \
 	        test-figures-pass test-figures-fails; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
@@ -95,7 +95,8 @@ ci-early: $(PLACE)
 	status=$${PIPESTATUS[0]}; \
 	tail -1 $(LOGS)/ci_early.log | grep -q '^SIGNOFF PARTIAL' && [ $$status -eq 0 ]
 
-# The constraint check must fail once an SRAM clk1 is off its tie cell
+# The constraint check must fail once an SRAM clk1 or a spare flop's clock is
+# off its tie cell
 UNTIED_DB := $(BLOCK_DIR)/untied_clk1.odb
 
 test-check-place: $(PLACE)
@@ -104,7 +105,8 @@ test-check-place: $(PLACE)
 	        > $(LOGS)/test_check_place.out 2>&1; then \
 	    echo "test-check-place: the untied clk1 passed"; exit 1; \
 	fi
-	grep -E '^FAIL  check_setup/func .*1 not a tied SRAM clk1: .*u_rule_b0_lo.u_macro/clk1' $(LOGS)/test_check_place.out
+	grep -E '^FAIL  check_setup/func .*2 not a tied SRAM clk1 or spare pin: .*u_rule_b0_lo.u_macro/clk1' $(LOGS)/test_check_place.out
+	grep -E '^FAIL  check_setup/func .*not a tied SRAM clk1 or spare pin: .*spare_[a-z_0-9]+/CLK' $(LOGS)/test_check_place.out
 	@echo "test-check-place: failed as expected"
 
 # The flow must refuse a netlist of the withdrawn 512x32 macro

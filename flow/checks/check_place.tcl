@@ -59,6 +59,30 @@ proc tied_port1_clock {pin} {
     return 0
 }
 
+# Spare cells have every input on their island's tie-low net, clock pins
+# included, so their flops are unclocked and their inputs unconstrained by
+# design. Any other pin in those warnings still fails.
+proc tied_spare_pin {pin} {
+    if {![regexp {^(spare_[^/]+)/([^/]+)$} $pin -> inst_name pin_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_lo_net [$net getName]]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[string match *__conb_* [[[$iterm getInst] getMaster] getName]]
+                          && [[$iterm getMTerm] getName] eq "LO"}]
+        }
+    }
+    return 0
+}
+
 # A warning while reading (a name that matches nothing) fails the mode. rst_n
 # has no input delay by design, so check_setup runs without -no_input_delay.
 foreach {mode file} [list func $sdc_func shift $sdc_shift] {
@@ -73,15 +97,21 @@ foreach {mode file} [list func $sdc_func shift $sdc_shift] {
     foreach warning [setup_warnings $log] {
         lassign $warning text pins
         if {[string match {*unclocked register/latch pins*} $text] && [llength $pins]} {
-            set others [lmap pin $pins {expr {[tied_port1_clock $pin] ? [continue] : $pin}}]
-            set tied [expr {[llength $pins] - [llength $others]}]
+            set others [lmap pin $pins {expr {[tied_port1_clock $pin] || [tied_spare_pin $pin] ? [continue] : $pin}}]
+            incr tied [expr {[llength $pins] - [llength $others]}]
             if {![llength $others]} continue
-            set text "$text ([llength $others] not a tied SRAM clk1: [lrange $others 0 4])"
+            set text "$text ([llength $others] not a tied SRAM clk1 or spare pin: [lrange $others 0 4])"
+        }
+        if {[string match {*unconstrained endpoints*} $text] && [llength $pins]} {
+            set others [lmap pin $pins {expr {[tied_spare_pin $pin] ? [continue] : $pin}}]
+            incr tied [expr {[llength $pins] - [llength $others]}]
+            if {![llength $others]} continue
+            set text "$text ([llength $others] not a tied spare pin: [lrange $others 0 4])"
         }
         lappend left $text
     }
     verdict "check_setup/$mode" [expr {![llength $left]}] \
-        [expr {[llength $left] ? [join $left "; "] : "clean, $tied tied SRAM clk1 pins without a clock"}]
+        [expr {[llength $left] ? [join $left "; "] : "clean, $tied tied SRAM clk1 and spare pins without a clock or constraint"}]
 }
 
 # ----------------------------------------------------------------------------

@@ -96,10 +96,21 @@ puts "[llength $pin_buffers] SRAM pin buffers"
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
+# Port buffers are the flow's port_buffer cell, the cell that the SDC takes
+# for the neighbours' drivers, at the inputs and outputs alike. Left to
+# choose, buffer_ports took clkdlybuf4s15_1 delay cells for 162 inputs and
+# 77 outputs in run-14, which put a delay cell in every port path.
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -inputs -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
 repair_design
 puts "elapsed [expr {[clock seconds] - $::start}] s: repair"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/dpi_classifier/spares.tcl
+puts "elapsed [expr {[clock seconds] - $::start}] s: spares"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -107,6 +118,9 @@ global_connect
 puts "elapsed [expr {[clock seconds] - $::start}] s: legalized"
 
 write_db $place_db
+exec env SPARE_DB=$place_db SPARE_LIST=$report_dir/3_place_spares.csv \
+    openroad -exit -no_init -threads 1 -log $log_dir/3_place_spares.log \
+    scripts/spare_list.tcl >@ stdout 2>@ stderr
 
 # ----------------------------------------------------------------------------
 # Reports in each mode

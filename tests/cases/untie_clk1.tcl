@@ -1,8 +1,9 @@
 # ============================================================================
-# untie_clk1.tcl: placed database with one SRAM clk1 off its tie cell
+# untie_clk1.tcl: placed database with tied clock pins moved off their ties
 # ============================================================================
-# IN_DB and OUT_DB name the databases. clk1 of u_rule_b0_lo moves from its
-# tie cell's LO output to a new net that nothing drives.
+# IN_DB and OUT_DB name the databases. clk1 of u_rule_b0_lo, and CLK of the
+# first spare flop, move from their tie cell's LO output to new nets that
+# nothing drives.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set inst  [$block findInst u_rule_table.u_rule_b0_lo.u_macro]
@@ -13,4 +14,20 @@ if {$inst eq "NULL"} {
 set pin [$inst findITerm clk1]
 $pin disconnect
 $pin connect [odb::dbNet_create $block untied_clk1]
+
+set spare ""
+foreach candidate [lsort [lmap inst [$block getInsts] {
+        expr {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"
+              ? [$inst getName] : [continue]}}]] {
+    set spare [$block findInst $candidate]
+    break
+}
+if {$spare eq ""} {
+    puts "FAIL untie_clk1: no spare flop in $::env(IN_DB)"
+    exit 1
+}
+set pin [$spare findITerm CLK]
+$pin disconnect
+$pin connect [odb::dbNet_create $block untied_spare_clock]
+puts "untied [$spare getName]/CLK"
 write_db $::env(OUT_DB)

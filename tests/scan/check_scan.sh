@@ -43,10 +43,13 @@ while read -r line; do
 done < <(grep -v '^[[:space:]]*$' "$report")
 (( header == 1 && index == 8 )) || fail "$report lists $index chains under $header headers, 8 and 1 expected"
 
-# Every scan flop of the netlist must be on some chain
-flops=$(grep -cE '^[[:space:]]*sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]' "$netlist" || true)
-(( flops == total )) || fail "netlist has $flops scan flops, the chains hold $total"
-echo "chains: ${plusargs[*]} (total $total flops)"
+# Every scan flop of the netlist must be on some chain. Spare flops are on
+# none until a metal-only change joins one to a chain.
+flops=$(grep -E '^[[:space:]]*sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]' "$netlist" \
+    | grep -cvE '^[[:space:]]*sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]+spare_' || true)
+spares=$(grep -cE '^[[:space:]]*sky130_fd_sc_hd__sdf[a-z]+_[0-9]+[[:space:]]+spare_' "$netlist" || true)
+(( flops == total )) || fail "netlist has $flops scan flops besides $spares spares, the chains hold $total"
+echo "chains: ${plusargs[*]} (total $total flops, $spares spare flops on no chain)"
 
 # ----------------------------------------------------------------------------
 # Simulation
