@@ -58,9 +58,11 @@ puts $stream [format "%-8s %10.3f %10.3f %6d %6d %10.3f" before \
 # (clock_eco.tcl); the plan's target at that corner is 0.45 ns. Setup and
 # hold must keep the margins below on the stage's own extraction: release
 # 1.0 ended its ECO at +0.025 ns of hold, short of the repair's margin, and
-# sign-off then read +0.032 ns.
+# sign-off then read +0.032 ns. The setup bound stands 9 ps above release
+# 1.1's +0.111 ns, which a later release must not fall below; the stage's
+# extraction and sign-off's read the same +0.111 ns on run-14.
 set eco_skew_bound  0.40e-9
-set eco_setup_bound 0.08e-9
+set eco_setup_bound 0.12e-9
 set eco_hold_bound  0.05e-9
 proc done {figures} {
     global eco_skew_bound eco_setup_bound eco_hold_bound
@@ -149,13 +151,13 @@ proc split_clock_nets {limit} {
         # are matched by delay stages (balance.tcl): in run-7's ECO round a
         # split of the west trunk's net (0.686 ns at its loads, under the
         # 0.75 ns limit) took setup from -0.220 to -0.345 ns. An SRAM tap
-        # is split all the same: its four macro buffers are no target of the
+        # is split all the same: its macro buffers are no target of the
         # tap match (clock_eco.tcl), and on the gated design's routed
         # database the session macros' tap net ran 2.4 mm with five antenna
         # diodes, 0.77 to 0.80 ns at its loads after the first round, the
         # only slew misses left (runs/trial-eco-12.rst)
         if {[regexp {^(clk_trunk_|clk_tap_|hclk_root|hclk_tap)} [$driver getName]]
-            && ![regexp {^clk_tap_[a-z]+_macros$} [$driver getName]]} continue
+            && ![regexp {^clk_tap_[a-z]+_(west|east)_macros$} [$driver getName]]} continue
         set worst 0.0
         foreach iterm $loads {
             set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -302,7 +304,7 @@ proc eco_round {round spef_dir} {
     set_dont_use $eco_weak_buffers
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
-        -setup_margin 0.10 -repair_tns 100 -verbose
+        -setup_margin 0.15 -repair_tns 100 -verbose
     unset_dont_use $eco_weak_buffers
     puts "eco round $round: [midpoint_buffers] buffers on long routes over a limit"
     read_flow_constraints
@@ -481,6 +483,5 @@ if {!$clean && $repair} {
                        : "repair not run (ECO_REPAIR=0), database unchanged"}]
     write_db $eco_db
 }
-source flow/dpi_classifier/recover.tcl
 close $stream
 elapsed "eco"
