@@ -62,6 +62,7 @@ $(GLOBAL): $(STAMPS)/global.sha
 
 $(ROUTE): $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_detail.log flow/stages/5_detail.tcl
+	$(call clock_reports,5_route)
 
 # A second attempt reroutes the cell whose pin lost its access point in the
 # first (eco.tcl)
@@ -132,13 +133,18 @@ define clock_reports
 	done
 endef
 
-clock-reports: $(CTS) $(FINAL)
+clock-reports: $(CTS) $(ROUTE) $(FINAL)
 	$(call clock_reports,4_cts)
+	$(call clock_reports,5_route)
 	$(call clock_reports,6_final)
 
-# The plan's skew, insertion-delay and slew targets on the final database
+# The plan's skew, insertion-delay and slew targets on the routed database
+# before the ECO stage and on the final database
 clock-targets: clock-reports
-	tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(REPORTS) 6_final
+	@status=0; \
+	tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(REPORTS) 5_route || status=1; \
+	tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(REPORTS) 6_final || status=1; \
+	exit $$status
 
 # The target check must fail on run-5's reports, whose skew missed
 test-clock-targets:

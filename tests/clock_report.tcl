@@ -246,6 +246,35 @@ foreach clock {clk hclk} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Register clock nets by driver
+# ----------------------------------------------------------------------------
+set drivers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        } elseif {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            incr registers
+        }
+    }
+    if {$registers && $driver ne ""} {
+        dict lappend drivers [$driver getName] $registers
+    }
+}
+if {![dict size $drivers]} {
+    error "no clock net drives a register in $database"
+}
+set driver_lines {}
+foreach master [lsort [dict keys $drivers]] {
+    set counts [lsort -integer [dict get $drivers $master]]
+    lappend driver_lines [format "%-28s %6d %8d %8d %8d" $master [llength $counts] \
+        [tcl::mathop::+ {*}$counts] [lindex $counts [expr {[llength $counts] / 2}]] [lindex $counts end]]
+}
+
 set stream [open $report w]
 puts $stream "corner $corner, [expr {$routed ? "extracted" : "placement estimate"}], $database"
 puts $stream ""
@@ -258,6 +287,11 @@ foreach clock {clk hclk} {
     puts $stream [format "worst clock slew, %-4s registers %.3f ns at %s" $clock \
         $worst_slew($clock) $worst_pin($clock)]
 }
+puts $stream ""
+puts $stream "register clock nets by driver"
+puts $stream [format "%-28s %6s %8s %8s %8s" driver nets regs median max]
+puts $stream [join $driver_lines \n]
 close $stream
 puts [join $lines \n]
+puts [join $driver_lines \n]
 puts "wrote $report"

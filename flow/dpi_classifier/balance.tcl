@@ -21,7 +21,7 @@ set balance_rounds 12
 # macro address pins had 0.05 ns of setup slack at the slow corner, and its
 # half from dout0 to the capture registers 2.69 ns (run-5), so the macro
 # clock takes 0.40 ns from the second half and gives it to the first.
-set balance_late   {clk_tap_rule_macros 0.40e-9}
+set balance_late   {clk_tap_rule_west_macros 0.40e-9 clk_tap_rule_east_macros 0.40e-9}
 
 # Database key of a timer pin: instance name and pin, unescaped
 proc balance_key {pin} {

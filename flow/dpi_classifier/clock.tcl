@@ -132,9 +132,40 @@ foreach region $regions {
     new_buffer $trunk_cell clk_trunk_$region $trunk_net $next_net $x $trunk_y
     set trunk_net $next_net
 
-    set offset 5.44
+    # The SRAM pins get one tap for each macro column, west and east, so
+    # that each tap net spans one column. One tap for the session cluster's
+    # four macros was routed over 2.4 mm for loads within 540 by 218 um in
+    # run-14, and its loads saw 0.83 ns of slew until the ECO stage split it.
+    set groups {}
     foreach kind $kinds {
-        set iterms $sinks($region,$kind)
+        if {$kind ne "macros"} {
+            lappend groups $kind $sinks($region,$kind)
+            continue
+        }
+        set centres {}
+        foreach iterm $sinks($region,$kind) {
+            set box [[$iterm getInst] getBBox]
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        }
+        set middle [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0}]
+        set west {}
+        set east {}
+        foreach iterm $sinks($region,$kind) centre $centres {
+            if {$centre < $middle} {
+                lappend west $iterm
+            } else {
+                lappend east $iterm
+            }
+        }
+        foreach side {west east} {
+            if {[llength [set $side]]} {
+                lappend groups ${side}_macros [set $side]
+            }
+        }
+    }
+
+    set offset 5.44
+    foreach {kind iterms} $groups {
         set name clk_tap_${region}_$kind
         set net  [new_net $name]
         set tap($name) [new_buffer $tap_cell $name $trunk_net $net $x [expr {$trunk_y + $offset}]]
@@ -182,8 +213,10 @@ foreach name $tap_names {
     if {[string match *_macros $name]} continue
     lappend tree_nets [$tap_net($name) getName]
 }
+# A spare clock gate drives nothing and gets no tree
 foreach inst [$block getInsts] {
-    if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+    if {[string match $gate_pattern [[$inst getMaster] getName]]
+        && [[$inst findITerm GCLK] getNet] ne "NULL"} {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -377,6 +410,65 @@ if {$macro_clock_count != 8} {
     error "expected a clock buffer for each of the 8 SRAMs, made $macro_clock_count"
 }
 
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# Register clock slew at the slow corner, for the two steps below
+set leaf_slew_limit 0.17
+
+# ----------------------------------------------------------------------------
+# Register drivers sized from their load
+# ----------------------------------------------------------------------------
+# The tree builder's own level buffers are clkbuf_16 wherever they drive
+# registers: 281 of the 450 register clock nets in run-14, with a median of
+# 8 registers. Each such driver becomes a clkbuf_8, as the leaves are, and
+# keeps clkbuf_16 only where the registers' slew would then pass the leaf
+# limit.
+set strong_cell sky130_fd_sc_hd__clkbuf_16
+set resized {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [$inst findITerm X] ne "NULL"
+                || [$inst findITerm GCLK] ne "NULL"} {
+                set registers 0
+                break
+            }
+            incr registers
+        }
+    }
+    if {$driver eq "" || !$registers || [[$driver getMaster] getName] ne $strong_cell
+        || [regexp {^(clk_trunk_|clk_tap_|hclk_|clkbuf_macro_)} [$driver getName]]} continue
+    $driver swapMaster [[ord::get_db] findMaster $leaf_buffer]
+    lappend resized $driver $net
+}
+estimate_parasitics -placement
+set restored 0
+foreach {driver net} $resized {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "no timer pin for [[$iterm getInst] getName]"
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $leaf_slew_limit} {
+        $driver swapMaster [[ord::get_db] findMaster $strong_cell]
+        incr restored
+    }
+}
+estimate_parasitics -placement
+puts "[expr {[llength $resized] / 2 - $restored}] register drivers resized to $leaf_buffer, $restored kept at $strong_cell"
+
 # ----------------------------------------------------------------------------
 # Heavy leaves
 # ----------------------------------------------------------------------------
@@ -387,10 +479,6 @@ if {$macro_clock_count != 8} {
 # (run-5), a factor of 1.22. A clkbuf_8 leaf's slew at the slow corner is
 # about 1.55 times that at the typical one, so the limit stands for 0.11 ns
 # there and leaves that factor and some margin below 150 ps.
-set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
-set leaf_slew_limit 0.17
 set split_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
