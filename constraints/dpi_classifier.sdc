@@ -29,9 +29,15 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/dpi_classifier_ports.sdc
 
 # ----------------------------------------------------------------------------
-# Test outputs in functional mode
+# Scan ports in functional mode
 # ----------------------------------------------------------------------------
 # Each scan_out is driven by the last flop of its chain, whose value nothing
 # outside the block reads in functional mode. The outputs are timed against
 # their budget in shift mode only, as the scan ports' limits state.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Each scan_in reaches only the scan-data input (SCD) of its chain's first
+# flop, through buffers, and with scan_en at 0 the flop's mux does not
+# select it. make scan-input-check proves this on the placed and the final
+# database. The inputs are timed against their budget in shift mode only.
+set_false_path -from [get_ports {scan_in[*]}]

@@ -56,10 +56,16 @@ proc read_constraints {file} {
 
 # The flow times the functional SDC with scan_en and test_mode free, so that
 # the shift and reset-bypass paths get hold repair as well.
+# The functional false path from scan_in is narrowed to setup here, because
+# the scan inputs' hold paths to each chain's first flop are shift paths that
+# only this view repairs. Their setup against the functional period binds in
+# no mode.
 proc read_flow_constraints {} {
     global sdc_func
     read_constraints $sdc_func
     unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # ----------------------------------------------------------------------------
