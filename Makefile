@@ -36,10 +36,10 @@ ci:
 # ----------------------------------------------------------------------------
 # Every part runs even when an earlier one fails, and the target fails at the
 # end if any did. The flow's own checks stand where the sign-off tool has no
-# check: scan shift through every chain, the four-state reset check, the
-# clock reports, the power by cell group, the floorplan targets, the bench
-# figures of the final netlist, the agreement of the hand-off views and the
-# pin table of the integration notes.
+# check: scan shift through every chain, the scan inputs' loads, the
+# four-state reset check, the clock reports, the power by cell group, the
+# floorplan targets, the bench figures of the final netlist, the agreement of
+# the hand-off views and the pin table of the integration notes.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
@@ -50,6 +50,7 @@ signoff: finish views
 	    > $(REPORTS)/worst_paths.rpt || status=1; \
 	cat $(REPORTS)/worst_paths.rpt; \
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-input-check || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \

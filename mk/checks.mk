@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk: scan shift and reset X checks on netlists
+# checks.mk: scan and reset X checks on netlists and databases
 # ============================================================================
 
 CHECKS         := $(BUILD)/checks
@@ -7,13 +7,17 @@ CHAIN_REPORT   := $(BLOCK_DIR)/reports/3_scan_chains.rpt
 PLACE_NETLIST  := $(CHECKS)/3_place.v
 SCAN_NETLIST   := $(or $(NETLIST),$(PLACE_NETLIST))
 X_NETLIST      := $(or $(NETLIST),$(SYNTH))
+INPUT_CHECK_DB := $(or $(CHECK_DB),$(BLOCK_DIR)/6_final.odb)
 CHECK_PYTHON   := python3
 
 # The floorplan stage reads NETLIST from the environment, so a netlist chosen
-# here for a check must not reach a flow stage that make rebuilds on the way
+# here for a check must not reach a flow stage that make rebuilds on the way.
+# The placement and floorplan checks read CHECK_DB in the same way.
 unexport NETLIST
+unexport CHECK_DB
 
-.PHONY: scan-check four-state-check test-scan-check-fails test-four-state-fails
+.PHONY: scan-check four-state-check scan-input-check test-scan-check-fails \
+        test-four-state-fails
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -31,6 +35,14 @@ scan-check: $(SCAN_NETLIST)
 
 four-state-check: $(X_NETLIST)
 	tests/four_state/check_four_state.sh $(X_NETLIST) $(CHECKS)/four_state
+
+# The functional SDC's false path from scan_in holds only while this passes.
+# CHECK_DB=$(PLACE) runs it on the placed database.
+scan-input-check:
+	@mkdir -p $(CHECKS)
+	CHECK_DB=$(INPUT_CHECK_DB) timeout 600 openroad -exit -no_init -threads 2 \
+	    -log $(CHECKS)/scan_inputs_$(basename $(notdir $(INPUT_CHECK_DB))).log \
+	    tests/scan/check_scan_inputs.tcl
 
 # ----------------------------------------------------------------------------
 # Checks on damaged netlists

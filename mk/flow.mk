@@ -25,7 +25,7 @@ FLOORPLAN   := $(BLOCK_DIR)/2_floorplan.odb
 PLACE       := $(BLOCK_DIR)/3_place.odb
 
 .PHONY: setup synth floorplan place ci-flow ci-checks ci-early ci-floorplan \
-        test-withdrawn test-floorplan-check FORCE
+        ci-scan-inputs test-withdrawn test-floorplan-check FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -75,8 +75,8 @@ $(PLACE): $(STAMPS)/place.sha
 # ----------------------------------------------------------------------------
 ci-flow: place
 	@start=$$SECONDS; status=0; \
-	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-check-place test-clock-targets test-power-groups test-recover-power \
-	        test-figures-pass test-figures-fails; do \
+	for target in ci-checks ci-floorplan ci-early ci-scan-inputs test-withdrawn test-floorplan-check test-check-place \
+	        test-clock-targets test-power-groups test-recover-power test-figures-pass test-figures-fails; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
 	echo "ci-flow: checks took $$((SECONDS - start)) s"; exit $$status
@@ -88,6 +88,9 @@ ci-checks: $(PLACE)
 
 ci-floorplan: $(PLACE)
 	$(OPENROAD) -log $(LOGS)/ci_floorplan.log tests/check_floorplan.tcl
+
+ci-scan-inputs: $(PLACE)
+	$(MAKE) --no-print-directory scan-input-check CHECK_DB=$(PLACE)
 
 ci-early: $(PLACE)
 	signoff run signoff/$(BLOCK).toml --early $(PLACE) --out $(BUILD)/signoff/early \
