@@ -17,7 +17,7 @@ unexport NETLIST
 unexport CHECK_DB
 
 .PHONY: scan-check four-state-check scan-input-check test-scan-check-fails \
-        test-four-state-fails
+        test-four-state-fails test-scan-input-check
 
 # ----------------------------------------------------------------------------
 # Netlists
@@ -71,6 +71,22 @@ test-scan-check-fails: $(SCAN_NETLIST)
 	        || { echo "test-scan-check-fails: $$fault failed for another reason"; exit 1; }; \
 	done
 	@echo "test-scan-check-fails: every damaged netlist failed as expected"
+
+# The scan input check must fail once a flop's D input shares scan_in[5]
+SCAN_INPUT_FAULT_DB := $(CHECKS)/scan_input_functional.odb
+
+test-scan-input-check: $(PLACE)
+	@mkdir -p $(CHECKS)
+	IN_DB=$(PLACE) OUT_DB=$(SCAN_INPUT_FAULT_DB) timeout 600 openroad -exit -no_init -threads 2 \
+	    -log $(CHECKS)/scan_input_functional.log tests/cases/scan_input_functional.tcl
+	@if CHECK_DB=$(SCAN_INPUT_FAULT_DB) timeout 600 openroad -exit -no_init -threads 2 \
+	        tests/scan/check_scan_inputs.tcl > $(CHECKS)/scan_input_functional.out 2>&1; then \
+	    echo "test-scan-input-check: the damaged database passed"; exit 1; \
+	fi
+	grep -F 'FAIL scan_in[5]: u_adu_parser.beat_byte[96]$$_DFF_P_/D ' $(CHECKS)/scan_input_functional.out
+	@test "$$(grep -c '^PASS scan_in' $(CHECKS)/scan_input_functional.out)" -eq 7 \
+	    || { echo "test-scan-input-check: another port failed too"; exit 1; }
+	@echo "test-scan-input-check: failed as expected"
 
 # ahb_hreadyout holds its value while the bus is idle, so an X from a lost
 # set stays visible. The other control outputs are reloaded before the
