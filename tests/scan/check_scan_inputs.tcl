@@ -9,8 +9,9 @@ set port_count 8
 set repeater {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$}
 
 # The functional false path from scan_in rests on the scan flop's mux, which
-# passes SCD only while scan_en is 1. A lockup latch or any other cell at a
-# chain head is timed as a real path in functional mode, and so fails here.
+# passes SCD only while scan_en is 1. The chains have no lockup latch, because
+# each shifts on one clock, so a latch or any other cell reached here fails.
+# Its input would be a real path in functional mode.
 proc scan_data_pin {iterm} {
     set master [[[$iterm getInst] getMaster] getName]
     return [expr {[[$iterm getMTerm] getName] eq "SCD" && [string match sky130_fd_sc_hd__sdf* $master]}]
