@@ -41,7 +41,19 @@ proc read_stage {database} {
 # ----------------------------------------------------------------------------
 # Reads an SDC and fails on any warning that it raises, such as a name that
 # matches nothing.
+# read_sdc adds to what the session already holds, and only the functional
+# SDC cuts the scan ports, so those false paths are taken out first. A shift
+# SDC read after the functional one would leave the scan ports untimed.
 proc read_constraints {file} {
+    set scan_inputs  [get_ports -quiet {scan_in[*]}]
+    set scan_outputs [get_ports -quiet {scan_out[*]}]
+    if {[llength $scan_inputs]} {
+        unset_path_exceptions -from $scan_inputs
+    }
+    if {[llength $scan_outputs]} {
+        unset_path_exceptions -to $scan_outputs
+    }
+
     utl::teeStringBegin
     set failed [catch {read_sdc $file} message]
     set log [utl::teeStringEnd]
