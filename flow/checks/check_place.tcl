@@ -59,6 +59,40 @@ proc tied_port1_clock {pin} {
     return 0
 }
 
+# The functional false path from scan_in leaves the SCD pin at the head of
+# each chain with no path in that mode. Such a pin passes when its net leads
+# back to a scan_in port through buffers; the scan input check proves that
+# nothing else is cut.
+proc scan_input_head {pin} {
+    if {![regexp {^(.*)/SCD$} $pin -> inst_name]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL" || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm SCD] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_in* [$bterm getName]]} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|clkdlybuf4s[0-9]+|dlymetal6s[0-9]s)_[0-9]+$} \
+                [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 # A warning while reading (a name that matches nothing) fails the mode. rst_n
 # has no input delay by design, so check_setup runs without -no_input_delay.
 foreach {mode file} [list func $sdc_func shift $sdc_shift] {
@@ -70,6 +104,7 @@ foreach {mode file} [list func $sdc_func shift $sdc_shift] {
     set log [utl::teeStringEnd]
     set left {}
     set tied 0
+    set heads 0
     foreach warning [setup_warnings $log] {
         lassign $warning text pins
         if {[string match {*unclocked register/latch pins*} $text] && [llength $pins]} {
@@ -78,10 +113,19 @@ foreach {mode file} [list func $sdc_func shift $sdc_shift] {
             if {![llength $others]} continue
             set text "$text ([llength $others] not a tied SRAM clk1: [lrange $others 0 4])"
         }
+        if {$mode eq "func" && [string match {*unconstrained endpoints*} $text] && [llength $pins]} {
+            set others [lmap pin $pins {expr {[scan_input_head $pin] ? [continue] : $pin}}]
+            set heads [expr {[llength $pins] - [llength $others]}]
+            if {![llength $others]} continue
+            set text "$text ([llength $others] not a chain head on scan_in: [lrange $others 0 4])"
+        }
         lappend left $text
     }
-    verdict "check_setup/$mode" [expr {![llength $left]}] \
-        [expr {[llength $left] ? [join $left "; "] : "clean, $tied tied SRAM clk1 pins without a clock"}]
+    set clean "clean, $tied tied SRAM clk1 pins without a clock"
+    if {$heads} {
+        append clean ", $heads chain heads cut by the scan_in false path"
+    }
+    verdict "check_setup/$mode" [expr {![llength $left]}] [expr {[llength $left] ? [join $left "; "] : $clean}]
 }
 
 # ----------------------------------------------------------------------------
