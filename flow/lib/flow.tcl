@@ -41,7 +41,19 @@ proc read_stage {database} {
 # ----------------------------------------------------------------------------
 # Reads an SDC and fails on any warning that it raises, such as a name that
 # matches nothing.
+# read_sdc adds to what the session already holds, and only the functional
+# SDC cuts the scan ports, so those false paths are taken out first. A shift
+# SDC read after the functional one would leave the scan ports untimed.
 proc read_constraints {file} {
+    set scan_inputs  [get_ports -quiet {scan_in[*]}]
+    set scan_outputs [get_ports -quiet {scan_out[*]}]
+    if {[llength $scan_inputs]} {
+        unset_path_exceptions -from $scan_inputs
+    }
+    if {[llength $scan_outputs]} {
+        unset_path_exceptions -to $scan_outputs
+    }
+
     utl::teeStringBegin
     set failed [catch {read_sdc $file} message]
     set log [utl::teeStringEnd]
@@ -56,10 +68,16 @@ proc read_constraints {file} {
 
 # The flow times the functional SDC with scan_en and test_mode free, so that
 # the shift and reset-bypass paths get hold repair as well.
+# The functional false path from scan_in is narrowed to setup here, because
+# the scan inputs' hold paths to each chain's first flop are shift paths that
+# only this view repairs. Their setup against the functional period binds in
+# no mode.
 proc read_flow_constraints {} {
     global sdc_func
     read_constraints $sdc_func
     unset_case_analysis [get_ports {scan_en test_mode}]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
 # ----------------------------------------------------------------------------
