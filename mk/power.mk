@@ -44,12 +44,13 @@ $(POWER_CASE_DB): $(POWER_CASES)/case.def $(POWER_CASES)/make_case_db.tcl
 # input that was damaged.
 POWER_CASE_good         := good.tsv good.json
 POWER_CASE_unknown_cell := unknown_cell.tsv good.json no group takes cell sky130_fd_sc_hd__lpflow_isobufsrc_1
-POWER_CASE_truncated    := truncated.tsv good.json line 12 of .* does not add up
+POWER_CASE_truncated    := truncated.tsv good.json line 15 of .* does not add up
 POWER_CASE_unparsed     := unparsed.tsv good.json line 5 of .* has 4 fields
 POWER_CASE_not_a_number := not_a_number.tsv good.json line 5 of .* not a number
 POWER_CASE_stranger     := stranger.tsv good.json instance u_data_old of the table is not in the database
 POWER_CASE_missing      := absent.tsv good.json missing input .*absent.tsv
 POWER_CASE_short        := good.tsv short.json groups add up to 7.867 mW, sign-off has 7.367 mW
+POWER_CASE_no_area      := good.tsv no_area.json no figures/core_area_um2 in .*no_area.json
 
 define power_case
 POWER_TABLE=$(POWER_CASES)/$(word 1,$(POWER_CASE_$(1))) \
@@ -66,11 +67,15 @@ define power_fails
 
 endef
 
-POWER_BAD_CASES := unknown_cell truncated unparsed not_a_number stranger missing short
+POWER_BAD_CASES := unknown_cell truncated unparsed not_a_number stranger missing short no_area
 
 test-power-groups: $(POWER_CASE_DB)
 	@$(call power_case,good) || { cat $(POWER_CASE_DIR)/good.out; \
 	    echo "test-power-groups: the good case failed"; exit 1; }
 	@grep -E '^flip-flops behind a gate: 1 of 3 ' $(POWER_CASE_DIR)/good.rpt
+	@grep -E '^spare cells +3 +0\.0000 +0\.0000 +0\.0000 +0\.0000$$' $(POWER_CASE_DIR)/good.rpt
+	@grep -E '^spare cells: 3 cells, 33\.78 um2 \(0\.0094 % of the core area, 21\.4286 % of the standard-cell area\), 0\.000 mW, of which leakage 0\.000 mW$$' \
+	    $(POWER_CASE_DIR)/good.rpt
+	@grep -E '^sky130_fd_sc_hd__sdfxtp_1 +1 +26\.28 +1\.0000 +0\.0000 +5\.0000 +6\.0000$$' $(POWER_CASE_DIR)/good.rpt
 	$(foreach case,$(POWER_BAD_CASES),$(call power_fails,$(case)))
 	@echo "test-power-groups: every bad input failed as expected"

@@ -47,6 +47,17 @@ if {![is_number $signoff_mw]} {
     fail "power_mw is not a number: $signoff_mw"
 }
 
+# Core and standard-cell areas, for the shares of the spare cells
+foreach figure {core_area_um2 cell_area_um2} {
+    if {![dict exists $report figures $figure]} {
+        fail "no figures/$figure in $::env(POWER_JSON)"
+    }
+    set signoff_area($figure) [dict get $report figures $figure]
+    if {![is_number $signoff_area($figure)] || $signoff_area($figure) <= 0} {
+        fail "$figure is not a positive number: $signoff_area($figure)"
+    }
+}
+
 set macro_mw {}
 set section ""
 foreach line [read_lines $::env(POWER_LIMITS)] {
@@ -260,6 +271,7 @@ set group_names {
     data_clkbuf    "  of which clkbuf on data nets"
     logic          "other logic"
     physical       "physical cells"
+    spare          "spare cells"
 }
 
 proc add {array key row} {
@@ -274,10 +286,25 @@ proc add {array key row} {
         [expr {$leakage + $row_leakage * 1e3}] [expr {$total + $row_total * 1e3}]]
 }
 
+# Spare cells are taken by name before any other group, whatever their kind
+# or nets, and are split by kind only for the timer groups below.
+set units [$block getDbUnitsPerMicron]
+set spare_area 0.0
+set spare_master_area {}
 set macro_count {}
 dict for {name row} $table {
     set figures [lrange $row 2 5]
     set master [lindex $row 0]
+    if {[string match spare_* $name]} {
+        set cell [[dict get $instance_of $name] getMaster]
+        set area [expr {double([$cell getWidth]) * [$cell getHeight] / $units / $units}]
+        set spare_area [expr {$spare_area + $area}]
+        dict set spare_master_area $master $area
+        add spare_master $master $figures
+        add groups spare $figures
+        add groups [expr {[lindex $row 1] eq "flop" ? "spare_flop" : "spare_other"}] $figures
+        continue
+    }
     switch -- [lindex $row 1] {
         buffer {
             set inst [dict get $instance_of $name]
@@ -323,6 +350,12 @@ dict for {name row} $table {
     add groups $group $figures
 }
 
+foreach key [concat [dict keys $group_names] spare_flop spare_other] {
+    if {![info exists groups($key)]} {
+        set groups($key) {0 0.0 0.0 0.0 0.0}
+    }
+}
+
 set spec_mw 0.0
 dict for {master count} $macro_count {
     set spec_mw [expr {$spec_mw + $count * [dict get $macro_mw $master]}]
@@ -331,7 +364,7 @@ set groups(sram_spec) [list [tcl::mathop::+ {*}[dict values $macro_count]] {} {}
 
 set sum_mw 0.0
 foreach {key title} $group_names {
-    if {$key ne "data_clkbuf" && [info exists groups($key)]} {
+    if {$key ne "data_clkbuf"} {
         set sum_mw [expr {$sum_mw + [lindex $groups($key) 4]}]
     }
 }
@@ -454,15 +487,16 @@ lappend out "activity     $::env(POWER_ACTIVITY)"
 lappend out ""
 lappend out [format "%-38s %7s %10s %10s %10s %10s" group cells internal switching leakage total_mw]
 foreach {key title} $group_names {
-    if {![info exists groups($key)]} {
-        set groups($key) {0 0.0 0.0 0.0 0.0}
-    }
     lappend out [group_line $title $groups($key)]
 }
 lappend out [format "%-38s %7s %10s %10s %10s %10.4f" "sum of groups" "" "" "" "" $sum_mw]
 lappend out [format "%-38s %7s %10s %10s %10s %10.4f" "sign-off power_mw" "" "" "" "" $signoff_mw]
 set flops [expr {[lindex $groups(flop_gated) 0] + [lindex $groups(flop_free) 0] + [lindex $groups(flop_unclocked) 0]}]
 lappend out ""
+lassign $groups(spare) spare_count spare_internal spare_switching spare_leakage spare_total
+lappend out [format "spare cells: %d cells, %.2f um2 (%.4f %% of the core area, %.4f %% of the standard-cell area), %.3f mW, of which leakage %.3f mW" \
+    $spare_count $spare_area [expr {100.0 * $spare_area / $signoff_area(core_area_um2)}] \
+    [expr {100.0 * $spare_area / $signoff_area(cell_area_um2)}] $spare_total $spare_leakage]
 lappend out [format "flip-flops behind a gate: %d of %d (%.3f)" [lindex $groups(flop_gated) 0] $flops \
     [expr {$flops ? double([lindex $groups(flop_gated) 0]) / $flops : 0.0}]]
 lappend out [format "clock nets: %d reached from the ports, %d of them not marked CLOCK, %d marked CLOCK but not reached" \
@@ -478,8 +512,8 @@ foreach load [lrange $other_loads 0 19] {
 set timer_lines {}
 foreach {figure keys} {
     clock_power_mw         {clock_driver clock_load gate}
-    sequential_power_mw    {flop_gated flop_free flop_unclocked}
-    combinational_power_mw {data_buffer logic physical}
+    sequential_power_mw    {flop_gated flop_free flop_unclocked spare_flop}
+    combinational_power_mw {data_buffer logic physical spare_other}
     macro_power_mw         {sram_liberty sram_spec}
 } {
     if {![dict exists $report figures $figure]} continue
@@ -514,6 +548,22 @@ lappend out "Clock-tree loads by cell (input on a clock net, no output net)"
 lappend out [format "%-38s %7s %10s %10s %10s %10s" master cells internal switching leakage total_mw]
 foreach key [lsort -dictionary [array names load_master]] {
     lappend out [group_line $key $load_master($key)]
+}
+
+lappend out ""
+lappend out "Spare cells by cell (instance names beginning spare_, power in nW)"
+lappend out [format "%-38s %7s %10s %10s %10s %10s %10s" master cells area_um2 internal switching leakage total_nw]
+foreach master [lsort -dictionary [array names spare_master]] {
+    lassign $spare_master($master) count internal switching leakage total
+    set columns {}
+    foreach value [list $internal $switching $leakage $total] {
+        lappend columns [format %.4f [expr {$value * 1e6}]]
+    }
+    lappend out [format "%-38s %7d %10.2f %10s %10s %10s %10s" $master $count \
+        [expr {$count * [dict get $spare_master_area $master]}] {*}$columns]
+}
+if {![array size spare_master]} {
+    lappend out "none"
 }
 
 lappend out ""
