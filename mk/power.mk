@@ -76,6 +76,43 @@ test-power-groups: $(POWER_CASE_DB)
 	@grep -E '^spare cells +3 +0\.0000 +0\.0000 +0\.0000 +0\.0000$$' $(POWER_CASE_DIR)/good.rpt
 	@grep -E '^spare cells: 3 cells, 33\.78 um2 \(0\.0094 % of the core area, 21\.4286 % of the standard-cell area\), 0\.000 mW, of which leakage 0\.000 mW$$' \
 	    $(POWER_CASE_DIR)/good.rpt
-	@grep -E '^sky130_fd_sc_hd__sdfxtp_1 +1 +26\.28 +1\.0000 +0\.0000 +5\.0000 +6\.0000$$' $(POWER_CASE_DIR)/good.rpt
+	@grep -E '^sky130_fd_sc_hd__sdfxtp_1 +1 +26\.28 +1000\.000 +0\.000 +5000\.000 +6000\.000$$' $(POWER_CASE_DIR)/good.rpt
+	@grep -E '^all spare cells +3 +33\.78 +1000\.000 +0\.000 +7001\.000 +8001\.000$$' $(POWER_CASE_DIR)/good.rpt
 	$(foreach case,$(POWER_BAD_CASES),$(call power_fails,$(case)))
 	@echo "test-power-groups: every bad input failed as expected"
+
+# ----------------------------------------------------------------------------
+# Trial with spare cells
+# ----------------------------------------------------------------------------
+# Three spare cells are added to a copy of the final database, and the
+# sign-off power table is made again for it with the sign-off run's own
+# script. The sign-off total has no spares, which is within the report's
+# tolerance because the spares draw nanowatts.
+SPARE_TRIAL     ?= $(BUILD)/spare_trial
+SPARE_TRIAL_DB  := $(SPARE_TRIAL)/6_final.odb
+SPARE_TRIAL_RUN := $(SPARE_TRIAL)/power
+SPARE_ACTIVITY  := $(SPARE_TRIAL)/activity.tcl
+
+.PHONY: power-spare-trial
+
+# The workload run of the release netlist has no spare pins, so their tie
+# net is given the constant activity that the run gives every tie net. The
+# timer's default activity would put about 7 uW on the three cells.
+power-spare-trial:
+	@mkdir -p $(SPARE_TRIAL_RUN)
+	SPARE_DB_IN=$(POWER_DB) SPARE_DB_OUT=$(SPARE_TRIAL_DB) \
+	    $(POWER_OPENROAD) -log $(SPARE_TRIAL)/add_spares.log $(POWER_CASES)/add_spares.tcl
+	{ grep '^set "::so::activity' $(POWER_ACTIVITY) && cat $(POWER_CASES)/spare_activity.tcl \
+	    && grep -v '^set "::so::activity' $(POWER_ACTIVITY); } > $(SPARE_ACTIVITY)
+	sed -e 's|^set ::so::odb .*|set ::so::odb "$(abspath $(SPARE_TRIAL_DB))"|' \
+	    -e 's|^set ::so::here .*|set ::so::here "$(abspath $(SPARE_TRIAL_RUN))"|' \
+	    -e 's|^set ::so::annotate .*|set ::so::annotate "$(abspath $(SPARE_ACTIVITY))"|' \
+	    $(POWER_SIGNOFF)/power/power.tcl > $(SPARE_TRIAL_RUN)/power.tcl
+	grep -c '^set ::so::[a-z]* "$(abspath $(SPARE_TRIAL))/' $(SPARE_TRIAL_RUN)/power.tcl | grep -qx 3
+	cp $(POWER_SIGNOFF)/power/ports.sdc $(SPARE_TRIAL_RUN)/
+	cd $(SPARE_TRIAL_RUN) && $(POWER_OPENROAD) power.tcl > power.log 2>&1
+	grep -q '^SCRIPT FINISHED$$' $(SPARE_TRIAL_RUN)/power.log
+	test ! -s $(SPARE_TRIAL_RUN)/unannotated.txt
+	$(MAKE) --no-print-directory power-groups POWER_DB=$(SPARE_TRIAL_DB) POWER_ACTIVITY=$(SPARE_ACTIVITY) \
+	    POWER_TABLE=$(SPARE_TRIAL_RUN)/instances.tsv POWER_REPORT=$(SPARE_TRIAL)/power_groups.rpt
+	grep -E '^spare cells: 3 cells, 33\.78 um2 ' $(SPARE_TRIAL)/power_groups.rpt

@@ -551,19 +551,21 @@ foreach key [lsort -dictionary [array names load_master]] {
 }
 
 lappend out ""
-lappend out "Spare cells by cell (instance names beginning spare_, power in nW)"
-lappend out [format "%-38s %7s %10s %10s %10s %10s %10s" master cells area_um2 internal switching leakage total_nw]
+lappend out "Spare cells by cell (instance names beginning spare_, power in pW)"
+lappend out [format "%-38s %7s %10s %10s %10s %10s %10s" master cells area_um2 internal switching leakage total_pw]
+set spare_rows {}
 foreach master [lsort -dictionary [array names spare_master]] {
-    lassign $spare_master($master) count internal switching leakage total
+    lassign $spare_master($master) count
+    lappend spare_rows $master $spare_master($master) [expr {$count * [dict get $spare_master_area $master]}]
+}
+lappend spare_rows "all spare cells" $groups(spare) $spare_area
+foreach {title row area} $spare_rows {
+    lassign $row count internal switching leakage total
     set columns {}
     foreach value [list $internal $switching $leakage $total] {
-        lappend columns [format %.4f [expr {$value * 1e6}]]
+        lappend columns [format %.3f [expr {$value * 1e9}]]
     }
-    lappend out [format "%-38s %7d %10.2f %10s %10s %10s %10s" $master $count \
-        [expr {$count * [dict get $spare_master_area $master]}] {*}$columns]
-}
-if {![array size spare_master]} {
-    lappend out "none"
+    lappend out [format "%-38s %7d %10.2f %10s %10s %10s %10s" $title $count $area {*}$columns]
 }
 
 lappend out ""
