@@ -75,7 +75,7 @@ $(PLACE): $(STAMPS)/place.sha
 # ----------------------------------------------------------------------------
 ci-flow: place
 	@start=$$SECONDS; status=0; \
-	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-check-place test-clock-targets test-power-groups test-recover-power \
+	for target in ci-checks ci-floorplan ci-early test-withdrawn test-floorplan-check test-check-place test-clock-targets test-power-groups test-spare-picture test-recover-power \
 	        test-figures-pass test-figures-fails; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \

@@ -132,7 +132,9 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`; the slew repair after the diodes only with ROUTE_ANTENNA_REPAIR=1), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, then a power recovery round that downsizes cells with slack and takes out short repair buffers, kept only if setup and hold stay at +0.076 and +0.050 ns (or no lower than before) and slew, capacitance and clk skew get no worse, run only with ECO_RECOVER=1; ECO_REPAIR=0 skips the whole stage), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
-| `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level and the SRAM ports' access rates (also run by `make signoff`) |
+| `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level, the SRAM ports' access rates and the spare cells (instance names beginning `spare_`) as a group of their own with their area (also run by `make signoff`) |
+| `make power-spare-trial` | Adds three spare cells to a copy of the final database, makes its power table again with the sign-off power script and shows the spare group counting them |
+| `make spare-picture` | `runs/spares.png`, the layout picture dimmed with each spare island of `build/dpi_classifier/views/dpi_classifier_spares.csv` boxed and named |
 | `make region-report` | The x range of each unit's registers against the floorplan's regions |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
