@@ -76,7 +76,8 @@ $(PLACE): $(STAMPS)/place.sha
 ci-flow: place
 	@start=$$SECONDS; status=0; \
 	for target in ci-checks ci-floorplan ci-early ci-scan-inputs test-withdrawn test-floorplan-check test-check-place \
-	        test-spare-list test-scan-input-check test-clock-targets test-power-groups test-figures-pass test-figures-fails; do \
+	        test-spare-list test-scan-input-check test-clock-targets test-power-groups test-spare-picture \
+	        test-figures-pass test-figures-fails; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
 	echo "ci-flow: checks took $$((SECONDS - start)) s"; exit $$status
