@@ -33,8 +33,11 @@ if not picture:
 # ----------------------------------------------------------------------------
 # Spare list
 # ----------------------------------------------------------------------------
+# The list opens with a comment line that names its generator
 with open(spare_file) as stream:
     lines = stream.read().splitlines()
+while lines and lines[0].startswith("#"):
+    lines.pop(0)
 if not lines:
     fail(f"{spare_file} is empty")
 if lines[0].split(",") != HEADER:
