@@ -18,6 +18,7 @@ include mk/checks.mk
 include mk/model.mk
 include mk/handoff.mk
 include mk/power.mk
+include mk/interfaces.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of the sign-off tool on the sources
