@@ -38,9 +38,9 @@ ci:
 # Every part runs even when an earlier one fails, and the target fails at the
 # end if any did. The flow's own checks stand where the sign-off tool has no
 # check: scan shift through every chain, the four-state reset check, the
-# clock reports, the power by cell group, the floorplan targets, the bench
-# figures of the final netlist, the agreement of the hand-off views and the
-# pin table of the integration notes.
+# clock reports, the worst slack of each interface, the power by cell group,
+# the floorplan targets, the bench figures of the final netlist, the
+# agreement of the hand-off views and the pin table of the integration notes.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
@@ -53,6 +53,7 @@ signoff: finish views
 	$(MAKE) --no-print-directory scan-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory four-state-check NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory clock-targets || status=1; \
+	$(MAKE) --no-print-directory interface-slack || status=1; \
 	$(MAKE) --no-print-directory power-groups || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
