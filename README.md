@@ -133,6 +133,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level and the SRAM ports' access rates (also run by `make signoff`) |
+| `make interface-slack` | The worst setup slack at ss and hold slack at ff, in func and shift, from and to the ports of each interface on the final database and its SPEF, with the worst path or the reason for no path and the port buffers by master, in `reports/6_final_interfaces.rpt` (INTERFACE_DB and INTERFACE_SPEF can name another build; also run by `make signoff`) |
 | `make region-report` | The x range of each unit's registers against the floorplan's regions |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
