@@ -98,7 +98,7 @@ def main(arguments):
     lines = [f"database {first_header['database']}"]
     for check, mode in COLUMNS:
         header = reports[(check, mode)][1]
-        lines.append(f"{check} {mode:<5} {header['corner']:<4} {header['parasitics']}")
+        lines.append(f"{check:<6}{mode:<6}{header['corner']:<5}{header['parasitics']}")
 
     lines += ["", "Worst slack (ns)", ""]
     titles = [f"{check} {mode}" for check, mode in COLUMNS]
