@@ -33,8 +33,11 @@ set spare_mix {
 set spare_tie_cell   sky130_fd_sc_hd__conb_1
 set spare_flop_match {sky130_fd_sc_hd__sdf*}
 
-# Islands placed from the register density, beside the fixed ones below
-set spare_free_islands 16
+# Islands placed from the register density, beside the fixed ones below,
+# and up to four more where a register lies beyond the reach aim (um)
+set spare_free_islands  16
+set spare_added_islands 4
+set spare_reach_aim     150.0
 set spare_row_span     40.0
 set spare_row_reach    8
 
@@ -219,6 +222,27 @@ for {set pass 0} {$pass < 40} {incr pass} {
             }
             lset centers $index [list [expr {$cx + 0.3 * ($far_x - $cx)}] [expr {$cy + 0.3 * ($far_y - $cy)}]]
         }
+    }
+}
+# An island at the farthest register, while any register lies beyond the
+# reach aim. The fixed islands do not move, so their farthest registers
+# can stay beyond it after the passes.
+while {$best_reach > $spare_reach_aim
+       && [llength $best_centers] < $fixed_count + $spare_free_islands + $spare_added_islands} {
+    set farthest ""
+    set best_reach -1.0
+    foreach point $registers {
+        set distance [lindex [spare_nearest $point $best_centers] 1]
+        if {$distance > $best_reach} {
+            set farthest $point
+            set best_reach $distance
+        }
+    }
+    if {$best_reach <= $spare_reach_aim} break
+    lappend best_centers $farthest
+    set best_reach 0.0
+    foreach point $registers {
+        set best_reach [expr {max($best_reach, [lindex [spare_nearest $point $best_centers] 1])}]
     }
 }
 set free [lsort -real -index 0 [lrange $best_centers $fixed_count end]]
