@@ -357,6 +357,20 @@ the slow corner to 2.55 ns on that estimate, against the target of 2.60 ns
 for the routed tree, for a saving of about 0.3 mW (run-9's power of a free
 flop, scaled to 50 MHz).
 
+In functional mode the scan ports carry no data. Each scan_in reaches only
+the scan-data input (SCD) of the first flop of its chain, through its port
+buffer and any hold buffers, and with scan_en at 0 the flop's multiplexer
+does not select it. Each scan_out is driven by the last flop of its chain,
+whose value nothing outside the block reads in that mode. Both are
+therefore false paths in functional mode and are timed against their 10 ns
+budget in shift mode only. A netlist query in ``make signoff`` and in CI
+(make scan-input-check) shows on the placed and the final database that
+every scan_in reaches SCD pins alone. Release 1.1 timed scan_in against clk
+in functional mode, and its worst setup path there (+0.111 ns at ss) ran
+from scan_in[5] to the SCD pin of u_adu_parser.beat_byte[97]. The flow
+keeps the scan inputs' hold paths in its own view of the functional mode,
+so that its hold repair still covers the shift paths from scan_in.
+
 rst_n is asserted asynchronously and released through a two-stage
 synchronizer on clk, which test_mode bypasses. hresetn is released by the
 fabric synchronously to hclk, so ahb_slave uses it directly, with recovery
@@ -480,6 +494,16 @@ South  none            none                                                     
 
 The north pins fit 680 um at a pitch of about 7 um, and the west pins fit
 1,025 um at about 6 um. Signals route on met1 to met4.
+
+Every signal port has a buf_4 beside its pin, which placement inserts for
+the inputs and the outputs alike. It is the cell that the constraints take
+for the neighbours' drivers, so each side of the boundary sees the same
+edge, and it drives the 20 fF output budget and a routed stub well inside
+the slew limit at the slow corner. Left to choose, the placement tool took
+clkdlybuf4s15_1 delay cells for 162 inputs and 77 outputs in release 1.1,
+which put a delay cell in every port path. Hold at the inputs is left to
+the hold repair, which adds delay only where a path needs it. Later repair
+may resize a port buffer.
 
 7.4 Power grid
 --------------
