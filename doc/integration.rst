@@ -32,6 +32,7 @@ Netlist       Gate-level Verilog with supply pins, as compared by LVS           
 Liberty       Timing model at the ports, supplies as pg_pins                         ss 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V
 SPEF          Extracted parasitics of the routed block                               One per corner
 SDC           Block constraints, standalone                                          One per mode (func, shift)
+Spare list    Spare cells with master, island and place (section 12)                 One
 ============  =====================================================================  ================================================
 
 The netlist leaves out the fill and tap cells, which have no signal pin. The
@@ -262,3 +263,22 @@ every met5 strap fed at both die edges, sign-off measured a worst static
 drop of 3.06 mV (0.17%) on VDD and 2.86 mV (0.16%) on VSS (run-14,
 commit 2c74cd6; release 1.0: 3.95 and 3.85 mV), inside the block's 1%
 share.
+
+12 Spare cells
+==============
+
+The block holds spare-cell islands for a later change of function made in
+the metal layers alone. A metal-only change may cut and add wires and vias
+on met1 to met4 and their vias (mcon to via3). It must keep every cell's
+master and place, the wells, diffusion, implants, poly, licon and li1, the
+fill, the pins and met5, so that only the metal and via masks are made
+again. The block plan, section 7.6, gives the islands' contents and how a
+spare flop joins a clock leaf and a scan chain.
+
+The spare-cell list is a view of its own, dpi_classifier_spares.csv,
+written by ``make views`` from the final database (scripts/spare_list.tcl).
+It gives each spare cell's instance name, master, island and origin in um,
+and ``make views`` fails if any spare cell differs from the list written
+at placement. Spare inputs are tied low through the island's conb_1 and
+their outputs are open, so the spares draw leakage only. They are not in
+the netlist's scan chains and have no timing arcs in the block Liberty.

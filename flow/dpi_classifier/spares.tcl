@@ -317,6 +317,68 @@ proc spare_free {y lx ux} {
 # do-not-touch flop stops the tree builder, and with its clock pin on the tie
 # net no clock reaches it.
 set database [ord::get_db]
+
+# Sites for the island's cells around one centre, or none if they do not
+# all fit there
+proc spare_sites {cells cx cy} {
+    global block database dbu taken spare_tie_cell spare_row_span spare_row_reach
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] rx ry
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > [spare_um [expr {$cx - $spare_row_span / 2}]]
+            || [$row_box xMax] < [spare_um [expr {$cx + $spare_row_span / 2}]]} continue
+        set offset [expr {abs($ry / double($dbu) - $cy)}]
+        if {$offset > $spare_row_reach * 2.72} continue
+        lappend rows [list $offset $row]
+    }
+    set rows  [lsort -real -index 0 $rows]
+    set sites {}
+    set held  {}
+    set placed 0
+    foreach entry $rows {
+        set row  [lindex $entry 1]
+        lassign [$row getOrigin] rx ry
+        set site [[$row getSite] getWidth]
+        set x    [expr {$rx + (([spare_um [expr {$cx - $spare_row_span / 2}]] - $rx) / $site) * $site}]
+        set end  [spare_um [expr {$cx + $spare_row_span / 2}]]
+        while {$placed < [llength $cells] && $x < $end} {
+            set master_name [lindex $cells $placed 0]
+            set width [[$database findMaster $master_name] getWidth]
+            set pad   [expr {$master_name eq $spare_tie_cell ? $site : 0}]
+            set right [expr {$x + $width + 2 * $pad}]
+            if {![spare_free $ry $x $right] || ![spare_clear $held $ry $x $right]} {
+                incr x $site
+                continue
+            }
+            lappend sites [list [expr {$x + $pad}] $ry [$row getOrient]]
+            lappend held [list $ry $x $right]
+            set x $right
+            incr placed
+        }
+        if {$placed == [llength $cells]} {
+            return [list $sites $held]
+        }
+    }
+    return {}
+}
+
+proc spare_clear {held y lx ux} {
+    foreach span $held {
+        lassign $span hy hx hux
+        if {$hy == $y && $lx < $hux && $ux > $hx} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# An island whose centre lies on a macro, a keep-out or a row end moves to
+# the nearest centre, in 20 um steps along x and then y, where it fits.
+set spare_steps {0}
+for {set step 1} {$step <= 10} {incr step} {
+    lappend spare_steps [expr {-20.0 * $step}] [expr {20.0 * $step}]
+}
 set spare_count 0
 set untouched {}
 foreach {island cx cy} $islands {
@@ -329,65 +391,51 @@ foreach {island cx cy} $islands {
         }
     }
 
-    set rows {}
-    foreach row [$block getRows] {
-        lassign [$row getOrigin] rx ry
-        set row_box [$row getBBox]
-        if {[$row_box xMin] > [spare_um [expr {$cx - $spare_row_span / 2}]]
-            || [$row_box xMax] < [spare_um [expr {$cx + $spare_row_span / 2}]]} continue
-        set offset [expr {abs($ry / double($dbu) - $cy)}]
-        if {$offset > $spare_row_reach * 2.72} continue
-        lappend rows [list $offset $row]
+    set found {}
+    foreach dy $spare_steps {
+        foreach dx $spare_steps {
+            set found [spare_sites $cells [expr {$cx + $dx}] [expr {$cy + $dy}]]
+            if {[llength $found]} break
+        }
+        if {[llength $found]} break
     }
-    set rows [lsort -real -index 0 $rows]
+    if {![llength $found]} {
+        error "spares: no room for island $island near ($cx, $cy)"
+    }
+    lassign $found sites held
+    if {$dx != 0 || $dy != 0} {
+        puts [format "spares: %-16s moved by (%.0f, %.0f) um to fit" $island $dx $dy]
+    }
 
     set tie_net [odb::dbNet_create $block spare_${island}_tie_lo_net]
-    set placed 0
-    foreach entry $rows {
-        set row  [lindex $entry 1]
-        lassign [$row getOrigin] rx ry
-        set site [[$row getSite] getWidth]
-        set x    [expr {$rx + (([spare_um [expr {$cx - $spare_row_span / 2}]] - $rx) / $site) * $site}]
-        set end  [spare_um [expr {$cx + $spare_row_span / 2}]]
-        while {$placed < [llength $cells] && $x < $end} {
-            lassign [lindex $cells $placed] master_name name
-            set master [$database findMaster $master_name]
-            set width  [$master getWidth]
-            set pad    [expr {$master_name eq $spare_tie_cell ? $site : 0}]
-            if {![spare_free $ry $x [expr {$x + $width + 2 * $pad}]]} {
-                incr x $site
-                continue
+    foreach cell $cells location $sites span $held {
+        lassign $cell master_name name
+        lassign $location x y orient
+        lassign $span ry lx ux
+        set inst [odb::dbInst_create $block [$database findMaster $master_name] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend taken $ry [list $lx $ux]
+        if {$master_name eq $spare_tie_cell} {
+            [$inst findITerm LO] connect $tie_net
+            lappend untouched $inst
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
             }
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setOrient [$row getOrient]
-            $inst setLocation [expr {$x + $pad}] $ry
-            $inst setPlacementStatus FIRM
-            dict lappend taken $ry [list $x [expr {$x + $width + 2 * $pad}]]
-            if {$master_name eq $spare_tie_cell} {
-                [$inst findITerm LO] connect $tie_net
+            if {![string match $spare_flop_match $master_name]} {
                 lappend untouched $inst
-            } else {
-                foreach iterm [$inst getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        $iterm connect $tie_net
-                    }
-                }
-                if {![string match $spare_flop_match $master_name]} {
-                    lappend untouched $inst
-                }
             }
-            set x [expr {$x + $width + 2 * $pad}]
-            incr placed
         }
-        if {$placed == [llength $cells]} break
-    }
-    if {$placed != [llength $cells]} {
-        error "spares: island $island at ($cx, $cy) holds $placed of [llength $cells] cells"
     }
     lappend untouched $tie_net
-    incr spare_count $placed
-    puts [format "spares: %-16s x %7.1f y %6.1f um, %d cells" $island $cx $cy $placed]
+    incr spare_count [llength $cells]
+    puts [format "spares: %-16s x %7.1f y %6.1f um, %d cells" $island [expr {$cx + $dx}] [expr {$cy + $dy}] [llength $cells]]
 }
+
 # Supplies first: global_connect passes over a do-not-touch cell
 global_connect
 foreach object $untouched {
