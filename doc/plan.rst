@@ -441,7 +441,7 @@ The fit is checked as follows.
   cluster's 1,020 um.
 
 Halos keep general logic out of the macro gaps, except for the driver column
-of section 7.6, and soft blockages keep the channel mouths clear.
+of section 7.7, and soft blockages keep the channel mouths clear.
 
 The regions fix the macros, the pins, the clock taps and the power grid. The
 logic itself is placed by timing, with no fence, and does not follow the
@@ -841,7 +841,83 @@ and split the session macros' tap net, and took its own figure from
 0.437 to 0.265 ns. The macros' clock pins arrive at 3.446 to 4.042 ns at
 ss.
 
-7.6 SRAM pin drive
+7.6 Spare cells
+---------------
+
+Spare cells let a later change of function be made in met1 to met4 and
+their vias alone. Wells, diffusion, implants, poly, licon, li1, the place
+and master of every cell, the fill and the pins stay as built, so only the
+metal and via masks are cut again. The sign-off check of frozen layers
+with ``keep = ["base_layers"]`` judges such a change against the database
+of this release.
+
+The spares stand in islands of 22 cells and one tie cell each. The mix
+below covers a small change of next-state, enable or output logic within
+one island. The flops are the design's two scan flop types, and the clock
+gate is the design's own.
+
+=========================  =====  =========================================
+Cell                       Count  Use
+=========================  =====  =========================================
+sdfxtp_1                   3      register without reset (3,995 in the design)
+sdfrtp_1                   1      register with asynchronous reset (223)
+sdlclkp_2                  1      clock gate with test enable, as the design's 46
+nand2_1, nor2_1            2, 2   two-input logic and inverting sums
+and2_1, or2_1              1, 1   two-input logic
+xor2_1, xnor2_1            1, 1   compare and parity bits
+nand3_1, nor3_1            1, 1   three-input decode
+a21oi_1, o21ai_1           1, 1   and-or and or-and terms, a mux term
+mux2_1                     1      select
+inv_2                      2      inversion of a net or a tie
+buf_2, buf_8               1, 1   two drives, for a short or a long net
+conb_1                     1      tie cell of the island
+=========================  =====  =========================================
+
+There are 22 islands, 506 cells in all, about 1.8% of the design's
+standard cells. Six stand at fixed places: under the AHB and interrupt
+pins (the north edge's west third), at the verdict output registers, and
+in the channel 30 um in front of each bank's pin edge, at the middle of its
+two macros. The other 16 are placed by the register density after global
+placement. Each starts at the register farthest from every island so far,
+moves to the mean of its registers for ten passes and then steps toward
+its farthest register, so that the largest distance shrinks. The passes
+are deterministic. Every register of the design then lies within 150 um
+of an island centre, the aim in the logic regions.
+
+An island fills its rows from the one nearest its centre outward, within
+40 um along the row, on sites that no macro, tap, keep-out or soft
+blockage holds, and its cells are placed FIRM before detailed placement,
+which legalizes the logic around them. An island whose centre falls on a
+macro, a keep-out or a row end moves in 20 um steps, along x first, to the
+nearest centre where its cells fit. The tie cell keeps one free site
+on each side, because conb_1 beside some cells breaks npc.2. Every input
+is tied to the island's tie-low net, clock pins and the reset of sdfrtp
+included, and every output is open. The gates, buffers, clock gate, tie
+cell and tie net are do-not-touch, so that no repair, resize, removal or
+ECO step changes them. The flops are left free of that mark, because a
+do-not-touch flop stops the tree builder, and with the clock pin on the
+tie net no clock reaches them. They are on no scan chain.
+
+``make views`` writes the spare-cell list of the final database
+(instance, master, island, x, y) next to the views and fails if any spare
+cell has moved, changed master or disappeared since placement.
+
+A metal-only change uses the spares as follows.
+
+* A spare gate's input is cut from the tie-low net and joined to its new
+  driver, and its output is routed to its load. Unused inputs stay tied.
+* A spare flop's CLK is cut from the tie net and joined to the nearest
+  leaf buffer of its clock (the list of register clock nets by driver in
+  the clock reports names them). The leaf's skew then changes by that one
+  load, which the change's own timing run must check.
+* A spare flop joins a scan chain by cutting one link of the nearest
+  chain: the link's SCD net is moved to the spare's SCD, the spare's Q
+  drives the old SCD pin, and its SCE joins scan_en. The chain grows by
+  one, and the scan check reads the new length from the chain report.
+* The spare clock gate takes its CLK from a leaf as a flop does, its GATE
+  and SCE from the new enable and scan_en, and drives the new flops' CLK.
+
+7.7 SRAM pin drive
 ------------------
 
 The macro Liberty limits the transition on addr0 and wmask0 to 0.04 ns, the

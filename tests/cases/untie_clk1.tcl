@@ -26,7 +26,9 @@ if {$spare eq ""} {
     puts "FAIL untie_clk1: no spare flop in $::env(IN_DB)"
     exit 1
 }
+# The island's tie net is do-not-touch, which would refuse the change
 set pin [$spare findITerm CLK]
+[$pin getNet] setDoNotTouch false
 $pin disconnect
 $pin connect [odb::dbNet_create $block untied_spare_clock]
 puts "untied [$spare getName]/CLK"
