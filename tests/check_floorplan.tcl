@@ -339,9 +339,14 @@ proc scan_reach {net} {
     return [list $flops $ports]
 }
 
+# Spare flops join no chain until a metal-only change uses one
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -392,7 +397,7 @@ if {[llength $lengths]} {
     set mean [expr {double([tcl::mathop::+ {*}$lengths]) / [llength $lengths]}]
     verdict chain_balance [expr {$spread <= max(2, 0.01 * $mean)}] "clk chains $lengths"
 }
-verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on chains"
+verdict chain_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on chains, $spare_flops spare flops on none"
 
 # ----------------------------------------------------------------------------
 # Verdict

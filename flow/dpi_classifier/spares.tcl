@@ -41,6 +41,12 @@ set spare_reach_aim     150.0
 set spare_row_span     40.0
 set spare_row_reach    8
 
+# The band in front of each macro's channel edge holds the SRAM pin buffers
+# and the logic on their nets, and takes no spare (um). An island 35 um from
+# the session macro u_sess_b1_hi pushed that logic into the edge's gcells,
+# and the first global route overflowed there by 4 (run-15).
+set spare_pin_band     50.0
+
 proc spare_um {value} {
     global dbu
     return [expr {round($value * $dbu)}]
@@ -112,7 +118,7 @@ if {$count < 33} {
 }
 lappend islands verdict [expr {$total_x / $count}] [expr {$total_y / $count}]
 
-# Bank pin edges, 30 um into the channel
+# Bank pin edges, just beyond the pin band below
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -123,9 +129,9 @@ dict for {bank boxes} $banks {
     lassign $boxes first second
     set x [expr {([$first xMin] + [$first xMax] + [$second xMin] + [$second xMax]) / 4.0 / $dbu}]
     if {[$first yMin] > [$core yMin] + [spare_um 100]} {
-        set y [expr {[$first yMin] / double($dbu) - 30.0}]
+        set y [expr {[$first yMin] / double($dbu) - $spare_pin_band - 10.0}]
     } else {
-        set y [expr {[$first yMax] / double($dbu) + 30.0}]
+        set y [expr {[$first yMax] / double($dbu) + $spare_pin_band + 10.0}]
     }
     lappend islands $bank $x $y
 }
@@ -138,13 +144,35 @@ set fixed_count [expr {[llength $islands] / 3}]
 # moves to its group's mean for ten passes, and then steps toward its
 # group's farthest register, so that the largest distance shrinks. The
 # passes are deterministic, so a placement always gives the same islands.
+# Registers in a bank's macro gap (the high macro's driver column) take no
+# part: the gap is no logic region, and no island can stand there.
+set gaps {}
+dict for {bank boxes} $banks {
+    lassign $boxes first second
+    lappend gaps [list [expr {min([$first xMax], [$second xMax])}] [$first yMin] \
+                       [expr {max([$first xMin], [$second xMin])}] [$first yMax]]
+}
 set registers {}
+set in_gaps 0
 foreach inst [$block getInsts] {
     if {![string match $spare_flop_match [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gap 0
+    foreach span $gaps {
+        lassign $span lx ly ux uy
+        if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+            set gap 1
+        }
+    }
+    if {$gap} {
+        incr in_gaps
+        continue
+    }
+    lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+puts "spares: $in_gaps registers in the macro gaps left out of the island placement"
 set centers {}
 foreach {name x y} $islands {
     lappend centers [list $x $y]
@@ -224,33 +252,12 @@ for {set pass 0} {$pass < 40} {incr pass} {
         }
     }
 }
-# An island at the farthest register, while any register lies beyond the
-# reach aim. The fixed islands do not move, so their farthest registers
-# can stay beyond it after the passes.
-while {$best_reach > $spare_reach_aim
-       && [llength $best_centers] < $fixed_count + $spare_free_islands + $spare_added_islands} {
-    set farthest ""
-    set best_reach -1.0
-    foreach point $registers {
-        set distance [lindex [spare_nearest $point $best_centers] 1]
-        if {$distance > $best_reach} {
-            set farthest $point
-            set best_reach $distance
-        }
-    }
-    if {$best_reach <= $spare_reach_aim} break
-    lappend best_centers $farthest
-    set best_reach 0.0
-    foreach point $registers {
-        set best_reach [expr {max($best_reach, [lindex [spare_nearest $point $best_centers] 1])}]
-    }
-}
 set free [lsort -real -index 0 [lrange $best_centers $fixed_count end]]
 set index 0
 foreach center $free {
     lappend islands logic_[incr index] {*}$center
 }
-puts [format "spares: %d islands, farthest register %.1f um from its island" \
+puts [format "spares: %d islands from the register density, farthest register %.1f um from its centre" \
     [expr {[llength $islands] / 3}] $best_reach]
 
 # ----------------------------------------------------------------------------
@@ -258,26 +265,24 @@ puts [format "spares: %d islands, farthest register %.1f um from its island" \
 # ----------------------------------------------------------------------------
 # Sites held by macros, taps, keep-outs and soft blockages are taken, by
 # row. Logic from global placement is not: the islands are placed first and
-# fixed, and detailed placement legalizes the logic around them.
-proc spare_row_key {row} {
-    lassign [$row getOrigin] x y
-    return "$y"
+# fixed, and detailed placement legalizes the logic around them. Every row
+# is kept, since an island may move from its centre to fit.
+set row_y0     Inf
+set row_height 0
+foreach row [$block getRows] {
+    lassign [$row getOrigin] rx ry
+    set row_y0     [expr {min($row_y0, $ry)}]
+    set row_height [[$row getSite] getHeight]
 }
 set taken [dict create]
 proc spare_take {lx ly ux uy} {
-    global taken row_ys
-    foreach y $row_ys {
-        if {$y < $uy && $y + [spare_um 2.72] > $ly} {
+    global taken row_y0 row_height
+    set first [expr {max(0, int(floor(double($ly - $row_y0) / $row_height)) - 1)}]
+    set last  [expr {int(ceil(double($uy - $row_y0) / $row_height))}]
+    for {set index $first} {$index <= $last} {incr index} {
+        set y [expr {$row_y0 + $index * $row_height}]
+        if {$y < $uy && $y + $row_height > $ly} {
             dict lappend taken $y [list $lx $ux]
-        }
-    }
-}
-set row_ys {}
-foreach {name x y} $islands {
-    foreach row [$block getRows] {
-        lassign [$row getOrigin] rx ry
-        if {abs($ry / double($dbu) - $y) <= $spare_row_reach * 2.72 && $ry ni $row_ys} {
-            lappend row_ys $ry
         }
     }
 }
@@ -286,6 +291,20 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         spare_take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
+}
+# The pin band spans each bank's two macros and the gap between them, and
+# the gap itself holds the driver column of the high macro's left-edge pins.
+dict for {bank boxes} $banks {
+    lassign $boxes first second
+    set lx [expr {min([$first xMin], [$second xMin]) - [spare_um $macro_halo]}]
+    set ux [expr {max([$first xMax], [$second xMax]) + [spare_um $macro_halo]}]
+    if {[$first yMin] > [$core yMin] + [spare_um 100]} {
+        spare_take $lx [expr {[$first yMin] - [spare_um $spare_pin_band]}] $ux [$first yMin]
+    } else {
+        spare_take $lx [$first yMax] $ux [expr {[$first yMax] + [spare_um $spare_pin_band]}]
+    }
+    spare_take [expr {min([$first xMax], [$second xMax])}] [$first yMin] \
+        [expr {max([$first xMin], [$second xMin])}] [$first yMax]
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -379,9 +398,8 @@ set spare_steps {0}
 for {set step 1} {$step <= 10} {incr step} {
     lappend spare_steps [expr {-20.0 * $step}] [expr {20.0 * $step}]
 }
-set spare_count 0
-set untouched {}
-foreach {island cx cy} $islands {
+proc spare_island {island cx cy} {
+    global block database taken spare_mix spare_tie_cell spare_flop_match spare_steps untouched
     set cells {}
     lappend cells [list $spare_tie_cell spare_${island}_tie]
     set number 0
@@ -432,9 +450,43 @@ foreach {island cx cy} $islands {
         }
     }
     lappend untouched $tie_net
-    incr spare_count [llength $cells]
-    puts [format "spares: %-16s x %7.1f y %6.1f um, %d cells" $island [expr {$cx + $dx}] [expr {$cy + $dy}] [llength $cells]]
+    puts [format "spares: %-16s x %7.1f y %6.1f um, %d cells" $island [expr {$cx + $dx}] \
+        [expr {$cy + $dy}] [llength $cells]]
+    return [list [expr {$cx + $dx}] [expr {$cy + $dy}] [llength $cells]]
 }
+
+set spare_count 0
+set untouched {}
+set placed_centres {}
+foreach {island cx cy} $islands {
+    lassign [spare_island $island $cx $cy] x y count
+    lappend placed_centres [list $x $y]
+    incr spare_count $count
+}
+
+# An island at the farthest register, while any register lies beyond the
+# reach aim as placed. The fixed islands do not move, and an island that
+# had to move to fit leaves its registers further away.
+set island_count [expr {[llength $islands] / 3}]
+while {1} {
+    set farthest ""
+    set placed_reach -1.0
+    foreach point $registers {
+        set distance [lindex [spare_nearest $point $placed_centres] 1]
+        if {$distance > $placed_reach} {
+            set farthest $point
+            set placed_reach $distance
+        }
+    }
+    if {$placed_reach <= $spare_reach_aim
+        || $island_count >= $fixed_count + $spare_free_islands + $spare_added_islands} break
+    incr island_count
+    lassign [spare_island logic_[expr {$island_count - $fixed_count}] {*}$farthest] x y count
+    lappend placed_centres [list $x $y]
+    incr spare_count $count
+}
+puts [format "spares: %d islands, farthest register %.1f um from its island as placed" \
+    $island_count $placed_reach]
 
 # Supplies first: global_connect passes over a do-not-touch cell
 global_connect
