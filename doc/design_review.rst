@@ -11,8 +11,9 @@ were given only the requirements and the plan. They worked concrete cases
 through it step by step and recomputed its budgets. Each finding below was
 fixed in the plan, and the interface specification fixes each of C1 to C4.
 R9 to R13 were found after RTL freeze, against the RTL, the layout and the
-requirements, R18 to R25 in the power table of release 1.0, and R26 and
-R27 in the runs of the power work.
+requirements, R18 to R25 in the power table of release 1.0, R26 and
+R27 in the runs of the power work, and R28 to R34 in reading release 1.1
+for the base re-spin of release 1.2.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -322,3 +323,68 @@ covers the finding.
        specification, section 7.5).
      - ECO report and clock targets of the final database (trial-eco-12,
        run-14)
+   * - R28
+     - The base layers of release 1.1 hold no spare cells, so any change
+       of function after it needs every mask again.
+     - medium
+     - Spare-cell islands, placed after global placement and kept by
+       every later stage (block specification, section 7.6).
+     - The spare list of the final database against placement's in make
+       views, and the scan and placement checks that count spares apart
+       (run-15)
+   * - R29
+     - Placement's buffer_ports, called without a cell, chose
+       clkdlybuf4s15_1 delay cells for 162 inputs and 77 outputs (run-14),
+       a delay cell in every port path.
+     - low
+     - buf_4 at every input and output, the cell that the constraints
+       take for the neighbours' drivers (block specification, section 7.3).
+     - make interface-slack on the final database (run-14 against run-15)
+   * - R30
+     - In functional mode scan_in carried the 10 ns shift budget against
+       clk while scan_out was a false path, and the worst functional setup
+       path of release 1.1 ran from scan_in[5] to a scan-data pin
+       (+0.111 ns). The flow's own sessions also kept the functional SDC's
+       exceptions when they read the shift SDC after it, so the ECO
+       stage's shift-mode hold check did not time the scan ports.
+     - medium
+     - scan_in is a false path in functional mode, proved by a netlist
+       query that each scan_in reaches only SCD pins, and the flow clears
+       the scan ports' exceptions before it reads an SDC (block
+       specification, section 6).
+     - make scan-input-check on the placed database in CI and on the final
+       database in make signoff, failing on tests/cases/scan_input_functional.tcl
+       (run-15)
+   * - R31
+     - The ECO stage's power recovery round stopped OpenROAD with signal 11
+       (trial-eco-12's routed database). global_route -end_incremental
+       reads a net that the round destroyed while the route was
+       incremental.
+     - high
+     - The round is taken out of the flow; power targets are met without
+       it (release note).
+     - none: the flow no longer holds the round
+   * - R32
+     - The tree builder's clkbuf_16 level buffers drove 281 of the 450
+       register clock nets, with a median of 8 registers (run-14).
+     - low
+     - Every register driver is a clkbuf_8 unless the leaf slew limit needs
+       a clkbuf_16 (block specification, section 7.5).
+     - Register clock nets by driver in the clock reports, and the clock
+       power by tree level (run-15)
+   * - R33
+     - The session macros' single tap net was routed 2.4 mm for loads
+       within 540 by 218 um, and its loads saw 0.83 ns of slew until the
+       ECO stage split it (run-14).
+     - medium
+     - One SRAM tap for each macro column (block specification,
+       section 7.5).
+     - Clock reports of the routed database and the ECO report (run-15)
+   * - R34
+     - The clock figures of the routed database before the ECO stage, and
+       the count of register clock nets by driver, were taken by scripts
+       run by hand (run-14).
+     - low
+     - make route writes the routed database's clock reports with the
+       driver table, and the clock-target check reads them.
+     - make signoff (run-15)

@@ -851,7 +851,8 @@ metal and via masks are cut again. The sign-off check of frozen layers
 with ``keep = ["base_layers"]`` judges such a change against the database
 of this release.
 
-The spares stand in islands of 22 cells and one tie cell each. The mix
+The spares stand in islands of 22 cells and one tie cell each, about 1.5
+to 2% of the design's standard cells in all. The mix
 below covers a small change of next-state, enable or output logic within
 one island. The flops are the design's two scan flop types, and the clock
 gate is the design's own.
@@ -873,30 +874,38 @@ buf_2, buf_8               1, 1   two drives, for a short or a long net
 conb_1                     1      tie cell of the island
 =========================  =====  =========================================
 
-There are 22 islands, 506 cells in all, about 1.8% of the design's
-standard cells. Six stand at fixed places: under the AHB and interrupt
-pins (the north edge's west third), at the verdict output registers, and
-in the channel 30 um in front of each bank's pin edge, at the middle of its
-two macros. The other 16 are placed by the register density after global
-placement. Each starts at the register farthest from every island so far,
-moves to the mean of its registers for ten passes and then steps toward
-its farthest register, so that the largest distance shrinks. The passes
-are deterministic. Every register of the design then lies within 150 um
-of an island centre, the aim in the logic regions.
+The islands are placed after global placement, from the register density.
+Six stand at fixed places: under the AHB and interrupt pins (the north
+edge's west third), at the verdict output registers, and in the channel in
+front of each bank's pin edge, at the middle of its two macros, 60 um from
+the edge. Sixteen more follow the registers. Each starts at the register
+farthest from every island so far, moves to the mean of its registers for
+ten passes and then steps toward its farthest register, so that the
+largest distance shrinks. Up to four islands are then added, each at the
+register farthest from every island as placed, while that register lies
+more than 150 um from its island, the aim in the logic regions. The steps
+are deterministic. Registers in the macro gaps (the driver column beside
+a high-word macro's left edge) take no part, since no island can stand
+there. The count of islands, cells and the farthest register of each run
+are given in its record and in the README.
 
 An island fills its rows from the one nearest its centre outward, within
 40 um along the row, on sites that no macro, tap, keep-out or soft
 blockage holds, and its cells are placed FIRM before detailed placement,
-which legalizes the logic around them. An island whose centre falls on a
-macro, a keep-out or a row end moves in 20 um steps, along x first, to the
-nearest centre where its cells fit. The tie cell keeps one free site
-on each side, because conb_1 beside some cells breaks npc.2. Every input
-is tied to the island's tie-low net, clock pins and the reset of sdfrtp
-included, and every output is open. The gates, buffers, clock gate, tie
-cell and tie net are do-not-touch, so that no repair, resize, removal or
-ECO step changes them. The flops are left free of that mark, because a
-do-not-touch flop stops the tree builder, and with the clock pin on the
-tie net no clock reaches them. They are on no scan chain.
+which legalizes the logic around them. A band 50 um deep in front of each
+bank's pin edge holds the SRAM pin buffers and the logic on their nets,
+and takes no island: with an island 35 um from u_sess_b1_hi's edge, the
+first global route overflowed by 4 at that edge (run-15). An island whose
+centre falls on a macro, a keep-out, that band or a row end moves in
+20 um steps, along x first, to the nearest centre where its cells fit.
+The tie cell keeps one free site on each side, because conb_1 beside some
+cells breaks npc.2. Every input is tied to the island's tie-low net, clock
+pins and the reset of sdfrtp included, and every output is open. The
+gates, buffers, clock gate, tie cell and tie net are do-not-touch, so that
+no repair, resize, removal or ECO step changes them. The flops are left
+free of that mark, because a do-not-touch flop stops the tree builder, and
+with the clock pin on the tie net no clock reaches them. They are on no
+scan chain.
 
 ``make views`` writes the spare-cell list of the final database
 (instance, master, island, x, y) next to the views and fails if any spare

@@ -34,6 +34,7 @@ run-12         8b6ad05  ECO stage (s)       +0.068    n/a       +0.118     0 (r)
 trial-eco-12   fcc5be1  sign-off (t)        +0.111    0         +0.085     0 (r)     0      not read
 run-13         fcc5be1  global route (u)    n/a       n/a       n/a        n/a       n/a    not read
 run-14         2c74cd6  release (v)         +0.111    0         +0.085     0 (r)     0      not read
+run-15         bbf8ca5  global route (w)    +0.000    0         +0.150     4         n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -141,3 +142,7 @@ section 1.
 every project check passing, and ``signoff run --release`` on the same
 clone. Release 1.1. See run-14.rst.
 
+(w) The first clean checkout with spare cells, at 8 threads: the first
+global route overflowed by 4 at u_sess_b1_hi's pin edge beside a spare
+island, and make stopped. The slacks are the clock stage's, on the
+placement estimate. See run-15.rst.
