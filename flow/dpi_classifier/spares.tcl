@@ -392,12 +392,18 @@ proc spare_clear {held y lx ux} {
     return 1
 }
 
-# An island whose centre lies on a macro, a keep-out or a row end moves to
-# the nearest centre, in 20 um steps along x and then y, where it fits.
-set spare_steps {0}
-for {set step 1} {$step <= 10} {incr step} {
-    lappend spare_steps [expr {-20.0 * $step}] [expr {20.0 * $step}]
+# An island whose centre lies on a macro, a keep-out, the pin band or a row
+# end moves to the nearest centre where it fits, on a 20 um grid up to
+# 200 um away, nearest first.
+set spare_steps {}
+for {set step_y -10} {$step_y <= 10} {incr step_y} {
+    for {set step_x -10} {$step_x <= 10} {incr step_x} {
+        if {hypot($step_x, $step_y) <= 10.0} {
+            lappend spare_steps [list [expr {hypot($step_x, $step_y)}] [expr {20.0 * $step_x}] [expr {20.0 * $step_y}]]
+        }
+    }
 }
+set spare_steps [lsort -real -index 0 $spare_steps]
 proc spare_island {island cx cy} {
     global block database taken spare_mix spare_tie_cell spare_flop_match spare_steps untouched
     set cells {}
@@ -410,11 +416,9 @@ proc spare_island {island cx cy} {
     }
 
     set found {}
-    foreach dy $spare_steps {
-        foreach dx $spare_steps {
-            set found [spare_sites $cells [expr {$cx + $dx}] [expr {$cy + $dy}]]
-            if {[llength $found]} break
-        }
+    foreach step $spare_steps {
+        lassign $step distance dx dy
+        set found [spare_sites $cells [expr {$cx + $dx}] [expr {$cy + $dy}]]
         if {[llength $found]} break
     }
     if {![llength $found]} {
@@ -468,6 +472,7 @@ foreach {island cx cy} $islands {
 # reach aim as placed. The fixed islands do not move, and an island that
 # had to move to fit leaves its registers further away.
 set island_count [expr {[llength $islands] / 3}]
+set last_farthest ""
 while {1} {
     set farthest ""
     set placed_reach -1.0
@@ -478,8 +483,11 @@ while {1} {
             set placed_reach $distance
         }
     }
-    if {$placed_reach <= $spare_reach_aim
+    # An island that could not stand near its register leaves that register
+    # the farthest, and another would not help
+    if {$placed_reach <= $spare_reach_aim || $farthest eq $last_farthest
         || $island_count >= $fixed_count + $spare_free_islands + $spare_added_islands} break
+    set last_farthest $farthest
     incr island_count
     lassign [spare_island logic_[expr {$island_count - $fixed_count}] {*}$farthest] x y count
     lappend placed_centres [list $x $y]
