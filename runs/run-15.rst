@@ -58,7 +58,17 @@ gaps (the driver columns) out of the island placement, because the
 farthest register then lay in a column where no island can stand, and it
 adds islands by their positions as placed. A trial of the placement step on
 release 1.1's placement gave 23 islands with the farthest register 149.0 um
-from its island. run-16 is the next clean-checkout run; a diagnostic run of
-the same commit without spares (4 threads, to global route) runs beside it.
+from its island.
+
+run-16, a clean checkout of 4a8a548 at 8 threads, was stopped by hand in
+its clock stage. Its placement moved islands that did not fit along x
+first, up to 200 um along the 1,028 um wide pin band, and left its
+farthest register 180.4 um from an island, with 26 islands (598 cells).
+Commit 6365b36 moves such an island to the nearest centre that fits on a
+20 um grid, nearest first, and adds no second island for a register that
+the last one could not reach; on run-16's placement that gives 25 islands
+and 147.9 um. run-17 is the clean-checkout run of 6365b36. A diagnostic
+run of 4a8a548 without the spare cells (4 threads, to global route) ran
+beside them.
 
 Not run: detailed route and everything after it.

@@ -35,6 +35,7 @@ trial-eco-12   fcc5be1  sign-off (t)        +0.111    0         +0.085     0 (r)
 run-13         fcc5be1  global route (u)    n/a       n/a       n/a        n/a       n/a    not read
 run-14         2c74cd6  release (v)         +0.111    0         +0.085     0 (r)     0      not read
 run-15         bbf8ca5  global route (w)    +0.000    0         +0.150     4         n/a    not read
+run-16         4a8a548  clock tree (x)      n/a       n/a       n/a        n/a       n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -146,3 +147,7 @@ clone. Release 1.1. See run-14.rst.
 global route overflowed by 4 at u_sess_b1_hi's pin edge beside a spare
 island, and make stopped. The slacks are the clock stage's, on the
 placement estimate. See run-15.rst.
+
+(x) A clean checkout at 8 threads, stopped by hand in its clock stage
+because its spare islands had moved up to 200 um to fit. See run-15.rst,
+section 4.
