@@ -64,14 +64,15 @@ $(ROUTE): $(STAMPS)/route.sha
 	$(OPENROAD) -log $(LOGS)/5_detail.log flow/stages/5_detail.tcl
 	$(call clock_reports,5_route)
 
-# A second attempt reroutes the cell whose pin lost its access point in the
-# first (eco.tcl)
+# Each further attempt, up to four in all, reroutes the cells whose pin lost
+# its access point in the attempts before (eco.tcl)
 $(ECO): $(STAMPS)/eco.sha
 	rm -f $(BLOCK_DIR)/5_eco_reroute.txt
 	$(OPENROAD) -log $(LOGS)/5_eco.log flow/dpi_classifier/eco.tcl
-	if grep -q 'next attempt reroutes' $(REPORTS)/5_eco.rpt; then \
-	    $(OPENROAD) -log $(LOGS)/5_eco_second.log flow/dpi_classifier/eco.tcl; \
-	fi
+	for attempt in 2 3 4; do \
+	    grep -q 'next attempt reroutes' $(REPORTS)/5_eco.rpt || break; \
+	    $(OPENROAD) -log $(LOGS)/5_eco_$$attempt.log flow/dpi_classifier/eco.tcl || exit 1; \
+	done
 
 $(FINAL): $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/stages/6_finish.tcl

@@ -380,9 +380,11 @@ proc eco_route {round snapshot net_snapshot} {
     if {[file exists $reroute_file]} {
         set stream_reroute [open $reroute_file]
         foreach inst_name [split [string trim [read $stream_reroute]] \n] {
+            # A cell that an earlier attempt's repair made may not exist
             set inst [$block findInst $inst_name]
             if {$inst eq "NULL"} {
-                error "$reroute_file: no instance $inst_name"
+                puts "eco round $round: $inst_name of $reroute_file is not in this attempt"
+                continue
             }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
@@ -411,18 +413,29 @@ proc eco_route {round snapshot net_snapshot} {
     # pass_count[27]/RESET_B, a cell that the round did not touch), and
     # routing again in the same session left 1,025 violations that no
     # iteration reduced. The cell is therefore written down, and the stage's
-    # second attempt (backend.mk) reroutes all of its nets, which then
-    # routed clean.
+    # next attempt (backend.mk) reroutes all of its nets, which then routed
+    # clean.
     utl::teeStringBegin
     set stopped [catch {
         detailed_route -output_drc $report_dir/5_eco_drc.rpt -or_seed 42 -verbose 1
         antenna_rounds $report_dir/5_eco_antennas.rpt $report_dir/5_eco_drc.rpt
     } message]
     set route_log [utl::teeStringEnd]
-    if {[regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_log -> inst_name]} {
-        set message "$message at $inst_name, which the next attempt reroutes"
+    # In run-17 the next attempt stopped at the same pin of another flop on
+    # the same reset net (ahb_hrdata[19] and then [0], RESET_B), so every
+    # cell on the failing pin's net is written down with it.
+    if {[regexp {Pin (\S+)/([^/ ]+) does not have access point} $route_log -> inst_name pin_name]} {
+        set message "$message at $inst_name, which the next attempt reroutes with the cells on its $pin_name net"
+        set names [list $inst_name]
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"
+            && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
+            foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+                lappend names [[$iterm getInst] getName]
+            }
+        }
         set stream_reroute [open $reroute_file a]
-        puts $stream_reroute $inst_name
+        puts $stream_reroute [join [lsort -unique $names] \n]
         close $stream_reroute
     }
     set markers 0
