@@ -111,15 +111,18 @@ proc net_pins {net} {
 # routed database a single round took extracted setup from -1.161 to
 # -2.736 ns, and on run-5's from +0.051 to -1.821 ns (trial ECO) while slew
 # misses fell from 249 to 158.
-# The clk skew may not rise above both the figure before and the bound.
+# The clk skew may not rise above both the figure before and the bound, by
+# more than the tolerance below. In trial-eco-17 round 3 repaired hold from
+# +0.044 to +0.081 ns and was not kept for 1 ps of skew over round 2's.
+set eco_skew_tolerance 0.005e-9
 proc stands {after before} {
-    global eco_skew_bound
+    global eco_skew_bound eco_skew_tolerance
     set setup_floor [expr {min(0.0, [dict get $before setup])}]
     set hold_floor  [expr {min(0.0, [dict get $before hold])}]
     return [expr {[dict get $after setup] >= $setup_floor && [dict get $after hold] >= $hold_floor
                   && [dict get $after slew] + [dict get $after cap]
                      <= [dict get $before slew] + [dict get $before cap]
-                  && [dict get $after skew] <= max([dict get $before skew], $eco_skew_bound)}]
+                  && [dict get $after skew] <= max([dict get $before skew], $eco_skew_bound) + $eco_skew_tolerance}]
 }
 
 # Clock nets are left alone by repair_design, so a clock net whose load sees

@@ -79,6 +79,7 @@ for {set index 0} {$index < $port_count} {incr index} {
     set repeaters {}
     set terminals {}
     set bad {}
+    set diodes 0
     while {[llength $pending]} {
         set pending [lassign $pending net]
         if {[dict exists $seen [$net getId]]} continue
@@ -94,6 +95,11 @@ for {set index 0} {$index < $port_count} {incr index} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
+            # An antenna diode drives nothing and carries no data
+            if {[string match sky130_fd_sc_hd__diode_* $master] && [[$iterm getMTerm] getName] eq "DIODE"} {
+                incr diodes
+                continue
+            }
             if {[regexp $repeater $master] && [single_input $inst]} {
                 lappend repeaters [string map {\\ {}} [$inst getName]]
                 lappend pending {*}[repeater_outputs $inst]
@@ -117,7 +123,8 @@ for {set index 0} {$index < $port_count} {incr index} {
     } else {
         set count [llength $terminals]
         set through [expr {[llength $repeaters] ? "through $repeaters" : "directly"}]
-        puts "PASS $port: $count pin[expr {$count == 1 ? {} : {s}}], [join $terminals {, }], $through"
+        set extra [expr {$diodes ? ", $diodes antenna diodes" : ""}]
+        puts "PASS $port: $count pin[expr {$count == 1 ? {} : {s}}], [join $terminals {, }], $through$extra"
     }
 }
 
