@@ -36,6 +36,9 @@ run-13         fcc5be1  global route (u)    n/a       n/a       n/a        n/a  
 run-14         2c74cd6  release (v)         +0.111    0         +0.085     0 (r)     0      not read
 run-15         bbf8ca5  global route (w)    +0.000    0         +0.150     4         n/a    not read
 run-16         4a8a548  clock tree (x)      n/a       n/a       n/a        n/a       n/a    not read
+trial-recover  2c74cd6  ECO stage (y)       n/a       n/a       n/a        n/a       n/a    not read
+run-17         6365b36  sign-off (z)        -0.122    -0.122    +0.005     0         0      0.286
+trial-eco-17   f8df282  sign-off (aa)       +0.192    0         +0.044     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -151,3 +154,17 @@ placement estimate. See run-15.rst.
 (x) A clean checkout at 8 threads, stopped by hand in its clock stage
 because its spare islands had moved up to 200 um to fit. See run-15.rst,
 section 4.
+
+(y) Trials of release 1.1's recovery round on copies of trial-eco-12's
+database after its first round, 4 threads, to find its signal 11. See
+trial-recover.rst.
+
+(z) A clean checkout at 8 threads. Its ECO stage stopped twice on
+DRT-1231, no round stood, and the routed database failed sign-off on
+setup, slew and antennas; stopped by hand in its own checks. Area is
+sign-off's cell area, spares included. See run-17.rst.
+
+(aa) The ECO stage of f8df282 on a copy of run-17's databases at 8
+threads, then finish, views and sign-off: SIGNOFF PASS, 29 checks. The
+clock targets of the routed database and the scan-input check failed.
+See run-17.rst, section 4.

@@ -15,22 +15,28 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 The picture is the final GDS of run-14 (commit 2c74cd6; fill shown,
 supply straps left out).
 
-**Status: release 1.1, commit 2c74cd6.** run-14 (`runs/run-14.rst`) ran
-one `make signoff THREADS=8 SIGNOFF_JOBS=8` from a clean checkout of commit
-2c74cd6 to **SIGNOFF PASS**, 29 checks passed, signoff/pending
-empty, with every one of the project's own checks passing (exit 0), and
-`signoff run signoff/dpi_classifier.toml --release` then passed on the same
-clone (SIGNOFF PASS, 30 checks passed, in 28 minutes). Power at tt on the workload run is 63.82 mW
-(release 1.0: 88.16 mW), of which the clock-net drivers take 4.85 mW
-(12.08 mW). Setup +0.111 ns at ss in func (+4.721 ns in shift), hold
-+0.085 ns at ff, no slew or capacitance miss at any corner in either mode,
-and the clock targets of the plan met at every corner. The release is
-described in `doc/release.rst`: the changes from 1.0, its contents, the
-checks that were skipped, waived or estimated, and known limitations.
+**Status: release 1.1, commit 2c74cd6, with release 1.2 being built.**
+Release 1.1 (run-14, `runs/run-14.rst`) passed one `make signoff
+THREADS=8 SIGNOFF_JOBS=8` from a clean checkout to SIGNOFF PASS with every
+project check passing, and `signoff run --release` on the same clone; its
+release note is `doc/release.rst` as of commit 473787d. Release 1.0
+(commit a1cddc0, run-9) is rebuilt from a clean checkout of a1cddc0.
 
-**Release 1.0** (commit a1cddc0, run-9, 88.16 mW) is rebuilt from a clean
-checkout of commit a1cddc0; its release note is `doc/release.rst` as of
-commit ec55cf2.
+Release 1.2 re-spins the base layers with spare-cell islands for later
+metal-only changes, buf_4 port buffers, the scan inputs as a false path in
+functional mode (with a netlist check), one SRAM clock tap per macro
+column, the tree builder's register drivers sized from their load, the
+routed database's clock reports written by the flow, and the ECO stage's
+recovery round taken out. run-15 and run-16 stopped early
+(`runs/run-15.rst`); run-17 routed, and its ECO stage stopped on a pin
+without access point (`runs/run-17.rst`). trial-eco-17 ran the fixed ECO
+stage on run-17's routed database and then finish and sign-off: SIGNOFF
+PASS, 29 checks, signoff/pending empty. Its figures are in the table
+below. Two of the project's own checks failed on it: the clock targets of
+the routed database before the ECO stage (clk skew 0.746 ns at ss against
+0.45) and the scan-input check, which read antenna diodes as functional
+loads (fixed in 2c87a34). run-18 is the clean-checkout run for the
+release.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -42,79 +48,86 @@ requirements ask (c066b10, design review R9); after release 1.0, the SRAM
 port 1 clock is held low (bf6ee2c, R19) and more register groups are
 behind clock gates (6615c9f, 3330faa and df4b91e, with the walk-lane and
 AHB-slave gates of 9ffc5e8 and 5ead81a taken out again in d52eed9; R23).
-The bench (locked) passes with its figures unchanged on the RTL of
-bf6ee2c, of the gating commits taken together, and of d52eed9; the gating
-commits were not run one by one.
+Release 1.2 changes no RTL.
 
 ## Targets and results
 
-Each figure names the run that produced it. Runs are recorded in `runs/`;
-sign-off figures are also in `runs/signoff.csv`. run-14 is release 1.1
-(commit 2c74cd6).
+Each figure names the run that produced it. Runs are recorded in `runs/`.
+run-14 is release 1.1; trial-eco-17 is the release 1.2 flow on run-17's
+routed database (`runs/run-17.rst`).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.1 (run-14) | trial-eco-17 |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, extracted | 13.33 ns, 0.4 ns uncertainty, no negative slack; release 1.0's +0.076 ns held | +0.111 ns in func; shift +4.721 ns | run-14 sign-off, 2c74cd6 |
-| Hold at ss and ff, extracted | 50 ps uncertainty; at least +0.050 ns, the ECO stage's repair bound | +0.085 ns (ff) | run-14 sign-off, 2c74cd6 |
-| Power at tt on the workload run (power_mw) | at most 80.0 mW (release 1.0: 88.16 mW) | 63.82 mW | run-14 sign-off, 2c74cd6 |
-| Clock-net drivers, power at tt | at most 6.0 mW (release 1.0: 12.08 mW by the group script) | 4.85 mW (611 cells) | run-14, make power-groups |
-| Flops behind a clock gate | the groups that hold most cycles | 3,021 of 4,220 (0.716), 46 gates; release 1.0: 1,614 | run-14, make power-groups |
-| Clock-pin slew at typical | at most 150 ps | passes (register worst 114.09 ps) | run-14 sign-off, 2c74cd6 |
-| Port registers from the mean clock arrival | 500 ps | passes (worst 0.065 ns on clk, 0.088 ns on hclk, at ss) | run-14 sign-off, 2c74cd6 |
-| clk skew and insertion delay, registers | plan 7.5: skew 0.45 / 0.28 / 0.20 ns, mean 4.00 / 2.30 / 1.60 ns at ss / tt / ff | skew 0.265 / 0.163 / 0.112 ns, mean 3.593 / 2.018 / 1.331 ns | run-14, tests/clock_report.tcl in make signoff |
-| hclk skew and insertion delay | plan 7.5: skew 0.35 / 0.22 / 0.16 ns, mean 2.60 / 1.50 / 1.10 ns | skew 0.109 / 0.066 / 0.047 ns, mean 2.115 / 1.205 / 0.784 ns | run-14, tests/clock_report.tcl in make signoff |
-| clk skew of the routed database before the ECO stage | within 0.1 ns of plan 7.5's targets | 0.437 / 0.256 / 0.166 ns at ss / tt / ff | run-14, tests/clock_report.tcl on 5_route.odb |
-| Delay stages that the ECO stage adds | a few | 10 (3 branch and 7 tap stages, in one round; release 1.0: 19) | run-14, ECO report |
-| Global route | no overflow | 0 overflow in the first global route (2.17 m); the antenna repair's incremental route allows congestion, and the detailed route ended with 0 violations | run-14, 2c74cd6 |
-| Detailed route and antennas | no violation | 0 router violations, 0 antenna nets; sign-off routing and antenna pass | run-14 sign-off, 2c74cd6 |
-| Slew and capacitance, extracted | Liberty and 0.75 ns | no pin over at any corner in either mode | run-14 sign-off, 2c74cd6 |
-| LVS | clean | passes (SRAMs as black boxes) | run-14 sign-off, 2c74cd6 |
-| DRC | clean | passes (KLayout deck; density not checked, SRAMs as black boxes) | run-14 sign-off, 2c74cd6 |
-| Static IR drop, 5 mW per SRAM, fed at both die edges | at most 3% per rail, 1% of it for the block | 0.170% (3.06 mV) on VDD, 0.159% (2.86 mV) on VSS | run-14 sign-off, 2c74cd6 |
-| Equivalence of the final netlist | proved | pass | run-14 sign-off, 2c74cd6 |
-| Gate-level bench on the netlists | every run passes | passes (24 of 24) | run-14 sign-off, 2c74cd6 |
-| Clock-domain crossings | every crossing listed and of its scheme | pass | run-14 sign-off, 2c74cd6 |
-| Scan shift and four-state checks on the final netlist | every chain shifts; no unknown control output | pass (8 chains of 571, 571, 571, 567, 568, 571, 572 and 229 flops; 5 outputs known from cycle 10) | run-14, make signoff |
-| Verdict latency | at most 19 cycles | 18 cycles on the RTL and on the final netlist (4 starts) | run-14 sign-off, 2c74cd6 |
-| Tree step | exactly 2 cycles | 2 cycles on the RTL and on the final netlist | run-14 sign-off, 2c74cd6 |
-| Session turnaround, two requests of one session at depth 6 | 14 cycles (2d + 2) | 14 cycles on the RTL and on the final netlist | run-14 sign-off, 2c74cd6 |
-| Throughput | at most 6.0 cycles per verdict | 5.995 on the RTL and on the final netlist | run-14 sign-off, 2c74cd6 |
-| Starting utilization | 46% | 46.5% at the floorplan (floorplan check, target 46%; 46.0% before the gating at place-2, da96201) | run-14, make signoff |
-| Cells | about 35,000 (ceiling 70,000) | 20,905 after synthesis at WALKS 12; 19,501 counted by sign-off's size check | run-14 sign-off, 2c74cd6 |
-| AHB wait, table access | at most 20 hclk cycles | 16 under full traffic (RTL), asserted in every bench run | bench +test=tree_load, 81a507d |
-| Function checks | lock, design, bench, coverage, mutants | PASS (coverage 3/3, mutants 2/2) | run-14 sign-off, 2c74cd6 |
+| Setup at ss 1.60 V 100 C, 5% OCV, extracted, func | no negative slack; at least 1.1's +0.111 ns | +0.111 ns (a scan_in path) | +0.192 ns (functional path) |
+| Setup in shift | no negative slack | +4.721 ns | +3.822 ns |
+| Hold at ff, extracted | at least +0.050 ns | +0.085 ns | **+0.044 ns, missed** (section on open items) |
+| Power at tt on the workload run (power_mw) | at most 1.1's 63.82 mW plus the spares' own power, and at most 80.0 mW | 63.82 mW | **63.94 mW**, over 1.1 by 0.12 mW; spares 0.0000025 mW |
+| Clock-net drivers, power at tt | at most 6.0 mW | 4.85 mW (611 cells) | 4.96 mW (638 cells) |
+| Slew, capacitance, fanout, every corner and mode | no miss | none | none |
+| clk skew, final, ss / tt / ff | plan 7.5: 0.45 / 0.28 / 0.20 ns | 0.265 / 0.163 / 0.112 | 0.421 / 0.265 / 0.162 |
+| clk mean insertion, final | 4.00 / 2.30 / 1.60 ns | 3.593 / 2.018 / 1.331 | 3.965 / 2.212 / 1.456 |
+| hclk skew, final | 0.35 / 0.22 / 0.16 ns | 0.109 / 0.066 / 0.047 | 0.245 / 0.142 / 0.087 |
+| clk skew, routed database before the ECO stage | inside the targets above | 0.437 / 0.256 / 0.166 | **0.746 / 0.438 / 0.276, missed** |
+| Delay stages added by the ECO stage | stated | 10 | 31 (4 branch, 27 tap) |
+| Register clock-pin slew at tt | at most 150 ps | 114.09 ps | 122.38 ps |
+| Port registers from the mean clock arrival | 500 ps | 0.088 ns | 0.223 ns |
+| Static IR drop, 5 mW per SRAM | at most 1% for the block | 0.170% / 0.159% | 0.170% |
+| Spare cells | 1.5 to 2% of the standard cells, farthest register about 150 um or less | none | 575 cells in 25 islands (2.0%), 149.6 um |
+| Outline, pins, port budgets | those of 1.1 | 3,624 by 1,047.2 um | unchanged (view check PASS) |
+| Final-netlist bench figures | latency 18, tree step 2, turnaround 14, 5.995 cycles per verdict | equal to the RTL's | equal to the RTL's |
+| DRC, LVS, antenna, routing, equivalence, gate-level bench | pass | pass | pass |
+| Scan shift and four-state checks | every chain shifts; no unknown control output | pass | pass (chains of 571, 571, 571, 567, 568, 571, 572 and 229) |
+
+The cells of the design are counted apart from the spares: trial-eco-17
+placed 29,354 cells, of which 575 are spares, so 28,779 serve the design
+(run-14: 28,689); sign-off's size check counts 19,501 logic cells of the
+synthesized netlist (20,905 cells after synthesis), which hold no spares.
+The 575 spares take 5,943 um2, 2.07% of the standard-cell area and 0.16%
+of the core, and their leakage at tt is 2.5 nW.
 
 ## Power
 
 Sign-off's power at tt on the workload run, split by cell group with
-`make power-groups` (tests/power/power_groups.tcl). Release 1.0 is run-9,
-release 1.1 is run-14.
+`make power-groups` (tests/power/power_groups.tcl).
 
-| Group | Release 1.0 (run-9) | Release 1.1 (run-14) |
+| Group | Release 1.1 (run-14) | trial-eco-17 |
 |---|---|---|
-| Clock-net drivers | 12.08 mW (742 cells) | 4.85 mW (611 cells) |
-| Clock-tree dummy loads | 1.70 mW (485 cells) | none |
-| Clock gates | 0.06 mW (26) | 0.10 mW (46) |
-| Flip-flops behind a gate | 0.13 mW (1,614) | 0.61 mW (3,021) |
-| Free flip-flops | 7.89 mW (2,606) | 3.58 mW (1,199) |
-| SRAMs, Liberty | 23.14 mW | 11.63 mW |
+| Clock-net drivers | 4.85 mW (611 cells) | 4.96 mW (638 cells) |
+| Clock gates | 0.10 mW (46) | 0.10 mW (46) |
+| Flip-flops behind a gate | 0.61 mW (3,021) | 0.61 mW (3,021) |
+| Free flip-flops | 3.58 mW (1,199) | 3.58 mW (1,199) |
+| SRAMs, Liberty | 11.63 mW | 11.63 mW |
 | SRAMs, specification (5 mW each) | 40.00 mW | 40.00 mW |
-| Data buffers, inverters, delay cells | 2.70 mW | 2.62 mW |
-| Other logic | 0.45 mW | 0.43 mW |
-| Total (sign-off power_mw) | 88.16 mW | 63.82 mW |
+| Data buffers, inverters, delay cells | 2.62 mW | 2.63 mW |
+| Other logic | 0.43 mW | 0.44 mW |
+| Spare cells | none | 0.0000 mW (575 cells) |
+| Total (sign-off power_mw) | 63.82 mW | 63.94 mW |
 
-The clock-net drivers fell with the sized tree (clkbuf_8 leaves, no dummy
-loads, no clock buffer on a data net), the SRAMs' Liberty part with the
-unused port's clock held low, and the free flip-flops with the wider gating.
-By tree level, clk's levels 9 and 10 (359 of its 580 drivers) take 2.06 mW
-of its 4.40 mW (runs/run-14.rst).
+The register drivers sized from their load took the routed database to
+63.72 mW before the ECO stage (run-17, sign-off of the routed database),
+and the ECO stage's 31 delay stages, most of them raising every tap to a
+late gated branch of the session cluster, added 0.22 mW. The clk levels 11
+and 12 (420 of its 608 drivers) take 2.09 mW of its 4.51 mW.
 
-The layout is flat, one hardened level, so flat timing across a hierarchy
-does not apply. The SRAM has a typical Liberty view only, so every timing
-figure that includes a macro path is an estimate (10% derate on the macro).
-The register tests show each table as 512 contiguous 64-bit entries on the
-RTL and on the final netlist (+test=registers, run-14 sign-off bench and
-gate-level simulation).
+## Worst slack by interface
+
+`make interface-slack` reports the worst setup slack at ss and hold slack
+at ff of each interface, on the final database and the flow's SPEF (ns).
+
+| Interface | Setup func, 1.1 | Setup func, trial-eco-17 | Hold, 1.1 | Hold, trial-eco-17 |
+|---|---|---|---|---|
+| s_axis inputs | 4.335 | 3.597 | 0.227 | 0.168 |
+| s_axis outputs | 4.108 | 4.366 | 0.803 | 0.702 |
+| verdict inputs | 2.044 | 1.914 | 0.488 | 0.550 |
+| verdict outputs | 3.154 | 3.483 | 0.782 | 0.666 |
+| AHB inputs | 0.981 | 1.197 | 0.118 | 0.262 |
+| AHB outputs | 4.423 | 5.115 | 0.757 | 0.652 |
+| irq output | 6.862 | 7.003 | 0.400 | 0.336 |
+| scan inputs | 0.111 | false path (shift +36.603) | 0.135 | 0.102 |
+| scan outputs | false path (shift +35.745) | false path (shift +36.019) | 0.882 | 0.813 |
+
+The figures of 1.1 come from the same script on run-14's final database,
+whose port buffers were clkdlybuf4s15_1 delay cells.
 
 ## Using the repository
 
@@ -128,9 +141,9 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 |---|---|
 | `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
-| `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement |
-| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`; the slew repair after the diodes only with ROUTE_ANTENNA_REPAIR=1), detailed route and antenna rounds in a session of their own (`make route`), the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, then a power recovery round that downsizes cells with slack and takes out short repair buffers, kept only if setup and hold stay at +0.076 and +0.050 ns (or no lower than before) and slew, capacitance and clk skew get no worse, run only with ECO_RECOVER=1; ECO_REPAIR=0 skips the whole stage), fill, final database, netlist and GDS |
-| `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode), then the view check and the pin-table check |
+| `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement with the spare-cell islands |
+| `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`; the slew repair after the diodes only with ROUTE_ANTENNA_REPAIR=1), detailed route and antenna rounds in a session of their own (`make route`) with the clock reports of the routed database, the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, until +0.12 ns of setup and +0.05 ns of hold on its own extraction; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
+| `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode, spare-cell list), then the view check and the pin-table check |
 | `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the scan input check on the final database, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level, the SRAM ports' access rates and the spare cells (instance names beginning `spare_`) as a group of their own with their area (also run by `make signoff`) |
 | `make spare-picture` | `runs/spares.png`, the layout picture dimmed with each spare island of `build/dpi_classifier/views/dpi_classifier_spares.csv` boxed and named |
@@ -159,50 +172,49 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 
 ## Open items and known weaknesses
 
-Release 1.1 has nothing open in sign-off, and signoff/pending is empty.
-Of the power work, the sized tree, the wider gating, the power by group,
-the targets and the documents are done, with the figures above. Open or
-partly done, and the weaknesses found by the runs or by reading them:
+signoff/pending is empty, and trial-eco-17 passed sign-off. Open or partly
+done, and the weaknesses found by the runs or by reading them:
 
-- The ECO stage's power recovery round (flow/dpi_classifier/recover.tcl)
-  runs only with ECO_RECOVER=1, and release 1.1 was built without it.
-  A trial of the whole ECO stage with it, on the routed database of
-  runs/trial-eco-12.rst (7 threads), let round 1 stand as in run-14; the
-  recovery then resized 1,618 cells and took out 797 buffers (89 cells put
-  back under its 0.106 ns guard, setup +0.111 ns before routing), and
-  OpenROAD stopped with signal 11 in the route of its 3,825 nets, so no
-  recovery figure has been judged. Release 1.1 meets its power targets
-  without it.
-- The ECO stage still adds 10 delay stages to the clk tree; before
-  it the routed clk skew was 0.437 ns at ss, inside the plan's
-  0.45 ns, and the stages take it to 0.265 ns.
-- 281 of the 450 clock nets that drive registers are driven by
-  clkbuf_16: they are the tree builder's own level buffers below the clock
-  gates and the register taps ("_f_" and level-numbered names), which then
-  drive registers directly, with a median of 8 registers; the
-  clock stage's clkbuf_8 leaves drive the other 169. The clock-net
-  drivers' power target is met all the same.
-- The SRAM clock pins arrive at 3.446 to 4.042 ns at ss, up to 0.45 ns
-  after the registers' mean of 3.593 ns (run-14); the rule macros are 0.40
-  ns late on purpose, and the session macros' tap is no longer a target of
-  the ECO's tap match (design review R27). Before the ECO, the session
-  macros' tap net was routed about 2.4 mm for loads within 540 by 218 um;
-  the ECO stage splits it.
+- The clk tree of the routed database came to the ECO stage at 0.746 /
+  0.438 / 0.276 ns of skew at ss / tt / ff, outside the plan's targets.
+  The cause is the session cluster's gate tap net, which feeds the rule
+  walker's context gates in the West region from x 1,197 um: routed, its
+  loads saw 0.601 ns of slew at ss, and its branch came 0.4 ns late
+  (runs/run-17.rst, section 3). The ECO stage then matched every tap to it
+  with 27 tap stages, which raised the mean insertion at ss to 3.965 ns
+  (bound 4.00) and the power by 0.22 mW. A tap of its own for those gates,
+  or the branch stages placed with their branch, is the next step; neither
+  was run.
+- Hold at ff is +0.044 ns in trial-eco-17, under the +0.050 ns target: the
+  ECO stage rejected its third round, which had +0.081 ns, for 1 ps more
+  clk skew than the second. Commit 2c87a34 keeps a round within 5 ps of
+  the best skew; it runs first in run-18.
+- Power is 63.94 mW, 0.12 mW over release 1.1's 63.82 mW (the spares draw
+  2.5 nW), for the ECO stage's delay stages above.
+
+- The ECO stage's power recovery round is taken out of the flow. It
+  stopped OpenROAD with signal 11 in `global_route -end_incremental`,
+  after destroying the nets of the buffers that it removed while the route
+  was incremental (runs/trial-recover.rst). A round that keeps those nets
+  until after the route was not judged.
+- 107 of the 449 register clock nets keep a clkbuf_16 driver, because a
+  clkbuf_8 would break the clock stage's leaf slew limit of 0.17 ns at ss
+  there (342 are clkbuf_8; release 1.1: 281 and 169).
+- With the register drivers resized, the hclk skew rose from 0.109 to
+  0.245 ns at ss in the final database (target 0.35 ns).
+- A spare flop's clock pin is tied: a metal-only change that uses one joins
+  it to a clock leaf, which moves that leaf's delay by one load, and to a
+  scan chain by cutting one link (block specification, section 7.6). No
+  such change has been made or signed off.
+- The SRAM clock pins arrive up to 0.53 ns after the registers' mean at
+  ss in trial-eco-17; the rule macros are 0.40 ns late on purpose.
 - The repair after the antenna diodes is left to the ECO stage by default
   (ROUTE_ANTENNA_REPAIR=1 runs it), because its incremental route stopped
   on GRT-0232 on the gated design (design review R26).
 - A mutant of a first form of the AHB slave's clock gating (a term of the
   capture gate's enable stuck at 1) survived the bench, which has no case
   that tells when the high word of a table read completes. That form is not
-  in the current RTL (its gates were taken out for the hclk insertion
-  delay), and the bench is locked.
-- The port buffers that placement inserts are clkdlybuf4s15_1 delay cells
-  (182 input and 77 output buffers in run-9 to run-11, 162 and 77 in
-  run-14, beside 22 input buffers of buf_2 to buf_16): buffer_ports
-  chooses them itself, and the port_buffer setting is not passed to it.
-- The global-route estimate reads setup differently from the routed
-  extraction (0.68 ns better in run-7); sizing on extracted wires in the
-  ECO stage closes it.
+  in the current RTL, and the bench is locked.
 - The placer follows the netlist, not the plan's regions: the logic lies in
   the western half and the channel. Fences for the walk lanes and contexts
   were tried and not kept (runs/trial-fence.rst).
