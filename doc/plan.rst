@@ -696,9 +696,9 @@ both die edges, so that sign-off measures the block's own 1%.
 clk enters on the west edge in line with the channel and runs east along it
 on a buffered trunk, with a repeater in each region that has clock sinks
 (West, session cluster, context column, rule cluster). Each repeater feeds up
-to three taps: one for the region's registers, one for its clock gates and
-one for its SRAM clock pins, and the tree builder builds a local tree below
-each tap. hclk enters with the AHB group and clocks only the West region and
+to four taps: one for the region's registers, one for its clock gates and
+one for each column of its SRAM clock pins (west and east), and the tree
+builder builds a local tree below each register and gate tap. hclk enters with the AHB group and clocks only the West region and
 the AHB side of the table ports.
 
 The tree builder builds the tree below each tap and each clock gate. Its
@@ -711,6 +711,11 @@ built in release 1.1 (run-14), the clkbuf_8 leaves drive 169 of the 450
 clock nets that reach registers; the other 281 are driven by the tree
 builder's own clkbuf_16 level buffers below the clock gates and taps, with
 a median of 8 registers each, and the clock-net drivers took 4.85 mW.
+Since release 1.2 every such driver is resized to clkbuf_8 after the tree
+is built and keeps clkbuf_16 only where a clkbuf_8 would give its
+registers more than 0.17 ns of clock slew at the slow corner on the
+placement estimate. In run-17, 170 were resized and 106 kept, and the
+register clock nets were driven by 342 clkbuf_8 and 107 clkbuf_16.
 
 Four steps follow the tree builder, on the placement estimate.
 
@@ -738,7 +743,10 @@ clkbuf_16 and 128 clkbuf_8 drove data nets.
 
 The SRAM taps get no tree. Each drives one clkbuf_16 a macro, in the channel
 row below the middle of the macro's channel edge, and that buffer drives the
-macro's clk0 alone, since clk1 is held low (section 5.1). In run-6 the tree
+macro's clk0 alone, since clk1 is held low (section 5.1). Each tap serves
+one column of two macros (north and south), so its net spans about 260 um
+along the channel and 218 um across it. In release 1.1 one tap fed the
+session cluster's four macros, and its net was routed over 2.4 mm. In run-6 the tree
 builder hung all four clock pins of a macro row on one leaf of about 2 mm,
 with clk1 on the far edge of each macro, and the session macros' clock pins
 reached 0.74 to 1.03 ns of slew at the slow corner after routing.
