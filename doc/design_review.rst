@@ -331,7 +331,7 @@ covers the finding.
        every later stage (block specification, section 7.6).
      - The spare list of the final database against placement's in make
        views, and the scan and placement checks that count spares apart
-       (run-15)
+       (run-18)
    * - R29
      - Placement's buffer_ports, called without a cell, chose
        clkdlybuf4s15_1 delay cells for 162 inputs and 77 outputs (run-14),
@@ -354,7 +354,7 @@ covers the finding.
        specification, section 6).
      - make scan-input-check on the placed database in CI and on the final
        database in make signoff, failing on tests/cases/scan_input_functional.tcl
-       (run-15)
+       (run-18)
    * - R31
      - The ECO stage's power recovery round stopped OpenROAD with signal 11
        (trial-eco-12's routed database). global_route -end_incremental
@@ -371,7 +371,7 @@ covers the finding.
      - Every register driver is a clkbuf_8 unless the leaf slew limit needs
        a clkbuf_16 (block specification, section 7.5).
      - Register clock nets by driver in the clock reports, and the clock
-       power by tree level (run-15)
+       power by tree level (run-18)
    * - R33
      - The session macros' single tap net was routed 2.4 mm for loads
        within 540 by 218 um, and its loads saw 0.83 ns of slew until the
@@ -379,7 +379,8 @@ covers the finding.
      - medium
      - One SRAM tap for each macro column (block specification,
        section 7.5).
-     - Clock reports of the routed database and the ECO report (run-15)
+     - Clock reports of the routed database and the ECO report, which
+       split no clock net (run-18; run-14 split that tap net)
    * - R34
      - The clock figures of the routed database before the ECO stage, and
        the count of register clock nets by driver, were taken by scripts
@@ -387,4 +388,5 @@ covers the finding.
      - low
      - make route writes the routed database's clock reports with the
        driver table, and the clock-target check reads them.
-     - make signoff (run-15)
+     - make signoff, whose check of the routed database's clock targets
+       failed on clk skew (run-18)

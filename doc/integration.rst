@@ -49,8 +49,9 @@ The view check compares the port lists of the LEF, the GDS labels, the
 netlist and the three Liberty files, bit by bit, with their directions and
 supplies. It checks each pin against its edge and layer, the blockages of
 the abstract, and the Liberty port timing against the SDC budgets of
-section 6 within 20 ps. It passes on the views of release 1.1 (run-14,
-commit 2c74cd6) and of release 1.0 (run-9, commit a1cddc0), written by make signoff from the final database. The views
+section 6 within 20 ps. It passes on the views of release 1.2 (run-18,
+commit 2c87a34), release 1.1 (run-14, commit 2c74cd6) and release 1.0
+(run-9, commit a1cddc0), written by make signoff from the final database. The views
 of run-5 as first written failed it on the supply pins of the Liberty, on a blockage that left
 the lowest 0.835 um of the outline open and covered met5, and on a false path
 to the scan outputs in the shift SDC.
@@ -99,8 +100,8 @@ chip's grid and the block because their drops add. The block takes 1% and
 the chip 2% (block specification, section 7.4). The chip's grid must hold
 its own drop, from the supply to the strap ends, to 2% per rail (32.0 mV at
 1.60 V, 36.0 mV at 1.80 V, 39.0 mV at 1.95 V) while the block draws about
-54 mA (the grid's sizing estimate; release 1.1 drew 63.82 mW at tt on the
-workload run, 35.5 mA at 1.80 V, in run-14), of which at least 60% can come
+54 mA (the grid's sizing estimate; release 1.2 drew 63.94 mW at tt on the
+workload run, 35.5 mA at 1.80 V, in run-18), of which at least 60% can come
 through the west edge. The block's
 own drop with both edges fed is given in section 11. If the chip feeds only
 one edge, or only some of the straps, the block's drop is no longer held to
@@ -125,32 +126,34 @@ its pin.
 
 Inside the block, clk runs east along the channel on a buffered trunk with
 a repeater in each region, and each repeater feeds taps for the region's
-registers, its clock gates and its SRAMs (block specification, section
-7.5). 3,021 of the 4,220 registers are behind 46 clock gates, whose test
+registers, its clock gates and each column of its SRAMs (block
+specification, section 7.5). 3,021 of the 4,220 registers are behind 46 clock gates, whose test
 enable is scan_en. The leaves are clkbuf_8 and clkbuf_16 buffers; the
-SRAMs' port 1 clock is held low. The session macros' clock pins arrive up
-to 0.45 ns after the registers' mean at ss, on purpose for the rule
-macros (0.40 ns) and as routed for the session macros.
+SRAMs' port 1 clock is held low. The macros' clock pins arrive up to
+0.53 ns after the registers' mean at ss, on purpose for the rule macros
+(0.40 ns) and as routed for the session macros.
 
 The insertion delay from each clock pin to the block's registers is given
-below for chip clock balancing. The figures are run-14's (release 1.1,
-commit 2c74cd6), from the clock report of the final database with
+below for chip clock balancing. The figures are run-18's (release 1.2,
+commit 2c87a34), from the clock report of the final database with
 extracted parasitics.
 
 =====  ======  ===========  ============  ============
 Clock  Corner  Minimum, ns  Mean, ns      Maximum, ns
 =====  ======  ===========  ============  ============
-clk    ss      3.450        3.593         3.715
-clk    tt      1.929        2.018         2.093
-clk    ff      1.273        1.331         1.386
-hclk   ss      2.027        2.115         2.136
-hclk   tt      1.150        1.205         1.216
-hclk   ff      0.751        0.784         0.798
+clk    ss      3.791        3.966         4.213
+clk    tt      2.103        2.212         2.368
+clk    ff      1.391        1.456         1.553
+hclk   ss      1.866        2.015         2.111
+hclk   tt      1.068        1.155         1.209
+hclk   ff      0.695        0.752         0.782
 =====  ======  ===========  ============  ============
 
 Release 1.0 (run-9) had a clk mean of 3.755 / 2.110 / 1.398 ns and an hclk
-mean of 2.373 / 1.361 / 0.897 ns at ss / tt / ff, so a chip balanced to
-release 1.0 must move its clock arrival at the block's pins for 1.1.
+mean of 2.373 / 1.361 / 0.897 ns at ss / tt / ff, and release 1.1 (run-14)
+3.593 / 2.018 / 1.331 ns and 2.115 / 1.205 / 0.784 ns, so a chip balanced
+to an earlier release must move its clock arrival at the block's pins for
+1.2.
 
 6 Port budgets
 ==============
@@ -202,7 +205,8 @@ section 7, gives the full effect of each reset.
 
 The block has full scan with eight chains, seven on clk and one on hclk,
 and both clocks shift at 20 MHz. The chains are listed below with their
-lengths from the scan check of run-14 (release 1.1).
+lengths from the scan check of run-18 (release 1.2), which are those of
+release 1.1. The spare flops are on no chain (section 12).
 
 =====  =====  ===========  ============  ======  =====================
 Chain  Clock  Input        Output        Flops   Output edge
@@ -260,9 +264,9 @@ derate at the slow and fast corners, so every timing figure that crosses a
 macro, and the block Liberty built from it, is an estimate. The power and IR
 figures rest on the 5 mW per SRAM assumption and are estimates too. With
 every met5 strap fed at both die edges, sign-off measured a worst static
-drop of 3.06 mV (0.17%) on VDD and 2.86 mV (0.16%) on VSS (run-14,
-commit 2c74cd6; release 1.0: 3.95 and 3.85 mV), inside the block's 1%
-share.
+drop of 3.06 mV (0.17%) on the worse rail (run-18, commit 2c87a34;
+release 1.1: 3.06 mV on VDD and 2.86 mV on VSS; release 1.0: 3.95 and
+3.85 mV), inside the block's 1% share.
 
 12 Spare cells
 ==============

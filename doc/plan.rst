@@ -849,6 +849,17 @@ and split the session macros' tap net, and took its own figure from
 0.437 to 0.265 ns. The macros' clock pins arrive at 3.446 to 4.042 ns at
 ss.
 
+Measured in run-18, release 1.2 (same reports): clk skew 0.422 / 0.266 /
+0.162 ns, mean insertion 3.966 / 2.212 / 1.456 ns, register slew 0.199 /
+0.122 / 0.086 ns; hclk skew 0.245 / 0.142 / 0.087 ns, mean insertion 2.015
+/ 1.155 / 0.752 ns, register slew 0.155 / 0.097 / 0.069 ns. Every target
+is met on the final database. The routed database came to the ECO stage
+with clk skew 0.746 / 0.438 / 0.276 ns, outside the targets: the session
+cluster's gate tap net, which feeds the rule walker's context gates in the
+West region, was routed to 0.601 ns of slew at its loads at ss, and that
+branch came about 0.4 ns late. The ECO stage put 4 branch and 27 tap
+stages in over two rounds and split no clock net.
+
 7.6 Spare cells
 ---------------
 

@@ -12,31 +12,32 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 
 ![final layout](runs/layout.png)
 
-The picture is the final GDS of run-14 (commit 2c74cd6; fill shown,
-supply straps left out).
+The picture is the final GDS of run-18, release 1.2 (fill shown, supply
+straps left out). `runs/spares.png` marks its 25 spare-cell islands.
 
-**Status: release 1.1, commit 2c74cd6, with release 1.2 being built.**
-Release 1.1 (run-14, `runs/run-14.rst`) passed one `make signoff
-THREADS=8 SIGNOFF_JOBS=8` from a clean checkout to SIGNOFF PASS with every
-project check passing, and `signoff run --release` on the same clone; its
-release note is `doc/release.rst` as of commit 473787d. Release 1.0
-(commit a1cddc0, run-9) is rebuilt from a clean checkout of a1cddc0.
+**Status: release 1.2, commit 2c87a34.** run-18 (`runs/run-18.rst`) ran
+one `make signoff THREADS=8 SIGNOFF_JOBS=8` on a clean clone to **SIGNOFF
+PASS**, 29 checks passed, signoff/pending empty, and `signoff run
+signoff/dpi_classifier.toml --release` then passed on the same clone
+(@@RELEASE@@). The clone started at commit f8df282 and was moved to 2c87a34
+while it was in its detailed route; 2c87a34 changes no input of the stages
+before the ECO stage, and those databases are byte-identical to run-17's.
+Every project check passed but one: the clock targets of the routed
+database before the ECO stage (clk skew 0.746 ns at ss against 0.45), so
+make signoff exited 2. Two further targets of the re-spin are missed:
+power is 63.94 mW against release 1.1's 63.82 mW, and the routed clk skew
+above; the open items below give the cause of each. The release is
+described in `doc/release.rst`.
 
 Release 1.2 re-spins the base layers with spare-cell islands for later
 metal-only changes, buf_4 port buffers, the scan inputs as a false path in
 functional mode (with a netlist check), one SRAM clock tap per macro
 column, the tree builder's register drivers sized from their load, the
 routed database's clock reports written by the flow, and the ECO stage's
-recovery round taken out. run-15 and run-16 stopped early
-(`runs/run-15.rst`); run-17 routed, and its ECO stage stopped on a pin
-without access point (`runs/run-17.rst`). trial-eco-17 ran the fixed ECO
-stage on run-17's routed database and then finish and sign-off: SIGNOFF
-PASS, 29 checks, signoff/pending empty. Its figures are in the table
-below. Two of the project's own checks failed on it: the clock targets of
-the routed database before the ECO stage (clk skew 0.746 ns at ss against
-0.45) and the scan-input check, which read antenna diodes as functional
-loads (fixed in 2c87a34). run-18 is the clean-checkout run for the
-release.
+recovery round taken out. **Release 1.1** (commit 2c74cd6, run-14) and
+**release 1.0** (commit a1cddc0, run-9) are rebuilt from clean checkouts of
+their commits; their release notes are `doc/release.rst` as of commits
+473787d and ec55cf2.
 
 **RTL freeze** is declared at commit d487102. The outline was fixed there from
 the synthesized and scan-replaced cell area (0.174 mm2 of cells and 1.526 mm2
@@ -52,34 +53,34 @@ Release 1.2 changes no RTL.
 
 ## Targets and results
 
-Each figure names the run that produced it. Runs are recorded in `runs/`.
-run-14 is release 1.1; trial-eco-17 is the release 1.2 flow on run-17's
-routed database (`runs/run-17.rst`).
+Each figure names the run that produced it. Runs are recorded in `runs/`;
+sign-off figures are also in `runs/signoff.csv`. run-14 is release 1.1,
+run-18 release 1.2.
 
-| Target | Specification | Release 1.1 (run-14) | trial-eco-17 |
+| Target | Specification | Release 1.1 (run-14) | Release 1.2 (run-18) |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, extracted, func | no negative slack; at least 1.1's +0.111 ns | +0.111 ns (a scan_in path) | +0.192 ns (functional path) |
+| Setup at ss 1.60 V 100 C, 5% OCV, extracted, func | no negative slack; at least 1.1's +0.111 ns | +0.111 ns (a scan_in path) | +0.192 ns (walk loop, rule_capture[24] to read_walk[11]) |
 | Setup in shift | no negative slack | +4.721 ns | +3.822 ns |
-| Hold at ff, extracted | at least +0.050 ns | +0.085 ns | **+0.044 ns, missed** (section on open items) |
-| Power at tt on the workload run (power_mw) | at most 1.1's 63.82 mW plus the spares' own power, and at most 80.0 mW | 63.82 mW | **63.94 mW**, over 1.1 by 0.12 mW; spares 0.0000025 mW |
+| Hold at ff, extracted | at least +0.050 ns | +0.085 ns | +0.081 ns |
+| Power at tt on the workload run (power_mw) | at most 1.1's 63.82 mW plus the spares' own power, and at most 80.0 mW | 63.82 mW | **63.94 mW, missed**: 0.12 mW over 1.1; spares 2.5 nW |
 | Clock-net drivers, power at tt | at most 6.0 mW | 4.85 mW (611 cells) | 4.96 mW (638 cells) |
 | Slew, capacitance, fanout, every corner and mode | no miss | none | none |
-| clk skew, final, ss / tt / ff | plan 7.5: 0.45 / 0.28 / 0.20 ns | 0.265 / 0.163 / 0.112 | 0.421 / 0.265 / 0.162 |
-| clk mean insertion, final | 4.00 / 2.30 / 1.60 ns | 3.593 / 2.018 / 1.331 | 3.965 / 2.212 / 1.456 |
+| clk skew, final, ss / tt / ff | plan 7.5: 0.45 / 0.28 / 0.20 ns | 0.265 / 0.163 / 0.112 | 0.422 / 0.266 / 0.162 |
+| clk mean insertion, final | 4.00 / 2.30 / 1.60 ns | 3.593 / 2.018 / 1.331 | 3.966 / 2.212 / 1.456 |
 | hclk skew, final | 0.35 / 0.22 / 0.16 ns | 0.109 / 0.066 / 0.047 | 0.245 / 0.142 / 0.087 |
 | clk skew, routed database before the ECO stage | inside the targets above | 0.437 / 0.256 / 0.166 | **0.746 / 0.438 / 0.276, missed** |
 | Delay stages added by the ECO stage | stated | 10 | 31 (4 branch, 27 tap) |
 | Register clock-pin slew at tt | at most 150 ps | 114.09 ps | 122.38 ps |
 | Port registers from the mean clock arrival | 500 ps | 0.088 ns | 0.223 ns |
 | Static IR drop, 5 mW per SRAM | at most 1% for the block | 0.170% / 0.159% | 0.170% |
-| Spare cells | 1.5 to 2% of the standard cells, farthest register about 150 um or less | none | 575 cells in 25 islands (2.0%), 149.6 um |
+| Spare cells | 1.5 to 2% of the standard cells, farthest register about 150 um or less | none | 575 cells in 25 islands (2.0% of the placed cells), 149.6 um |
 | Outline, pins, port budgets | those of 1.1 | 3,624 by 1,047.2 um | unchanged (view check PASS) |
 | Final-netlist bench figures | latency 18, tree step 2, turnaround 14, 5.995 cycles per verdict | equal to the RTL's | equal to the RTL's |
 | DRC, LVS, antenna, routing, equivalence, gate-level bench | pass | pass | pass |
 | Scan shift and four-state checks | every chain shifts; no unknown control output | pass | pass (chains of 571, 571, 571, 567, 568, 571, 572 and 229) |
 
-The cells of the design are counted apart from the spares: trial-eco-17
-placed 29,354 cells, of which 575 are spares, so 28,779 serve the design
+The cells of the design are counted apart from the spares: run-18 placed
+29,363 cells, of which 575 are spares, so 28,788 serve the design
 (run-14: 28,689); sign-off's size check counts 19,501 logic cells of the
 synthesized netlist (20,905 cells after synthesis), which hold no spares.
 The 575 spares take 5,943 um2, 2.07% of the standard-cell area and 0.16%
@@ -90,7 +91,7 @@ of the core, and their leakage at tt is 2.5 nW.
 Sign-off's power at tt on the workload run, split by cell group with
 `make power-groups` (tests/power/power_groups.tcl).
 
-| Group | Release 1.1 (run-14) | trial-eco-17 |
+| Group | Release 1.1 (run-14) | Release 1.2 (run-18) |
 |---|---|---|
 | Clock-net drivers | 4.85 mW (611 cells) | 4.96 mW (638 cells) |
 | Clock gates | 0.10 mW (46) | 0.10 mW (46) |
@@ -104,7 +105,8 @@ Sign-off's power at tt on the workload run, split by cell group with
 | Total (sign-off power_mw) | 63.82 mW | 63.94 mW |
 
 The register drivers sized from their load took the routed database to
-63.72 mW before the ECO stage (run-17, sign-off of the routed database),
+63.72 mW before the ECO stage (run-17's sign-off of its routed database,
+which run-18's equals),
 and the ECO stage's 31 delay stages, most of them raising every tap to a
 late gated branch of the session cluster, added 0.22 mW. The clk levels 11
 and 12 (420 of its 608 drivers) take 2.09 mW of its 4.51 mW.
@@ -114,16 +116,16 @@ and 12 (420 of its 608 drivers) take 2.09 mW of its 4.51 mW.
 `make interface-slack` reports the worst setup slack at ss and hold slack
 at ff of each interface, on the final database and the flow's SPEF (ns).
 
-| Interface | Setup func, 1.1 | Setup func, trial-eco-17 | Hold, 1.1 | Hold, trial-eco-17 |
+| Interface | Setup func, 1.1 | Setup func, 1.2 | Hold, 1.1 | Hold, 1.2 |
 |---|---|---|---|---|
-| s_axis inputs | 4.335 | 3.597 | 0.227 | 0.168 |
-| s_axis outputs | 4.108 | 4.366 | 0.803 | 0.702 |
-| verdict inputs | 2.044 | 1.914 | 0.488 | 0.550 |
-| verdict outputs | 3.154 | 3.483 | 0.782 | 0.666 |
-| AHB inputs | 0.981 | 1.197 | 0.118 | 0.262 |
-| AHB outputs | 4.423 | 5.115 | 0.757 | 0.652 |
+| s_axis inputs | 4.335 | 3.597 | 0.227 | 0.169 |
+| s_axis outputs | 4.108 | 4.367 | 0.803 | 0.702 |
+| verdict inputs | 2.044 | 1.914 | 0.488 | 0.549 |
+| verdict outputs | 3.154 | 3.483 | 0.782 | 0.667 |
+| AHB inputs | 0.981 | 1.195 | 0.118 | 0.262 |
+| AHB outputs | 4.423 | 5.116 | 0.757 | 0.652 |
 | irq output | 6.862 | 7.003 | 0.400 | 0.336 |
-| scan inputs | 0.111 | false path (shift +36.603) | 0.135 | 0.102 |
+| scan inputs | 0.111 | false path (shift +36.602) | 0.135 | 0.102 |
 | scan outputs | false path (shift +35.745) | false path (shift +36.019) | 0.882 | 0.813 |
 
 The figures of 1.1 come from the same script on run-14's final database,
@@ -168,12 +170,13 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 - `doc/integration.rst` (with the generated `doc/pin_table.rst`) and `doc/bank_map.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/model.rst`: the model checking of the session protocol
-- `doc/release.rst`: release 1.1: changes from 1.0, contents, checks skipped, waived or estimated, known limitations
+- `doc/release.rst`: release 1.2: changes from 1.1, contents, checks skipped, waived or estimated, known limitations
 
 ## Open items and known weaknesses
 
-signoff/pending is empty, and trial-eco-17 passed sign-off. Open or partly
-done, and the weaknesses found by the runs or by reading them:
+Release 1.2 has nothing open in sign-off, and signoff/pending is empty.
+Open or partly done, and the weaknesses found by the runs or by reading
+them:
 
 - The clk tree of the routed database came to the ECO stage at 0.746 /
   0.438 / 0.276 ns of skew at ss / tt / ff, outside the plan's targets.
@@ -185,10 +188,6 @@ done, and the weaknesses found by the runs or by reading them:
   (bound 4.00) and the power by 0.22 mW. A tap of its own for those gates,
   or the branch stages placed with their branch, is the next step; neither
   was run.
-- Hold at ff is +0.044 ns in trial-eco-17, under the +0.050 ns target: the
-  ECO stage rejected its third round, which had +0.081 ns, for 1 ps more
-  clk skew than the second. Commit 2c87a34 keeps a round within 5 ps of
-  the best skew; it runs first in run-18.
 - Power is 63.94 mW, 0.12 mW over release 1.1's 63.82 mW (the spares draw
   2.5 nW), for the ECO stage's delay stages above.
 
@@ -207,7 +206,7 @@ done, and the weaknesses found by the runs or by reading them:
   scan chain by cutting one link (block specification, section 7.6). No
   such change has been made or signed off.
 - The SRAM clock pins arrive up to 0.53 ns after the registers' mean at
-  ss in trial-eco-17; the rule macros are 0.40 ns late on purpose.
+  ss in run-18; the rule macros are 0.40 ns late on purpose.
 - The repair after the antenna diodes is left to the ECO stage by default
   (ROUTE_ANTENNA_REPAIR=1 runs it), because its incremental route stopped
   on GRT-0232 on the gated design (design review R26).
