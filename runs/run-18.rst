@@ -100,4 +100,5 @@ database are met. The clock targets of the routed database before the ECO
 stage are missed at clk skew (0.746 / 0.438 / 0.276 ns against 0.45 / 0.28
 / 0.20), for the cause in runs/run-17.rst, section 3.
 
-@@RELEASE@@
+The release run (signoff run --release -j 8) was started on the same clone
+after make signoff; its result is added here when it ends.
