@@ -19,8 +19,10 @@ run-18 started on a clean checkout of commit f8df282. Before its ECO
 stage began, the clone was moved to commit 2c87a34, which changes only the
 ECO stage's rule for keeping a round, the scan-input check and records, so
 every stage before the ECO stage ran on the same inputs as a checkout of
-2c87a34 would (content stamps), and its synthesis, placement, clock-tree,
-global-route and routed databases are byte-identical to run-17's (md5).
+2c87a34 would (content stamps). Its synthesis netlist and its placement,
+clock-tree and routed databases are byte-identical to run-17's (md5); the
+global-route database differs in its bytes, while the stage's log matches
+run-17's line for line but for run times.
 ``make signoff`` ended SIGNOFF PASS with 29 checks passed and
 signoff/pending empty; every project check passed except the clock targets
 of the routed database before the ECO stage (section 4), so it exited 2.

@@ -19,7 +19,9 @@ run was in its detailed route. 2c87a34 changes the ECO stage's rule for
 keeping a round, the scan-input check and run records, none of them an
 input of the stages before the ECO stage, so make ran those stages on the
 inputs of either commit. The synthesis netlist and the placement,
-clock-tree and routed databases are byte-identical to run-17's (md5). Then,
+clock-tree and routed databases are byte-identical to run-17's (md5); the
+global-route database differs in its bytes, and that stage's log matches
+run-17's line for line but for run times. Then,
 in the same clone::
 
    signoff run signoff/dpi_classifier.toml --release -j 8 --out build/signoff/release
