@@ -21,7 +21,8 @@ PASS**, 29 checks passed, signoff/pending empty, and `signoff run
 signoff/dpi_classifier.toml --release` was then run on the same clone
 (the release run is recorded in runs/run-18.rst). The clone started at commit f8df282 and was moved to 2c87a34
 while it was in its detailed route; 2c87a34 changes no input of the stages
-before the ECO stage, and those databases are byte-identical to run-17's.
+before the ECO stage, and its placement, clock-tree and routed databases
+are byte-identical to run-17's.
 Every project check passed but one: the clock targets of the routed
 database before the ECO stage (clk skew 0.746 ns at ss against 0.45), so
 make signoff exited 2. Two further targets of the re-spin are missed:
