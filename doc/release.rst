@@ -26,7 +26,11 @@ run-17's line for line but for run times.
 ``make signoff`` ended SIGNOFF PASS with 29 checks passed and
 signoff/pending empty; every project check passed except the clock targets
 of the routed database before the ECO stage (section 4), so it exited 2.
-The release run on the same clone is recorded in runs/run-18.rst.
+The release run on the same clone (28 min 18 s on 8 jobs) ended::
+
+   SIGNOFF PASS dpi_classifier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   setup_slack_ns=0.19244 hold_slack_ns=0.080587 power_mw=63.942
+
 Commits after 2c87a34 change only documents and run records.
 
 Releases 1.0 (commit a1cddc0, run-9) and 1.1 (commit 2c74cd6, run-14) are

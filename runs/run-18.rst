@@ -102,5 +102,14 @@ database are met. The clock targets of the routed database before the ECO
 stage are missed at clk skew (0.746 / 0.438 / 0.276 ns against 0.45 / 0.28
 / 0.20), for the cause in runs/run-17.rst, section 3.
 
-The release run (signoff run --release -j 8) was started on the same clone
-after make signoff; its result is added here when it ends.
+5 Release run
+=============
+
+``signoff run signoff/dpi_classifier.toml --release -j 8`` on the same
+clone, after make signoff, took 28 min 18 s::
+
+   SIGNOFF PASS dpi_classifier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   setup_slack_ns=0.19244 hold_slack_ns=0.080587 power_mw=63.942
+
+The record check compared 19 figures with runs/signoff.csv as written by
+make signoff and passed.

@@ -39,6 +39,7 @@ run-16         4a8a548  clock tree (x)      n/a       n/a       n/a        n/a  
 trial-recover  2c74cd6  ECO stage (y)       n/a       n/a       n/a        n/a       n/a    not read
 run-17         6365b36  sign-off (z)        -0.122    -0.122    +0.005     0         0      0.286
 trial-eco-17   f8df282  sign-off (aa)       +0.192    0         +0.044     0         0      0.287
+run-18         2c87a34  release (ab)        +0.192    0         +0.081     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -168,3 +169,8 @@ sign-off's cell area, spares included. See run-17.rst.
 threads, then finish, views and sign-off: SIGNOFF PASS, 29 checks. The
 clock targets of the routed database and the scan-input check failed.
 See run-17.rst, section 4.
+
+(ab) A clean checkout of f8df282 at 8 threads, moved to 2c87a34 during its
+detailed route (no stage input changed): SIGNOFF PASS, and ``signoff run
+--release`` on the same clone. Every project check passed but the clock
+targets of the routed database. Release 1.2. See run-18.rst.
