@@ -20,6 +20,7 @@ include mk/handoff.mk
 include mk/power.mk
 include mk/picture.mk
 include mk/interfaces.mk
+include mk/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of the sign-off tool on the sources

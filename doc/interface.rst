@@ -181,8 +181,10 @@ Bits     Field     Meaning
 A request that is well formed and supported walks the tree of its device
 from the root, reading one node per step.
 
-1. At node n, if A < lo the walk moves to the left child, and if A > hi to
-   the right child. Otherwise node n is the matched node.
+1. At node n, if A > hi the walk moves to the right child, else if A < lo
+   to the left child. Otherwise node n is the matched node. A node with
+   lo > hi matches no address: the walk moves right where A > hi and left
+   for every other A.
 2. If the walk must move and child is 0, or six nodes have been read
    without a match, the request is dropped with reason 3.
 3. At the matched node, the request is dropped with reason 4 if access bit
@@ -192,6 +194,8 @@ from the root, reading one node per step.
 The depth of a walk is the number of nodes read, 1 to 6. A rule table entry
 is used as it stands when it is read, so a walk that reads a node while the
 node is rewritten sees either its old or its new 64 bits, never a mix.
+Firmware changes a node only as a pair of writes (section 6.4), so every
+node that a walk reads is one that firmware wrote whole.
 
 4 Session table
 ===============
@@ -354,14 +358,19 @@ read, and holds its value through wait states, writes and ERROR responses. STATU
 complete with no wait state. Every other access crosses into the core
 domain and holds ahb_hreadyout low until it completes.
 
-=========================================================  ==================
-Access                                                     hreadyout low for
-=========================================================  ==================
-Register other than STATUS                                 at most 12 hclk cycles
-Register behind a timed write of a staged low word         at most 32 hclk cycles
-Table access needing one macro operation                   at most 20 hclk cycles
-Table access that first writes a staged low word alone     at most 40 hclk cycles
-=========================================================  ==================
+The bounds are listed below.
+
+==========================================================  ======================
+Access                                                      hreadyout low for
+==========================================================  ======================
+Register other than STATUS                                  at most 12 hclk cycles
+Register behind a timed write of a staged session word      at most 32 hclk cycles
+Table access needing one macro operation                    at most 20 hclk cycles
+Table access that first writes a staged session word alone  at most 40 hclk cycles
+Rule high-word write with no staged low word (ERROR)        exactly 2 hclk cycles
+==========================================================  ======================
+
+A staged rule word is never written alone, so no access waits for it.
 
 The table bounds hold under full traffic. A rule table access takes the bank
 that no walk lane reads in that cycle, and after 4 clk cycles without one it
@@ -372,30 +381,64 @@ read waits one cycle.
 
 While STATUS bit 0 is 0, an access to a table or to a register other than
 STATUS gets an ERROR response. An access that is waiting when the core domain
-enters reset completes with ERROR, or with OKAY if the core had completed it.
+enters reset completes with OKAY if the core's acknowledge reached the AHB
+side first, and with ERROR otherwise. The core may have completed the access
+before the reset and still be answered ERROR, because rst_n clears the
+acknowledge while it crosses into hclk. ERROR after a core reset therefore
+means that the outcome is unknown. A write was either done whole or not at
+all, so the entry or register holds its old or its new value (for a rule
+pair, its old or its new 64 bits), and a read returns no data. Firmware
+should wait for STATUS bit 0 and then write the entry again, or read it back.
 
 6.4 Staged words and read capture
 ---------------------------------
 
-The macros hold each entry in a low and a high word, and a walk must never
-see half of a node. Writes and reads are therefore joined as follows.
+The macros hold each entry in a low and a high word. A low-word write is
+held in a stage of one word, and the high-word write to the same entry then
+writes both halves in one macro cycle. A rule-table node is written only
+so, as a pair, so that a walk never sees a node with a new interval and old
+bounds. A session word may also be written alone.
 
-* A low-word write is staged with its entry number and completes with no
-  wait state. A later low-word write to the same entry replaces the staged
-  value.
-* A high-word write to the staged entry writes both halves in one macro
-  cycle and empties the stage.
-* A high-word write to another entry writes its high word alone.
-* Any other table access first writes the staged low word alone, then
-  proceeds.
-* A staged low word that nothing else has written is written alone once 16
-  hclk cycles have passed since it was staged, ahead of any waiting access.
-  Walks use it within 60 hclk cycles of the write that staged it.
-* A read of the staged low word returns the staged value.
-* A low-word read captures the whole entry. A high-word read of the same
-  entry that follows it, with no table write in between, returns the
-  captured half with no wait state. Any other high-word read reads the
-  macro.
+Firmware changes a rule node by writing its low word and then its high
+word. The node reaches the walks whole when the high-word write completes,
+however long the time between the two writes, and whatever reads, register
+accesses or high-word writes come between them. Only a low-word write to
+another entry of either table, or a reset, takes the staged word away. Register
+accesses leave the stage alone, but for the timed write of a session word
+below. Every table access is answered as follows.
+
+======================================================  ============================================================================================
+Access                                                  Outcome
+======================================================  ============================================================================================
+Low-word write, stage empty or holding the same entry   Staged, no wait state. A later low-word write to the staged entry replaces the staged value
+Low-word write, a rule word of another entry staged     Staged at once, no wait state. The rule word is dropped, and its node keeps its 64 bits
+Low-word write, a session word of another entry staged  The session word is first written alone, then the new word is staged
+High-word write to the staged entry                     Both halves are written in one macro cycle, and the stage empties
+High-word write to a rule entry that is not staged      ERROR, and nothing is written. The stage stays as it was
+High-word write to a session entry that is not staged   The high word is written alone. The stage stays as it was
+Low-word read of the staged entry                       Returns the staged value. Walks do not use a staged rule word until its high word is written
+Any other read, a rule word staged                      Reads the macro. The stage stays as it was
+Any other read, a session word staged                   The session word is first written alone, then the macro is read
+======================================================  ============================================================================================
+
+A staged session word that nothing else has written is written alone once
+16 hclk cycles have passed since it was staged, ahead of any waiting access,
+and walks and the tracker use it within 60 hclk cycles of the write that
+staged it. A staged rule word has no such time limit. It stays staged until
+its high word is written, until another low-word write replaces it, or until
+hresetn or a core reset discards it (section 7). Its node then keeps the 64
+bits that it had.
+
+The session table keeps the staging of release 1.2. The tracker writes back
+whole entries and firmware writes an entry only while its session is idle
+(section 6.5), so no tracker read sees half of a firmware write. Firmware may
+also need to write one word of an entry alone, for example to clear the
+counters in the high word.
+
+A low-word read captures the whole entry. A high-word read of the same entry
+that follows it, with no table write in between, returns the captured half
+with no wait state. A high-word write answered ERROR for want of a staged low
+word counts as a table write. Any other high-word read reads the macro.
 
 6.5 Shared resources
 --------------------
@@ -430,11 +473,32 @@ handshake and pipeline that it reaches.
 ===================  ===========================================================
 Reset                Effect
 ===================  ===========================================================
-rst_n alone          s_axis_tready and verdict_valid fall at once. ADUs in the block and a partly received ADU are discarded without records. Counters and IRQ registers clear. The rule table keeps its contents, and a macro operation under way completes whole. After release the tracker clears all 512 session entries in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise. The AHB side discards its staged low word and read capture, and answers ERROR for core accesses until STATUS bit 0 is 1.
-hresetn alone        The AHB slave returns to idle at once, with ahb_hreadyout high and ahb_hresp low, and irq falls. The staged low word and the read capture are discarded. An access that has reached the core completes there with the address and data that it was given, and one that has not is cancelled, so the addressed entry holds its old or its new value and no other entry changes. The stream and verdicts go on.
+rst_n alone          s_axis_tready and verdict_valid fall at once. ADUs in the block and a partly received ADU are discarded without records. Counters and IRQ registers clear. The rule table keeps its contents, and a macro operation under way completes whole. After release the tracker clears all 512 session entries in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise. The AHB side discards its staged low word and read capture, and answers ERROR for core accesses until STATUS bit 0 is 1. A discarded rule word leaves its node as it was.
+hresetn alone        The AHB slave returns to idle at once, with ahb_hreadyout high and ahb_hresp low, and irq falls. The staged low word and the read capture are discarded, and a discarded rule word leaves its node as it was. An access that has reached the core completes there with the address and data that it was given, and one that has not is cancelled, so the addressed entry holds its old or its new value and no other entry changes. The stream and verdicts go on.
 Both                 Both effects.
 ===================  ===========================================================
 
 The first transfer after hresetn is released, in the first hclk cycle, is
 accepted and answered normally. The first beat after s_axis_tready rises is
 accepted normally.
+
+8 Changes from release 1.2
+==========================
+
+Release 1.2.1 changes the AHB slave's staging of rule-table words and
+restates two rules that the logic of release 1.2 already followed. The
+changes are listed below.
+
+=====================================================  ==============================================  =====================================================
+Case                                                   Release 1.2                                     Release 1.2.1
+=====================================================  ==============================================  =====================================================
+Rule low word staged, no high word comes               Written alone after 16 hclk cycles              Held until its high word, another low word or a reset
+Rule low word staged, another table access             Written alone first                             Stays staged, and the access proceeds
+Rule high word, entry not staged                       Written alone                                   ERROR, nothing written
+Low word while a rule word of another entry is staged  Rule word written alone first                   New word staged at once, rule word dropped
+Node with lo > hi                                      Right child where A > hi, not stated            Stated in section 3.2
+ERROR of an access across a core reset                 Stated as an access that the core had not done  Stated as an outcome that is unknown
+=====================================================  ==============================================  =====================================================
+
+In release 1.2, walks could therefore use a node whose low word was new and
+whose high word was old, a rule that firmware never wrote.
