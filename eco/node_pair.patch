@@ -1,3 +1,14 @@
+# ============================================================================
+# node_pair.patch: rule nodes reach the walks only whole (1.2.1)
+# ============================================================================
+# In release 1.2 the AHB slave wrote a staged rule-table low word alone once
+# 16 hclk cycles had passed or ahead of another table access, and wrote a
+# rule high word with no staged low word alone. Walks could then use a node
+# with a new interval and old bounds. Here a rule word is written only with
+# its high word: the timed and early writes apply to session words alone, a
+# low word replaces a staged rule word at once, and a rule high word with no
+# staged low word is answered ERROR. The bench follows sections 3.2, 6.3 and
+# 6.4 of the interface datasheet.
 diff --git a/rtl/ahb_slave.sv b/rtl/ahb_slave.sv
 index 09aa755..969b0fc 100644
 --- a/rtl/ahb_slave.sv
