@@ -35,3 +35,25 @@ $(ECO_DESIGN): $(ECO_STAMPS)/source.sha
 	jq --arg root $(ECO_SRC)/ \
 	    '.files |= map($$root + .) | .bench.files |= map($$root + .) | .model = $$root + .model' \
 	    $(ECO_SRC)/design.json > $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched sources
+# ----------------------------------------------------------------------------
+# The stage script of the frozen flow runs in the patched copy, which holds
+# links to the flow and the kit copies, so that its settings are those of
+# release 1.2 and only the RTL differs.
+ECO_SYNTH := $(ECO_BLOCK)/1_synth.v
+
+$(eval $(call content_stamp,eco_synth,$(ECO_DESIGN) flow/stages/1_synth.tcl $(SETUP) $(KIT_COPIES)))
+$(STAMPS)/eco_synth.sha: $(ECO_DESIGN)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)
+
+$(ECO_SYNTH): $(STAMPS)/eco_synth.sha
+	@mkdir -p $(ECO_BLOCK)/logs $(ECO_SRC)/build
+	ln -sfn $(CURDIR)/flow $(ECO_SRC)/flow
+	ln -sfn $(CURDIR)/$(BUILD)/kit $(ECO_SRC)/build/kit
+	cd $(ECO_SRC) && $(YOSYS) -l $(CURDIR)/$(ECO_BLOCK)/logs/1_synth.log -c flow/stages/1_synth.tcl
+	cp $(ECO_SRC)/build/$(BLOCK)/1_synth.v $@
+	cp $(ECO_SRC)/build/$(BLOCK)/reports/synth_stat.txt $(ECO_BLOCK)/synth_stat.txt
