@@ -232,18 +232,43 @@ An access that crosses into the core holds ahb_hreadyout low for a bounded
 number of hclk cycles, under full stream traffic, as listed below from the
 interface specification, section 6.3. The fabric must tolerate these waits.
 
-=========================================================  ======================
-Access                                                     ahb_hreadyout low for
-=========================================================  ======================
-STATUS, or a staged low-word write                         No wait state
-Register other than STATUS                                 At most 12 hclk cycles
-Register behind a timed write of a staged low word         At most 32 hclk cycles
-Table access needing one macro operation                   At most 20 hclk cycles
-Table access that first writes a staged low word alone     At most 40 hclk cycles
-=========================================================  ======================
+==========================================================  ======================
+Access                                                      ahb_hreadyout low for
+==========================================================  ======================
+STATUS, or a staged low-word write                          No wait state
+Register other than STATUS                                  At most 12 hclk cycles
+Register behind a timed write of a staged session word      At most 32 hclk cycles
+Table access needing one macro operation                    At most 20 hclk cycles
+Table access that first writes a staged session word alone  At most 40 hclk cycles
+Rule high-word write with no staged low word (ERROR)        Exactly 2 hclk cycles
+==========================================================  ======================
 
 The testbench asserts the table bound in every run, and the longest table
 wait under full traffic was 16 hclk cycles (tree_load run, commit 81a507d).
+
+9.1 Firmware and release 1.2.1
+------------------------------
+
+Release 1.2.1 changes what firmware sees when it writes the rule table
+(interface specification, sections 6.4 and 8). A rule node must be written
+as its low word and then its high word, and it reaches the walks whole when
+the high-word write completes. The differences from release 1.2 are these.
+
+* A rule low word written alone no longer reaches the walks after 16 hclk
+  cycles. It stays staged until its high word is written.
+* A rule high word written alone, or one whose low word was replaced by a
+  low-word write to another entry, is answered ERROR and writes nothing.
+* Reads, register accesses and high-word writes between the two writes of
+  a pair leave the staged word in place.
+
+Firmware must therefore write every rule node as a pair, low word first,
+and must not write the low word of another entry in between. An ERROR on
+a rule high-word write means that the node was not written: write the pair
+again. Firmware of release 1.2 that always wrote the low and then the high
+word of one node at a time runs unchanged. The session table behaves as in
+release 1.2. ERROR on an access across a core reset means that its outcome
+is unknown, so after STATUS bit 0 returns firmware writes the entry again
+or reads it back.
 
 10 Neighbours
 =============

@@ -117,7 +117,7 @@ index 32a8427..d613f9b 100644
              add_unique(result, make_verdict(user, 0, REASON_DENIED, depth, frontier[f]));
            end else if (adu.write && adu.value > vmax) begin
 diff --git a/tb/dpi_classifier_tb.sv b/tb/dpi_classifier_tb.sv
-index 16c129e..5ed6fbb 100644
+index 16c129e..01e5701 100644
 --- a/tb/dpi_classifier_tb.sv
 +++ b/tb/dpi_classifier_tb.sv
 @@ -28,9 +28,11 @@ module dpi_classifier_tb;
@@ -554,7 +554,7 @@ index 16c129e..5ed6fbb 100644
      wait_drained();
  
      // Standard roots again
-@@ -2795,6 +2874,415 @@ module dpi_classifier_tb;
+@@ -2795,6 +2874,428 @@ module dpi_classifier_tb;
      check_counters();
    endtask
  
@@ -670,7 +670,20 @@ index 16c129e..5ed6fbb 100644
 +    probe_root(device, REASON_NO_RULE);
 +    probe_root(device + 1, REASON_PASS, 1);
 +    wait_drained();
-+    load_node(device, standard_node(device));
++
++    // The ERROR, then the low word of the same entry and no access after
++    // it: the stage waits for its own high word
++    value = standard_node(device);
++    ahb_write(RULE_BASE + 8 * device + 4, value[63:32]);
++    ahb_write(RULE_BASE + 8 * device, value[31:0]);
++    ahb_idle(60);
++    probe_root(device, REASON_NO_RULE);
++    wait_drained();
++    check_node(device);
++    ahb_write(RULE_BASE + 8 * device + 4, value[63:32]);
++    check_node(device);
++    probe_root(device, REASON_PASS);
++    wait_drained();
 +    case_name = "";
 +  endtask
 +
@@ -970,7 +983,7 @@ index 16c129e..5ed6fbb 100644
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -2827,8 +3315,44 @@ module dpi_classifier_tb;
+@@ -2827,8 +3328,44 @@ module dpi_classifier_tb;
        "protocol":     test_protocol();
        "backpressure": test_backpressure(500);
        "mixed":        test_mixed(600);
@@ -1016,7 +1029,7 @@ index 16c129e..5ed6fbb 100644
    endtask
  
    initial begin : main
-@@ -2877,6 +3401,8 @@ module dpi_classifier_tb;
+@@ -2877,6 +3414,8 @@ module dpi_classifier_tb;
        $display("dpi_classifier_tb: test %s again, seed %0d", test_name, second_seed);
        run_test();
      end

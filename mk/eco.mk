@@ -57,3 +57,44 @@ $(ECO_SYNTH): $(STAMPS)/eco_synth.sha
 	cd $(ECO_SRC) && $(YOSYS) -l $(CURDIR)/$(ECO_BLOCK)/logs/1_synth.log -c flow/stages/1_synth.tcl
 	cp $(ECO_SRC)/build/$(BLOCK)/1_synth.v $@
 	cp $(ECO_SRC)/build/$(BLOCK)/reports/synth_stat.txt $(ECO_BLOCK)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# New bench cases alone, on the release 1.2 RTL and on the patched RTL
+# ----------------------------------------------------------------------------
+# Each case of the defect must fail on the unpatched RTL. The lo > hi walk
+# and the session words describe behaviour that 1.2 already had, so they
+# pass there. Every case must pass on the patched RTL.
+ECO_CASES_FAIL := half_written high_first interleaved between_pair unpaired_low staged_reset \
+                  write_across_reset
+ECO_CASES_PASS := session_words low_above_high
+ECO_CASES      := $(ECO_CASES_FAIL) $(ECO_CASES_PASS)
+ECO_CASE_RUNS  := $(ECO_DIR)/cases
+
+.PHONY: eco-cases
+eco-cases: $(ECO_DESIGN)
+	@mkdir -p $(ECO_CASE_RUNS)
+	jq --arg root $(ECO_SRC)/ --arg cases "$(ECO_CASES)" \
+	    '.bench.files |= map($$root + .) | .model = $$root + .model | .bench.seconds = 120 | .bench.plusargs = ($$cases | split(" ") | map("+test=" + .))' \
+	    design.json > $(ECO_CASE_RUNS)/rtl_1.2.json
+	jq --arg cases "$(ECO_CASES)" '.bench.seconds = 120 | .bench.plusargs = ($$cases | split(" ") | map("+test=" + .))' \
+	    $(ECO_DESIGN) > $(ECO_CASE_RUNS)/rtl_1.2.1.json
+	for rtl in 1.2 1.2.1; do \
+	    signoff run $(ECO_CONFIG) -D eco_design=$(ECO_CASE_RUNS)/rtl_$$rtl.json --only bench -j $(SIGNOFF_JOBS) \
+	        --out $(ECO_CASE_RUNS)/rtl_$$rtl > $(ECO_CASE_RUNS)/rtl_$$rtl.log 2>&1; \
+	done; true
+	@status=0; \
+	for rtl in 1.2 1.2.1; do \
+	    for test in $(ECO_CASES); do \
+	        log=$(ECO_CASE_RUNS)/rtl_$$rtl/bench/run.test=$$test.log; \
+	        if [ ! -s $$log ]; then echo "FAIL  $$test on $$rtl: no log"; status=1; continue; fi; \
+	        if grep -q '^BENCH PASS' $$log; then result=pass; \
+	        elif grep -q '^ERROR at' $$log; then result=fail; \
+	        else echo "FAIL  $$test on $$rtl: no verdict in $$log"; status=1; continue; fi; \
+	        want=pass; \
+	        case "$$rtl: $(ECO_CASES_FAIL) " in "1.2:"*" $$test "*) want=fail;; esac; \
+	        first=$$(grep -m1 '^ERROR at' $$log | cut -c1-110); \
+	        printf '%-5s %-20s %-4s on %-6s (expected %s) %s\n' \
+	            $$([ $$result = $$want ] && echo PASS || echo FAIL) $$test $$result $$rtl $$want "$$first"; \
+	    done; \
+	done | tee $(ECO_CASE_RUNS)/cases.rpt; \
+	! grep -q '^FAIL' $(ECO_CASE_RUNS)/cases.rpt

@@ -4,7 +4,11 @@
 
 include = "signoff/dpi_classifier.limits.toml"
 name    = "dpi_classifier_eco"
-design  = "build/eco/design.json"
+design  = "$eco_design"
+
+# The new bench cases also run on the release 1.2 RTL (make eco-cases-on-1.2)
+[vars]
+eco_design = "build/eco/design.json"
 
 # The patched sources' netlist, so that equiv proves the changed layout
 # against it
