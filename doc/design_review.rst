@@ -12,8 +12,10 @@ through it step by step and recomputed its budgets. Each finding below was
 fixed in the plan, and the interface specification fixes each of C1 to C4.
 R9 to R13 were found after RTL freeze, against the RTL, the layout and the
 requirements, R18 to R25 in the power table of release 1.0, R26 and
-R27 in the runs of the power work, and R28 to R34 in reading release 1.1
-for the base re-spin of release 1.2.
+R27 in the runs of the power work, R28 to R34 in reading release 1.1
+for the base re-spin of release 1.2, and R35 to R38 in reading the
+interface specification against the RTL of release 1.2, for the
+metal-only change 1.2.1.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -390,3 +392,48 @@ covers the finding.
        driver table, and the clock-target check reads them.
      - make signoff, whose check of the routed database's clock targets
        failed on clk skew (run-18)
+   * - R35
+     - Release 1.2 wrote a staged rule low word alone 16 hclk cycles after
+       it was staged, ahead of an access to another entry, and wrote a
+       rule high word with no staged low word alone. A node written as low
+       word, a pause of more than 16 cycles, then high word was walked
+       with the new interval and the old access bits and value bound, a
+       rule that neither the old nor the new table held.
+     - high
+     - A rule word reaches the macro only with its high word. A rule high
+       word with no staged low word is answered ERROR and writes nothing
+       (interface specification, sections 6.3, 6.4 and 8; the patch of
+       change 1.2.1).
+     - Bench cases half_written, high_first, interleaved, between_pair,
+       unpaired_low, staged_reset and write_across_reset, each failing on
+       the RTL of release 1.2 and passing on the patched RTL (make
+       eco-cases), and in the registers, tree_load and reset runs of the
+       patched bench
+   * - R36
+     - At a node with lo > hi, section 3.2 gave no priority between the
+       two tests of step 1. The RTL goes to the right child where A > hi
+       and to the left one otherwise, and the reference model went left
+       where A < lo.
+     - low
+     - Section 3.2 states the RTL's order, and the model follows it.
+     - Bench case low_above_high in the protocol run of the patched bench
+       (it passes on the RTL of release 1.2 as well)
+   * - R37
+     - A write that the core completed is answered ERROR when rst_n
+       asserts before its acknowledge reaches the fabric side, so ERROR
+       did not tell firmware that the write was lost.
+     - medium
+     - Section 6.3 states that ERROR across a core reset leaves the
+       outcome unknown, with the node whole either way, and the
+       integration notes tell firmware to write the entry again or read
+       it back.
+     - Bench case write_across_reset in the reset run of the patched
+       bench, which needs both an OKAY and an ERROR among its cut writes
+   * - R38
+     - Release 1.2's sign-off run moved its clone from one commit to
+       another while it routed (run-18), so no run had built release 1.2
+       from one commit.
+     - medium
+     - The base of change 1.2.1 is rebuilt by make signoff in a clean clone
+       of the release 1.2 commit, and nothing is moved while it runs.
+     - run-19

@@ -40,6 +40,7 @@ trial-recover  2c74cd6  ECO stage (y)       n/a       n/a       n/a        n/a  
 run-17         6365b36  sign-off (z)        -0.122    -0.122    +0.005     0         0      0.286
 trial-eco-17   f8df282  sign-off (aa)       +0.192    0         +0.044     0         0      0.287
 run-18         2c87a34  release (ab)        +0.192    0         +0.081     0         0      0.287
+run-19         2c87a34  sign-off (ac)       +0.192    0         +0.081     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -174,3 +175,7 @@ See run-17.rst, section 4.
 detailed route (no stage input changed): SIGNOFF PASS, and ``signoff run
 --release`` on the same clone. Every project check passed but the clock
 targets of the routed database. Release 1.2. See run-18.rst.
+
+(ac) A clean checkout of 2c87a34 at 8 threads, nothing moved while it
+ran: SIGNOFF PASS with the sign-off figures of run-18 to the last digit.
+The base of change 1.2.1. See run-19.rst.
