@@ -21,6 +21,7 @@ include mk/power.mk
 include mk/picture.mk
 include mk/interfaces.mk
 include mk/eco.mk
+include mk/eco_plan.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of the sign-off tool on the sources

@@ -206,6 +206,7 @@ class Netlist:
         self.outputs = []
         self.instances = {}
         self.assigns = []
+        self.escaped = set()
 
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{};:,.=#]")
@@ -225,7 +226,11 @@ def read_verilog(path):
         return tokens[position - 1]
 
     def name_of(token):
-        return token[1:] if token.startswith("\\") else token
+        if token.startswith("\\"):
+            if "[" in token:
+                netlist.escaped.add(token[1:])
+            return token[1:]
+        return token
 
     def expression():
         token = take()

@@ -236,6 +236,17 @@ def candidate_points(model, changed, excluded):
     return points
 
 
+def affected_points(model, instances):
+    """Compare points downstream of the given cells."""
+    reached = set()
+    for node in model.nodes + list(model.compare.values()):
+        if node.instance in instances:
+            for load in [node] + model.fanout_nodes(node):
+                if load.output.startswith("@"):
+                    reached.add(load.output[1:])
+    return sorted(reached)
+
+
 def moved_pins(model, point):
     kind, net, node, index = point
     if kind == "pin":
@@ -557,8 +568,6 @@ def main():
     synth_changed = changed_points(base_synth, target, synth_names, patterns, work, arguments.time_limit, log)
     if set(synth_changed) != set(changed):
         log(f"warning: {len(set(changed) ^ set(synth_changed))} points differ between layout and synthesis")
-    write_changed_report(os.path.join(reports, "eco_changed.rpt"), changed, base_synth, target, base,
-                         new_sources)
 
     # Rectification
     netlist = copy.deepcopy(base_netlist)
@@ -592,8 +601,9 @@ def main():
             raise SystemExit(f"eco-plan: patch {patch.number}: {trial.problems[:5]}")
         trial_base, trial_target = simulate_pair(trial, target, patterns)
         still = set(differing(names, trial_base, trial_target))
+        reached = affected_points(trial, {instance for instance, _ in patch.pins})
         started = time.time()
-        status, failing, assignment, abc_log = prove.prove(trial, target, [n for n in names if n not in still],
+        status, failing, assignment, abc_log = prove.prove(trial, target, [n for n in reached if n not in still],
                                                            work, arguments.time_limit)
         if status == "equivalent":
             log(f"patch {patch.number} proved ({time.time() - started:.1f} s), {len(still)} points left")
@@ -609,66 +619,312 @@ def main():
             raise SystemExit("eco-plan: 60 patches rejected by the proof")
 
     log(f"{len(patches)} patches, {sum(len(p.cells) for p in patches)} gates")
-    print_patches(patches, log)
+
+    # Spare cells
+    spares = read_spares(arguments.spares)
+    assignment = map_spares(patches, netlist, model, spares, base_netlist, positions, cells)
+    if assignment is None:
+        raise SystemExit("eco-plan: the islands lack the spare gates for the patch")
+    if any(spare["master"].split("__")[-1].startswith("sdf") for spare in assignment.values()):
+        raise SystemExit("eco-plan: the patch needs a spare flop, which needs clock and scan handling")
+
+    # Dead gates
+    keep = set(dead_cells(copy.deepcopy(base_netlist), cells, set()))
+    keep |= {cell for patch in patches for cell in patch.cells}
+    dead = dead_cells(copy.deepcopy(netlist), cells, keep)
+    ties = island_ties(spares, base_netlist)
+
+    # Plan
+    commands, touched = plan_commands(patches, netlist, base_netlist, assignment, dead, ties, spares,
+                                      positions, cells)
+    plan_path = os.path.join(out, "eco_plan.tcl")
+    write_plan(plan_path, commands, base_netlist)
+    log(f"plan: {len(commands)} commands, {len(touched)} nets touched")
+
+    # Proof of the plan as written
+    started = time.time()
+    planned = prove.build_model(prove.apply_plan(base_netlist, prove.read_plan(plan_path)), cells)
+    if planned.problems:
+        raise SystemExit(f"eco-plan: the planned netlist: {planned.problems[:5]}")
+    status, failing, counterexample, abc_log = prove.prove(planned, target, names, work, arguments.time_limit)
+    proof_time = time.time() - started
+    log(f"proof of the written plan: {status} at {len(names)} compare points ({proof_time:.1f} s)")
+
+    write_spares_csv(os.path.join(out, "eco_spares.csv"), assignment, netlist, model, positions)
+    write_plan_report(os.path.join(reports, "eco_plan.rpt"), arguments, patches, assignment, spares, dead,
+                      netlist, model, touched, commands, status, names, proof_time, time.time() - start,
+                      positions, base_netlist)
+    write_changed_report(os.path.join(reports, "eco_changed.rpt"), changed, base_synth, target, base, patterns)
+    with open(os.path.join(out, "eco_plan.log"), "w") as stream:
+        stream.write("\n".join(log_lines) + "\n")
+    if status != "equivalent":
+        print(f"eco-plan: FAIL the written plan is {status} against the target at {failing[:5]}")
+        return 1
+    print(f"eco-plan: PASS {len(patches)} patch points, {len(assignment)} spare gates, "
+          f"{len(dead)} dead gates, {len(touched)} nets")
+    return 0
 
 
-def best_patch(model, values, target_values, wrong, mask, excluded, support, positions, number, log,
-               detail=lambda text: None):
-    cache = {}
-    scored = []
-    points = candidate_points(model, wrong, excluded)
-    wrong_set = set(wrong)
-    for point in points:
-        result = try_point(model, values, target_values, point, mask, cache, wrong_set)
-        if result is None:
+# ----------------------------------------------------------------------------
+# Spare mapping
+# ----------------------------------------------------------------------------
+def island_ties(spares, netlist):
+    ties = {}
+    for spare in spares:
+        if spare["master"].endswith("conb_1"):
+            pins = netlist.instances[spare["instance"]][1]
+            ties[spare["island"]] = (pins["LO"], (spare["x"], spare["y"]))
+    return ties
+
+
+def connected_instances(model, name, placeholders):
+    """Cells other than the patch's own on the pins of one placeholder gate."""
+    found = []
+    for node in model.nodes:
+        if node.instance == name:
+            for net in node.inputs:
+                driver = model.driver.get(net)
+                if driver is not None and driver.instance and driver.instance not in placeholders:
+                    found.append(driver.instance)
+                elif net in model.sources and model.sources[net].startswith("q:"):
+                    found.append(model.sources[net][2:])
+            for load in model.loads.get(node.output, ()):
+                if load.instance and load.instance not in placeholders:
+                    found.append(load.instance)
+    return found
+
+
+def map_spares(patches, netlist, model, spares, base_netlist, positions, cells):
+    """Each patch on the island nearest the cells it connects, one spare per gate."""
+    free = {}
+    centres = {}
+    for spare in spares:
+        pins = base_netlist.instances[spare["instance"]][1]
+        cell = cells[spare["master"]]
+        if any(pin in pins for pin in cell.outputs) or spare["master"].endswith("conb_1"):
             continue
-        on, off, fixed = result
-        if fixed:
-            scored.append((len(fixed), point, on, off, fixed))
-    log(f"patch {number}: {len(wrong)} points wrong, {len(points)} candidates, {len(scored)} feasible")
-    scored.sort(key=lambda item: (-item[0], item[1][0] == "pin"))
-    best = None
-    for count, point, on, off, fixed in scored[:40]:
-        if best is not None and count * 4 < best[0][0]:
-            break
-        pins = moved_pins(model, point)
-        anchor = positions.get(pins[0][0], (0.0, 0.0))
-
-        def near(net):
-            node = model.driver.get(net)
-            source = model.sources.get(net, "")
-            instance = node.instance if node is not None else source.split(":", 1)[-1]
-            return distance(positions.get(instance, (1e6, 1e6)), anchor)
-
-        starts = model.loads.get(point[1], []) if point[0] == "net" else [point[2]]
-        blocked = {load.output for load in starts + cone_after(model, starts, {})}
-        blocked.add(point[1])
-        nets = [net for net in support if net not in blocked and (net in model.driver or net in model.sources)]
-        literals = literal_pool(nets, values, mask, near)
-        trees = search(on, off, literals)
-        detail(f"   candidate {point[0]} {point[1]} {point[2].instance if point[2] else ''} fixes {count}: "
-            f"{len(trees)} fits, on {on.bit_count()} off {off.bit_count()}, {len(literals)} literals")
-        for tree in trees:
-            cost, structure = realize(tree, 1)
-            wire = sum(near(net) for net in structure_nets(structure))
-            score = (count / (cost + 0.5), -cost, -len(pins), -wire)
-            if best is None or score > best[1]:
-                best = ((count, point, on, off, fixed, pins, structure, cost), score)
-    if best is None:
-        return None
-    count, point, on, off, fixed, pins, structure, cost = best[0]
-    log(f"patch {number}: {point[0]} {point[1]} fixes {count} points with {cost} gates "
-        f"{structure_cells(structure)} over {structure_nets(structure)}")
-    return Patch(number, point, structure, pins, fixed, on, off)
-
-
-def print_patches(patches, log):
+        free.setdefault(spare["island"], []).append(spare)
+        centres.setdefault(spare["island"], []).append((spare["x"], spare["y"]))
+    centres = {island: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for island, points in centres.items()}
+    placeholders = {cell for patch in patches for cell in patch.cells}
+    assignment = {}
     for patch in patches:
-        log(f"  patch {patch.number}: {patch.point[0]} {patch.point[1]} -> {patch.structure}, pins {patch.pins}")
+        if not patch.cells:
+            continue
+        needs = [netlist.instances[name][0] for name in patch.cells]
+        links = [positions[instance] for name in patch.cells
+                 for instance in connected_instances(model, name, placeholders) if instance in positions]
+
+        def cost(island):
+            return sum(distance(centres[island], point) for point in links)
+
+        fitting = [island for island in free
+                   if all(sum(1 for s in free[island] if s["master"] == master) >= needs.count(master)
+                          for master in set(needs))]
+        for name, master in zip(patch.cells, needs):
+            if fitting:
+                island = min(fitting, key=cost)
+            else:
+                holders = [island for island in free if any(s["master"] == master for s in free[island])]
+                if not holders:
+                    return None
+                island = min(holders, key=cost)
+            spare = next(s for s in free[island] if s["master"] == master)
+            free[island].remove(spare)
+            assignment[name] = spare
+    return assignment
 
 
-def write_changed_report(path, changed, base_synth, target, base, new_sources):
-    pass
+# ----------------------------------------------------------------------------
+# Plan commands
+# ----------------------------------------------------------------------------
+def tcl_name(name, netlist):
+    if name in netlist.escaped:
+        name = name.replace("[", "\\[").replace("]", "\\]")
+    if any(character in name for character in "[]$\\ {}\";"):
+        return "{" + name + "}"
+    return name
+
+
+def plan_commands(patches, netlist, base_netlist, assignment, dead, ties, spares, positions, cells):
+    """Commands in apply.tcl's terms, and the nets they touch."""
+    commands = []
+    touched = set()
+
+    def reconnect(instance, pin, net):
+        old = base_netlist.instances[instance][1].get(pin)
+        if old is not None:
+            commands.append(("eco_disconnect", instance, pin))
+            touched.add(old)
+        if net is not None:
+            commands.append(("eco_connect", instance, pin, net))
+            touched.add(net)
+
+    for patch in patches:
+        for name in patch.cells:
+            master, pins = netlist.instances[name]
+            spare = assignment[name]["instance"]
+            cell = cells[master]
+            output = pins[cell.outputs[0]]
+            commands.append(("eco_create_net", output))
+            touched.add(output)
+            for pin in cell.inputs:
+                reconnect(spare, pin, pins[pin])
+            commands.append(("eco_connect", spare, cell.outputs[0], output))
+        for instance, pin in patch.pins:
+            reconnect(instance, pin, patch.root)
+
+    for name in dead:
+        master, pins = base_netlist.instances[name]
+        cell = cells[master]
+        island = min(ties, key=lambda key: distance(ties[key][1], positions[name]))
+        for pin in cell.outputs:
+            if pin in pins:
+                commands.append(("eco_disconnect", name, pin))
+                touched.add(pins[pin])
+        for pin in cell.inputs:
+            if pins.get(pin) != ties[island][0]:
+                reconnect(name, pin, ties[island][0])
+    return commands, touched
+
+
+def write_plan(path, commands, netlist):
+    with open(path, "w") as stream:
+        stream.write("# ECO plan written by flow/eco/plan.py for flow/eco/apply.tcl\n")
+        for command in commands:
+            words = [command[0]]
+            if command[0] == "eco_create_net":
+                words.append(command[1])
+            else:
+                words += [tcl_name(command[1], netlist), command[2]]
+                if command[0] == "eco_connect":
+                    words.append(tcl_name(command[3], netlist))
+            stream.write(" ".join(words) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+def gate_text(name, netlist, cells, assignment):
+    master, pins = netlist.instances[name]
+    cell = cells[master]
+    inputs = []
+    for pin in cell.inputs:
+        net = pins[pin]
+        producer = next((other for other in assignment if netlist.instances[other][1].get(
+            cells[netlist.instances[other][0]].outputs[0]) == net), None)
+        inputs.append(assignment[producer]["instance"] if producer else net)
+    return f"{master.split('__')[-1]}({', '.join(inputs)})"
+
+
+def write_spares_csv(path, assignment, netlist, model, positions):
+    cells = model.cells
+    placeholders = set(assignment)
+    with open(path, "w") as stream:
+        stream.write("# Spare gates of the ECO plan, written by flow/eco/plan.py\n")
+        stream.write("instance,island,master,function,output_net,load_distance_um\n")
+        for name, spare in assignment.items():
+            master, pins = netlist.instances[name]
+            output = pins[cells[master].outputs[0]]
+            total = 0.0
+            for load in model.loads.get(output, ()):
+                point = positions.get(load.instance) if load.instance not in placeholders \
+                    else (assignment[load.instance]["x"], assignment[load.instance]["y"])
+                if point:
+                    total += distance(point, (spare["x"], spare["y"]))
+            function = gate_text(name, netlist, cells, assignment).replace(",", " ")
+            stream.write(f"{spare['instance']},{spare['island']},{spare['master']},{function},"
+                         f"{output},{total:.1f}\n")
+
+
+def write_plan_report(path, arguments, patches, assignment, spares, dead, netlist, model, touched, commands,
+                      status, names, proof_time, run_time, positions, base_netlist):
+    cells = model.cells
+    lines = ["ECO plan of the layout netlist, written by flow/eco/plan.py", ""]
+    lines.append(f"base netlist     {os.path.basename(arguments.base)}")
+    lines.append(f"target netlist   {os.path.basename(arguments.target)}")
+    lines.append(f"plan commands    {len(commands)}")
+    lines.append(f"nets touched     {len(touched)}")
+    lines.append("")
+    lines.append("Patch points")
+    lines.append(f"{'patch':<6} {'kind':<5} {'net':<28} {'fixes':>5}  function")
+    for patch in patches:
+        root = patch.root if patch.cells else patch.structure[1]
+        names_used = [gate_text(name, netlist, cells, assignment) for name in patch.cells]
+        function = "; ".join(names_used) if names_used else f"existing net {root}"
+        lines.append(f"{patch.number:<6} {patch.point[0]:<5} {patch.point[1]:<28} {len(patch.fixed):>5}  {function}")
+    lines.append("")
+    lines.append("Moved load pins")
+    for patch in patches:
+        root = patch.root if patch.cells else patch.structure[1]
+        for instance, pin in patch.pins:
+            old = base_netlist.instances[instance][1].get(pin)
+            lines.append(f"  {instance}/{pin}: {old} -> {root}")
+    lines.append("")
+    lines.append("Spare gates used and left")
+    lines.append(f"{'island':<10} {'master':<28} {'used':>4} {'left':>4}")
+    totals = {}
+    for spare in spares:
+        key = (spare["island"], spare["master"])
+        used = sum(1 for chosen in assignment.values() if chosen["instance"] == spare["instance"])
+        totals.setdefault(key, [0, 0])
+        totals[key][0 if used else 1] += 1
+    for (island, master), (used, left) in sorted(totals.items()):
+        if any(chosen["island"] == island for chosen in assignment.values()):
+            lines.append(f"{island:<10} {master.split('__')[-1]:<28} {used:>4} {left:>4}")
+    islands = sorted({spare["island"] for spare in spares})
+    lines.append(f"other islands: {len(islands) - len({c['island'] for c in assignment.values()})} untouched")
+    lines.append("")
+    lines.append("Dead gates (outputs cut, inputs tied low)")
+    for name in dead:
+        lines.append(f"  {name} ({base_netlist.instances[name][0].split('__')[-1]})")
+    if not dead:
+        lines.append("  none")
+    lines.append("")
+    lines.append("Proof")
+    lines.append(f"  layout netlist with the plan against the patched synthesis, {len(names)} compare points")
+    lines.append(f"  functional mode (scan_en = 0, test_mode = 0), flops matched by name, ABC cec")
+    lines.append(f"  result {status}, {proof_time:.1f} s; planner run time {run_time:.0f} s")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def write_changed_report(path, changed, base_synth, target, base, patterns):
+    def cone_nodes(model):
+        nets = model.fanin_nets(net for name in changed for net in model.compare[name].inputs)
+        return [model.driver[net] for net in nets if net in model.driver and model.driver[net].instance]
+
+    # A cell of the patched cones is new logic when no net of the base
+    # synthesis has its function, in either polarity, on the patterns.
+    mask = patterns.mask
+    old_values = base_synth.simulate(patterns.words, mask)
+    new_values = target.simulate(patterns.words, mask)
+    old_words = set(old_values.values())
+    new_cells = {node.instance for node in cone_nodes(target)
+                 if new_values[node.output] not in old_words and new_values[node.output] ^ mask not in old_words}
+
+    kinds = {"d": "flop next state", "r": "flop clear", "s": "flop preset", "e": "clock gate enable",
+             "m": "macro input", "o": "primary output"}
+    new_flops = sorted(set(target.compare) - set(base.compare))
+    lines = ["Changed compare points of the patched synthesis, written by flow/eco/plan.py", ""]
+    for kind, label in kinds.items():
+        lines.append(f"{label:<28} {sum(1 for name in changed if name.startswith(kind + ':')):>5}")
+    lines.append(f"{'total':<28} {len(changed):>5}")
+    lines.append(f"{'new flops':<28} {len(new_flops):>5}")
+    lines.append(f"{'cells, base synthesis cones':<28} {len({n.instance for n in cone_nodes(base_synth)}):>5}")
+    lines.append(f"{'cells, patched cones':<28} {len({n.instance for n in cone_nodes(target)}):>5}")
+    lines.append(f"{'cells of new function':<28} {len(new_cells):>5}  (by simulation, {patterns.width} patterns)")
+    lines.append("")
+    lines.append("Changed compare points (d: flop next state)")
+    for name in sorted(changed):
+        lines.append(f"  {name}")
+    lines.append("")
+    lines.append("Cells of the patched synthesis with a function that the base synthesis lacks")
+    for name in sorted(new_cells):
+        lines.append(f"  {name}")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

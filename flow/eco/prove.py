@@ -23,13 +23,13 @@ TEST_OUTPUTS = [r"scan_out\[\d+\]"]
 def read_plan(path):
     """Commands of a plan file; names lose their braces and bracket escapes."""
     commands = []
-    word = re.compile(r"\{([^}]*)\}|(\S+)")
+    word = re.compile(r"\{([^}]*)\}|([^\s{}]+)")
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            words = [(braced if braced is not None else bare).replace("\\[", "[").replace("\\]", "]")
+            words = [(braced or bare).replace("\\[", "[").replace("\\]", "]")
                      for braced, bare in word.findall(line)]
             expected = {"eco_create_net": 2, "eco_disconnect": 3, "eco_connect": 4}
             if words[0] not in expected or len(words) != expected[words[0]]:

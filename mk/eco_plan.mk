@@ -1,0 +1,73 @@
+# ============================================================================
+# eco_plan.mk: spare-cell ECO plan and its proof
+# ============================================================================
+
+ECO_BASE_DIR     ?= $(BLOCK_DIR)
+ECO_BASE_DB      ?= $(ECO_BASE_DIR)/6_final.odb
+ECO_BASE_NETLIST ?= $(ECO_BASE_DIR)/6_final.v
+ECO_BASE_SYNTH   ?= $(ECO_BASE_DIR)/1_synth.v
+ECO_SPARES       ?= $(ECO_BASE_DIR)/reports/3_place_spares.csv
+
+ECO_LIBERTY      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                    $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+ECO_PLANNER      := $(wildcard flow/eco/*.py)
+ECO_POSITIONS    := $(ECO_BLOCK)/eco_positions.csv
+ECO_PLAN_FILE    := $(ECO_BLOCK)/eco_plan.tcl
+
+.PHONY: eco-plan test-eco-plan
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+$(eval $(call content_stamp,eco_positions,$(ECO_BASE_DB) flow/eco/positions.tcl))
+$(eval $(call content_stamp,eco_plan,$(ECO_BASE_NETLIST) $(ECO_BASE_SYNTH) $(ECO_SYNTH) $(ECO_SPARES) $(ECO_POSITIONS) $(ECO_PLANNER) $(ECO_LIBERTY)))
+
+eco-plan: $(ECO_PLAN_FILE)
+
+$(ECO_POSITIONS): $(STAMPS)/eco_positions.sha
+	@mkdir -p $(@D)/logs
+	ECO_BASE_DB=$(ECO_BASE_DB) ECO_POSITIONS=$@ $(OPENROAD) \
+	    -log $(ECO_BLOCK)/logs/eco_positions.log flow/eco/positions.tcl
+
+# The planner proves the plan it writes and fails when the proof does not
+# pass, so a plan file that make keeps has been proved.
+$(ECO_PLAN_FILE): $(STAMPS)/eco_plan.sha
+	@mkdir -p $(ECO_BLOCK)/logs
+	rm -f $@
+	python3 flow/eco/plan.py \
+	    --liberty $(ECO_LIBERTY) \
+	    --base $(ECO_BASE_NETLIST) \
+	    --base-synth $(ECO_BASE_SYNTH) \
+	    --target $(ECO_SYNTH) \
+	    --positions $(ECO_POSITIONS) \
+	    --spares $(ECO_SPARES) \
+	    --out $(ECO_BLOCK) 2>&1 | tee $(ECO_BLOCK)/logs/eco_plan.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then mv -f $@ $@.failed 2>/dev/null; exit $$status; fi
+
+# ----------------------------------------------------------------------------
+# Proof test
+# ----------------------------------------------------------------------------
+# On the synthesized netlists, so that no layout database is needed. The
+# patched netlist must pass with a plan that changes nothing and fail at the
+# one flop that a wrong plan breaks. The 1.2 netlist must fail.
+ECO_PROVE_TEST := $(ECO_BLOCK)/test_prove
+ECO_PROVE      := python3 flow/eco/prove.py --liberty $(ECO_LIBERTY) --target $(ECO_SYNTH) \
+                  --work $(ECO_PROVE_TEST)
+
+test-eco-plan: $(SYNTH) $(ECO_SYNTH)
+	@mkdir -p $(ECO_PROVE_TEST)
+	$(ECO_PROVE) --base $(ECO_SYNTH) --plan tests/cases/eco_plan_same.tcl > $(ECO_PROVE_TEST)/same.out 2>&1 \
+	    || { cat $(ECO_PROVE_TEST)/same.out; exit 1; }
+	grep -E '^eco-prove: PASS [0-9]+ compare points equivalent' $(ECO_PROVE_TEST)/same.out
+	@if $(ECO_PROVE) --base $(ECO_SYNTH) --plan tests/cases/eco_plan_wrong.tcl \
+	        > $(ECO_PROVE_TEST)/wrong.out 2>&1; then \
+	    echo "test-eco-plan: the wrong plan passed the proof"; exit 1; \
+	fi
+	grep -E '^eco-prove: FAIL not equivalent at d:u_ahb_slave.stage_session\$$_DFFE_PP_ ' $(ECO_PROVE_TEST)/wrong.out
+	@if $(ECO_PROVE) --base $(SYNTH) --plan tests/cases/eco_plan_same.tcl \
+	        > $(ECO_PROVE_TEST)/release.out 2>&1; then \
+	    echo "test-eco-plan: the 1.2 netlist passed the proof"; exit 1; \
+	fi
+	grep -E '^eco-prove: FAIL not equivalent at ' $(ECO_PROVE_TEST)/release.out
+	@echo "test-eco-plan: failed as expected"
