@@ -419,6 +419,56 @@ def structure_cells(structure):
     return [structure[1]] + [cell for child in structure[2] for cell in structure_cells(child)]
 
 
+def best_patch(model, values, target_values, wrong, mask, excluded, support, positions, number, log,
+               detail=lambda text: None):
+    cache = {}
+    scored = []
+    points = candidate_points(model, wrong, excluded)
+    wrong_set = set(wrong)
+    for point in points:
+        result = try_point(model, values, target_values, point, mask, cache, wrong_set)
+        if result is None:
+            continue
+        on, off, fixed = result
+        if fixed:
+            scored.append((len(fixed), point, on, off, fixed))
+    log(f"patch {number}: {len(wrong)} points wrong, {len(points)} candidates, {len(scored)} feasible")
+    scored.sort(key=lambda item: (-item[0], item[1][0] == "pin"))
+    best = None
+    for count, point, on, off, fixed in scored[:40]:
+        if best is not None and count * 4 < best[0][0]:
+            break
+        pins = moved_pins(model, point)
+        anchor = positions.get(pins[0][0], (0.0, 0.0))
+
+        def near(net):
+            node = model.driver.get(net)
+            source = model.sources.get(net, "")
+            instance = node.instance if node is not None else source.split(":", 1)[-1]
+            return distance(positions.get(instance, (1e6, 1e6)), anchor)
+
+        starts = model.loads.get(point[1], []) if point[0] == "net" else [point[2]]
+        blocked = {load.output for load in starts + cone_after(model, starts, {})}
+        blocked.add(point[1])
+        nets = [net for net in support if net not in blocked and (net in model.driver or net in model.sources)]
+        literals = literal_pool(nets, values, mask, near)
+        trees = search(on, off, literals)
+        detail(f"   candidate {point[0]} {point[1]} {point[2].instance if point[2] else ''} fixes {count}: "
+            f"{len(trees)} fits, on {on.bit_count()} off {off.bit_count()}, {len(literals)} literals")
+        for tree in trees:
+            cost, structure = realize(tree, 1)
+            wire = sum(near(net) for net in structure_nets(structure))
+            score = (count / (cost + 0.5), -cost, -len(pins), -wire)
+            if best is None or score > best[1]:
+                best = ((count, point, on, off, fixed, pins, structure, cost), score)
+    if best is None:
+        return None
+    count, point, on, off, fixed, pins, structure, cost = best[0]
+    log(f"patch {number}: {point[0]} {point[1]} fixes {count} points with {cost} gates "
+        f"{structure_cells(structure)} over {structure_nets(structure)}")
+    return Patch(number, point, structure, pins, fixed, on, off)
+
+
 # ----------------------------------------------------------------------------
 # Netlist edits
 # ----------------------------------------------------------------------------
@@ -539,7 +589,8 @@ def main():
         f"{len(spare_only)} base-only compare points")
 
     positions = read_positions(arguments.positions)
-    absent = [name for name in base_netlist.instances if name not in positions]
+    absent = [name for name, (master, pins) in base_netlist.instances.items()
+              if name not in positions and master in cells and cells[master].outputs]
     if absent:
         raise SystemExit(f"eco-plan: {len(absent)} cells of the netlist have no position: {absent[:5]}")
 
