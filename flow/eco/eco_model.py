@@ -1,11 +1,8 @@
 # ============================================================================
 # eco_model.py: gate netlists as combinational models for the ECO
 # ============================================================================
-import os
-import random
 import re
 import subprocess
-import tempfile
 
 # ----------------------------------------------------------------------------
 # Liberty
@@ -522,11 +519,6 @@ class Model:
             if node is not None:
                 frontier.extend(node.inputs)
         return nets
-
-
-def random_patterns(names, width, seed):
-    generator = random.Random(seed)
-    return {name: generator.getrandbits(width) for name in names}
 
 
 # ----------------------------------------------------------------------------

@@ -276,7 +276,7 @@ class Literal:
 
 def literal_pool(nets, values, mask, near):
     seen = {}
-    for net in sorted(nets, key=near):
+    for net in sorted(nets, key=lambda name: (near(name), name)):
         word = values[net]
         if word in (0, mask):
             continue
@@ -937,6 +937,7 @@ def write_plan_report(path, arguments, patches, assignment, spares, dead, netlis
     lines.append(f"  layout netlist with the plan against the patched synthesis, {len(names)} compare points")
     lines.append(f"  functional mode (scan_en = 0, test_mode = 0), flops matched by name, ABC cec")
     lines.append(f"  result {status}, {proof_time:.1f} s; planner run time {run_time:.0f} s")
+    lines.append("  This proof guides the plan. The sign-off equivalence check of the ECO database decides.")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
