@@ -812,19 +812,27 @@ def plan_commands(patches, netlist, base_netlist, assignment, dead, ties, spares
             commands.append(("eco_connect", instance, pin, net))
             touched.add(net)
 
+    # Every new net first, because a later patch can feed an earlier one's gate
+    for patch in patches:
+        for name in patch.cells:
+            master, pins = netlist.instances[name]
+            output = pins[cells[master].outputs[0]]
+            commands.append(("eco_create_net", output))
+            touched.add(output)
+
+    # Spare gates take their final inputs, which include the moves of later
+    # patches, so a moved pin of a spare gate needs no command of its own.
     for patch in patches:
         for name in patch.cells:
             master, pins = netlist.instances[name]
             spare = assignment[name]["instance"]
             cell = cells[master]
-            output = pins[cell.outputs[0]]
-            commands.append(("eco_create_net", output))
-            touched.add(output)
             for pin in cell.inputs:
                 reconnect(spare, pin, pins[pin])
-            commands.append(("eco_connect", spare, cell.outputs[0], output))
+            commands.append(("eco_connect", spare, cell.outputs[0], pins[cell.outputs[0]]))
         for instance, pin in patch.pins:
-            reconnect(instance, pin, patch.root)
+            if instance not in assignment:
+                reconnect(instance, pin, patch.root)
 
     for name in dead:
         master, pins = base_netlist.instances[name]
@@ -910,8 +918,11 @@ def write_plan_report(path, arguments, patches, assignment, spares, dead, netlis
     for patch in patches:
         root = patch.root if patch.cells else patch.structure[1]
         for instance, pin in patch.pins:
-            old = base_netlist.instances[instance][1].get(pin)
-            lines.append(f"  {instance}/{pin}: {old} -> {root}")
+            if instance in assignment:
+                lines.append(f"  {assignment[instance]['instance']}/{pin} (spare gate input) -> {root}")
+            else:
+                old = base_netlist.instances[instance][1].get(pin)
+                lines.append(f"  {instance}/{pin}: {old} -> {root}")
     lines.append("")
     lines.append("Spare gates used and left")
     lines.append(f"{'island':<10} {'master':<28} {'used':>4} {'left':>4}")
