@@ -21,6 +21,7 @@ include mk/power.mk
 include mk/picture.mk
 include mk/interfaces.mk
 include mk/eco.mk
+include mk/eco_backend.mk
 
 # ----------------------------------------------------------------------------
 # Function checks of the sign-off tool on the sources
@@ -43,7 +44,8 @@ ci:
 # four-state reset check, the clock reports, the worst slack of each
 # interface, the power by cell group, the floorplan targets, the bench figures
 # of the final netlist, the agreement of the hand-off views and the pin table
-# of the integration notes.
+# of the integration notes. The sign-off of the metal-only change 1.2.1 comes
+# last (eco-signoff), and each part's verdict is printed.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
@@ -62,7 +64,10 @@ signoff: finish views
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory check-pin-table || status=1; \
-	exit $$status
+	eco=0; \
+	$(MAKE) --no-print-directory eco-signoff || eco=1; \
+	echo "signoff: base $$( ((status)) && echo FAIL || echo PASS ), eco $$( ((eco)) && echo FAIL || echo PASS )"; \
+	exit $$(( status || eco ))
 
 # ----------------------------------------------------------------------------
 # Hand-off views and the layout picture

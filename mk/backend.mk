@@ -123,28 +123,34 @@ test-spare-list: $(PLACE)
 # ----------------------------------------------------------------------------
 # Clock measurements
 # ----------------------------------------------------------------------------
-# Latency, skew and slew of the tree at each corner, from a stage database
+# Latency, skew and slew of the tree at each corner, from a stage database.
+# CLOCK_BUILD, CLOCK_STAGES and CLOCK_CHECKED point the reports and the
+# target check at the stages of another build folder.
+CLOCK_BUILD   ?= $(BLOCK_DIR)
+CLOCK_STAGES  ?= 4_cts 5_route 6_final
+CLOCK_CHECKED ?= 5_route 6_final
+
 define clock_reports
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(CLOCK_BUILD)/reports $(CLOCK_BUILD)/logs
 	for corner in $(CLOCK_CORNERS); do \
-	    CORNER=$$corner CLOCK_DB=$(BLOCK_DIR)/$(1).odb \
-	    REPORT=$(REPORTS)/$(1)_clock_$$corner.rpt \
-	        $(OPENROAD) -log $(LOGS)/$(1)_clock_$$corner.log \
+	    CORNER=$$corner CLOCK_DB=$(CLOCK_BUILD)/$(1).odb \
+	    REPORT=$(CLOCK_BUILD)/reports/$(1)_clock_$$corner.rpt \
+	        $(OPENROAD) -log $(CLOCK_BUILD)/logs/$(1)_clock_$$corner.log \
 	        tests/clock_report.tcl || exit 1; \
 	done
+
 endef
 
-clock-reports: $(CTS) $(ROUTE) $(FINAL)
-	$(call clock_reports,4_cts)
-	$(call clock_reports,5_route)
-	$(call clock_reports,6_final)
+clock-reports: $(foreach stage,$(CLOCK_STAGES),$(CLOCK_BUILD)/$(stage).odb)
+	$(foreach stage,$(CLOCK_STAGES),$(call clock_reports,$(stage)))
 
 # The plan's skew, insertion-delay and slew targets on the routed database
 # before the ECO stage and on the final database
 clock-targets: clock-reports
 	@status=0; \
-	tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(REPORTS) 5_route || status=1; \
-	tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(REPORTS) 6_final || status=1; \
+	for stage in $(CLOCK_CHECKED); do \
+	    tclsh tests/clock/check_clock_targets.tcl doc/plan.rst $(CLOCK_BUILD)/reports $$stage || status=1; \
+	done; \
 	exit $$status
 
 # The target check must fail on run-5's reports, whose skew missed

@@ -87,8 +87,11 @@ ci-flow: place
 ci-checks: $(PLACE)
 	$(OPENROAD) -log $(LOGS)/ci_checks.log flow/checks/check_place.tcl
 
-ci-floorplan: $(PLACE)
-	$(OPENROAD) -log $(LOGS)/ci_floorplan.log tests/check_floorplan.tcl
+# FLOORPLAN_CHECK_DB runs the check on another database
+FLOORPLAN_CHECK_DB ?= $(PLACE)
+
+ci-floorplan: $(FLOORPLAN_CHECK_DB)
+	CHECK_DB=$(FLOORPLAN_CHECK_DB) $(OPENROAD) -log $(LOGS)/ci_floorplan.log tests/check_floorplan.tcl
 
 ci-scan-inputs: $(PLACE)
 	$(MAKE) --no-print-directory scan-input-check CHECK_DB=$(PLACE)

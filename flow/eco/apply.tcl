@@ -241,6 +241,7 @@ proc net_terms {net} {
 # Cells whose pin lost its access point in an earlier attempt (see the
 # detailed route below) have every net rerouted.
 set rerouted $eco_nets
+set retry_nets {}
 if {[file exists $reroute_file]} {
     set stream [open $reroute_file]
     foreach inst_name [split [string trim [read $stream]] \n] {
@@ -252,6 +253,7 @@ if {[file exists $reroute_file]} {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set rerouted [$net getName] $net
+                dict set retry_nets [$net getName] 1
             }
         }
     }
@@ -475,10 +477,61 @@ foreach layer [dict keys $fill_before] {
 elapsed "fill"
 
 # ----------------------------------------------------------------------------
+# Cells and layers after the route
+# ----------------------------------------------------------------------------
+# The router and the fill must leave every cell as the base has it, and a
+# changed net may use met1 to met4 and the cuts between them only.
+set cells_changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+        lappend cells_changed $name
+    }
+}
+if {[llength $cells_changed] || [llength [$block getInsts]] != [dict size $cells_before]} {
+    error "apply.tcl: the route or fill added, removed, moved or changed cells: [lrange $cells_changed 0 9]"
+}
+
+# Layers of a net's wire: each run's layer, and each via's upper layer
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_VIA} {
+            dict set layers "via to [[[$decoder getVia] getTopLayer] getName]" 1
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            dict set layers "via to [[[$decoder getTechVia] getTopLayer] getName]" 1
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            dict set layers "wire on [[$decoder getLayer] getName]" 1
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return [dict keys $layers]
+}
+
+set layer_misses {}
+foreach name [concat [dict keys $rerouted] $moved_nets] {
+    foreach entry [wire_layers [$block findNet $name]] {
+        if {[lindex $entry end] ni $eco_layers} {
+            lappend layer_misses "$name ($entry)"
+        }
+    }
+}
+foreach miss $layer_misses {
+    puts "eco: wire outside met1 to met4: $miss"
+}
+
+# ----------------------------------------------------------------------------
 # Final checks
 # ----------------------------------------------------------------------------
 set checks [list unrouted_nets $unrouted antenna_nets $antenna_nets \
-    antenna_eco_nets [llength $antenna_changed] drc_markers $markers]
+    antenna_eco_nets [llength $antenna_changed] drc_markers $markers \
+    layers [llength $layer_misses]]
 foreach net {VDD VSS} {
     lappend checks grid_$net [catch {check_power_grid -net $net}]
 }
@@ -539,6 +592,25 @@ puts $stream "rerouted: [lsort [dict keys $rerouted]]"
 puts $stream "changed by the router: [lsort $moved_nets]"
 puts $stream "antenna rounds: [expr {[llength $antenna_log] ? [join $antenna_log {; }] : "none"}]"
 puts $stream "antenna violations among the changed: $antenna_changed"
+puts $stream "wires outside met1 to met4: $layer_misses"
+close $stream
+
+# Rerouted nets and their cause, for the spare view and the picture
+set stream [open $report_dir/eco_nets.txt w]
+puts $stream "# Nets routed again by flow/eco/apply.tcl: plan, retry (DRT-1231), antenna or router"
+foreach name [lsort [dict keys $rerouted]] {
+    if {[dict exists $eco_nets $name]} {
+        set source plan
+    } elseif {[dict exists $retry_nets $name]} {
+        set source retry
+    } else {
+        set source antenna
+    }
+    puts $stream "$name $source"
+}
+foreach name [lsort $moved_nets] {
+    puts $stream "$name router"
+}
 close $stream
 puts "wrote $eco_report"
 elapsed "eco"

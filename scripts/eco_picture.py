@@ -1,0 +1,140 @@
+# ============================================================================
+# eco_picture.py: used spares and rerouted nets on the block outline
+# ============================================================================
+# Usage: klayout -zz -r scripts/eco_picture.py -rd shapes=CSV -rd out=PNG
+#        [-rd width=1000]
+# CSV is the shapes file of flow/eco/spares.tcl.
+
+import os
+import sys
+
+import pya
+
+HEADER = ["kind", "name", "layer", "x1_um", "y1_um", "x2_um", "y2_um"]
+WIRES  = ["plan", "retry", "antenna", "router"]
+
+# Layer, fill and frame colour, and whether the shape is filled
+STYLE = {
+    "die":     (1, 0x000000, False),
+    "macro":   (2, 0xb0b0b0, True),
+    "spare":   (3, 0x9ec5e8, True),
+    "used":    (4, 0xff00ff, True),
+    "plan":    (5, 0xe00000, True),
+    "retry":   (6, 0x0070c0, True),
+    "antenna": (7, 0x00a000, True),
+    "router":  (8, 0xff9900, True),
+}
+
+
+def fail(message):
+    print(f"FAIL eco_picture: {message}")
+    sys.exit(1)
+
+
+shape_file = globals().get("shapes", "")
+picture    = globals().get("out", "")
+width      = int(globals().get("width", "1000"))
+
+if not shape_file or not os.path.isfile(shape_file):
+    fail(f"missing input {shape_file or '(none)'} (shapes)")
+if not picture:
+    fail("no output picture given (out)")
+
+# ----------------------------------------------------------------------------
+# Shapes file
+# ----------------------------------------------------------------------------
+with open(shape_file) as stream:
+    lines = stream.read().splitlines()
+numbered = [(number, line) for number, line in enumerate(lines, 1)
+            if line.strip() and not line.startswith("#")]
+if not numbered or numbered[0][1].split(",") != HEADER:
+    fail(f"the header of {shape_file} is not {','.join(HEADER)}")
+
+die = None
+shapes = []
+for number, line in numbered[1:]:
+    fields = line.split(",")
+    if len(fields) != len(HEADER):
+        fail(f"line {number} of {shape_file} has {len(fields)} fields: {line}")
+    kind, name, layer = fields[:3]
+    if kind not in STYLE:
+        fail(f"line {number} of {shape_file} has the unknown kind {kind}")
+    try:
+        x1, y1, x2, y2 = (float(value) for value in fields[3:])
+    except ValueError:
+        fail(f"line {number} of {shape_file} has a coordinate that is not a number: {line}")
+    if kind == "die":
+        if die is not None:
+            fail(f"line {number} of {shape_file} is a second die line")
+        die = pya.DBox(x1, y1, x2, y2)
+    else:
+        shapes.append((kind, name, x1, y1, x2, y2))
+
+if die is None:
+    fail(f"{shape_file} has no die line")
+used = sorted({name for kind, name, *_ in shapes if kind == "used"})
+nets = sorted({name for kind, name, *_ in shapes if kind in WIRES})
+if not used and not nets:
+    fail(f"{shape_file} marks no used spare and no wire")
+for kind, name, x1, y1, x2, y2 in shapes:
+    box = pya.DBox(x1, y1, x2, y2)
+    if not die.contains(box.p1) or not die.contains(box.p2):
+        fail(f"{kind} {name} lies outside the die")
+
+# ----------------------------------------------------------------------------
+# Drawing
+# ----------------------------------------------------------------------------
+# Wires are drawn three pixels wide and spares at least eight, so that both
+# show on a 3.6 mm die.
+pixel = die.width() / width
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("eco")
+layers = {kind: layout.layer(number, 0) for kind, (number, _, _) in STYLE.items()}
+
+top.shapes(layers["die"]).insert(pya.DPath([die.p1, pya.DPoint(die.right, die.bottom), die.p2,
+                                            pya.DPoint(die.left, die.top), die.p1], 2 * pixel))
+for kind, name, x1, y1, x2, y2 in shapes:
+    if kind in WIRES:
+        top.shapes(layers[kind]).insert(pya.DPath([pya.DPoint(x1, y1), pya.DPoint(x2, y2)], 3 * pixel))
+        continue
+    box = pya.DBox(x1, y1, x2, y2)
+    least = 8 * pixel if kind == "used" else 2 * pixel
+    box = box.enlarged(max(0, (least - box.width()) / 2), max(0, (least - box.height()) / 2))
+    top.shapes(layers[kind]).insert(box)
+
+view = pya.LayoutView()
+view.show_layout(layout, True)
+view.max_hier()
+for kind, (number, color, filled) in STYLE.items():
+    node = pya.LayerPropertiesNode()
+    node.source = f"{number}/0@1"
+    node.fill_color = color
+    node.frame_color = color
+    node.dither_pattern = 0 if filled else 1
+    node.name = kind
+    view.insert_layer(view.end_layers(), node)
+
+# Used spares are named beside their mark
+for name in used:
+    x1, y1, x2, y2 = next(shape[2:] for shape in shapes if shape[0] == "used" and shape[1] == name)
+    mark = pya.Annotation()
+    mark.p1 = pya.DPoint(x2, y2)
+    mark.p2 = pya.DPoint(x2 + 20 * pixel, y2 + 20 * pixel)
+    mark.style = pya.Annotation.StyleLine
+    mark.fmt = name
+    mark.main_position = pya.Annotation.PositionP2
+    mark.main_xalign = pya.Annotation.AlignRight if x2 > die.right - 0.2 * die.width() else pya.Annotation.AlignLeft
+    view.insert_annotation(mark)
+
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("ruler-color", "#ff00ff")
+view.set_config("ruler-halo", "false")
+view.zoom_box(die.enlarged(10 * pixel, 10 * pixel))
+
+height = max(1, int(width * die.height() / die.width())) + 20
+view.save_image(picture, width, height)
+if not os.path.isfile(picture) or not os.path.getsize(picture):
+    fail(f"no picture written to {picture}")
+print(f"wrote {picture} ({len(used)} used spares, {len(nets)} nets)")
