@@ -103,6 +103,14 @@ for kind, name, x1, y1, x2, y2 in shapes:
     box = box.enlarged(max(0, (least - box.width()) / 2), max(0, (least - box.height()) / 2))
     top.shapes(layers[kind]).insert(box)
 
+# Legend under the die, one entry for each kind drawn
+kinds = ["macro", "spare", "used"] + [kind for kind in WIRES if any(shape[0] == kind for shape in shapes)]
+for index, kind in enumerate(kinds):
+    x = die.left + index * die.width() / len(kinds)
+    y = die.bottom - 14 * pixel
+    top.shapes(layers[kind]).insert(pya.DBox(x, y - 3 * pixel, x + 12 * pixel, y + 3 * pixel))
+    top.shapes(layers[kind]).insert(pya.DText(kind, x + 16 * pixel, y - 4 * pixel))
+
 view = pya.LayoutView()
 view.show_layout(layout, True)
 view.max_hier()
@@ -118,22 +126,27 @@ for kind, (number, color, filled) in STYLE.items():
 # Used spares are named beside their mark
 for name in used:
     x1, y1, x2, y2 = next(shape[2:] for shape in shapes if shape[0] == "used" and shape[1] == name)
+    east = x2 > die.right - 0.2 * die.width()
+    north = y2 > die.top - 0.2 * die.height()
     mark = pya.Annotation()
     mark.p1 = pya.DPoint(x2, y2)
-    mark.p2 = pya.DPoint(x2 + 20 * pixel, y2 + 20 * pixel)
+    mark.p2 = pya.DPoint(x2 + (-20 if east else 20) * pixel, y2 + (-20 if north else 20) * pixel)
     mark.style = pya.Annotation.StyleLine
     mark.fmt = name
     mark.main_position = pya.Annotation.PositionP2
-    mark.main_xalign = pya.Annotation.AlignRight if x2 > die.right - 0.2 * die.width() else pya.Annotation.AlignLeft
+    mark.main_xalign = pya.Annotation.AlignRight if east else pya.Annotation.AlignLeft
+    mark.main_yalign = pya.Annotation.AlignTop if north else pya.Annotation.AlignBottom
     view.insert_annotation(mark)
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("ruler-color", "#ff00ff")
 view.set_config("ruler-halo", "false")
-view.zoom_box(die.enlarged(10 * pixel, 10 * pixel))
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", str(10 * pixel))
+view.zoom_box(pya.DBox(die.left - 10 * pixel, die.bottom - 30 * pixel, die.right + 10 * pixel, die.top + 10 * pixel))
 
-height = max(1, int(width * die.height() / die.width())) + 20
+height = max(1, int(width * die.height() / die.width())) + 40
 view.save_image(picture, width, height)
 if not os.path.isfile(picture) or not os.path.getsize(picture):
     fail(f"no picture written to {picture}")
