@@ -166,16 +166,16 @@ test-eco-apply-fails: $(FINAL)
 
 # A spare whose input is joined to a net while its output stays open, and a
 # net list that names a net the database lacks
-test-eco-spares-fails: $(FINAL)
+test-eco-spares-fails: $(PLACE)
 	@mkdir -p $(ECO_CASE_DIR)
-	IN_DB=$(FINAL) OUT_DB=$(ECO_CASE_DIR)/open_spare.odb \
+	IN_DB=$(PLACE) OUT_DB=$(ECO_CASE_DIR)/open_spare.odb \
 	    $(OPENROAD) -log $(ECO_CASE_DIR)/open_spare_db.log tests/cases/eco_open_spare.tcl
 	@if $(call eco_spare_use,$(ECO_CASE_DIR)/open_spare.odb,tests/cases/eco_nets.txt,$(ECO_CASE_DIR)/open_spare.csv,$(ECO_CASE_DIR)/open_spare.rpt,$(ECO_CASE_DIR)/open_spare_shapes.csv,$(ECO_CASE_DIR)/open_spare.log) \
 	        > $(ECO_CASE_DIR)/open_spare.out 2>&1; then \
 	    echo "test-eco-spares-fails: the open spare passed"; exit 1; \
 	fi
 	grep -E '^FAIL spare_use: spare_ahb_19 drives no load' $(ECO_CASE_DIR)/open_spare.out
-	@if $(call eco_spare_use,$(FINAL),tests/cases/eco_nets_unknown.txt,$(ECO_CASE_DIR)/unknown.csv,$(ECO_CASE_DIR)/unknown.rpt,$(ECO_CASE_DIR)/unknown_shapes.csv,$(ECO_CASE_DIR)/unknown.log) \
+	@if $(call eco_spare_use,$(PLACE),tests/cases/eco_nets_unknown.txt,$(ECO_CASE_DIR)/unknown.csv,$(ECO_CASE_DIR)/unknown.rpt,$(ECO_CASE_DIR)/unknown_shapes.csv,$(ECO_CASE_DIR)/unknown.log) \
 	        > $(ECO_CASE_DIR)/unknown.out 2>&1; then \
 	    echo "test-eco-spares-fails: the unknown net passed"; exit 1; \
 	fi
