@@ -45,8 +45,9 @@ eco-spares: $(ECO_SPARE_USE)
 
 # The database, DEF and netlist of the ECO come from release 1.2's final
 # database and the plan. Each further attempt, up to four in all, starts
-# from that database again and reroutes the cells whose pin lost its access
-# point before (DRT-1231), as the base ECO stage does.
+# from that database again and also reroutes the net whose pin lost its
+# access point before (DRT-1231), or all nets of its cells if that pin
+# stops the route again (apply.tcl).
 $(ECO_FINAL): $(STAMPS)/eco_apply.sha
 	@mkdir -p $(ECO_LOGS)
 	rm -f $(ECO_BLOCK)/eco_reroute.txt

@@ -238,23 +238,30 @@ proc net_terms {net} {
 # ----------------------------------------------------------------------------
 # Nets to route
 # ----------------------------------------------------------------------------
-# Cells whose pin lost its access point in an earlier attempt (see the
-# detailed route below) have every net rerouted.
+# Nets, or cells with every net, that an earlier attempt wrote down when a
+# pin lost its access point (see the detailed route below)
 set rerouted $eco_nets
 set retry_nets {}
+proc retry_net {net} {
+    global rerouted retry_nets
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
+        dict set retry_nets [$net getName] 1
+    }
+}
+
 if {[file exists $reroute_file]} {
     set stream [open $reroute_file]
-    foreach inst_name [split [string trim [read $stream]] \n] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "apply.tcl: $inst_name of $reroute_file is not in $base_db"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set rerouted [$net getName] $net
-                dict set retry_nets [$net getName] 1
+    foreach line [split [string trim [read $stream]] \n] {
+        lassign [regexp -all -inline {\S+} $line] kind name
+        if {$kind eq "net" && [$block findNet $name] ne "NULL"} {
+            retry_net [$block findNet $name]
+        } elseif {$kind eq "cell" && [$block findInst $name] ne "NULL"} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                retry_net [$iterm getNet]
             }
+        } else {
+            error "apply.tcl: '$line' of $reroute_file names nothing in $base_db"
         }
     }
     close $stream
@@ -293,13 +300,15 @@ global_route -end_incremental
 elapsed "global route"
 
 # A router stop on a pin without access point (DRT-1231) ends the attempt.
-# The cell and every cell on the failing pin's net are written down, and
-# the next attempt, from the base database again, reroutes all their nets.
-# A second route in the same session does not recover (the base ECO stage
-# left 1,025 violations that way). On release 1.2 the first attempt stops
-# at RESET_B of ahb_hrdata[0], as the base ECO stage did in run-17.
+# The net on that pin is written down, and the next attempt, from the base
+# database again, reroutes it too. Should that pin stop the route again,
+# every cell on the net is written down, so that all their nets are
+# rerouted, as the base ECO stage does. A second route in the same session
+# does not recover (the base ECO stage left 1,025 violations that way). On
+# release 1.2's routed database the first attempt stops at RESET_B of
+# ahb_hrdata[19], as the base ECO stage did in run-18.
 proc route_changed {} {
-    global block drc_report eco_report reroute_file
+    global block drc_report eco_report reroute_file retry_nets
     utl::teeStringBegin
     set stopped [catch {
         detailed_route \
@@ -315,20 +324,29 @@ proc route_changed {} {
     if {![regexp {Pin (\S+)/([^/ ]+) does not have access point} $route_log -> inst_name pin_name]} {
         error "apply.tcl: detailed route stopped: $message"
     }
-    set names [list $inst_name]
+    set net "NULL"
     set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"
-        && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-        foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
-            lappend names [[$iterm getInst] getName]
+    if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
+        set net [[$inst findITerm $pin_name] getNet]
+    }
+    if {$net ne "NULL" && ![dict exists $retry_nets [$net getName]]} {
+        set lines [list "net [$net getName]"]
+        set scope "its $pin_name net"
+    } else {
+        set lines [list "cell $inst_name"]
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                lappend lines "cell [[$iterm getInst] getName]"
+            }
         }
+        set scope "every net of the cells on its $pin_name net"
     }
     set stream [open $reroute_file a]
-    puts $stream [join [lsort -unique $names] \n]
+    puts $stream [join [lsort -unique $lines] \n]
     close $stream
     set stream [open $eco_report w]
     puts $stream "detailed route stopped ([lindex [split $message \n] 0]) at $inst_name/$pin_name,\
-        which the next attempt reroutes with the cells on its $pin_name net"
+        the next attempt reroutes $scope"
     close $stream
     puts "eco: detailed route stopped at $inst_name/$pin_name, see $eco_report"
     exit 0
@@ -492,25 +510,36 @@ if {[llength $cells_changed] || [llength [$block getInsts]] != [dict size $cells
     error "apply.tcl: the route or fill added, removed, moved or changed cells: [lrange $cells_changed 0 9]"
 }
 
-# Layers of a net's wire: each run's layer, and each via's upper layer
+# Layers of a net's wire: each run's layer, and each via's upper layer.
+# One decoder serves every net, because a decoder deleted and made again at
+# the same address aborted the session (double free).
+set wire_decoder [odb::dbWireDecoder]
+
 proc wire_layers {net} {
     set layers {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return $layers
     }
-    set decoder [odb::dbWireDecoder]
+    set decoder $::wire_decoder
     $decoder begin $wire
+    set last {}
     while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
         if {$opcode == $::odb::dbWireDecoder_VIA} {
             dict set layers "via to [[[$decoder getVia] getTopLayer] getName]" 1
         } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
             dict set layers "via to [[[$decoder getTechVia] getTopLayer] getName]" 1
         } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-            dict set layers "wire on [[$decoder getLayer] getName]" 1
+            # A path starts on the pin's layer (li1) with no length
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last] && $point ne $last} {
+                dict set layers "wire on [[$decoder getLayer] getName]" 1
+            }
+            set last $point
+        } elseif {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set last {}
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return [dict keys $layers]
 }
 

@@ -183,14 +183,17 @@ foreach line $net_lines {
     dict set rerouted $name [list $net $source]
 }
 
-# Straight runs of a wire, from its path points
+# Straight runs of a wire, from its path points. One decoder serves every
+# net (see apply.tcl).
+set wire_decoder [odb::dbWireDecoder]
+
 proc wire_runs {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return {}
     }
     set runs {}
-    set decoder [odb::dbWireDecoder]
+    set decoder $::wire_decoder
     $decoder begin $wire
     set last {}
     while {1} {
@@ -206,7 +209,6 @@ proc wire_runs {net} {
             set last $point
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return $runs
 }
 
