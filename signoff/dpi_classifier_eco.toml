@@ -17,13 +17,13 @@ synth = "build/dpi_classifier_eco/1_synth.v"
 odb   = "build/dpi_classifier_eco/6_final.odb"
 gds   = "build/dpi_classifier_eco/6_final.gds"
 
-# Release 1.2's cells, fill cells, pins and outline stay. Only wires and
-# vias from met1 to met4 change, so the masks of li1 and below, via4 and met5
-# are those of 1.2.
+# Release 1.2's cells, fill cells, pins and outline stay, and so do the
+# wires, vias and fill that layers names. Only met1 to met4 and the vias
+# from mcon to via3 change.
 [frozen]
 start  = "build/dpi_classifier/6_final.odb"
 keep   = ["base_layers", "pins", "outline"]
-layers = ["met1", "met2", "met3", "met4", "mcon", "via", "via2", "via3"]
+layers = ["li1", "via4", "met5"]
 reason = "metal-only functional change on the spare cells of release 1.2"
 
 [[macro]]

@@ -448,6 +448,104 @@ foreach span {8 4} {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna buffers
+# ----------------------------------------------------------------------------
+# A long met4 run cannot move up, since met5 stays as built. A free spare
+# buf_8 of the nearest island then drives the violating pin, so that the
+# long wire ends on its gate, six times that of an and2_1 input.
+proc violating_pins {name} {
+    global run_dir
+    set report $run_dir/eco_antenna_net.rpt
+    file delete $report
+    check_antennas -net $name -verbose -report_file $report
+    set stream [open $report]
+    set pins {}
+    set pin ""
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {$pin ne "" && [string match "*VIOLATED*" $line]} {
+            lappend pins $pin
+        }
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc free_spare_buffer {x y} {
+    global block
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]
+            || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_8"
+            || [[$inst findITerm X] getNet] ne "NULL"} {
+            continue
+        }
+        lassign [cell_centre $inst] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set antenna_buffers {}
+set violating [antenna_violations [concat [dict keys $rerouted] [moved_nets]]]
+if {[llength $violating]} {
+    global_route -start_incremental
+    set buffered_nets {}
+    foreach name $violating {
+        foreach pin [violating_pins $name] {
+            set slash [string last / $pin]
+            set inst_name [string range $pin 0 [expr {$slash - 1}]]
+            set pin_name [string range $pin [expr {$slash + 1}] end]
+            set iterm [eco_iterm $inst_name $pin_name]
+            lassign [cell_centre [$iterm getInst]] x y
+            set buffer [free_spare_buffer $x $y]
+            if {$buffer eq ""} {
+                error "apply.tcl: no free spare buf_8 for the antenna violation at $pin"
+            }
+            set buffer_name [$buffer getName]
+            set tie_net [[$buffer findITerm A] getNet]
+            set new_net eco_antenna_[llength $antenna_buffers]
+            eco_create_net $new_net
+            eco_disconnect $inst_name $pin_name
+            eco_connect $inst_name $pin_name $new_net
+            eco_disconnect $buffer_name A
+            eco_connect $buffer_name A $name
+            eco_connect $buffer_name X $new_net
+            lappend buffered_nets $name $new_net
+            if {$tie_net ne "NULL"} {
+                lappend buffered_nets [$tie_net getName]
+            }
+            lappend antenna_buffers "$buffer_name drives $pin, from $name"
+            puts "eco: antenna buffer $buffer_name drives $pin"
+        }
+    }
+    global_route -end_incremental
+    foreach name [lsort -unique $buffered_nets] {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            eco_untouched [list $net] {
+                odb::dbWire_destroy $wire
+            }
+        }
+        dict set rerouted $name $net
+    }
+    route_changed
+}
+
+# ----------------------------------------------------------------------------
 # Route checks
 # ----------------------------------------------------------------------------
 set markers 0
@@ -621,6 +719,7 @@ puts $stream "rerouted: [lsort [dict keys $rerouted]]"
 puts $stream "changed by the router: [lsort $moved_nets]"
 puts $stream "antenna rounds: [expr {[llength $antenna_log] ? [join $antenna_log {; }] : "none"}]"
 puts $stream "antenna violations among the changed: $antenna_changed"
+puts $stream "antenna buffers: [expr {[llength $antenna_buffers] ? [join $antenna_buffers {; }] : "none"}]"
 puts $stream "wires outside met1 to met4: $layer_misses"
 close $stream
 
