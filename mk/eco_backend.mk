@@ -22,8 +22,8 @@ ECO_PICTURE      ?= runs/eco_spares.png
 # A plan that joins a spare flop to a chain brings its own chain report
 ECO_CHAIN_REPORT ?= $(CHAIN_REPORT)
 
-.PHONY: eco-apply eco-gds eco-views eco-timing eco-spares eco-signoff eco-picture \
-        test-eco-apply-fails test-eco-spares-fails test-eco-picture-fails
+.PHONY: eco-apply eco-gds eco-views eco-timing eco-spares eco-mask-check eco-signoff eco-picture \
+        test-eco-apply-fails test-eco-spares-fails test-eco-picture-fails test-eco-mask-check
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -99,6 +99,19 @@ $(ECO_SPARE_USE): $(STAMPS)/eco_spares.sha
 	$(call eco_spare_use,$(ECO_FINAL),$(ECO_NETS),$@,$(ECO_SPARE_REPORT),$(ECO_SHAPES),$(ECO_LOGS)/spare_use.log)
 
 # ----------------------------------------------------------------------------
+# Masks outside met1 to met4
+# ----------------------------------------------------------------------------
+# The sign-off tool's frozen layers cannot hold li1: each new pin via of a
+# spare has its bottom on li1 and counts as a change there, although the
+# li1 mask stays the same. The GDS masks are therefore compared as well.
+ECO_MASK_CHECK := timeout 1200 klayout -zz -r scripts/eco_mask_check.py
+
+eco-mask-check: $(FINAL_GDS) $(ECO_GDS)
+	@mkdir -p $(ECO_REPORTS)
+	$(ECO_MASK_CHECK) -rd base=$(FINAL_GDS) -rd eco=$(ECO_GDS) \
+	    -rd report=$(ECO_REPORTS)/eco_masks.rpt -rd threads=$(THREADS)
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 # No prerequisites, as for the spare picture; a missing input fails in the
@@ -145,6 +158,7 @@ eco-signoff: $(ECO_VIEWS) $(ECO_TIMING) $(ECO_SPARE_USE) $(ECO_SYNTH) $(ECO_DESI
 	    CLOCK_DIR=$(ECO_REPORTS) VIEW_REPORT=$(ECO_REPORTS)/view_check.rpt) || status=1; \
 	$(call eco_check,check_pin_table,check-pin-table VIEWS_DIR=$(ECO_BLOCK)/views \
 	    CHECKS=$(ECO_CHECKS)) || status=1; \
+	$(call eco_check,mask_check,eco-mask-check) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -210,3 +224,19 @@ test-eco-picture-fails:
 	@grep -E '^wrote .*good.png \(1 used spares, 2 nets\)$$' $(ECO_CASE_DIR)/good.out
 	$(foreach case,missing no_die no_use field,$(call eco_picture_fails,$(case)))
 	@echo "test-eco-picture-fails: every bad input failed as expected"
+
+# A metal-only change must pass and one that widens li1 must fail
+ECO_MASK_CASES := $(ECO_CASE_DIR)/masks
+
+test-eco-mask-check:
+	@mkdir -p $(ECO_MASK_CASES)
+	timeout 60 klayout -zz -r tests/cases/eco_masks/make_layouts.py -rd out=$(ECO_MASK_CASES)
+	$(ECO_MASK_CHECK) -rd base=$(ECO_MASK_CASES)/base.gds -rd eco=$(ECO_MASK_CASES)/good.gds \
+	    -rd report=$(ECO_MASK_CASES)/good.rpt > $(ECO_MASK_CASES)/good.out 2>&1 \
+	    || { cat $(ECO_MASK_CASES)/good.out; echo "test-eco-mask-check: the metal-only change failed"; exit 1; }
+	@if $(ECO_MASK_CHECK) -rd base=$(ECO_MASK_CASES)/base.gds -rd eco=$(ECO_MASK_CASES)/bad.gds \
+	        -rd report=$(ECO_MASK_CASES)/bad.rpt > $(ECO_MASK_CASES)/bad.out 2>&1; then \
+	    echo "test-eco-mask-check: the li1 change passed"; exit 1; \
+	fi
+	grep -E '^FAIL mask_check: 67/20 differs, 1 polygons, 0\.0600 um2' $(ECO_MASK_CASES)/bad.out
+	@echo "test-eco-mask-check: failed as expected"

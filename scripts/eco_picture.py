@@ -123,14 +123,16 @@ for kind, (number, color, filled) in STYLE.items():
     node.name = kind
     view.insert_layer(view.end_layers(), node)
 
-# Used spares are named beside their mark
-for name in used:
+# Used spares are named beside their mark, each label a line below the last,
+# since the spares of one island stand side by side
+for index, name in enumerate(used):
     x1, y1, x2, y2 = next(shape[2:] for shape in shapes if shape[0] == "used" and shape[1] == name)
     east = x2 > die.right - 0.2 * die.width()
     north = y2 > die.top - 0.2 * die.height()
     mark = pya.Annotation()
     mark.p1 = pya.DPoint(x2, y2)
-    mark.p2 = pya.DPoint(x2 + (-20 if east else 20) * pixel, y2 + (-20 if north else 20) * pixel)
+    rise = (20 + 14 * index) * pixel
+    mark.p2 = pya.DPoint(x2 + (-20 if east else 20) * pixel, y2 - rise if north else y2 + rise)
     mark.style = pya.Annotation.StyleLine
     mark.fmt = name
     mark.main_position = pya.Annotation.PositionP2

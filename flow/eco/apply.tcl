@@ -305,8 +305,9 @@ elapsed "global route"
 # every cell on the net is written down, so that all their nets are
 # rerouted, as the base ECO stage does. A second route in the same session
 # does not recover (the base ECO stage left 1,025 violations that way). On
-# release 1.2's routed database the first attempt stops at RESET_B of
-# ahb_hrdata[19], as the base ECO stage did in run-18.
+# release 1.2's final database the first attempt stops at RESET_B of
+# ahb_hrdata[0], and the second, with that reset net (net3521) alone added,
+# routes clean; the cell-wide retry would have rerouted some 70 nets.
 proc route_changed {} {
     global block drc_report eco_report reroute_file retry_nets
     utl::teeStringBegin
