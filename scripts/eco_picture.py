@@ -114,7 +114,9 @@ for index, kind in enumerate(kinds):
 view = pya.LayoutView()
 view.show_layout(layout, True)
 view.max_hier()
-for kind, (number, color, filled) in STYLE.items():
+# The used spares' layer comes last, so that no wire hides their marks
+for kind in [kind for kind in STYLE if kind != "used"] + ["used"]:
+    number, color, filled = STYLE[kind]
     node = pya.LayerPropertiesNode()
     node.source = f"{number}/0@1"
     node.fill_color = color
@@ -123,18 +125,24 @@ for kind, (number, color, filled) in STYLE.items():
     node.name = kind
     view.insert_layer(view.end_layers(), node)
 
-# Used spares are named beside their mark, each label a line below the last,
-# since the spares of one island stand side by side
-for index, name in enumerate(used):
+# Each island with used spares is named once, with its count, beside the
+# box of its used spares, and each label a line below the last
+groups = {}
+for name in used:
+    island = name[len("spare_"):].rsplit("_", 1)[0] if name.startswith("spare_") else name
     x1, y1, x2, y2 = next(shape[2:] for shape in shapes if shape[0] == "used" and shape[1] == name)
-    east = x2 > die.right - 0.2 * die.width()
-    north = y2 > die.top - 0.2 * die.height()
-    mark = pya.Annotation()
-    mark.p1 = pya.DPoint(x2, y2)
+    groups.setdefault(island, pya.DBox())
+    groups[island] += pya.DBox(x1, y1, x2, y2)
+for index, (island, box) in enumerate(sorted(groups.items())):
+    count = sum(1 for name in used if name.startswith(f"spare_{island}_"))
+    east = box.right > die.right - 0.2 * die.width()
+    north = box.top > die.top - 0.2 * die.height()
     rise = (20 + 14 * index) * pixel
-    mark.p2 = pya.DPoint(x2 + (-20 if east else 20) * pixel, y2 - rise if north else y2 + rise)
+    mark = pya.Annotation()
+    mark.p1 = pya.DPoint(box.right, box.top)
+    mark.p2 = pya.DPoint(box.right + (-40 if east else 40) * pixel, box.top - rise if north else box.top + rise)
     mark.style = pya.Annotation.StyleLine
-    mark.fmt = name
+    mark.fmt = f"{island}: {count} used"
     mark.main_position = pya.Annotation.PositionP2
     mark.main_xalign = pya.Annotation.AlignRight if east else pya.Annotation.AlignLeft
     mark.main_yalign = pya.Annotation.AlignTop if north else pya.Annotation.AlignBottom

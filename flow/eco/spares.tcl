@@ -256,8 +256,8 @@ puts $stream [count_table master $by_master]
 puts $stream "tie cells, one an island, are not counted: [dict size $tie_net]"
 puts $stream ""
 puts $stream [format "%-18s %-28s %-30s %s" spare master output_net loads]
-dict for {name entry} $used {
-    lassign $entry island master outputs loads inputs
+foreach name [lsort -dictionary [dict keys $used]] {
+    lassign [dict get $used $name] island master outputs loads inputs
     puts $stream [format "%-18s %-28s %-30s %s" $name $master [join $outputs " "] [join [lsort $loads] " "]]
     puts $stream [format "%-18s %-28s inputs %s" "" "" [join $inputs " "]]
 }
