@@ -914,6 +914,11 @@ def write_plan_report(path, arguments, patches, assignment, spares, dead, netlis
         function = "; ".join(names_used) if names_used else f"existing net {root}"
         lines.append(f"{patch.number:<6} {patch.point[0]:<5} {patch.point[1]:<28} {len(patch.fixed):>5}  {function}")
     lines.append("")
+    lines.append("Compare points each patch rights")
+    for patch in patches:
+        shown = ", ".join(patch.fixed[:4]) + (f" and {len(patch.fixed) - 4} more" if len(patch.fixed) > 4 else "")
+        lines.append(f"  {patch.number}: {shown}")
+    lines.append("")
     lines.append("Moved load pins")
     for patch in patches:
         root = patch.root if patch.cells else patch.structure[1]
