@@ -616,6 +616,8 @@ def main():
         values = model.simulate(patterns.words, patterns.mask)
         added = patterns.enrich(model, values, cone, 16, 0.05)
         log(f"{added} rare nets of the changed cones enriched, {patterns.width} patterns")
+
+    # Cross-check on the two synthesized netlists
     synth_changed = changed_points(base_synth, target, synth_names, patterns, work, arguments.time_limit, log)
     if set(synth_changed) != set(changed):
         log(f"warning: {len(set(changed) ^ set(synth_changed))} points differ between layout and synthesis")
@@ -626,8 +628,8 @@ def main():
     patches = []
     excluded = excluded_nets(base)
     support = base.fanin_nets(net for name in changed for net in base.compare[name].inputs)
-    target_support = {source for net, source in target.sources.items()
-                      if net in target.fanin_nets(n for name in changed for n in target.compare[name].inputs)}
+    target_cone = target.fanin_nets(net for name in changed for net in target.compare[name].inputs)
+    target_support = {source for net, source in target.sources.items() if net in target_cone}
     support |= {net for net, source in base.sources.items() if source in target_support}
     support -= excluded
     rejected = 0
