@@ -28,7 +28,12 @@ database before the ECO stage (clk skew 0.746 ns at ss against 0.45), so
 make signoff exited 2. Two further targets of the re-spin are missed:
 power is 63.94 mW against release 1.1's 63.82 mW, and the routed clk skew
 above; the open items below give the cause of each. The release is
-described in `doc/release.rst`.
+described in `doc/release.rst`. run-19 (`runs/run-19.rst`) then rebuilt
+release 1.2 with the same command from a clean clone of 2c87a34 alone,
+with nothing moved while it ran: SIGNOFF PASS with run-18's figures to the
+last digit (setup 0.19244 ns, hold 0.080587 ns, 63.942 mW) and the same
+missed clock targets of the routed database. Its database digests are in
+its record.
 
 Release 1.2 re-spins the base layers with spare-cell islands for later
 metal-only changes, buf_4 port buffers, the scan inputs as a false path in
@@ -51,6 +56,43 @@ port 1 clock is held low (bf6ee2c, R19) and more register groups are
 behind clock gates (6615c9f, 3330faa and df4b91e, with the walk-lane and
 AHB-slave gates of 9ffc5e8 and 5ead81a taken out again in d52eed9; R23).
 Release 1.2 changes no RTL.
+
+## Change 1.2.1, in progress
+
+Change 1.2.1 fixes a defect of release 1.2 in the metal layers alone, on
+the spare cells of the 1.2 layout: a rule node now reaches the walks only
+as a pair, and a rule high word with no staged low word gets ERROR
+(`doc/interface.rst`, sections 3.2, 6.3, 6.4 and 8; firmware impact in
+`doc/integration.rst`, section 9.1). It is not released. The RTL and bench
+change is `eco/node_pair.patch`, which make applies to a copy, and its
+sign-off configuration is `signoff/dpi_classifier_eco.toml`, with the
+locked limits and a [frozen] table on the 1.2 final database.
+
+The patched bench keeps every case and run of 1.2 and passes on the
+patched RTL with the figures of 1.2 (18, 2, 14, 5.995), with coverage and
+mutants; `make eco-cases` runs its nine new cases alone: the seven cases
+of the defect fail on the 1.2 RTL and all nine pass on the patched RTL.
+The first routed trial (`runs/eco-trial-1.rst`, on run-19's database)
+gave the figures below against release 1.2. It is not signed off.
+
+| Figure | Release 1.2 (run-19) | 1.2.1 trial (eco-trial-1) |
+|---|---|---|
+| Setup at ss, func | +0.192 ns | +0.193 ns |
+| Hold at ff | +0.081 ns | +0.081 ns |
+| Power at tt, workload | 63.942 mW | 63.944 mW |
+| Flops whose next state changes | | 116, no new flop |
+| Spare cells used | | 10 gates (7 in sess_0, 3 in sess_1); 540 of the 550 spares other than tie cells left |
+| Cells added, removed, resized, moved (frozen) | | 0, 0, 0, 0; 47 nets rerouted |
+| equiv, rtl, bench, gatesim, DRC, LVS, IR | pass | pass |
+| frozen | | fails li1 on 27 new mcon vias (tool row in signoff/pending) |
+| antenna | pass | 1 net on met4 (since then a spare buf_8 drives such a pin) |
+| Slew, capacitance at ss | none | **36 and 4 pins, missed** (worst 2.22 ns) |
+
+The slew and capacitance misses are on the patch's nets: weak drivers
+near x 1,100 um reach the session islands 112 to 230 um away over routes
+1.5 to 2.5 times that long. The frozen check counts the li1 pad of each new
+mcon via as an li1 change; `make eco-mask-check` XORs every GDS layer
+outside mcon to met4 against 1.2 and stands in for that item.
 
 ## Targets and results
 
