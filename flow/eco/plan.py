@@ -730,61 +730,55 @@ def island_ties(spares, netlist):
     return ties
 
 
-def connected_instances(model, name, placeholders):
-    """Cells other than the patch's own on the pins of one placeholder gate."""
+def connected_instances(model, name):
+    """Cells on the pins of one placeholder gate."""
     found = []
     for node in model.nodes:
         if node.instance == name:
             for net in node.inputs:
                 driver = model.driver.get(net)
-                if driver is not None and driver.instance and driver.instance not in placeholders:
+                if driver is not None and driver.instance:
                     found.append(driver.instance)
                 elif net in model.sources and model.sources[net].startswith("q:"):
                     found.append(model.sources[net][2:])
             for load in model.loads.get(node.output, ()):
-                if load.instance and load.instance not in placeholders:
+                if load.instance:
                     found.append(load.instance)
     return found
 
 
 def map_spares(patches, netlist, model, spares, base_netlist, positions, cells):
-    """Each patch on the island nearest the cells it connects, one spare per gate."""
-    free = {}
-    centres = {}
+    """Each gate on the free spare nearest the cells it connects.
+
+    A gate of the patch that is not placed yet counts with the cells it
+    connects, so that a gate does not run off towards its own driver alone.
+    """
+    free = []
     for spare in spares:
         pins = base_netlist.instances[spare["instance"]][1]
         cell = cells[spare["master"]]
-        if any(pin in pins for pin in cell.outputs) or spare["master"].endswith("conb_1"):
-            continue
-        free.setdefault(spare["island"], []).append(spare)
-        centres.setdefault(spare["island"], []).append((spare["x"], spare["y"]))
-    centres = {island: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-               for island, points in centres.items()}
+        if not any(pin in pins for pin in cell.outputs) and not spare["master"].endswith("conb_1"):
+            free.append(spare)
     placeholders = {cell for patch in patches for cell in patch.cells}
+    links = {name: connected_instances(model, name) for name in placeholders}
     assignment = {}
     for patch in patches:
-        if not patch.cells:
-            continue
-        needs = [netlist.instances[name][0] for name in patch.cells]
-        links = [positions[instance] for name in patch.cells
-                 for instance in connected_instances(model, name, placeholders) if instance in positions]
-
-        def cost(island):
-            return sum(distance(centres[island], point) for point in links)
-
-        fitting = [island for island in free
-                   if all(sum(1 for s in free[island] if s["master"] == master) >= needs.count(master)
-                          for master in set(needs))]
-        for name, master in zip(patch.cells, needs):
-            if fitting:
-                island = min(fitting, key=cost)
-            else:
-                holders = [island for island in free if any(s["master"] == master for s in free[island])]
-                if not holders:
-                    return None
-                island = min(holders, key=cost)
-            spare = next(s for s in free[island] if s["master"] == master)
-            free[island].remove(spare)
+        for name in patch.cells:
+            master = netlist.instances[name][0]
+            points = []
+            for instance in links[name]:
+                if instance in assignment:
+                    points.append((assignment[instance]["x"], assignment[instance]["y"]))
+                elif instance in placeholders:
+                    points += [positions[other] for other in links[instance]
+                               if other not in placeholders and other in positions]
+                elif instance in positions:
+                    points.append(positions[instance])
+            candidates = [spare for spare in free if spare["master"] == master]
+            if not candidates:
+                return None
+            spare = min(candidates, key=lambda s: sum(distance((s["x"], s["y"]), point) for point in points))
+            free.remove(spare)
             assignment[name] = spare
     return assignment
 
