@@ -9,12 +9,14 @@ eco-plan-1: the node-pair change planned on the release 1.2 layout
 1 Run
 =====
 
-The planner (``make eco-plan``, commit 9e926f4) ran on copies of a clean
+The planner (``make eco-plan``, commit 8e28c1b) ran on copies of a clean
 rebuild's release 1.2 final netlist and database, its synthesized netlist
 and its spare list, placed under ``build/`` and named by ECO_BASE_DIR. The
-patched RTL was synthesized by ``make eco-synth``. The run took 6 min 54 s
+patched RTL was synthesized by ``make eco-synth``. The run took 8 min 45 s
 on one core. A development run on the same rebuild's clock-tree database
-(ECO_BASE_DB and ECO_BASE_NETLIST set to ``4_cts``) came first.
+(ECO_BASE_DB and ECO_BASE_NETLIST set to ``4_cts``) came first, and an
+earlier plan of the final netlist (commit 9e926f4) placed each patch on one
+island (section 5).
 
 2 Changed compare points
 ========================
@@ -67,65 +69,72 @@ ahb_hresp, the three flops of the unpaired high word. The plan moves six
 load pins, one of them the input of repair buffer load_slew9729 on
 stage_valid. Gate _29892_ (a21oi_1) drives nothing afterwards, so its
 output is cut and its inputs are tied to sess_0's tie-low net. The plan
-holds 81 commands and touches 32 nets.
+holds 81 commands and touches 33 nets.
 
 4 Spare gates
 =============
 
-Ten spare gates are used, in the two session islands. The table gives them
-by island and master.
+Ten spare gates are used. Each gate is placed on the free spare nearest
+the cells it connects. The table gives them by island.
 
-========  ===========================================
+========  ===========================================================
 Island    Gates
-========  ===========================================
-sess_0    a21oi_1, inv_2 x2, nand3_1, nor2_1, o21ai_1, or2_1
-sess_1    and2_1, inv_2, nand3_1
-========  ===========================================
+========  ===========================================================
+sess_0    a21oi_1, and2_1, inv_2 x2, nand3_1, nor2_1, o21ai_1, or2_1
+sess_1    nand3_1 (patch 6)
+logic_10  inv_2 (patch 5)
+========  ===========================================================
 
-The longest summed distance from a spare gate to its loads is 229 um
-(spare_sess_1_10, and2_1 of patch 5).
+The longest summed distance from a spare gate to its loads is 256 um
+(spare_logic_10_20, the inverter of patch 5, to its nand3_1 in sess_0).
 
 5 Proof and trials
 ==================
 
 The written plan, applied to the final netlist, was proved equivalent to
-the patched synthesis at 5,016 compare points by ABC cec in 11.4 s, in
+the patched synthesis at 5,016 compare points by ABC cec in 11.9 s, in
 functional mode (scan_en and test_mode at 0) with flops matched by name.
-The two runs are compared below.
+The runs are compared below. The 4_cts run and the first final-netlist
+run placed each patch on one island.
 
-===========================  =========  =========
-Figure                       4_cts      6_final
-===========================  =========  =========
-Cells in the netlist         25,958     29,371
-Changed flops                116        116
-Patch points                 6          6
-Spare gates                  10         10
-Moved load pins              6          6
-Dead gates                   1          1
-Nets touched                 33         32
-Proof of the plan            11.3 s     11.4 s
-===========================  =========  =========
+===========================  =========  ===========  ===========
+Figure                       4_cts      6_final,     6_final
+                                        one island   per gate
+===========================  =========  ===========  ===========
+Cells in the netlist         25,958     29,371       29,371
+Changed flops                116        116          116
+Patch points                 6          6            6
+Spare gates                  10         10           10
+Moved load pins              6          6            6
+Dead gates                   1          1            1
+Nets touched                 33         32           33
+Proof of the plan            11.3 s     11.4 s       11.9 s
+===========================  =========  ===========  ===========
 
-The plan was then applied to the final database by ``flow/eco/apply.tcl``
-at 3 threads, outside make. Its first attempt stopped at RESET_B of
-ahb_hrdata[0] (DRT-1231), as the script expects on release 1.2, and the
-second attempt finished in 1,172 s. All 81 commands were accepted and 32
-nets changed. Its checks are listed below.
+Both final-netlist plans were applied to the final database by
+``flow/eco/apply.tcl`` at 3 threads, outside make. The first attempt of the
+one-island plan stopped at RESET_B of ahb_hrdata[0] (DRT-1231), as the
+script expects on release 1.2, and its second attempt finished in 1,172 s.
+The per-gate plan started with that attempt's reroute list and finished in
+562 s. Every command was accepted. The checks of the two ECO databases are
+listed below.
 
-======================================  =====
-Check of the ECO database               Value
-======================================  =====
-router violations                       0
-unrouted nets                           0
-antenna nets (changed nets)             1 (1)
-other nets changed by the router        24
-power grid, placement                   pass
-======================================  =====
+======================================  ===========  ===========
+Check of the ECO database               one island   per gate
+======================================  ===========  ===========
+nets changed by the plan                32           33
+router violations                       0            0
+unrouted nets                           0            0
+antenna nets (among changed nets)       1 (1)        0 (0)
+other nets changed by the router        24           29
+power grid, placement                   pass         pass
+======================================  ===========  ===========
 
-The antenna violation is on _12241_, which after the plan runs about
-230 um to the and2_1 of patch 5 in sess_1. Both antenna rounds moved a run
-up and did not clear it. Net _16062_, the cut output of the dead gate, is
-left with no driver and no load, which the ECO report marks for a check.
+In the one-island plan, _12241_ ran about 230 um to patch 5's and2_1 in
+sess_1, and both antenna rounds left it in violation. That result led to
+the per-gate placement. In both plans net _16062_, the cut output of the
+dead gate, has no driver and no load, which the ECO report marks for a
+check.
 
 A trial in which a net-level point could read its own net ended with 9
 patch points and 13 gates and stopped on a move of a spare gate's input
@@ -135,9 +144,8 @@ the search can move the result by several gates.
 6 Not checked
 =============
 
-The sign-off equivalence check was not run on the ECO database. The proof
-compares next-state and output functions only. Flop and clock-gate clock
-pins and scan mode are not compared, and scan_out is left out. The plan's
-names were looked up in the final database with a one-off OpenROAD script
-that is not part of the repository. Timing of the new nets was not
-checked.
+The sign-off equivalence check was not run on either ECO database, and
+neither was signed off. The planner's proof compares next-state and output
+functions only. Flop and clock-gate clock pins and scan mode are not
+compared, and scan_out is left out. Timing of the new nets, among them the
+256 um inverter output of patch 5, was not checked.
