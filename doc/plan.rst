@@ -945,6 +945,51 @@ A metal-only change uses the spares as follows.
 * The spare clock gate takes its CLK from a leaf as a flop does, its GATE
   and SCE from the new enable and scan_en, and drives the new flops' CLK.
 
+7.6.1 Change 1.2.1
+~~~~~~~~~~~~~~~~~~
+
+Change 1.2.1 (interface specification, section 8) is made on the spares
+of release 1.2. The patched RTL is synthesized by the flow's own script,
+and the planner compares that netlist with the 1.2 layout netlist, flop by
+flop in functional mode, by simulation and ABC. 116 flops of the AHB slave
+and bridge change their next state, and no flop is added. The planner
+then rebuilds the change at a few patch points. At each, a load pin or a
+whole net takes a new function of existing nets, built from spare gates,
+and a patch stands only once ABC has proved every flop downstream of it.
+Each spare gate is taken from the island nearest the cells that it
+connects. A gate that drives nothing afterwards keeps its place, with its
+output cut and its inputs tied to the nearest island's tie-low net. The
+written plan is proved once more against the patched netlist, and the
+sign-off equivalence check then compares the routed netlist with it.
+
+The plan of change 1.2.1 on the final database of release 1.2 is given
+below (flow/eco/plan.py, reports/eco_plan.rpt of the ECO build).
+
+=====  ========================  =====  ==========================================
+Patch  Point                     Flops  Spare gates (island)
+=====  ========================  =====  ==========================================
+1      load pin on stage_valid   30     nor2_1 (sess_0)
+2      net _16062_               35     a21oi_1, or2_1 (sess_0)
+3      load pin on _16033_       48     inv_2 (sess_0)
+4      load pin on net4572       1      inv_2, o21ai_1 (sess_0)
+5      load pin on net6801       1      inv_2 (logic_10), nand3_1, and2_1 (sess_0)
+6      load pin on _12241_       1      nand3_1 (sess_1)
+=====  ========================  =====  ==========================================
+
+Patches 4 to 6 carry the ERROR of a rule high word with no staged low word
+to xfer_req, waiting and ahb_hresp. Gate _29892_ (a21oi_1) is left driving
+nothing.
+
+The ECO stage (flow/eco/apply.tcl) connects the plan on the 1.2 database,
+removes the wires of every net that it touches and routes them again on
+met1 to met4, by incremental global route and detailed route. No cell is
+added, removed, moved or resized. A net that then breaks an antenna rule
+has its long met2 and met3 runs moved up a layer. A pin whose met4 run
+still breaks the rule is driven from a free spare buf_8 of the nearest
+island, because a run on the top routing layer cannot move up and no diode
+may be added. The metal fill of met1 to met4 is laid again after the
+route, since the router does not see it.
+
 7.7 SRAM pin drive
 ------------------
 

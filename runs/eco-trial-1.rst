@@ -27,15 +27,15 @@ new plan, and the run was stopped there.
 
 The second attempt's report (reports/eco_route.rpt) gave these figures.
 
-==================================  =====
-Figure                              Value
-==================================  =====
-Nets rerouted                       33
-Other nets changed by the router    13
-Router violations                   0
-Unrouted nets                       0
+====================================  =====
+Figure                                Value
+====================================  =====
+Nets rerouted                         33
+Other nets changed by the router      13
+Router violations                     0
+Unrouted nets                         0
 Antenna nets (all among the changed)  1
-==================================  =====
+====================================  =====
 
 Two antenna rounds moved long met2 and met3 runs of _12241_ up, and the
 net still broke the met4 side-area rule at spare_sess_1_10/A (ratio 3,420
