@@ -7,5 +7,7 @@ eco_connect spare_ahb_19 Y eco_moved_spare
 
 set spare [$block findInst spare_ahb_19]
 lassign [$spare getLocation] x y
+# odb refuses to move a FIRM cell (ODB-0359), so the plan unfixes it first
 $spare setDoNotTouch false
+$spare setPlacementStatus PLACED
 $spare setLocation [expr {$x + 460}] $y
