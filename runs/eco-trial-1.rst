@@ -75,7 +75,10 @@ mcon to via3), because the tool holds the layers it names. With li1, via4
 and met5 named instead, a run of frozen alone passed base_layers, pins,
 outline, via4 and met5 and failed li1 on 27 new mcon vias, whose li1 pads
 stand on cell pins. Its figures: 0 cells added, removed, resized or moved,
-47 nets rerouted. That item stands in signoff/pending as a tool row.
+47 nets rerouted. The GDS XOR of make eco-mask-check on the same plan
+found li1 changed at 15 slivers (0.0545 um2 in all, 9 added and 6
+removed) where via pads stick out of cell pins, so the li1 failure is a
+real change of that mask. It stands in signoff/pending.
 
 electrical failed at every corner. At ss, 36 pins exceed the 0.75 ns
 transition (worst spare_sess_0_14/A and _25723_/A, 2.222 ns on net _02364_

@@ -84,15 +84,17 @@ gave the figures below against release 1.2. It is not signed off.
 | Spare cells used | | 10 gates (7 in sess_0, 3 in sess_1); 540 of the 550 spares other than tie cells left |
 | Cells added, removed, resized, moved (frozen) | | 0, 0, 0, 0; 47 nets rerouted |
 | equiv, rtl, bench, gatesim, DRC, LVS, IR | pass | pass |
-| frozen | | fails li1 on 27 new mcon vias (tool row in signoff/pending) |
+| frozen | | **fails li1**: 27 new mcon vias, whose li1 pads leave 15 slivers (0.0545 um2) past the cell pins (signoff/pending) |
 | antenna | pass | 1 net on met4 (since then a spare buf_8 drives such a pin) |
 | Slew, capacitance at ss | none | **36 and 4 pins, missed** (worst 2.22 ns) |
 
 The slew and capacitance misses are on the patch's nets: weak drivers
 near x 1,100 um reach the session islands 112 to 230 um away over routes
-1.5 to 2.5 times that long. The frozen check counts the li1 pad of each new
-mcon via as an li1 change; `make eco-mask-check` XORs every GDS layer
-outside mcon to met4 against 1.2 and stands in for that item.
+1.5 to 2.5 times that long. The frozen check fails li1 because each new
+mcon via has an li1 pad, and `make eco-mask-check`, which XORs every GDS
+layer outside mcon to met4 against 1.2, shows that 15 of those pads, and
+of the pads of pin vias removed with the old wires, stick out of their
+pins: the li1 mask changes, so the change is not yet metal-only.
 
 ## Targets and results
 
