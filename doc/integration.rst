@@ -311,3 +311,38 @@ and ``make views`` fails if any spare cell differs from the list written
 at placement. Spare inputs are tied low through the island's conb_1 and
 their outputs are open, so the spares draw leakage only. They are not in
 the netlist's scan chains and have no timing arcs in the block Liberty.
+
+
+12.1 Change 1.2.1
+-----------------
+
+Change 1.2.1 is being made on these spares (block plan, section 7.6.1)
+and is not released. Its trials changed the masks of mcon, met1, via, met2,
+via2, met3, via3 and met4, and kept via4, met5, the pins, the outline and
+every cell and fill cell (frozen check, runs/eco-trial-1.rst). They also
+changed li1 at 15 via pads that stick out of cell pins (GDS XOR), so they
+are not yet a metal-only change; until that is mended, a chip that takes
+1.2.1 must cut the li1 mask as well.
+
+``make eco-spares`` writes the spare list of the ECO build with each
+spare's state, output net, loads and inputs (dpi_classifier_spare_use.csv),
+and counts the spares used and left by island and master. The plan of
+eco-trial-2 uses the ten spare gates below and leaves 540 of the 550
+spares other than the tie cells.
+
+==================  =======  ========  =================  ==========================
+Spare               Master   Island    Output             Load
+==================  =======  ========  =================  ==========================
+spare_sess_0_8      nor2_1   sess_0    ``eco_p1_1``       ``load_slew9729/A``
+spare_sess_0_16     a21oi_1  sess_0    ``eco_p2_1``       spare_sess_0_11/B
+spare_sess_0_11     or2_1    sess_0    ``eco_p2_2``       ``_29893_/A2``
+spare_sess_0_19     inv_2    sess_0    ``eco_p3_1``       ``_29899_/B1``
+spare_sess_0_20     inv_2    sess_0    ``eco_p4_1``       spare_sess_0_17/B1
+spare_sess_0_17     o21ai_1  sess_0    ``eco_p4_2``       ``_26600_/B1``
+spare_logic_10_20   inv_2    logic_10  ``eco_p5_1``       spare_sess_0_14/C
+spare_sess_0_14     nand3_1  sess_0    ``eco_p5_2``       spare_sess_0_10/B
+spare_sess_0_10     and2_1   sess_0    ``eco_p5_3``       ``_26542_/B``
+spare_sess_1_14     nand3_1  sess_1    ``eco_p6_1``       ``_25724_/B``
+==================  =======  ========  =================  ==========================
+
+The change adds no flop, so no clock leaf and no scan chain changes.
