@@ -186,12 +186,12 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: function checks of the sign-off tool (lock, design, bench, coverage, mutants) and the flow through placement with its checks and the early sign-off |
+| `bash .ci/run` | The test command: the sign-off tool's lock, design and bench on the sources of 1.2, then lock, design, bench, coverage and mutants on the patched sources of change 1.2.1 and `make eco-cases`; beside them the flow through placement with its checks and the early sign-off, then the ECO checks on their bad inputs |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement with the spare-cell islands |
 | `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`; the slew repair after the diodes only with ROUTE_ANTENNA_REPAIR=1), detailed route and antenna rounds in a session of their own (`make route`) with the clock reports of the routed database, the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, until +0.12 ns of setup and +0.05 ns of hold on its own extraction; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode, spare-cell list), then the view check and the pin-table check |
-| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the scan input check on the final database, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
+| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the scan input check on the final database, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table; then `make eco-signoff` |
 | `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level, the SRAM ports' access rates and the spare cells (instance names beginning `spare_`) as a group of their own with their area (also run by `make signoff`) |
 | `make spare-picture` | `runs/spares.png`, the layout picture dimmed with each spare island of `build/dpi_classifier/views/dpi_classifier_spares.csv` boxed and named |
 | `make interface-slack` | The worst setup slack at ss and hold slack at ff, in func and shift, from and to the ports of each interface on the final database and its SPEF, with the worst path or the reason for no path and the port buffers by master, in `reports/6_final_interfaces.rpt` (INTERFACE_DB and INTERFACE_SPEF can name another build; also run by `make signoff`) |
@@ -200,6 +200,13 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
 | `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the free spare gates nearest the cells they connect, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis |
+| `make eco-source`, `make eco-synth` | The patched copy of the sources in `build/eco/src` (`eco/node_pair.patch` on rtl/, tb/ and design.json) and its synthesis by the flow's own script |
+| `make eco-cases` | The nine new bench cases alone, on the 1.2 RTL (the seven of the defect must fail) and on the patched RTL (all must pass) |
+| `make eco-apply` | `flow/eco/apply.tcl`: the plan connected on the 1.2 final database, the touched nets routed again on met1 to met4 (up to four attempts after DRT-1231), antenna rounds and the spare buf_8 for a pin still over the rule, metal fill laid again; `build/dpi_classifier_eco/6_final.*` |
+| `make eco-gds`, `make eco-views`, `make eco-timing` | The ECO's GDS, its hand-off views a corner a session, and its own extraction with slack, slew and capacitance (`reports/eco_timing.rpt`) |
+| `make eco-spares`, `make eco-picture` | The spare list of the ECO with each spare's use, counts by island and master, and `runs/eco_spares.png` marking the used spares and rerouted nets |
+| `make eco-mask-check` | XOR of every GDS layer outside mcon to met4 against the base |
+| `make eco-signoff` | `signoff run signoff/dpi_classifier_eco.toml --record` and the project's own checks pointed at the ECO build |
 | `make test-eco-plan` | Shows on the synthesized netlists that the plan proof passes a plan that changes nothing and fails on a wrong plan and on the 1.2 netlist |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
@@ -221,9 +228,25 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 
 ## Open items and known weaknesses
 
-Release 1.2 has nothing open in sign-off, and signoff/pending is empty.
-Open or partly done, and the weaknesses found by the runs or by reading
-them:
+Release 1.2 has nothing open in sign-off. signoff/pending holds one row,
+of change 1.2.1's configuration (li1, below). Open or partly done, and the
+weaknesses found by the runs or by reading them:
+
+- Change 1.2.1 is not released. Its trials miss the slew and capacitance
+  limits on the patch's nets (eco-trial-2: 45 and 4 pins at ss), and
+  change li1 at 15 via pads that stick out of cell pins, which the frozen
+  check reports as li1 changes; the release run (make signoff on a clean
+  clone, then `--release` on the ECO configuration) has not been made.
+- The ECO route destroys the whole wire of every touched net, and the
+  router changed 13 to 22 other nets, three clock nets among them
+  (eco-trial-1), on met1 to met4.
+- The planner picks spare gates by distance alone and cannot share logic
+  between patch points: patches 4 to 6 each rebuild the unpaired-high-word
+  term. Its own proof covers functional mode with flops matched by name;
+  sign-off's equiv check is the judge.
+- After the plan, net _16062_ has neither driver nor load (the dead gate's
+  output is cut), and one moved pin is the input of a repair buffer
+  (load_slew9729).
 
 - The clk tree of the routed database came to the ECO stage at 0.746 /
   0.438 / 0.276 ns of skew at ss / tt / ff, outside the plan's targets.
