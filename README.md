@@ -74,6 +74,11 @@ mutants; `make eco-cases` runs its nine new cases alone: the seven cases
 of the defect fail on the 1.2 RTL and all nine pass on the patched RTL.
 The first routed trial (`runs/eco-trial-1.rst`, on run-19's database)
 gave the figures below against release 1.2. It is not signed off.
+`runs/eco_spares.png` marks the spares that eco-trial-2 used and the nets
+that it routed again: the plan's in red, the retry's in blue and those
+that the router moved besides in orange.
+
+![change 1.2.1, eco-trial-2](runs/eco_spares.png)
 
 | Figure | Release 1.2 (run-19) | 1.2.1 trial (eco-trial-1) |
 |---|---|---|
