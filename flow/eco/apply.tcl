@@ -294,10 +294,107 @@ foreach fill [$block getFills] {
 puts "eco: $fill_removed fill shapes removed on $eco_layers"
 
 # ----------------------------------------------------------------------------
+# Guides of the plan's nets
+# ----------------------------------------------------------------------------
+# The incremental global route sent the trial's long nets around the SRAM pin
+# band, at 1.5 to 2.5 times their pins' spanning length (_02364_: 308 um),
+# which the x1 drivers could not take. Each net of the plan is therefore
+# guided along the rectilinear spanning tree of its pins instead. An edge
+# gets the gcells of its bounding box and one more on each side, on met1 to
+# met4, so that the detailed router may take any near-monotone path.
+proc pin_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
+proc spanning_edges {points} {
+    set edges {}
+    set nearest {}
+    lassign [lindex $points 0] x0 y0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points $index] x y
+        dict set nearest $index [list [expr {abs($x - $x0) + abs($y - $y0)}] 0]
+    }
+    while {[dict size $nearest]} {
+        set best ""
+        dict for {index entry} $nearest {
+            if {$best eq "" || [lindex $entry 0] < [lindex [dict get $nearest $best] 0]} {
+                set best $index
+            }
+        }
+        lappend edges [list [lindex [dict get $nearest $best] 1] $best]
+        dict unset nearest $best
+        lassign [lindex $points $best] bx by
+        dict for {index entry} $nearest {
+            lassign [lindex $points $index] x y
+            set length [expr {abs($x - $bx) + abs($y - $by)}]
+            if {$length < [lindex $entry 0]} {
+                dict set nearest $index [list $length $best]
+            }
+        }
+    }
+    return $edges
+}
+
+proc gcell_span {lines low high} {
+    set first [expr {max(0, [lsearch -bisect -integer $lines $low] - 1)}]
+    set last  [expr {min([llength $lines] - 1, [lsearch -bisect -integer $lines $high] + 2)}]
+    return [list [lindex $lines $first] [lindex $lines $last]]
+}
+
+proc guide_spanning_tree {net} {
+    global block tech signal_layers
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set bottom [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+    set top    [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+    set points [pin_points $net]
+    if {[llength $points] < 2} {
+        return 0
+    }
+    $net clearGuides
+    foreach edge [spanning_edges $points] {
+        lassign [lindex $points [lindex $edge 0]] x1 y1
+        lassign [lindex $points [lindex $edge 1]] x2 y2
+        lassign [gcell_span $xs [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]] lx ux
+        lassign [gcell_span $ys [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]] ly uy
+        set box [odb::new_Rect $lx $ly $ux $uy]
+        for {set level $bottom} {$level <= $top} {incr level} {
+            set layer [$tech findRoutingLayer $level]
+            odb::dbGuide_create $net $layer $layer $box 0
+            if {$level < $top} {
+                odb::dbGuide_create $net $layer [$tech findRoutingLayer [expr {$level + 1}]] $box 0
+            }
+        }
+    }
+    return 1
+}
+
+proc guide_nets {names} {
+    global block
+    set guided 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            incr guided [guide_spanning_tree $net]
+        }
+    }
+    return $guided
+}
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 global_route -end_incremental
 elapsed "global route"
+puts "eco: [guide_nets [dict keys $eco_nets]] plan nets guided along their spanning trees"
 
 # A router stop on a pin without access point (DRT-1231) ends the attempt.
 # The net on that pin is written down, and the next attempt, from the base
@@ -533,6 +630,7 @@ if {[llength $violating]} {
         }
     }
     global_route -end_incremental
+    guide_nets [lsort -unique $buffered_nets]
     foreach name [lsort -unique $buffered_nets] {
         set net [$block findNet $name]
         set wire [$net getWire]
