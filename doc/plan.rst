@@ -945,6 +945,19 @@ A metal-only change uses the spares as follows.
 * The spare clock gate takes its CLK from a leaf as a flop does, its GATE
   and SCE from the new enable and scan_en, and drives the new flops' CLK.
 
+An island stands 110 to 250 um from much of the logic it serves, and each
+new branch adds about 0.21 fF per um at ss, which an x1 gate cannot drive
+far (nor3_1 reaches 0.75 ns of transition at 13.7 fF). The planner
+therefore places each patch on the island with the least predicted
+overload, takes an overloaded input from a buffered or inverted copy of
+the net or computes it again on a spare gate from the net's own inputs,
+and lets a spare buffer drive a patch's load pins. Its prediction is the
+rectilinear spanning tree of the pins, times 1.1, plus the pin
+capacitance, and a plan fails when a net exceeds 0.85 of its driver's
+limit, the lower of max_capacitance and the load that gives 0.75 ns at an
+input slew of 0.3 ns. The ECO route keeps each net of the plan to the
+gcells around that spanning tree.
+
 7.7 SRAM pin drive
 ------------------
 

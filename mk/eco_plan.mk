@@ -11,10 +11,11 @@ ECO_SPARES       ?= $(ECO_BASE_DIR)/reports/3_place_spares.csv
 ECO_LIBERTY      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
                     $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 ECO_PLANNER      := $(wildcard flow/eco/*.py)
+ECO_TRANSITION   := $(shell awk '/^set_max_transition/ {print $$2}' constraints/dpi_classifier_ports.sdc)
 ECO_POSITIONS    := $(ECO_BLOCK)/eco_positions.csv
 ECO_PLAN_FILE    := $(ECO_BLOCK)/eco_plan.tcl
 
-.PHONY: eco-plan test-eco-plan
+.PHONY: eco-plan test-eco-plan test-eco-loads
 
 # ----------------------------------------------------------------------------
 # Plan
@@ -30,7 +31,8 @@ $(ECO_POSITIONS): $(STAMPS)/eco_positions.sha
 	    -log $(ECO_BLOCK)/logs/eco_positions.log flow/eco/positions.tcl
 
 # The planner proves the plan it writes and fails when the proof does not
-# pass, so a plan file that make keeps has been proved.
+# pass or a net's predicted load exceeds its driver's limit
+# (reports/eco_loads.rpt), so a plan file that make keeps has passed both.
 $(ECO_PLAN_FILE): $(STAMPS)/eco_plan.sha
 	@mkdir -p $(ECO_BLOCK)/logs
 	rm -f $@
@@ -41,6 +43,7 @@ $(ECO_PLAN_FILE): $(STAMPS)/eco_plan.sha
 	    --target $(ECO_SYNTH) \
 	    --positions $(ECO_POSITIONS) \
 	    --spares $(ECO_SPARES) \
+	    --max-transition $(ECO_TRANSITION) \
 	    --out $(ECO_BLOCK) 2>&1 | tee $(ECO_BLOCK)/logs/eco_plan.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -ne 0 ]; then mv -f $@ $@.failed 2>/dev/null; exit $$status; fi
@@ -71,3 +74,26 @@ test-eco-plan: $(SYNTH) $(ECO_SYNTH)
 	fi
 	grep -E '^eco-prove: FAIL not equivalent at ' $(ECO_PROVE_TEST)/release.out
 	@echo "test-eco-plan: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Load check test
+# ----------------------------------------------------------------------------
+# A far spare input on a nor3_1 output must fail, and the same input on the
+# net's buf_2 copy must pass.
+ECO_LOADS_CASES := tests/cases/eco_loads
+ECO_LOADS_TEST  := $(ECO_BLOCK)/test_loads
+ECO_LOADS       := python3 flow/eco/loads.py --liberty $(word 1,$(ECO_LIBERTY)) \
+                   --base $(ECO_LOADS_CASES)/netlist.v --positions $(ECO_LOADS_CASES)/positions.csv \
+                   --max-transition $(ECO_TRANSITION)
+
+test-eco-loads:
+	@mkdir -p $(ECO_LOADS_TEST)
+	$(ECO_LOADS) --plan $(ECO_LOADS_CASES)/buffered.tcl --report $(ECO_LOADS_TEST)/buffered.rpt \
+	    > $(ECO_LOADS_TEST)/buffered.out 2>&1 || { cat $(ECO_LOADS_TEST)/buffered.out; exit 1; }
+	grep -E '^eco-loads: PASS 1 nets' $(ECO_LOADS_TEST)/buffered.out
+	@if $(ECO_LOADS) --plan $(ECO_LOADS_CASES)/weak.tcl --report $(ECO_LOADS_TEST)/weak.rpt \
+	        > $(ECO_LOADS_TEST)/weak.out 2>&1; then \
+	    echo "test-eco-loads: the weak driver passed"; exit 1; \
+	fi
+	grep -E '^eco-loads: FAIL weak_out: predicted [0-9.]+ fF against [0-9.]+ fF of weak/Y' $(ECO_LOADS_TEST)/weak.out
+	@echo "test-eco-loads: failed as expected"

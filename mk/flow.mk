@@ -77,7 +77,7 @@ ci-flow: place
 	@start=$$SECONDS; status=0; \
 	for target in ci-checks ci-floorplan ci-early ci-scan-inputs test-withdrawn test-floorplan-check test-check-place \
 	        test-spare-list test-scan-input-check test-clock-targets test-power-groups test-spare-picture \
-	        test-figures-pass test-figures-fails; do \
+	        test-figures-pass test-figures-fails test-eco-loads; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
 	echo "ci-flow: checks took $$((SECONDS - start)) s"; exit $$status

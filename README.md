@@ -155,8 +155,9 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make scan-input-check` | Shows that each scan_in reaches only the SCD pins of scan flops, through buffers, which the functional false path from scan_in requires (final database by default, `CHECK_DB=build/dpi_classifier/3_place.odb` for the placed one) |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
-| `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the spare gates of the nearest island, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis |
+| `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the spare gates of the nearest island, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis and every net it connects stays within 0.85 of its driver's load limit at ss (`reports/eco_loads.rpt`) |
 | `make test-eco-plan` | Shows on the synthesized netlists that the plan proof passes a plan that changes nothing and fails on a wrong plan and on the 1.2 netlist |
+| `make test-eco-loads` | Shows that the load check of `flow/eco/loads.py` fails a far spare input on a nor3_1 output and passes it on the net's buf_2 copy |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. Every OpenROAD stage runs on THREADS threads (default 8),
