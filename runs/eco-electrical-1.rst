@@ -128,12 +128,28 @@ would move its load onto _02364_, whose nor2_1 is weaker still. The
 limits can then be met only by another choice of patch points or
 functions, which the electrical repair does not make.
 
+The sign-off tool's electrical check (``signoff run --only electrical``)
+on the database of attempt b passed 15 of its 19 items. Capacitance and
+fanout pass at every corner in both modes, and slew passes at ff. The
+failing items are given below, against the trial.
+
+=============  ==================  ==================
+Corner         Trial               Attempt b
+=============  ==================  ==================
+ss, slew       36 pins, 2.222 ns   15 pins, 1.444 ns
+ss, capacity   4 pins, 77.8 fF     0 pins
+tt, slew       over                3 pins, 0.813 ns
+ff             over                pass
+=============  ==================  ==================
+
+At tt only _01970_ is left (spare_sess_0_17/A2, _26597_/Y and the D pin of
+u_ahb_bridge.xfer_region[0]).
+
 4 Not checked
 =============
 
-The sign-off checks were not run on the database of attempt b, apart
-from the sign-off tool's electrical check where its result is given in
-the commit that records it. The typical corner is not in eco_timing.rpt.
+No other sign-off check was run on the database of attempt b. The typical
+corner is not in eco_timing.rpt.
 The router changed 16 nets outside the plan in attempt b, three clock
 nets of the session tracker among them, whose effect on skew was not
 checked. The apply of attempt a ran its detailed route at 8 threads,

@@ -15,8 +15,8 @@ import prove
 
 # Wire capacitance and detour of a new ECO branch. The capacitance is that of
 # the trial's extracted long nets at the slow corner (_02364_: 77.8 fF on
-# 308 um of wire and four pins). The detour is the routed length over the
-# rectilinear spanning tree of the pins that apply.tcl's guided route keeps.
+# 308 um of wire and four pins). apply.tcl's guided route came to 1.00 to
+# 1.21 times the rectilinear spanning tree of the pins on the trial plan.
 WIRE_FF_PER_UM = 0.21
 DETOUR         = 1.1
 
@@ -127,7 +127,6 @@ def spanning_length(points):
     """Rectilinear minimum spanning tree over the points, in um."""
     if len(points) < 2:
         return 0.0
-    inside = [points[0]]
     rest = list(points[1:])
     nearest = [abs(p[0] - points[0][0]) + abs(p[1] - points[0][1]) for p in rest]
     total = 0.0
@@ -136,7 +135,6 @@ def spanning_length(points):
         total += nearest[index]
         added = rest.pop(index)
         nearest.pop(index)
-        inside.append(added)
         nearest = [min(old, abs(p[0] - added[0]) + abs(p[1] - added[1])) for old, p in zip(nearest, rest)]
     return total
 
