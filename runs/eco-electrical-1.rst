@@ -138,8 +138,8 @@ Corner         Trial               Attempt b
 =============  ==================  ==================
 ss, slew       36 pins, 2.222 ns   15 pins, 1.444 ns
 ss, capacity   4 pins, 77.8 fF     0 pins
-tt, slew       over                3 pins, 0.813 ns
-ff             over                pass
+tt, slew       20 pins, 1.196 ns   3 pins, 0.813 ns
+ff, slew       5 pins, 0.766 ns    pass
 =============  ==================  ==================
 
 At tt only _01970_ is left (spare_sess_0_17/A2, _26597_/Y and the D pin of
