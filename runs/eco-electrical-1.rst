@@ -128,6 +128,14 @@ would move its load onto _02364_, whose nor2_1 is weaker still. The
 limits can then be met only by another choice of patch points or
 functions, which the electrical repair does not make.
 
+Three further planner variants were run and not kept. With the
+predicted overload ranked ahead of the proved gain in the search, or
+with equivalent literals chosen by their drivers' load, the first patch
+was rejected by ABC again and again (over 20 times in 440 s) and neither
+run finished. With the overload only breaking ties between patches of
+equal gain and cost, the plan came out with the same six nets predicted
+over (patch 4 again reads _01970_).
+
 The sign-off tool's electrical check (``signoff run --only electrical``)
 on the database of attempt b passed 15 of its 19 items. Capacitance and
 fanout pass at every corner in both modes, and slew passes at ff. The
