@@ -131,8 +131,8 @@ functions, which the electrical repair does not make.
 Three further planner variants were run and not kept. With the
 predicted overload ranked ahead of the proved gain in the search, or
 with equivalent literals chosen by their drivers' load, the first patch
-was rejected by ABC again and again (over 20 times in 440 s) and neither
-run finished. With the overload only breaking ties between patches of
+was rejected by ABC 21 and 16 times (the plain search: 12 before its
+proof), and the two runs were stopped at 600 s and 320 s with no plan. With the overload only breaking ties between patches of
 equal gain and cost, the plan came out with the same six nets predicted
 over (patch 4 again reads _01970_).
 
