@@ -945,9 +945,10 @@ A metal-only change uses the spares as follows.
 * The spare clock gate takes its CLK from a leaf as a flop does, its GATE
   and SCE from the new enable and scan_en, and drives the new flops' CLK.
 
-An island stands 110 to 250 um from much of the logic it serves, and each
-new branch adds about 0.21 fF per um at ss, which an x1 gate cannot drive
-far (nor3_1 reaches 0.75 ns of transition at 13.7 fF). The planner
+The logic of a patch can lie more than 100 um from the nearest island with
+free gates (112 um for change 1.2.1), and each new branch adds about
+0.21 fF per um at ss, which an x1 gate cannot drive far (nor3_1 reaches
+0.75 ns of transition at 13.7 fF). The planner
 therefore places each patch on the island with the least predicted
 overload, takes an overloaded input from a buffered or inverted copy of
 the net or computes it again on a spare gate from the net's own inputs,
