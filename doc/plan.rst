@@ -956,11 +956,25 @@ and bridge change their next state, and no flop is added. The planner
 then rebuilds the change at a few patch points. At each, a load pin or a
 whole net takes a new function of existing nets, built from spare gates,
 and a patch stands only once ABC has proved every flop downstream of it.
-Each spare gate is taken from the island nearest the cells that it
-connects. A gate that drives nothing afterwards keeps its place, with its
+A gate that drives nothing afterwards keeps its place, with its
 output cut and its inputs tied to the nearest island's tie-low net. The
 written plan is proved once more against the patched netlist, and the
 sign-off equivalence check then compares the routed netlist with it.
+
+The logic of a patch can lie more than 100 um from the nearest island with
+free gates (112 um for change 1.2.1), and each new branch adds about
+0.21 fF per um at ss, which an x1 gate cannot drive far (nor3_1 reaches
+0.75 ns of transition at 13.7 fF). The planner
+therefore places each patch on the island with the least predicted
+overload, takes an overloaded input from a buffered or inverted copy of
+the net or computes it again on a spare gate from the net's own inputs,
+and lets a spare buffer drive a patch's load pins. Its prediction is the
+rectilinear spanning tree of the pins, times 1.1, plus the pin
+capacitance, against 0.85 of the driver's limit, the lower of
+max_capacitance and the load that gives 0.75 ns at an input slew of
+0.3 ns. A net still over is reported, and sign-off's electrical check
+measures the routed nets. The ECO route keeps each net of the plan to the
+gcells around that spanning tree.
 
 The plan of change 1.2.1 on the final database of release 1.2 is given
 below (flow/eco/plan.py, reports/eco_plan.rpt of the ECO build).

@@ -204,7 +204,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make scan-input-check` | Shows that each scan_in reaches only the SCD pins of scan flops, through buffers, which the functional false path from scan_in requires (final database by default, `CHECK_DB=build/dpi_classifier/3_place.odb` for the placed one) |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
-| `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the free spare gates nearest the cells they connect, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis |
+| `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the spare gates of the nearest island, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis; each net's predicted load against 0.85 of its driver's limit at ss is reported in `reports/eco_loads.rpt`, and patches are placed and repaired to lower it |
 | `make eco-source`, `make eco-synth` | The patched copy of the sources in `build/eco/src` (`eco/node_pair.patch` on rtl/, tb/ and design.json) and its synthesis by the flow's own script |
 | `make eco-cases` | The nine new bench cases alone, on the 1.2 RTL (the seven of the defect must fail) and on the patched RTL (all must pass) |
 | `make eco-apply` | `flow/eco/apply.tcl`: the plan connected on the 1.2 final database, the touched nets routed again on met1 to met4 (up to four attempts after DRT-1231), antenna rounds and the spare buf_8 for a pin still over the rule, metal fill laid again; `build/dpi_classifier_eco/6_final.*` |
@@ -213,6 +213,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make eco-mask-check` | XOR of every GDS layer outside mcon to met4 against the base |
 | `make eco-signoff` | `signoff run signoff/dpi_classifier_eco.toml --record` and the project's own checks pointed at the ECO build |
 | `make test-eco-plan` | Shows on the synthesized netlists that the plan proof passes a plan that changes nothing and fails on a wrong plan and on the 1.2 netlist |
+| `make test-eco-loads` | Shows that the load check of `flow/eco/loads.py` fails a far spare input on a nor3_1 output and passes it on the net's buf_2 copy |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
 committed files. Every OpenROAD stage runs on THREADS threads (default 8),
