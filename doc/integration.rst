@@ -327,22 +327,26 @@ are not yet a metal-only change; until that is mended, a chip that takes
 ``make eco-spares`` writes the spare list of the ECO build with each
 spare's state, output net, loads and inputs (dpi_classifier_spare_use.csv),
 and counts the spares used and left by island and master. The plan of
-eco-trial-2 uses the ten spare gates below and leaves 540 of the 550
+eco-trial-3 uses the 14 spare gates below and leaves 536 of the 550
 spares other than the tie cells.
 
-==================  =======  ========  =================  ==========================
-Spare               Master   Island    Output             Load
-==================  =======  ========  =================  ==========================
-spare_sess_0_8      nor2_1   sess_0    ``eco_p1_1``       ``load_slew9729/A``
-spare_sess_0_16     a21oi_1  sess_0    ``eco_p2_1``       spare_sess_0_11/B
-spare_sess_0_11     or2_1    sess_0    ``eco_p2_2``       ``_29893_/A2``
-spare_sess_0_19     inv_2    sess_0    ``eco_p3_1``       ``_29899_/B1``
-spare_sess_0_20     inv_2    sess_0    ``eco_p4_1``       spare_sess_0_17/B1
-spare_sess_0_17     o21ai_1  sess_0    ``eco_p4_2``       ``_26600_/B1``
-spare_logic_10_20   inv_2    logic_10  ``eco_p5_1``       spare_sess_0_14/C
-spare_sess_0_14     nand3_1  sess_0    ``eco_p5_2``       spare_sess_0_10/B
-spare_sess_0_10     and2_1   sess_0    ``eco_p5_3``       ``_26542_/B``
-spare_sess_1_14     nand3_1  sess_1    ``eco_p6_1``       ``_25724_/B``
-==================  =======  ========  =================  ==========================
+=================  =======  ========  =============  ===================
+Spare              Master   Island    Output         Load
+=================  =======  ========  =============  ===================
+spare_sess_0_8     nor2_1   sess_0    ``eco_p1_1``   spare_sess_0_22
+spare_sess_0_22    buf_8    sess_0    ``eco_p1_r1``  ``load_slew9729/A``
+spare_sess_0_16    a21oi_1  sess_0    ``eco_p2_1``   spare_sess_0_11
+spare_sess_0_11    or2_1    sess_0    ``eco_p2_2``   ``_29893_/A2``
+spare_sess_0_19    inv_2    sess_0    ``eco_p3_1``   ``_29899_/B1``
+spare_sess_0_20    inv_2    sess_0    ``eco_p4_1``   spare_sess_0_17
+spare_sess_0_17    o21ai_1  sess_0    ``eco_p4_2``   ``_26600_/B1``
+spare_logic_19_20  inv_2    logic_19  ``eco_p5_1``   spare_logic_19_14
+spare_logic_19_14  nand3_1  logic_19  ``eco_p5_2``   spare_logic_19_10
+spare_logic_19_10  and2_1   logic_19  ``eco_p5_3``   spare_logic_19_21
+spare_logic_19_21  buf_2    logic_19  ``eco_p5_r1``  ``_26542_/B``
+spare_sess_0_9     nor2_1   sess_0    ``eco_p6_r1``  spare_sess_0_14
+spare_sess_0_14    nand3_1  sess_0    ``eco_p6_1``   spare_sess_0_21
+spare_sess_0_21    buf_2    sess_0    ``eco_p6_r2``  ``_25724_/B``
+=================  =======  ========  =============  ===================
 
 The change adds no flop, so no clock leaf and no scan chain changes.

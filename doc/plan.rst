@@ -977,18 +977,21 @@ measures the routed nets. The ECO route keeps each net of the plan to the
 gcells around that spanning tree.
 
 The plan of change 1.2.1 on the final database of release 1.2 is given
-below (flow/eco/plan.py, reports/eco_plan.rpt of the ECO build).
+below (eco-trial-3, reports/eco_plan.rpt of the ECO build). It uses 14
+spare gates, among them three buffers that drive the patch's loads, and
+patch 6 computes _02364_ again from two buf_2 outputs (nor2_1) in place of
+reading the nor2_1 that drives it.
 
-=====  ========================  =====  ==========================================
+=====  ========================  =====  ========================================
 Patch  Point                     Flops  Spare gates (island)
-=====  ========================  =====  ==========================================
-1      load pin on stage_valid   30     nor2_1 (sess_0)
+=====  ========================  =====  ========================================
+1      load pin on stage_valid   30     nor2_1, buf_8 (sess_0)
 2      net _16062_               35     a21oi_1, or2_1 (sess_0)
 3      load pin on _16033_       48     inv_2 (sess_0)
 4      load pin on net4572       1      inv_2, o21ai_1 (sess_0)
-5      load pin on net6801       1      inv_2 (logic_10), nand3_1, and2_1 (sess_0)
-6      load pin on _12241_       1      nand3_1 (sess_1)
-=====  ========================  =====  ==========================================
+5      load pin on net6801       1      inv_2, nand3_1, and2_1, buf_2 (logic_19)
+6      load pin on _12241_       1      nor2_1, nand3_1, buf_2 (sess_0)
+=====  ========================  =====  ========================================
 
 Patches 4 to 6 carry the ERROR of a rule high word with no staged low word
 to xfer_req, waiting and ahb_hresp. Gate _29892_ (a21oi_1) is left driving
