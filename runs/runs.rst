@@ -41,6 +41,8 @@ run-17         6365b36  sign-off (z)        -0.122    -0.122    +0.005     0    
 trial-eco-17   f8df282  sign-off (aa)       +0.192    0         +0.044     0         0      0.287
 run-18         2c87a34  release (ab)        +0.192    0         +0.081     0         0      0.287
 run-19         2c87a34  sign-off (ac)       +0.192    0         +0.081     0         0      0.287
+eco-trial-1    bb2126b  ECO sign-off (ad)   +0.193    0         +0.081     0         0      0.287
+eco-trial-3    c460cb7  ECO sign-off (ae)   +0.193    0         +0.081     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -179,3 +181,12 @@ targets of the routed database. Release 1.2. See run-18.rst.
 (ac) A clean checkout of 2c87a34 at 8 threads, nothing moved while it
 ran: SIGNOFF PASS with the sign-off figures of run-18 to the last digit.
 The base of change 1.2.1. See run-19.rst.
+
+(ad) Change 1.2.1 on run-19's database, a trial in the project folder:
+SIGNOFF FAIL on frozen (the [frozen] table named the layers that change),
+antenna (1 net) and electrical (36 slew and 4 capacitance pins at ss).
+Overflow is that of the base. See eco-trial-1.rst.
+
+(ae) Change 1.2.1 with the load-aware plan and guided routes: SIGNOFF FAIL
+on electrical (15 slew pins at ss, 3 at tt), with frozen li1 open. See
+eco-trial-3.rst.

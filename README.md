@@ -72,34 +72,37 @@ The patched bench keeps every case and run of 1.2 and passes on the
 patched RTL with the figures of 1.2 (18, 2, 14, 5.995), with coverage and
 mutants; `make eco-cases` runs its nine new cases alone: the seven cases
 of the defect fail on the 1.2 RTL and all nine pass on the patched RTL.
-The first routed trial (`runs/eco-trial-1.rst`, on run-19's database)
+Three routed trials on run-19's database followed (`runs/eco-trial-1.rst`,
+`eco-trial-2.rst`, `eco-trial-3.rst`, with `eco-electrical-1.rst` and
+`eco-li1-1.rst`). The last, with the load-aware plan and guided routes,
 gave the figures below against release 1.2. It is not signed off.
-`runs/eco_spares.png` marks the spares that eco-trial-2 used and the nets
-that it routed again: the plan's in red, the retry's in blue and those
-that the router moved besides in orange.
+
+| Figure | Release 1.2 (run-19) | 1.2.1 trial (eco-trial-3) |
+|---|---|---|
+| Setup at ss, func (target at least +0.172 ns) | +0.192 ns | +0.193 ns |
+| Hold at ff (target at least +0.050 ns) | +0.081 ns | +0.081 ns |
+| Power at tt, workload (target 63.942 mW plus the used spares) | 63.942 mW | 63.943 mW; the spares draw 0.0011 mW, so at the bound |
+| Flops whose next state changes | | 116, no new flop |
+| Spare cells used | | 14 gates (10 in sess_0, 4 in logic_19); 536 of the 550 spares other than tie cells left |
+| Cells added, removed, resized, moved (frozen) | | 0, 0, 0, 0; 55 nets rerouted |
+| equiv, rtl, bench, gatesim, DRC, LVS, antenna, IR | pass | pass |
+| Final-netlist bench figures | 18, 2, 14, 5.995 | 18, 2, 14, 5.995 |
+| Clock targets of the final database, view check | pass | pass (clk skew 0.422 / 0.266 / 0.162 ns) |
+| frozen | | **li1 open**: 32 mcon vias counted on li1, and 8 via pads (0.0153 um2) change the li1 mask |
+| Slew at ss / tt / ff, capacitance | none | **15 / 3 / 0 slew pins, missed** (worst 1.444 ns at ss); no capacitance pin |
+
+The slew misses are on four nets of the patch whose weak drivers reach a
+spare gate 130 to 230 um away, with no copy of the signal and no free gate
+in reach to compute it again. The frozen check fails li1 because each new
+mcon via has an li1 pad, and `make eco-mask-check`, which XORs every GDS
+layer outside mcon to met4 against 1.2, shows that 8 pads stick out of
+their pins: the li1 mask changes, so the change is not yet metal-only.
+Both stand in signoff/pending. `runs/eco_spares.png` marks the spares
+that eco-trial-2 used and the nets that it routed again: the plan's in
+red, the retry's in blue and those that the router moved besides in
+orange.
 
 ![change 1.2.1, eco-trial-2](runs/eco_spares.png)
-
-| Figure | Release 1.2 (run-19) | 1.2.1 trial (eco-trial-1) |
-|---|---|---|
-| Setup at ss, func | +0.192 ns | +0.193 ns |
-| Hold at ff | +0.081 ns | +0.081 ns |
-| Power at tt, workload | 63.942 mW | 63.944 mW; the 575 spares draw 0.0012 mW (power groups on the same plan), so the target of 63.943 mW is missed by about 0.001 mW, the rerouted wires' switching |
-| Flops whose next state changes | | 116, no new flop |
-| Spare cells used | | 10 gates (7 in sess_0, 3 in sess_1); 540 of the 550 spares other than tie cells left |
-| Cells added, removed, resized, moved (frozen) | | 0, 0, 0, 0; 47 nets rerouted |
-| equiv, rtl, bench, gatesim, DRC, LVS, IR | pass | pass |
-| frozen | | **fails li1**: 27 new mcon vias, whose li1 pads leave 15 slivers (0.0545 um2) past the cell pins (signoff/pending) |
-| antenna | pass | 1 net on met4 (since then a spare buf_8 drives such a pin) |
-| Slew, capacitance at ss | none | **36 and 4 pins, missed** (worst 2.22 ns) |
-
-The slew and capacitance misses are on the patch's nets: weak drivers
-near x 1,100 um reach the session islands 112 to 230 um away over routes
-1.5 to 2.5 times that long. The frozen check fails li1 because each new
-mcon via has an li1 pad, and `make eco-mask-check`, which XORs every GDS
-layer outside mcon to met4 against 1.2, shows that 15 of those pads, and
-of the pads of pin vias removed with the old wires, stick out of their
-pins: the li1 mask changes, so the change is not yet metal-only.
 
 ## Targets and results
 
@@ -234,18 +237,24 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 
 ## Open items and known weaknesses
 
-Release 1.2 has nothing open in sign-off. signoff/pending holds one row,
-of change 1.2.1's configuration (li1, below). Open or partly done, and the
+Release 1.2 has nothing open in sign-off. signoff/pending holds two rows,
+of change 1.2.1's configuration (li1 and slew, below). Open or partly done, and the
 weaknesses found by the runs or by reading them:
 
-- Change 1.2.1 is not released. Its trials miss the slew and capacitance
-  limits on the patch's nets (eco-trial-2: 45 and 4 pins at ss), and
-  change li1 at 15 via pads that stick out of cell pins, which the frozen
-  check reports as li1 changes; the release run (make signoff on a clean
-  clone, then `--release` on the ECO configuration) has not been made.
+- Change 1.2.1 is not released. Its last trial misses the slew limit on
+  four of the patch's nets (eco-trial-3: 15 pins at ss, 3 at tt) and
+  changes li1 at 8 via pads, which the frozen check reports with every new
+  mcon via; the release run (make signoff on a clean clone, then
+  `--release` on the ECO configuration) has not been made. A route with
+  every other net held and pin vias inside the li1 pins added no pad but
+  removed 24, because the incremental global route drops the kept wires
+  (eco-li1-1); it is not in the flow.
 - The ECO route destroys the whole wire of every touched net, and the
   router changed 13 to 22 other nets, three clock nets among them
   (eco-trial-1), on met1 to met4.
+- `make eco-plan` reports the nets whose predicted load exceeds 0.85 of
+  their driver's limit and keeps the plan; its load model (0.21 fF per um,
+  1.1 times the spanning tree) was fitted on this design's first trial.
 - The planner picks spare gates by distance alone and cannot share logic
   between patch points: patches 4 to 6 each rebuild the unpaired-high-word
   term. Its own proof covers functional mode with flops matched by name;
