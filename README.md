@@ -59,7 +59,7 @@ Release 1.2 changes no RTL.
 
 ## Change 1.2.1, in progress
 
-Change 1.2.1 fixes a defect of release 1.2 in the metal layers alone, on
+Change 1.2.1 is to fix a defect of release 1.2 in the metal layers alone, on
 the spare cells of the 1.2 layout: a rule node now reaches the walks only
 as a pair, and a rule high word with no staged low word gets ERROR
 (`doc/interface.rst`, sections 3.2, 6.3, 6.4 and 8; firmware impact in
@@ -98,11 +98,11 @@ mcon via has an li1 pad, and `make eco-mask-check`, which XORs every GDS
 layer outside mcon to met4 against 1.2, shows that 8 pads stick out of
 their pins: the li1 mask changes, so the change is not yet metal-only.
 Both stand in signoff/pending. `runs/eco_spares.png` marks the spares
-that eco-trial-2 used and the nets that it routed again: the plan's in
+that eco-trial-3 used and the nets that it routed again: the plan's in
 red, the retry's in blue and those that the router moved besides in
 orange.
 
-![change 1.2.1, eco-trial-2](runs/eco_spares.png)
+![change 1.2.1, eco-trial-3](runs/eco_spares.png)
 
 ## Targets and results
 
