@@ -20,6 +20,11 @@ ECO_PLAN_FILE    := $(ECO_BLOCK)/eco_plan.tcl
 # ----------------------------------------------------------------------------
 # Plan
 # ----------------------------------------------------------------------------
+# The layout netlist and the spare list are written with the final and
+# placed databases
+$(ECO_BASE_NETLIST): $(ECO_BASE_DB) ;
+$(ECO_SPARES): $(PLACE) ;
+
 $(eval $(call content_stamp,eco_positions,$(ECO_BASE_DB) flow/eco/positions.tcl))
 $(eval $(call content_stamp,eco_plan,$(ECO_BASE_NETLIST) $(ECO_BASE_SYNTH) $(ECO_SYNTH) $(ECO_SPARES) $(ECO_POSITIONS) $(ECO_PLANNER) $(ECO_LIBERTY)))
 
