@@ -51,6 +51,9 @@ F      reached      child session from the DEF, others held, vias    first pass:
 G      all          as F                                             as F, 7 markers left; stopped
 H      reached      whole block, kept wires held as special          22 markers after 6 iterations of the second
                                                                      attempt; stopped
+J      the logic_19 as H                                             11 markers after 10 iterations of the second
+       tie net                                                       attempt; stopped. The sess_0 tie net gains the
+                                                                     dead gate's three inputs, so it cannot be held
 =====  ===========  ===============================================  ====================================================
 
 3 Findings
@@ -63,7 +66,8 @@ H      reached      whole block, kept wires held as special          22 markers 
   tie, and the plan's new nets end on those pins, so the router reports
   shorts and spacing markers there that no iteration clears (D, E, H).
   Releasing the marked nets gives them back to the router, with the tie
-  nets among them (F, G).
+  nets among them (F, G). Holding the logic_19 tie net alone still left
+  markers at its taken spare pins (J).
 * Vias kept inside the li1 pins change the access of every pin, and pins
   of untouched nets then lose their access points (C).
 
