@@ -28,7 +28,7 @@ ECO_CHAIN_REPORT ?= $(CHAIN_REPORT)
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------
-$(eval $(call content_stamp,eco_apply,$(FINAL) $(ECO_PLAN) flow/eco/apply.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,eco_apply,$(FINAL) $(ECO_PLAN) flow/eco/apply.tcl flow/eco/li1_pads.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,eco_gds,$(ECO_FINAL) flow/stages/6_gds.py))
 $(eval $(call content_stamp,eco_views,$(ECO_FINAL) $(ECO_GDS) flow/stages/7_views.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,eco_timing,$(ECO_FINAL) flow/eco/timing.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))

@@ -669,6 +669,18 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Pin vias and li1
+# ----------------------------------------------------------------------------
+# Pin vias whose li1 pads lie past their pins are moved back to the base's
+# place or inside the pin (li1_pads.tcl), ahead of the fill, so that the
+# fill sees the moved vias and their met1 runs.
+source flow/eco/li1_pads.tcl
+lassign [li1_pads $base_db [concat [dict keys $rerouted] $moved_nets] \
+    $report_dir/eco_li1_pads.rpt] li1_moved li1_unplaced
+puts "eco: $li1_moved pin vias moved for li1, $li1_unplaced pads not placed (eco_li1_pads.rpt)"
+elapsed "li1 pads"
+
+# ----------------------------------------------------------------------------
 # Metal fill again
 # ----------------------------------------------------------------------------
 # A run-time copy of the platform's rules that lists the routing layers
@@ -807,6 +819,8 @@ puts $stream [format "%-36s %d" "router violations" $markers]
 puts $stream [format "%-36s %d" "antenna nets" $antenna_nets]
 puts $stream [format "%-36s %d" "antenna nets among the changed" [llength $antenna_changed]]
 puts $stream [format "%-36s %d" "unrouted nets" $unrouted]
+puts $stream [format "%-36s %d" "pin vias moved for li1" $li1_moved]
+puts $stream [format "%-36s %d" "li1 pads not placed" $li1_unplaced]
 puts $stream ""
 puts $stream [format "%-8s %10s %10s" layer fill_base fill_eco]
 foreach layer [lsort [dict keys $fill_before]] {
