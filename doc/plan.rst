@@ -1007,6 +1007,23 @@ island, because a run on the top routing layer cannot move up and no diode
 may be added. The metal fill of met1 to met4 is laid again after the
 route, since the router does not see it.
 
+The route must also leave li1 as built. A cell pin is li1, and an mcon
+via's li1 pad is the size of its cut, so a via that the router sets at a
+pin's end puts up to 55 nm of li1 past the pin. Every such pad of the base
+must stay, and no new one may come. The route lays the touched nets again,
+the spare islands' tie nets among them, and in eco-trial-3 the router put
+the vias of three spare flop pins one track from the base's, which took
+four pads away and brought three, and the new via on a buf_8 output stuck
+out by 5 nm. After the route, and ahead of the fill, the ECO stage
+(flow/eco/li1_pads.tcl) therefore moves each pin via of a routed net whose
+pad lies past its pin: to the base's via on the same pin, on its row or
+column, where the base had a pad past that pin that the route took away,
+with one met1 patch over both via pads (a 0.14 um run between them left a
+notch that broke m1.2); or else by the smallest step of 5 to 60 nm that
+brings the pad inside the pin. A pad that it cannot place is reported in
+reports/eco_li1_pads.rpt, and ``make eco-mask-check`` compares li1 and
+every other layer outside mcon to met4 with the base GDS.
+
 7.7 SRAM pin drive
 ------------------
 
