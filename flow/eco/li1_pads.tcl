@@ -13,7 +13,8 @@
 # After the route, each pin via of a routed net whose pad lies past its pin
 # is therefore moved: to the base's via on the same pin, on the same row
 # or column, where the base had a pad past that pin that the route took
-# away, with a met1 patch over both via pads; or else by the
+# away, with a met1 patch over both via pads and a met1 run inside it from
+# the new place to the old; or else by the
 # smallest step of 5 to 60 nm that brings its pad inside the pin, its met1
 # pad still over the router's wire. A base pad past its pin that no via
 # takes back is reported. The sign-off DRC, LVS and antenna checks and
@@ -326,6 +327,13 @@ proc li1_pads {base_path names report_path} {
                     set uy [expr {max($ty + $by, $y + $dy)}]
                     lappend pieces [list rect met1 [list $tx $ty] \
                         [list [expr {$lx - $tx}] [expr {$ly - $ty}] [expr {$ux - $tx}] [expr {$uy - $ty}]]]
+                    # A met1 run inside that patch joins the moved via to the
+                    # router's wire at the old via's place: extraction joins
+                    # wire pieces only where their points meet, and with the
+                    # patch alone the moved via of spare_sess_0_1/SCD was cut
+                    # off from its tie net (sign-off parasitics, make
+                    # eco-signoff on run-19's build)
+                    lappend pieces [list segment met1 [list $tx $ty] [list $x $y]]
                 }
                 set missing [lmap pad $missing {expr {$pad eq $target ? [continue] : $pad}}]
                 puts $stream "moved $name $key: via at $x $y to $tx $ty ($target_via)"
