@@ -80,7 +80,37 @@ the layers that it joins, so it cannot hold li1 without the mcon vias.
 That item stays in signoff/pending with a reason that begins 'tool:', and
 make eco-mask-check stands in for it.
 
-4 Not checked
+4 The step in the flow, signed off on run-19's build
+==================================================
+
+``make eco-signoff THREADS=8 SIGNOFF_JOBS=6`` of commit 9c653fb, which has
+the step with the met1 patch alone, ran on run-19's build in the project
+folder. Its sign-off gave the figures of eco-trial-3 (setup +0.19326 ns,
+hold +0.080665 ns, 63.943 mW, 55 nets rerouted, 0 cells added, removed,
+resized or moved) and the mask check passed, 45 layers with 0
+differences; but the parasitics check failed at all three corners on one
+net, spare_sess_0_tie_lo_net, with no or partial parasitics. The moved via
+of spare_sess_0_1/SCD and its pin were cut off from the rest of the net:
+extraction joins wire pieces only where their points meet, and the patch
+met the router's wire in area alone.
+
+Commit 7affe46 adds a met1 run inside the patch from the moved via to the
+old via's place. The same make eco-signoff, still running its project
+checks, built the ECO database again with it (content stamps), and its
+mask check passed, 45 layers with 0 differences. ``signoff run
+signoff/dpi_classifier_eco.toml`` on that database then gave::
+
+   SIGNOFF FAIL dpi_classifier_eco (not signed off): 28 passed;
+         failed: record; open: frozen, electrical
+   power_mw=63.943 setup_slack_ns=0.19326 hold_slack_ns=0.080665
+
+parasitics, drc, lvs, routing and antenna passed. record failed only
+because that run was made without --record and the project folder's
+runs/signoff.csv held no row of the ECO configuration; frozen (li1, the
+tool's count of mcon vias) and electrical (the slew pins of
+eco-trial-3) are the two rows of signoff/pending.
+
+5 Not checked
 =============
 
 Timing and the electrical limits were not run on these databases; the
