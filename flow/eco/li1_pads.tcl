@@ -14,11 +14,10 @@
 # is therefore moved: to the base's via on the same pin, on the same row
 # or column, where the base had a pad past that pin that the route took
 # away, with a met1 patch over both via pads and a met1 run inside it from
-# the new place to the old; or else by the
-# smallest step of 5 to 60 nm that brings its pad inside the pin, its met1
-# pad still over the router's wire. A base pad past its pin that no via
-# takes back is reported. The sign-off DRC, LVS and antenna checks and
-# make eco-mask-check judge the result.
+# the new place to the old; or else by the smallest step of 5 to 170 nm
+# that brings its pad inside the pin, with the same patch and run. A base
+# pad past its pin that no via takes back is reported. The sign-off DRC,
+# LVS and antenna checks and make eco-mask-check judge the result.
 #
 # The wire is read as pieces (segments, vias and patches) and written again
 # piece by piece. One decoder and one encoder serve every net, since a
@@ -279,7 +278,9 @@ proc li1_pads {base_path names report_path} {
                     }
                 }
                 if {$target eq "" && $past} {
-                    foreach step {5 10 15 20 25 30 35 40 45 50 55 60} {
+                    # Up to a pad's width: in run-20 the router put a new
+                    # via of net7029 on _25674_/A1 85 nm past the pin
+                    for {set step 5} {$step <= 170} {incr step 5} {
                         foreach {dx dy} [list $step 0 -$step 0 0 $step 0 -$step] {
                             set tx [expr {$x + $dx}]
                             set ty [expr {$y + $dy}]
