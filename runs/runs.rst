@@ -43,6 +43,7 @@ run-18         2c87a34  release (ab)        +0.192    0         +0.081     0    
 run-19         2c87a34  sign-off (ac)       +0.192    0         +0.081     0         0      0.287
 eco-trial-1    bb2126b  ECO sign-off (ad)   +0.193    0         +0.081     0         0      0.287
 eco-trial-3    c460cb7  ECO sign-off (ae)   +0.193    0         +0.081     0         0      0.287
+run-20         9c653fb  release run (af)    +0.195    0         +0.081     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -190,3 +191,9 @@ Overflow is that of the base. See eco-trial-1.rst.
 (ae) Change 1.2.1 with the load-aware plan and guided routes: SIGNOFF FAIL
 on electrical (15 slew pins at ss, 3 at tt), with frozen li1 open. See
 eco-trial-3.rst.
+
+(af) A clean checkout of 9c653fb at 8 threads, nothing moved while it ran:
+the 1.2 base again with SIGNOFF PASS and run-19's databases, then change
+1.2.1: SIGNOFF FAIL on parasitics (one tie net), with frozen li1 and
+electrical open, and the mask check failed on one li1 pad. Not released.
+The figures in the row are the change's. See run-20.rst.
