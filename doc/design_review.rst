@@ -13,9 +13,9 @@ fixed in the plan, and the interface specification fixes each of C1 to C4.
 R9 to R13 were found after RTL freeze, against the RTL, the layout and the
 requirements, R18 to R25 in the power table of release 1.0, R26 and
 R27 in the runs of the power work, R28 to R34 in reading release 1.1
-for the base re-spin of release 1.2, and R35 to R38 in reading the
+for the base re-spin of release 1.2, R35 to R38 in reading the
 interface specification against the RTL of release 1.2, for the
-metal-only change 1.2.1.
+metal-only change 1.2.1, and R39 in the trials of that change.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -436,4 +436,18 @@ covers the finding.
      - medium
      - The base of change 1.2.1 is rebuilt by make signoff in a clean clone
        of the release 1.2 commit, and nothing is moved while it runs.
-     - run-19
+     - run-19, and run-20, whose rebuilt base has run-19's database
+       digests
+   * - R39
+     - The trials of change 1.2.1 changed li1, a base layer, at 8 mcon via
+       pads of 5 to 55 nm past cell pins: the ECO route laid the spare
+       islands' tie nets again and moved their pin vias by a track, and
+       one new via stood past its pin (eco-trial-3).
+     - high
+     - After the route, the ECO stage moves each pin via whose pad lies
+       past its pin back to the base's place or inside the pin (block
+       specification, section 7.6.1).
+     - make eco-mask-check in make eco-signoff: eco-li1-3 (0 differences
+       on eco-trial-3's plan); run-20 still had one pad past its pin, 85 nm
+       beyond the step's reach; a longer step broke met1 spacing (run-20,
+       trial L), so that pad stays open

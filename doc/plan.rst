@@ -993,6 +993,12 @@ Patch  Point                     Flops  Spare gates (island)
 6      load pin on _12241_       1      nor2_1, nand3_1, buf_2 (sess_0)
 =====  ========================  =====  ========================================
 
+run-20 planned patch 5 from the same inputs as inv_2 (_16050_), inv_2,
+nand3_1, and2_1 and buf_2, 15 spare gates in all. The search had a
+wall-clock limit of 2 s, the planner's only step that depends on time, so
+its result depended on the machine's load; without that limit the planner
+gives run-20's plan (same md5).
+
 Patches 4 to 6 carry the ERROR of a rule high word with no staged low word
 to xfer_req, waiting and ahb_hresp. Gate _29892_ (a21oi_1) is left driving
 nothing.
@@ -1017,10 +1023,12 @@ four pads away and brought three, and the new via on a buf_8 output stuck
 out by 5 nm. After the route, and ahead of the fill, the ECO stage
 (flow/eco/li1_pads.tcl) therefore moves each pin via of a routed net whose
 pad lies past its pin: to the base's via on the same pin, on its row or
-column, where the base had a pad past that pin that the route took away,
-with one met1 patch over both via pads (a 0.14 um run between them left a
-notch that broke m1.2); or else by the smallest step of 5 to 60 nm that
-brings the pad inside the pin. A pad that it cannot place is reported in
+column, where the base had a pad past that pin that the route took away;
+or else by the smallest step of 5 to 60 nm that brings the pad inside the
+pin. One met1 patch covers both via pads (a 0.14 um run between them
+left a notch that broke m1.2), and a met1 run inside it joins the moved
+via to the router's wire at the old place, since extraction joins wire
+pieces only where their points meet. A pad that it cannot place is reported in
 reports/eco_li1_pads.rpt, and ``make eco-mask-check`` compares li1 and
 every other layer outside mcon to met4 with the base GDS.
 

@@ -127,4 +127,28 @@ to u_ahb_bridge.u_request_sync.d (hclk): setup +8.878 ns at ss, hold
   section 4).
 * One new via, of net7029 on _25674_/A1, stood 85 nm past its pin, beyond
   the step's 60 nm; the mask check failed on its pad, 0.0145 um2 of li1 at (1139.565,
-  627.045) to (1139.650, 627.215) um. After this run the step goes up to 170 nm.
+  627.045) to (1139.650, 627.215) um. Trial L (section 6) took the step
+  up to 170 nm, and the moved via's met1 then broke met1 spacing to
+  net5312, so the step stays at 60 nm.
+
+6 After the run: trial L
+========================
+
+After run-20, the planner without its wall-clock limit and the li1 pad
+step with the met1 run and steps up to 170 nm ran on run-19's build in
+the project folder: flow/eco/apply.tcl at 8 threads with the planner's
+plan (run-20's, same md5) and run-20's retry list, then the GDS, the mask
+check and ``signoff run signoff/dpi_classifier_eco.toml`` without
+--record.
+
+* The route equals run-20's (39 nets routed again, 43 other nets moved),
+  and the step moved 8 vias and left none: the mask check passed, 45
+  layers with 0 differences.
+* Sign-off: parasitics passed; routing failed on one met1 spacing,
+  net5312 and net7029 at (1139.915, 627.130) um, where the 90 nm step of
+  net7029's via on _25674_/A1 brought its met1 next to net5312; drc failed m1.2 at the same place; every other check passed but
+  frozen (li1, 42 mcon vias) and electrical (15 / 3 slew pins) open.
+
+The step was therefore set back to 60 nm. With it, this route keeps that
+one li1 pad past its pin, as in run-20; the connection needs a route that
+ends inside the pin.

@@ -14,7 +14,7 @@
 # is therefore moved: to the base's via on the same pin, on the same row
 # or column, where the base had a pad past that pin that the route took
 # away, with a met1 patch over both via pads and a met1 run inside it from
-# the new place to the old; or else by the smallest step of 5 to 170 nm
+# the new place to the old; or else by the smallest step of 5 to 60 nm
 # that brings its pad inside the pin, with the same patch and run. A base
 # pad past its pin that no via takes back is reported. The sign-off DRC,
 # LVS and antenna checks and make eco-mask-check judge the result.
@@ -278,9 +278,11 @@ proc li1_pads {base_path names report_path} {
                     }
                 }
                 if {$target eq "" && $past} {
-                    # Up to a pad's width: in run-20 the router put a new
-                    # via of net7029 on _25674_/A1 85 nm past the pin
-                    for {set step 5} {$step <= 170} {incr step 5} {
+                    # At most 60 nm: a step of 90 nm, which run-20's via of
+                    # net7029 on _25674_/A1 needed, brought its met1 too
+                    # close to net5312 (sign-off routing, met1 spacing);
+                    # such a pad is reported and stays
+                    for {set step 5} {$step <= 60} {incr step 5} {
                         foreach {dx dy} [list $step 0 -$step 0 0 $step 0 -$step] {
                             set tx [expr {$x + $dx}]
                             set ty [expr {$y + $dy}]

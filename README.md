@@ -57,52 +57,87 @@ behind clock gates (6615c9f, 3330faa and df4b91e, with the walk-lane and
 AHB-slave gates of 9ffc5e8 and 5ead81a taken out again in d52eed9; R23).
 Release 1.2 changes no RTL.
 
-## Change 1.2.1, in progress
+## Change 1.2.1: not released
 
-Change 1.2.1 is to fix a defect of release 1.2 in the metal layers alone, on
+Change 1.2.1 fixes a defect of release 1.2 in the metal layers alone, on
 the spare cells of the 1.2 layout: a rule node now reaches the walks only
 as a pair, and a rule high word with no staged low word gets ERROR
 (`doc/interface.rst`, sections 3.2, 6.3, 6.4 and 8; firmware impact in
-`doc/integration.rst`, section 9.1). It is not released. The RTL and bench
-change is `eco/node_pair.patch`, which make applies to a copy, and its
-sign-off configuration is `signoff/dpi_classifier_eco.toml`, with the
-locked limits and a [frozen] table on the 1.2 final database.
+`doc/integration.rst`, section 9.1). The RTL and bench change is
+`eco/node_pair.patch`, which make applies to a copy, and its sign-off
+configuration is `signoff/dpi_classifier_eco.toml`, with the locked limits
+and a [frozen] table on the 1.2 final database. `doc/release.rst` is the
+change's release note as far as run-20 supports it.
 
-The patched bench keeps every case and run of 1.2 and passes on the
-patched RTL with the figures of 1.2 (18, 2, 14, 5.995), with coverage and
-mutants; `make eco-cases` runs its nine new cases alone: the seven cases
-of the defect fail on the 1.2 RTL and all nine pass on the patched RTL.
-Three routed trials on run-19's database followed (`runs/eco-trial-1.rst`,
-`eco-trial-2.rst`, `eco-trial-3.rst`, with `eco-electrical-1.rst` and
-`eco-li1-1.rst`). The last, with the load-aware plan and guided routes,
-gave the figures below against release 1.2. It is not signed off.
+**Status: not released.** run-20 (`runs/run-20.rst`) ran one `make
+signoff THREADS=8 SIGNOFF_JOBS=8` on a clean clone of commit 9c653fb, with
+nothing moved while it ran (08:58 to 11:52, 174 min). The level's own
+configuration ended **SIGNOFF PASS** (28 checks) on the rebuilt 1.2 base,
+with run-19's figures to the last digit and byte-identical databases. The
+change's configuration ended **SIGNOFF FAIL**: 26 checks passed, parasitics
+failed, and frozen (li1) and electrical (slew) are open in signoff/pending.
+Of the project's checks on the change, the mask check failed (one li1 pad
+of 0.0145 um2 past a pin of _25674_) and all others passed. `--release` was
+not run, since sign-off had failed.
 
-| Figure | Release 1.2 (run-19) | 1.2.1 trial (eco-trial-3) |
+Three faults of the flow showed in run-20; two are mended after it:
+
+- the planner's search stopped on a 2 s wall-clock limit, so its plan
+  depended on the machine's load (run-20 planned patch 5 on other nets
+  than eco-trial-3 from the same inputs); the search is now bounded by its
+  counts alone, and gives run-20's plan;
+- the li1 pad step joined a moved via to its tie net by a met1 patch alone,
+  which extraction does not join (the parasitics failure); a met1 run
+  inside the patch now joins them;
+- a new via stood 85 nm past its pin, beyond the step's 60 nm. A step of
+  up to 170 nm was tried after run-20 and brought that via's met1 within
+  spacing of net5312 (trial L in `runs/run-20.rst`), so the step stays at
+  60 nm and that pad stays past its pin; a route of that connection that
+  ends inside the pin is the next step.
+
+Trial L after run-20 (`runs/run-20.rst`, section 6), the mended planner
+and pad step with steps up to 170 nm on run-19's build, passed the mask
+check (0 differences) and parasitics, and failed routing and drc at that
+one moved via. With the step back at 60 nm, a release run would repeat
+run-20 but for parasitics and keep the one li1 pad; that connection needs
+a route that ends inside the pin before a release run (about three hours)
+is worth making. The slew limit stays missed after three attempts, and
+frozen's li1 item fails for every change that connects a spare pin,
+because it counts each new mcon via on li1 (a row that begins 'tool:';
+make eco-mask-check stands in).
+
+| Figure | Release 1.2 (run-19) | Change 1.2.1 (run-20) |
 |---|---|---|
-| Setup at ss, func (target at least +0.172 ns) | +0.192 ns | +0.193 ns |
-| Hold at ff (target at least +0.050 ns) | +0.081 ns | +0.081 ns |
-| Power at tt, workload (target 63.942 mW plus the used spares) | 63.942 mW | 63.943 mW; the spares draw 0.0011 mW, so at the bound |
-| Flops whose next state changes | | 116, no new flop |
-| Spare cells used | | 14 gates (10 in sess_0, 4 in logic_19); 536 of the 550 spares other than tie cells left |
-| Cells added, removed, resized, moved (frozen) | | 0, 0, 0, 0; 55 nets rerouted |
-| equiv, rtl, bench, gatesim, DRC, LVS, antenna, IR | pass | pass |
+| Setup at ss, func (at least +0.172 ns) | +0.19244 ns | +0.19496 ns; the untouched walk loop moved with its capture clock's tap nets beside the rerouted nets |
+| Worst path through the change, ss / ff | none | setup +8.878 ns, hold +0.532 ns (u_ahb_slave.op_entry[0] to u_ahb_bridge.u_request_sync.d, hclk; flow's extraction) |
+| Hold at ff (at least +0.050 ns) | +0.080587 ns | +0.080613 ns |
+| Power at tt, workload (at most 1.2's plus the used spares) | 63.9419 mW | 63.9436 mW: the spares draw 0.0012 mW, so **0.0005 mW over**, the rerouted nets' wiring |
+| Slew at ss / tt / ff, capacitance, fanout | none | **15 / 3 / 0 slew pins, missed** (worst 1.401 ns at spare_sess_0_17/A2, ss); no capacitance or fanout pin |
+| IR drop (at most 1% for the block) | 0.170% | 0.170% |
 | Final-netlist bench figures | 18, 2, 14, 5.995 | 18, 2, 14, 5.995 |
-| Clock targets of the final database, view check | pass | pass (clk skew 0.422 / 0.266 / 0.162 ns) |
-| frozen | | **li1 open**: 32 mcon vias counted on li1, and 8 via pads (0.0153 um2) change the li1 mask |
-| Slew at ss / tt / ff, capacitance | none | **15 / 3 / 0 slew pins, missed** (worst 1.444 ns at ss); no capacitance pin |
+| Flops whose next state changes | | 116, no new flop, 6 patch points |
+| Spare gates used and left | | 15 (sess_0: 2 nor2_1, buf_8, a21oi_1, or2_1, 2 inv_2, o21ai_1, nand3_1, buf_2; logic_19: 2 inv_2, nand3_1, and2_1, buf_2); 535 of the 550 spares other than tie cells left |
+| frozen: cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 83 (the ECO report: 39 nets routed again, 43 other nets moved by the router) |
+| Masks outside mcon to met4 (GDS XOR) | | **li1 at one pad (0.0145 um2)**; frozen's li1 item counts 42 mcon vias |
+| equiv, rtl, bench, gatesim, DRC, LVS, antenna, routing, IR | pass | pass |
+| Parasitics | pass | **fail**: spare_sess_0_tie_lo_net partial at all three corners |
+| Clock targets, final database; views, pin table, scan, four-state, floorplan | pass | pass |
+| Clock targets, routed database before 1.2's ECO stage | missed (0.746 / 0.438 / 0.276 ns) | the same base, missed as in 1.2 |
 
-The slew misses are on four nets of the patch whose weak drivers reach a
-spare gate 130 to 230 um away, with no copy of the signal and no free gate
-in reach to compute it again. The frozen check fails li1 because each new
-mcon via has an li1 pad, and `make eco-mask-check`, which XORs every GDS
-layer outside mcon to met4 against 1.2, shows that 8 pads stick out of
-their pins: the li1 mask changes, so the change is not yet metal-only.
-Both stand in signoff/pending. `runs/eco_spares.png` marks the spares
-that eco-trial-3 used and the nets that it routed again: the plan's in
-red, the retry's in blue and those that the router moved besides in
-orange.
+The new bench cases: half_written, high_first, interleaved, between_pair,
+unpaired_low, staged_reset and write_across_reset fail on the RTL of
+release 1.2 and pass on the patched RTL (`make eco-cases`, run in CI);
+the patched bench's runs, which hold them and low_above_high and
+session_words, pass in the gate-level bench on run-20's final netlist
+(sign-off's gatesim). `runs/eco_spares.png` marks the spares that run-20
+used and the nets that it routed again: the plan's in red, the retry's in
+blue and those that the router moved besides in orange;
+`runs/layout-run-20.png` is run-20's final GDS of the change.
 
-![change 1.2.1, eco-trial-3](runs/eco_spares.png)
+![change 1.2.1, run-20](runs/eco_spares.png)
+
+The trials that led here are recorded in `runs/`: eco-plan-1, eco-trial-1
+to 3, eco-electrical-1, and eco-li1-1 to 3.
 
 ## Targets and results
 
@@ -210,7 +245,7 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the spare gates of the nearest island, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis; each net's predicted load against 0.85 of its driver's limit at ss is reported in `reports/eco_loads.rpt`, and patches are placed and repaired to lower it |
 | `make eco-source`, `make eco-synth` | The patched copy of the sources in `build/eco/src` (`eco/node_pair.patch` on rtl/, tb/ and design.json) and its synthesis by the flow's own script |
 | `make eco-cases` | The nine new bench cases alone, on the 1.2 RTL (the seven of the defect must fail) and on the patched RTL (all must pass) |
-| `make eco-apply` | `flow/eco/apply.tcl`: the plan connected on the 1.2 final database, the touched nets routed again on met1 to met4 (up to four attempts after DRT-1231), antenna rounds and the spare buf_8 for a pin still over the rule, metal fill laid again; `build/dpi_classifier_eco/6_final.*` |
+| `make eco-apply` | `flow/eco/apply.tcl`: the plan connected on the 1.2 final database, the touched nets routed again on met1 to met4 (up to four attempts after DRT-1231), antenna rounds and the spare buf_8 for a pin still over the rule, pin vias whose li1 pads lie past their pins moved back to the base's place or inside the pin (`flow/eco/li1_pads.tcl`, report `reports/eco_li1_pads.rpt`), metal fill laid again; `build/dpi_classifier_eco/6_final.*` |
 | `make eco-gds`, `make eco-views`, `make eco-timing` | The ECO's GDS, its hand-off views a corner a session, and its own extraction with slack, slew and capacitance (`reports/eco_timing.rpt`) |
 | `make eco-spares`, `make eco-picture` | The spare list of the ECO with each spare's use, counts by island and master, and `runs/eco_spares.png` marking the used spares and rerouted nets |
 | `make eco-mask-check` | XOR of every GDS layer outside mcon to met4 against the base |
@@ -233,25 +268,34 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 - `doc/integration.rst` (with the generated `doc/pin_table.rst`) and `doc/bank_map.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/model.rst`: the model checking of the session protocol
-- `doc/release.rst`: release 1.2: changes from 1.1, contents, checks skipped, waived or estimated, known limitations
+- `doc/release.rst`: change 1.2.1, not released: the defect, the change, the masks, figures against 1.2, what is missed and failed; release 1.2's note is this file as of commit 7cac8f0
 
 ## Open items and known weaknesses
 
 Release 1.2 has nothing open in sign-off. signoff/pending holds two rows,
-of change 1.2.1's configuration (li1 and slew, below). Open or partly done, and the
-weaknesses found by the runs or by reading them:
+of change 1.2.1's configuration: the slew miss and the frozen check's li1
+item (a row that begins 'tool:'). Open or partly done, and the weaknesses
+found by the runs or by reading them:
 
-- Change 1.2.1 is not released. Its last trial misses the slew limit on
-  four of the patch's nets (eco-trial-3: 15 pins at ss, 3 at tt) and
-  changes li1 at 8 via pads, which the frozen check reports with every new
-  mcon via; the release run (make signoff on a clean clone, then
-  `--release` on the ECO configuration) has not been made. A route with
-  every other net held and pin vias inside the li1 pins added no pad but
-  removed 24, because the incremental global route drops the kept wires
-  (eco-li1-1); it is not in the flow.
+- Change 1.2.1 is not released. Its release run (run-20, commit 9c653fb)
+  failed sign-off on parasitics and the mask check on one li1 pad, for two
+  faults of the ECO stage's li1 pad step that are mended after it, and its
+  plan depended on the machine's load; it misses the slew limit on four of
+  the patch's nets (15 pins at ss, 3 at tt, worst 1.401 ns) after three
+  attempts, and power by 0.0005 mW. A release run of the mended commit
+  takes about three hours (base 100 min, the change and its sign-off about
+  an hour, the release bars about 25 minutes).
+- The slew miss: the x1 drivers of _01970_, _12988_, _12241_ and _15933_
+  in the AHB slave lie 112 to 230 um from the nearest island with free
+  gates (sess_0). An island nearer that logic is a change of the base
+  layers; patch points whose literals have stronger drivers need a
+  planner that weighs the drivers. Neither was tried.
+- frozen's li1 item counts every new mcon via as a change on li1, so a
+  change that connects a spare pin cannot pass it; `make eco-mask-check`
+  (GDS XOR of li1 and every layer outside mcon to met4) stands in.
 - The ECO route destroys the whole wire of every touched net, and the
-  router changed 13 to 22 other nets, three clock nets among them
-  (eco-trial-1), on met1 to met4.
+  router changed 43 other nets in run-20, clock nets among them, on met1
+  to met4; the li1 pad step then moved 7 pin vias (run-20).
 - `make eco-plan` reports the nets whose predicted load exceeds 0.85 of
   their driver's limit and keeps the plan; its load model (0.21 fF per um,
   1.1 times the spanning tree) was fitted on this design's first trial.
