@@ -44,21 +44,22 @@ eco-timing: $(ECO_TIMING)
 eco-spares: $(ECO_SPARE_USE)
 
 # The database, DEF and netlist of the ECO come from release 1.2's final
-# database and the plan. Each further attempt, up to four in all, starts
+# database and the plan. Each further attempt, up to six in all, starts
 # from that database again and also reroutes the net whose pin lost its
 # access point before (DRT-1231), or all nets of its cells if that pin
-# stops the route again (apply.tcl).
+# stops the route again, or a net whose pin via the li1 step could not
+# bring inside its pin, with that via's place blocked (apply.tcl).
 $(ECO_FINAL): $(STAMPS)/eco_apply.sha
 	@mkdir -p $(ECO_LOGS)
 	rm -f $(ECO_BLOCK)/eco_reroute.txt
 	STAGE_DIR=$(ECO_BLOCK) ECO_PLAN=$(ECO_PLAN) ECO_BASE=$(FINAL) \
 	    $(OPENROAD) -log $(ECO_LOGS)/6_eco_apply.log flow/eco/apply.tcl
-	for attempt in 2 3 4; do \
+	for attempt in 2 3 4 5 6; do \
 	    grep -q 'next attempt reroutes' $(ECO_REPORTS)/eco_route.rpt || break; \
 	    STAGE_DIR=$(ECO_BLOCK) ECO_PLAN=$(ECO_PLAN) ECO_BASE=$(FINAL) \
 	        $(OPENROAD) -log $(ECO_LOGS)/6_eco_apply_$$attempt.log flow/eco/apply.tcl || exit 1; \
 	done
-	@test -s $@ || { echo "eco-apply: no database after four attempts, see $(ECO_REPORTS)/eco_route.rpt"; exit 1; }
+	@test -s $@ || { echo "eco-apply: no database after six attempts, see $(ECO_REPORTS)/eco_route.rpt"; exit 1; }
 
 $(ECO_GDS): $(STAMPS)/eco_gds.sha
 	@mkdir -p $(ECO_LOGS)

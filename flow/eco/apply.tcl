@@ -250,12 +250,31 @@ proc retry_net {net} {
     }
 }
 
+# A pin via that an earlier attempt left with its li1 pad past its pin
+# (li1 pads below) is written down as "cut NET X Y VIA": that attempt's
+# route reroutes the net with an obstruction on the via's cut there, taken
+# out again after the route.
+set cut_blocks {}
+set cut_lines 0
 if {[file exists $reroute_file]} {
     set stream [open $reroute_file]
     foreach line [split [string trim [read $stream]] \n] {
-        lassign [regexp -all -inline {\S+} $line] kind name
+        lassign [regexp -all -inline {\S+} $line] kind name x y via_name
         if {$kind eq "net" && [$block findNet $name] ne "NULL"} {
             retry_net [$block findNet $name]
+        } elseif {$kind eq "cut" && [$block findNet $name] ne "NULL"
+                  && [string is integer -strict $x] && [string is integer -strict $y]
+                  && [$tech findVia $via_name] ne "NULL"} {
+            retry_net [$block findNet $name]
+            incr cut_lines
+            foreach box [[$tech findVia $via_name] getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] eq "CUT"} {
+                    lappend cut_blocks [odb::dbObstruction_create $block $layer \
+                        [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
         } elseif {$kind eq "cell" && [$block findInst $name] ne "NULL"} {
             foreach iterm [[$block findInst $name] getITerms] {
                 retry_net [$iterm getNet]
@@ -450,6 +469,12 @@ proc route_changed {} {
     exit 0
 }
 route_changed
+foreach obstruction $cut_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
+if {[llength $cut_blocks]} {
+    puts "eco: [llength $cut_blocks] via cut obstructions taken out after the route"
+}
 
 # Nets that the router changed besides those it was given: it may rip up
 # and reroute neighbours to make room
@@ -679,6 +704,28 @@ lassign [li1_pads $base_db [concat [dict keys $rerouted] $moved_nets] \
     $report_dir/eco_li1_pads.rpt] li1_moved li1_unplaced
 puts "eco: $li1_moved pin vias moved for li1, $li1_unplaced pads not placed (eco_li1_pads.rpt)"
 elapsed "li1 pads"
+
+# A via that no step brings inside its pin is where the router took the pin
+# as a jumper: in run-20, net7029 came up to a corner of _25674_/A1 on met2
+# and left it at another via, and met1 of the nets around that corner leaves
+# no place for the via inside the pin. The next attempt, from the base
+# database again, reroutes that net with the via's cut place blocked, up to
+# three places in all; a pad still past its pin after that stays, and
+# make eco-mask-check reports it.
+if {[llength $li1_unplaced_vias] && $cut_lines + [llength $li1_unplaced_vias] <= 3} {
+    set stream [open $reroute_file a]
+    foreach entry $li1_unplaced_vias {
+        puts $stream "cut [join $entry]"
+    }
+    close $stream
+    set names [lsort -unique [lmap entry $li1_unplaced_vias {lindex $entry 0}]]
+    set stream [open $eco_report w]
+    puts $stream "li1 pads past their pins at [llength $li1_unplaced_vias] vias (eco_li1_pads.rpt),\
+        the next attempt reroutes $names with those via places blocked"
+    close $stream
+    puts "eco: li1 pads past their pins on $names, see $eco_report"
+    exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Metal fill again

@@ -16,8 +16,10 @@
 # away, with a met1 patch over both via pads and a met1 run inside it from
 # the new place to the old; or else by the smallest step of 5 to 60 nm
 # that brings its pad inside the pin, with the same patch and run. A base
-# pad past its pin that no via takes back is reported. The sign-off DRC,
-# LVS and antenna checks and make eco-mask-check judge the result.
+# pad past its pin that no via takes back is reported. A via that no step
+# brings inside its pin is listed for apply.tcl, whose next attempt routes
+# that net again with the via's cut place blocked. The sign-off DRC, LVS
+# and antenna checks and make eco-mask-check judge the result.
 #
 # The wire is read as pieces (segments, vias and patches) and written again
 # piece by piece. One decoder and one encoder serve every net, since a
@@ -209,7 +211,9 @@ proc pin_vias {blk net} {
 }
 
 # Moves the pin vias of the named nets as described above and writes the
-# moves to report; returns {moved unplaced}
+# moves to report; returns {moved unplaced}. The vias that no step brings
+# inside their pins are listed in ::li1_unplaced_vias as {net x y via}.
+set li1_unplaced_vias {}
 proc li1_pads {base_path names report_path} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
@@ -299,6 +303,7 @@ proc li1_pads {base_path names report_path} {
                 if {$target eq ""} {
                     if {$past} {
                         puts $stream "unplaced $name $key: via at $x $y"
+                        lappend ::li1_unplaced_vias [list $name $x $y $via_name]
                         incr unplaced
                     }
                     continue
