@@ -436,8 +436,8 @@ covers the finding.
      - medium
      - The base of change 1.2.1 is rebuilt by make signoff in a clean clone
        of the release 1.2 commit, and nothing is moved while it runs.
-     - run-19, and run-20, whose rebuilt base has run-19's database
-       digests
+     - run-19, and run-20 and run-21, whose rebuilt bases have run-19's
+       database digests
    * - R39
      - The trials of change 1.2.1 changed li1, a base layer, at 8 mcon via
        pads of 5 to 55 nm past cell pins: the ECO route laid the spare
@@ -445,9 +445,12 @@ covers the finding.
        one new via stood past its pin (eco-trial-3).
      - high
      - After the route, the ECO stage moves each pin via whose pad lies
-       past its pin back to the base's place or inside the pin (block
-       specification, section 7.6.1).
+       past its pin back to the base's place or inside the pin, and a via
+       that no step can place starts another attempt that reroutes its net
+       with the via's cut place blocked (block specification, section
+       7.6.1).
      - make eco-mask-check in make eco-signoff: eco-li1-3 (0 differences
-       on eco-trial-3's plan); run-20 still had one pad past its pin, 85 nm
-       beyond the step's reach; a longer step broke met1 spacing (run-20,
-       trial L), so that pad stays open
+       on eco-trial-3's plan); run-20 kept one pad 85 nm past its pin,
+       which a longer step could not move (met1 spacing, trial L); trial M
+       (eco-li1-4, 0 differences, with the blocked cut) and run-21 (0
+       differences)

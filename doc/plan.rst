@@ -1028,7 +1028,15 @@ or else by the smallest step of 5 to 60 nm that brings the pad inside the
 pin. One met1 patch covers both via pads (a 0.14 um run between them
 left a notch that broke m1.2), and a met1 run inside it joins the moved
 via to the router's wire at the old place, since extraction joins wire
-pieces only where their points meet. A pad that it cannot place is reported in
+pieces only where their points meet. A via that no step brings inside its
+pin is where the router took the pin as a jumper and met1 around it leaves
+no place inside: in run-20, net7029 entered _25674_/A1 at the base's via
+and left it at the far corner, 85 nm past the pin, with net5312's met1 and
+via 0.10 um from any place inside. Such a via ends the attempt, as a
+router stop on a pin does, and the next attempt, from the base database
+again, reroutes its net with an obstruction on the via's cut at that
+place (up to three places, six attempts in make); the obstruction is taken
+out after the route. A pad still past its pin after that is reported in
 reports/eco_li1_pads.rpt, and ``make eco-mask-check`` compares li1 and
 every other layer outside mcon to met4 with the base GDS.
 

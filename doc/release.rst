@@ -1,18 +1,18 @@
 .. ===========================================================================
-.. release.rst: change 1.2.1 of dpi_classifier, not released
+.. release.rst: change 1.2.1 of dpi_classifier, not signed off
 .. ===========================================================================
 
 ==================================================
-dpi_classifier: Change 1.2.1 (not released)
+dpi_classifier: Change 1.2.1 (not signed off)
 ==================================================
 
 1 Identity
 ==========
 
 Change 1.2.1 is release 1.2 with one functional change made in the metal
-layers on its spare cells. It is not released. Its release run, run-20
-(runs/run-20.rst), ran on a clean checkout of commit 9c653fb with nothing
-moved while it ran, every OpenROAD stage on 8 threads::
+layers on its spare cells. Its release run, run-21 (runs/run-21.rst), ran
+on a clean checkout of commit ce34f84 with nothing moved while it ran,
+every OpenROAD stage on 8 threads::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8
 
@@ -23,20 +23,24 @@ to the last digit and byte-identical databases. It then made the change
 on that final database and signed it off with the change's configuration
 (signoff/dpi_classifier_eco.toml)::
 
-   SIGNOFF FAIL dpi_classifier_eco (not signed off): 26 passed;
-         failed: parasitics; open: frozen, electrical
-   power_mw=63.944 setup_slack_ns=0.19496 hold_slack_ns=0.080613
+   SIGNOFF OPEN dpi_classifier_eco (not signed off): 27 passed; open:
+         frozen, electrical
+   power_mw=63.943 setup_slack_ns=0.193264 hold_slack_ns=0.080665
 
-The project's mask check failed on one li1 pad. ``signoff run ... --release``
-was not run, since sign-off had failed. Three faults of the ECO flow
-caused the failures; two are mended after run-20 (section 6), and a
-release run follows once the last li1 pad is routed inside its pin.
+The two open items are the two rows of signoff/pending: frozen's li1 item,
+which the check cannot pass for any change that connects a spare pin (a
+row that begins 'tool:'; the project's mask check stands in and found 0
+differences), and the slew limit, missed after three attempts (section
+6). Every project check on the change passed. ``signoff run
+signoff/dpi_classifier_eco.toml --release`` on the same clone ended
+SIGNOFF FAIL: 28 checks passed, and frozen and electrical failed, since
+the release bars admit no open row.
 
-Release 1.2 (commit 2c87a34, run-18, with run-19 its one-commit rebuild)
-stays the released layout. It, 1.1 (commit 2c74cd6, run-14) and 1.0
-(commit a1cddc0, run-9) are rebuilt from clean checkouts of their commits;
-their release notes are this file as of commits 7cac8f0, 473787d and
-ec55cf2.
+The change is therefore not signed off. Release 1.2 (commit 2c87a34,
+run-18, with run-19 its one-commit rebuild) stays the signed-off layout.
+It, 1.1 (commit 2c74cd6, run-14) and 1.0 (commit a1cddc0, run-9) are
+rebuilt from clean checkouts of their commits; their release notes are
+this file as of commits 7cac8f0, 473787d and ec55cf2.
 
 2 The defect
 ============
@@ -90,112 +94,105 @@ gate, _29892_, is left in place with its output cut and its inputs tied.
 4 Masks
 =======
 
-The frozen check of run-20 against the rebuilt 1.2 final database: 0
+The frozen check of run-21 against the rebuilt 1.2 final database: 0
 cells added, removed, resized or moved, the cells, fill cells, pins and
-outline unchanged, via4 and met5 unchanged, 83 nets rerouted. Its li1
-item fails with 42 changes, the mcon vias of the routed nets, new or
+outline unchanged, via4 and met5 unchanged, 55 nets rerouted. Its li1
+item fails with 32 changes, the mcon vias of the routed nets, new or
 moved within their pins: the check counts a via on the layers that it
 joins, so it cannot hold li1 without holding the mcon vias. The GDS XOR of
 ``make eco-mask-check``, which compares li1 and every other layer outside
-mcon to met4 with release 1.2, found one difference in run-20: 0.0145 um2
-of li1 at (1139.565, 627.045) to (1139.650, 627.215) um, the pad of a new
-via of net7029 85 nm past the A1 pin of _25674_.
+mcon to met4 with release 1.2, found no difference on any of its 45
+layers in run-21.
 
 A chip that takes the change cuts new masks for mcon, met1, via, met2,
-via2, met3, via3 and met4, and, as built by run-20, li1 as well.
+via2, met3, via3 and met4 only.
 
 An mcon via's li1 pad is the size of its cut, and a pad that the router
 sets at a pin's end can stick out of the pin. The ECO route lays the
 touched nets again, and the router puts some of their pin vias elsewhere.
 The ECO stage therefore moves each routed pin via whose pad lies past its
-pin back to the base's place on that pin, or by the smallest step inside
-the pin (flow/eco/li1_pads.tcl, block specification, section 7.6.1). In
-run-20 it moved 7 vias and could not place the one above, whose step
-exceeded its 60 nm.
+pin back to the base's place on that pin, or by the smallest step of up to
+60 nm inside the pin (flow/eco/li1_pads.tcl, block specification, section
+7.6.1); in run-21 it moved 5 vias. A via that no step can place, where
+the router took the pin as a jumper (run-20: net7029 on _25674_/A1), ends
+the attempt, and the next attempt routes that net again with the via's
+cut place blocked (runs/eco-li1-4.rst); run-21 needed no such attempt.
 
 5 Results against release 1.2
 =============================
 
 =============================================  ====================  ==========================
-Figure                                         Release 1.2 (run-19)  Change 1.2.1 (run-20)
+Figure                                         Release 1.2 (run-19)  Change 1.2.1 (run-21)
 =============================================  ====================  ==========================
-Setup at ss, func (at least +0.172 ns)         +0.19244 ns           +0.19496 ns
-Worst path through the change, ss, func        none                  +8.878 ns (op_entry[0] to
+Setup at ss, func (at least +0.172 ns)         +0.192436 ns          +0.193264 ns
+Worst path through the change, ss, func        none                  +9.187 ns (op_entry[0] to
                                                                      u_request_sync.d, hclk)
-Hold at ff (at least +0.050 ns)                +0.080587 ns          +0.080613 ns; +0.532 ns
+Hold at ff (at least +0.050 ns)                +0.080587 ns          +0.080665 ns; +0.535 ns
                                                                      through the change
-Power at tt, workload (at most 1.2's plus      63.9419 mW            63.9436 mW; the spares
-the used spares)                                                     draw 0.0012 mW: 0.0005 mW
-                                                                     over
+Power at tt, workload (at most 1.2's plus      63.9419 mW            63.9431 mW; the spare
+the used spares)                                                     cells draw 0.0011 mW:
+                                                                     0.0001 mW over
 Slew pins at ss / tt / ff, capacitance         0 / 0 / 0, none       15 / 3 / 0, none (missed)
 IR drop (at most 1%)                           0.170%                0.170%
 Final-netlist bench figures                    18, 2, 14, 5.995      18, 2, 14, 5.995
 Cells added, removed, resized, moved                                 0, 0, 0, 0
-Nets rerouted (frozen); other nets moved                             83; 43
-Spare gates used; left                                               15 (10 sess_0, 5
-                                                                     logic_19); 535 of 550
-li1 and other layers outside mcon to met4                            li1 at one pad
+Nets rerouted (frozen); other nets moved                             55; 16
+Spare gates used; left                                               14 (10 sess_0, 4
+                                                                     logic_19); 536 of 550
+li1 and other layers outside mcon to met4                            0 differences
 Clock targets of the final database            pass                  pass
 Outline, pins, port budgets (view check)       pass                  pass
-DRC, LVS, antenna, routing, equiv, rtl,        pass                  pass
-gatesim, IR
-Parasitics                                     pass                  fail on one tie net
+DRC, LVS, antenna, routing, parasitics,        pass                  pass
+equiv, rtl, gatesim, IR
 =============================================  ====================  ==========================
 
 The worst-path figures through the change are the flow's own extraction
 (reports/eco_timing.rpt). The setup slack of the walk loop
 (rule_capture[24] to read_walk[11]), a path that the change does not
-touch, rose by 2.5 ps: its capture clock runs through the session
-registers' tap net clkbuf_2_3__f_clk_tap_session_registers_net, which the
-router moved, and whose load grew by 1.6 fF, so the capture edge came
-about 2 ps later (the flow's extraction of run-20's database read against
-run-19's). Power rose by 0.0017 mW: 0.0012 mW in the used spares, the rest
-in the switching of the rerouted nets' wires.
+touch, rose by 0.8 ps. In the flow's extraction of both run-21
+databases, the capture clock's session tap nets (clk_tap_session_registers
+and clkbuf_2_3__f_clk_tap_session_registers_net) carry 1 fF more while
+their own wires are not among those rerouted: the change comes from their
+neighbours, rerouted wires or the fill laid again around them (not
+separated). Launch and capture edges move by about 1 ps each, and the
+reconvergence credit by 1 ps. In run-20, whose router moved the second of
+those nets, the rise was 2.5 ps. Power rose by 0.0012 mW: 0.0011 mW in
+the spare cells, and 0.0001 mW in the other cells, where the drivers of
+four nets that now also feed used spares rose by 0.0010 mW and other
+cells' activity moved both ways (runs/run-21.rst, section 5).
 
-6 Targets missed and the failed checks
-======================================
+6 Targets missed
+================
 
 * Slew: 15 pins at ss and 3 at tt over the 0.75 ns limit, in both
-  modes, worst 1.401 ns at spare_sess_0_17/A2 at ss (run-20; eco-trial-3
-  1.444 ns); no capacitance or fanout miss. The pins are on four nets of the patch, _01970_
-  (o221ai_1), _12988_ (nand3_1), _12241_ (nand2_1) and _15933_ (inv_1),
-  x1 drivers of the AHB slave whose nearest island with free gates, sess_0,
-  lies 112 to 230 um away, with no stronger copy of the signal on the way.
-  Three attempts were made: the touched nets guided along the spanning tree
-  of their pins, the patches placed and repaired by their predicted load
-  (buffered or inverted copies of overloaded inputs, a spare buffer on the
-  patch's loads), and three variants of the planner's search
-  (runs/eco-electrical-1.rst, eco-trial-3.rst). Timing passes on these
-  nets. An island nearer to the AHB slave's staging logic, which is a
-  change of the base layers, or patch points whose literals have stronger
-  drivers, would be the next step.
-* Power: 0.0005 mW over the bound of 1.2's figure plus the used spares'
-  draw, from the rerouted nets' wiring (section 5).
-* Parasitics (failed): spare_sess_0_tie_lo_net had no or partial
-  parasitics at all three corners. The li1 pad step joined the moved via
-  of spare_sess_0_1/SCD to the router's wire by a met1 patch over both
-  via pads; the GDS is connected there (LVS passes), but extraction joins
-  wire pieces only where their points meet. After run-20 a met1 run inside
-  the patch joins them (commit 7affe46).
-* li1 (failed in the mask check): one new via 85 nm past its pin, beyond
-  the step's 60 nm. A step of up to 170 nm, tried after run-20, brought
-  that via's met1 within spacing of net5312, so the step stays at 60 nm
-  and this pad stays open. Before the
-  step, the route alone changed li1 at 8 pads (eco-trial-3); a route with
-  every other net held (eco-li1-1) and routes that keep the touched nets'
-  wires (eco-li1-2) did no better; the step closed it on eco-trial-3's
-  plan (eco-li1-3).
-* The plan: the planner's search stopped on a wall-clock limit of 2 s, so
-  run-20 planned patch 5 on other nets than eco-trial-3 (_16050_ through
-  two inv_2, 15 spare gates) from the same inputs. After run-20 the search
-  is bounded by its counts alone, and gives run-20's plan.
+  modes, worst 1.444 ns at spare_sess_0_17/A2 at ss (run-21; best 1.401 ns
+  with run-20's plan); no capacitance or fanout miss. The pins are on four
+  nets of the patch, _01970_ (o221ai_1), _12988_ (nand3_1), _12241_
+  (nand2_1) and _15933_ (inv_1), x1 drivers of the AHB slave whose nearest
+  island with free gates, sess_0, lies 112 to 230 um away, with no
+  stronger copy of the signal on the way. Three attempts were made: the
+  touched nets guided along the spanning tree of their pins, the patches
+  placed and repaired by their predicted load (buffered or inverted copies
+  of overloaded inputs, a spare buffer on the patch's loads), and three
+  variants of the planner's search (runs/eco-electrical-1.rst,
+  eco-trial-3.rst). Timing passes on these nets. An island nearer to the
+  AHB slave's staging logic, which is a change of the base layers, or
+  patch points whose literals have stronger drivers, would be the next
+  step.
+* Power: 0.0001 mW over 1.2's figure plus the spare cells' own power
+  (section 5); met if the drivers' rise into the used spares counts as
+  their draw.
 
-Trial L after run-20 (runs/run-20.rst, section 6) ran the mended
-planner and pad step, with steps up to 170 nm, on run-19's build: mask
-check 0 differences, parasitics passed, and routing and drc failed on
-met1 spacing at the one via moved by 90 nm. The step is back at 60 nm, so
-that pad stays open until the connection is routed to end inside the
-pin.
+Found by run-21 and mended after it: the planner listed each net's
+buffered and inverted copies from a Python set, whose order follows the
+interpreter's string hashing, and its load repair kept the first of two
+equal options; run-21 so planned patch 5 on net5064 (14 spare gates) where
+run-20 took _16050_ through two inv_2 (15). Commit 5ff613f lists them in
+sorted order (runs/run-21.rst, sections 5 and 7).
+
+Earlier release runs: run-20 (commit 9c653fb) failed parasitics on one
+tie net and the mask check on one li1 pad; both are mended (runs/run-20.rst,
+runs/eco-li1-3.rst and eco-li1-4.rst).
 
 7 Checks skipped, waived or estimated
 =====================================
@@ -210,7 +207,8 @@ section 5). For the change:
   Its li1 item cannot pass for a change that connects a spare pin, since
   it counts each new mcon via on li1; that item stands in signoff/pending
   with a reason that begins 'tool:', and make eco-mask-check (GDS XOR)
-  stands in for it.
+  stands in for it. Tried again with signoff 1.6d, it counts the same
+  (runs/eco-li1-4.rst, section 4).
 * The planner's own proof compares next-state and output functions in
   functional mode with flops matched by name; sign-off's equiv and rtl
   checks are the judges.
@@ -219,9 +217,10 @@ section 5). For the change:
 * The clock targets of the routed database before 1.2's ECO stage stay
   missed as in 1.2 (clk skew 0.746 / 0.438 / 0.276 ns, runs/run-17.rst,
   section 3); those of the final database pass.
-* The release bars (``signoff run --release``) were not run on run-20,
-  since its sign-off had failed; they require every check to pass and
-  nothing to be open.
+* The release bars (``signoff run --release``) ran on run-21's clone and
+  failed on the two open items alone: frozen (li1) and electrical (slew).
+  Every other check passed, and record compared 19 figures with run-21's
+  runs/signoff.csv.
 
 8 Contents
 ==========
@@ -233,7 +232,7 @@ after ``make eco-apply``) into build/dpi_classifier_eco/views/: GDS,
 abstract LEF, LVS netlist, Liberty and SPEF for each corner, SDC for each
 mode, the spare list and the spare-use list (each spare's state, output
 net, loads and inputs). The outline, pins and port budgets are those of
-1.2, and the views pass the project's view check in run-20.
+1.2, and the views pass the project's view check in run-21.
 
 9 Known limitations
 ===================
@@ -242,13 +241,13 @@ Those of release 1.2 stand (this file as of commit 7cac8f0, section 6),
 with these for the change:
 
 * The missed slew and power targets of section 6.
-* The ECO route rips up whole touched nets, and the router moved 43
-  other nets in run-20, clock nets among them; the clock targets of the
-  final database still pass.
+* The ECO route rips up whole touched nets, and the router moved 16
+  other nets in run-21 (43 in run-20), clock nets among them; the clock
+  targets of the final database still pass.
 * The planner's load model (0.21 fF per um, 1.1 times the spanning tree)
   was fitted on this design's first trial, and the planner cannot share
   logic between patch points: patches 4 to 6 each rebuild the
   unpaired-high-word term.
 * After the plan, net _16062_ has neither driver nor load.
-* 535 of the 550 spare gates and flops other than the tie cells are left;
-  sess_0 has 12 of its 22 cells left, logic_19 17.
+* 536 of the 550 spare gates and flops other than the tie cells are left;
+  sess_0 has 12 of its 22 cells left, logic_19 18.

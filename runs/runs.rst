@@ -44,6 +44,8 @@ run-19         2c87a34  sign-off (ac)       +0.192    0         +0.081     0    
 eco-trial-1    bb2126b  ECO sign-off (ad)   +0.193    0         +0.081     0         0      0.287
 eco-trial-3    c460cb7  ECO sign-off (ae)   +0.193    0         +0.081     0         0      0.287
 run-20         9c653fb  release run (af)    +0.195    0         +0.081     0         0      0.287
+eco-li1-4      ce34f84  ECO sign-off (ag)   +0.195    0         +0.081     0         0      0.287
+run-21         ce34f84  release run (ah)    +0.193    0         +0.081     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -197,3 +199,16 @@ the 1.2 base again with SIGNOFF PASS and run-19's databases, then change
 1.2.1: SIGNOFF FAIL on parasitics (one tie net), with frozen li1 and
 electrical open, and the mask check failed on one li1 pad. Not released.
 The figures in the row are the change's. See run-20.rst.
+
+(ag) Trial M: the ECO stage of ce34f84 (a pin via that no li1 step can
+place reroutes its net with the via's cut place blocked) on run-19's
+database with run-20's plan, at 8 threads: mask check 0 differences,
+SIGNOFF OPEN with only frozen li1 (the 'tool:' row) and electrical open.
+See eco-li1-4.rst.
+
+(ah) A clean checkout of ce34f84 at 8 threads, nothing moved while it ran:
+the 1.2 base again with SIGNOFF PASS and run-19's databases, then change
+1.2.1: SIGNOFF OPEN on the two pending rows (frozen li1, slew), every
+project check passed, mask check 0 differences. Its planner took
+eco-trial-3's plan, not run-20's, by the order of a Python set. The
+figures in the row are the change's. See run-21.rst.
