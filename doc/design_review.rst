@@ -436,7 +436,7 @@ covers the finding.
      - medium
      - The base of change 1.2.1 is rebuilt by make signoff in a clean clone
        of the release 1.2 commit, and nothing is moved while it runs.
-     - run-19, and run-20 and run-21, whose rebuilt bases have run-19's
+     - run-19, and run-20 to run-22, whose rebuilt bases have run-19's
        database digests
    * - R39
      - The trials of change 1.2.1 changed li1, a base layer, at 8 mcon via
@@ -452,5 +452,5 @@ covers the finding.
      - make eco-mask-check in make eco-signoff: eco-li1-3 (0 differences
        on eco-trial-3's plan); run-20 kept one pad 85 nm past its pin,
        which a longer step could not move (met1 spacing, trial L); trial M
-       (eco-li1-4, 0 differences, with the blocked cut) and run-21 (0
-       differences)
+       (eco-li1-4, 0 differences, with the blocked cut), run-21 (0
+       differences) and run-22 (0 differences, with the blocked cut)

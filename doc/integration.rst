@@ -318,7 +318,7 @@ the netlist's scan chains and have no timing arcs in the block Liberty.
 
 Change 1.2.1 is made on these spares (block plan, section 7.6.1) and is
 not signed off (its release note gives the two open sign-off items). Its
-release run, run-21, changed the masks of mcon, met1, via, met2, via2,
+release run, run-22, changed the masks of mcon, met1, via, met2, via2,
 met3, via3 and met4 only: via4, met5, the pins, the outline and every cell
 and fill cell are kept (frozen check), and li1 and every other GDS layer
 outside mcon to met4 equal release 1.2's (make eco-mask-check, 45 layers,
@@ -327,8 +327,8 @@ mcon via, whether or not its pad lies inside the pin.
 
 ``make eco-spares`` writes the spare list of the ECO build with each
 spare's state, output net, loads and inputs (dpi_classifier_spare_use.csv),
-and counts the spares used and left by island and master. run-21 uses the
-14 spare gates below and leaves 536 of the 550 spares other than the tie
+and counts the spares used and left by island and master. run-22 uses the
+15 spare gates below and leaves 535 of the 550 spares other than the tie
 cells.
 
 =================  =======  ========  =============  ===================
@@ -341,10 +341,11 @@ spare_sess_0_11    or2_1    sess_0    ``eco_p2_2``   ``_29893_/A2``
 spare_sess_0_19    inv_2    sess_0    ``eco_p3_1``   ``_29899_/B1``
 spare_sess_0_20    inv_2    sess_0    ``eco_p4_1``   spare_sess_0_17
 spare_sess_0_17    o21ai_1  sess_0    ``eco_p4_2``   ``_26600_/B1``
-spare_logic_19_20  inv_2    logic_19  ``eco_p5_1``   spare_logic_19_14
+spare_logic_19_20  inv_2    logic_19  ``eco_p5_r1``  spare_logic_19_19
+spare_logic_19_19  inv_2    logic_19  ``eco_p5_1``   spare_logic_19_14
 spare_logic_19_14  nand3_1  logic_19  ``eco_p5_2``   spare_logic_19_10
 spare_logic_19_10  and2_1   logic_19  ``eco_p5_3``   spare_logic_19_21
-spare_logic_19_21  buf_2    logic_19  ``eco_p5_r1``  ``_26542_/B``
+spare_logic_19_21  buf_2    logic_19  ``eco_p5_r2``  ``_26542_/B``
 spare_sess_0_9     nor2_1   sess_0    ``eco_p6_r1``  spare_sess_0_14
 spare_sess_0_14    nand3_1  sess_0    ``eco_p6_1``   spare_sess_0_21
 spare_sess_0_21    buf_2    sess_0    ``eco_p6_r2``  ``_25724_/B``

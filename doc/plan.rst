@@ -993,15 +993,15 @@ Patch  Point                     Flops  Spare gates (island)
 6      load pin on _12241_       1      nor2_1, nand3_1, buf_2 (sess_0)
 =====  ========================  =====  ========================================
 
-The table is also run-21's plan. run-20 planned patch 5 from the same
-inputs as inv_2 (_16050_), inv_2, nand3_1, and2_1 and buf_2, 15 spare
-gates in all. Two causes made the plan vary: the search had a wall-clock
+The table is also run-21's plan. run-20 and run-22 planned patch 5 from
+the same inputs as inv_2 (_16050_), inv_2, nand3_1, and2_1 and buf_2, 15
+spare gates in all. Two causes made the plan vary: the search had a wall-clock
 limit of 2 s (taken out after run-20), and the load repair, which keeps
 the first of equal options, tried a net's buffered and inverted copies in
 the order of a Python set, which follows the interpreter's string hashing
 (both copies of _16060_, net5064 and _16050_, left 23.4 fF of overload).
 The planner now lists the copies in sorted order and gives run-20's plan
-whatever the hashing (run-21, section 7).
+whatever the hashing (run-21, section 7; run-22).
 
 Patches 4 to 6 carry the ERROR of a rule high word with no staged low word
 to xfer_req, waiting and ahb_hresp. Gate _29892_ (a21oi_1) is left driving

@@ -10,8 +10,8 @@ dpi_classifier: Change 1.2.1 (not signed off)
 ==========
 
 Change 1.2.1 is release 1.2 with one functional change made in the metal
-layers on its spare cells. Its release run, run-21 (runs/run-21.rst), ran
-on a clean checkout of commit ce34f84 with nothing moved while it ran,
+layers on its spare cells. Its release run, run-22 (runs/run-22.rst), ran
+on a clean checkout of commit 5ff613f with nothing moved while it ran,
 every OpenROAD stage on 8 threads::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8
@@ -25,7 +25,7 @@ on that final database and signed it off with the change's configuration
 
    SIGNOFF OPEN dpi_classifier_eco (not signed off): 27 passed; open:
          frozen, electrical
-   power_mw=63.943 setup_slack_ns=0.193264 hold_slack_ns=0.080665
+   power_mw=63.944 setup_slack_ns=0.194957 hold_slack_ns=0.080613
 
 The two open items are the two rows of signoff/pending: frozen's li1 item,
 which the check cannot pass for any change that connects a spare pin (a
@@ -34,7 +34,9 @@ differences), and the slew limit, missed after three attempts (section
 6). Every project check on the change passed. ``signoff run
 signoff/dpi_classifier_eco.toml --release`` on the same clone ended
 SIGNOFF FAIL: 28 checks passed, and frozen and electrical failed, since
-the release bars admit no open row.
+the release bars admit no open row. The run
+before, run-21 (commit ce34f84), ended the same way on another plan
+(section 6), and its release bars failed on the two rows alone.
 
 The change is therefore not signed off. Release 1.2 (commit 2c87a34,
 run-18, with run-19 its one-commit rebuild) stays the signed-off layout.
@@ -83,7 +85,7 @@ The RTL, reference model and bench change is ``eco/node_pair.patch``,
 which make applies to a copy (``make eco-source``); rtl/ and tb/ stay
 those of 1.2, so that make still rebuilds the 1.2 database. Its effect on
 the layout netlist: 116 flops of the AHB slave and bridge change their
-next state, no flop is added, and six patch points carry the change on 14
+next state, no flop is added, and six patch points carry the change on 15
 spare gates in two islands (block specification, section 7.6.1). The
 planner (``make eco-plan``) proves each patch with ABC, the ECO stage
 (``make eco-apply``, flow/eco/apply.tcl) connects it on the 1.2 database
@@ -94,15 +96,15 @@ gate, _29892_, is left in place with its output cut and its inputs tied.
 4 Masks
 =======
 
-The frozen check of run-21 against the rebuilt 1.2 final database: 0
+The frozen check of run-22 against the rebuilt 1.2 final database: 0
 cells added, removed, resized or moved, the cells, fill cells, pins and
-outline unchanged, via4 and met5 unchanged, 55 nets rerouted. Its li1
-item fails with 32 changes, the mcon vias of the routed nets, new or
+outline unchanged, via4 and met5 unchanged, 83 nets rerouted. Its li1
+item fails with 42 changes, the mcon vias of the routed nets, new or
 moved within their pins: the check counts a via on the layers that it
 joins, so it cannot hold li1 without holding the mcon vias. The GDS XOR of
 ``make eco-mask-check``, which compares li1 and every other layer outside
 mcon to met4 with release 1.2, found no difference on any of its 45
-layers in run-21.
+layers in run-22 (and in run-21).
 
 A chip that takes the change cuts new masks for mcon, met1, via, met2,
 via2, met3, via3 and met4 only.
@@ -113,32 +115,33 @@ touched nets again, and the router puts some of their pin vias elsewhere.
 The ECO stage therefore moves each routed pin via whose pad lies past its
 pin back to the base's place on that pin, or by the smallest step of up to
 60 nm inside the pin (flow/eco/li1_pads.tcl, block specification, section
-7.6.1); in run-21 it moved 5 vias. A via that no step can place, where
-the router took the pin as a jumper (run-20: net7029 on _25674_/A1), ends
-the attempt, and the next attempt routes that net again with the via's
-cut place blocked (runs/eco-li1-4.rst); run-21 needed no such attempt.
+7.6.1). A via that no step can place, where the router took the pin as a
+jumper (net7029 on _25674_/A1), ends the attempt, and the next attempt
+routes that net again with the via's cut place blocked
+(runs/eco-li1-4.rst). In run-22 the step moved 7 vias, in the attempt
+after net7029 was routed again so.
 
 5 Results against release 1.2
 =============================
 
 =============================================  ====================  ==========================
-Figure                                         Release 1.2 (run-19)  Change 1.2.1 (run-21)
+Figure                                         Release 1.2 (run-19)  Change 1.2.1 (run-22)
 =============================================  ====================  ==========================
-Setup at ss, func (at least +0.172 ns)         +0.192436 ns          +0.193264 ns
-Worst path through the change, ss, func        none                  +9.187 ns (op_entry[0] to
+Setup at ss, func (at least +0.172 ns)         +0.192436 ns          +0.194957 ns
+Worst path through the change, ss, func        none                  +8.878 ns (op_entry[0] to
                                                                      u_request_sync.d, hclk)
-Hold at ff (at least +0.050 ns)                +0.080587 ns          +0.080665 ns; +0.535 ns
+Hold at ff (at least +0.050 ns)                +0.080587 ns          +0.080613 ns; +0.532 ns
                                                                      through the change
-Power at tt, workload (at most 1.2's plus      63.9419 mW            63.9431 mW; the spare
-the used spares)                                                     cells draw 0.0011 mW:
-                                                                     0.0001 mW over
+Power at tt, workload (at most 1.2's plus      63.9419 mW            63.9436 mW; the spare
+the used spares)                                                     cells draw 0.0012 mW:
+                                                                     0.0006 mW over
 Slew pins at ss / tt / ff, capacitance         0 / 0 / 0, none       15 / 3 / 0, none (missed)
 IR drop (at most 1%)                           0.170%                0.170%
 Final-netlist bench figures                    18, 2, 14, 5.995      18, 2, 14, 5.995
 Cells added, removed, resized, moved                                 0, 0, 0, 0
-Nets rerouted (frozen); other nets moved                             55; 16
-Spare gates used; left                                               14 (10 sess_0, 4
-                                                                     logic_19); 536 of 550
+Nets rerouted (frozen); other nets moved                             83; 43
+Spare gates used; left                                               15 (10 sess_0, 5
+                                                                     logic_19); 535 of 550
 li1 and other layers outside mcon to met4                            0 differences
 Clock targets of the final database            pass                  pass
 Outline, pins, port budgets (view check)       pass                  pass
@@ -149,24 +152,25 @@ equiv, rtl, gatesim, IR
 The worst-path figures through the change are the flow's own extraction
 (reports/eco_timing.rpt). The setup slack of the walk loop
 (rule_capture[24] to read_walk[11]), a path that the change does not
-touch, rose by 0.8 ps. In the flow's extraction of both run-21
-databases, the capture clock's session tap nets (clk_tap_session_registers
-and clkbuf_2_3__f_clk_tap_session_registers_net) carry 1 fF more while
-their own wires are not among those rerouted: the change comes from their
-neighbours, rerouted wires or the fill laid again around them (not
-separated). Launch and capture edges move by about 1 ps each, and the
-reconvergence credit by 1 ps. In run-20, whose router moved the second of
-those nets, the rise was 2.5 ps. Power rose by 0.0012 mW: 0.0011 mW in
-the spare cells, and 0.0001 mW in the other cells, where the drivers of
-four nets that now also feed used spares rose by 0.0010 mW and other
-cells' activity moved both ways (runs/run-21.rst, section 5).
+touch, rose by 2.5 ps: its capture clock runs through the session
+registers' tap net clkbuf_2_3__f_clk_tap_session_registers_net, which the
+router moved, and whose load grew by 1.6 fF, so the capture edge came
+about 2 ps later (the flow's extraction of run-20's database read against
+run-19's; run-22's router moved that net too, and its setup figure equals
+run-20's to the last digit). With run-21's plan, whose router
+left that net alone, the rise was 0.8 ps, from 1 fF more on the session
+tap nets from their neighbours. Power rose by 0.0017 mW: 0.0012 mW in the
+spare cells and 0.0006 mW in the other cells, where clock buffers on nets
+that the router moved, or moved beside, rose by 0.0013 mW and the drivers
+of three nets that now also feed used spares by 0.0006 mW, and the rest
+fell by 0.0013 mW (runs/run-22.rst, section 5).
 
 6 Targets missed
 ================
 
 * Slew: 15 pins at ss and 3 at tt over the 0.75 ns limit, in both
-  modes, worst 1.444 ns at spare_sess_0_17/A2 at ss (run-21; best 1.401 ns
-  with run-20's plan); no capacitance or fanout miss. The pins are on four
+  modes, worst 1.401 ns at spare_sess_0_17/A2 at ss (run-22; 1.444 ns
+  with run-21's plan); no capacitance or fanout miss. The pins are on four
   nets of the patch, _01970_ (o221ai_1), _12988_ (nand3_1), _12241_
   (nand2_1) and _15933_ (inv_1), x1 drivers of the AHB slave whose nearest
   island with free gates, sess_0, lies 112 to 230 um away, with no
@@ -179,16 +183,18 @@ cells' activity moved both ways (runs/run-21.rst, section 5).
   AHB slave's staging logic, which is a change of the base layers, or
   patch points whose literals have stronger drivers, would be the next
   step.
-* Power: 0.0001 mW over 1.2's figure plus the spare cells' own power
-  (section 5); met if the drivers' rise into the used spares counts as
-  their draw.
+* Power: 0.0006 mW over 1.2's figure plus the spare cells' own power
+  (section 5), most of it in clock buffers on nets that the router moved;
+  run-21's plan, whose router moved 16 nets, was 0.0001 mW over.
 
 Found by run-21 and mended after it: the planner listed each net's
 buffered and inverted copies from a Python set, whose order follows the
 interpreter's string hashing, and its load repair kept the first of two
 equal options; run-21 so planned patch 5 on net5064 (14 spare gates) where
 run-20 took _16050_ through two inv_2 (15). Commit 5ff613f lists them in
-sorted order (runs/run-21.rst, sections 5 and 7).
+sorted order (runs/run-21.rst, sections 5 and 7), and run-22 took run-20's
+plan with it; its ECO database is byte-identical to trial M's
+(runs/eco-li1-4.rst).
 
 Earlier release runs: run-20 (commit 9c653fb) failed parasitics on one
 tie net and the mask check on one li1 pad; both are mended (runs/run-20.rst,
@@ -217,10 +223,10 @@ section 5). For the change:
 * The clock targets of the routed database before 1.2's ECO stage stay
   missed as in 1.2 (clk skew 0.746 / 0.438 / 0.276 ns, runs/run-17.rst,
   section 3); those of the final database pass.
-* The release bars (``signoff run --release``) ran on run-21's clone and
-  failed on the two open items alone: frozen (li1) and electrical (slew).
-  Every other check passed, and record compared 19 figures with run-21's
-  runs/signoff.csv.
+* The release bars (``signoff run --release``) ran on run-22's clone and
+  failed on the two open items alone, frozen (li1) and electrical (slew);
+  every other check passed, and record compared 19 figures with run-22's
+  runs/signoff.csv. On run-21's clone they failed the same way.
 
 8 Contents
 ==========
@@ -232,7 +238,7 @@ after ``make eco-apply``) into build/dpi_classifier_eco/views/: GDS,
 abstract LEF, LVS netlist, Liberty and SPEF for each corner, SDC for each
 mode, the spare list and the spare-use list (each spare's state, output
 net, loads and inputs). The outline, pins and port budgets are those of
-1.2, and the views pass the project's view check in run-21.
+1.2, and the views pass the project's view check in run-22.
 
 9 Known limitations
 ===================
@@ -241,13 +247,13 @@ Those of release 1.2 stand (this file as of commit 7cac8f0, section 6),
 with these for the change:
 
 * The missed slew and power targets of section 6.
-* The ECO route rips up whole touched nets, and the router moved 16
-  other nets in run-21 (43 in run-20), clock nets among them; the clock
-  targets of the final database still pass.
+* The ECO route rips up whole touched nets, and the router moved 43
+  other nets in run-22 (16 with run-21's plan), clock nets among them; the
+  clock targets of the final database still pass.
 * The planner's load model (0.21 fF per um, 1.1 times the spanning tree)
   was fitted on this design's first trial, and the planner cannot share
   logic between patch points: patches 4 to 6 each rebuild the
   unpaired-high-word term.
 * After the plan, net _16062_ has neither driver nor load.
-* 536 of the 550 spare gates and flops other than the tie cells are left;
-  sess_0 has 12 of its 22 cells left, logic_19 18.
+* 535 of the 550 spare gates and flops other than the tie cells are left;
+  sess_0 has 12 of its 22 cells left, logic_19 17.

@@ -129,9 +129,10 @@ o21ai_1, nand3_1 and buf_2 (10); in logic_19 inv_2, nand3_1, and2_1 and
 buf_2 (4); 536 of the 550 spares other than the tie cells are left.
 
 runs/layout-run-21.png is the change's final GDS of this run
-(scripts/layout_picture.py), and runs/eco_spares.png marks its used spares
-and rerouted nets (scripts/eco_picture.py on its reports/eco_shapes.csv).
-runs/signoff.csv is the one that this run's ``--record`` wrote.
+(scripts/layout_picture.py); runs/eco_spares.png as of commit 8a2b4c1
+marks its used spares and rerouted nets (scripts/eco_picture.py on its
+reports/eco_shapes.csv), and runs/signoff.csv as of that commit is the
+one that this run's ``--record`` wrote. Both are run-22's from then on.
 
 5 Findings
 ==========

@@ -46,6 +46,7 @@ eco-trial-3    c460cb7  ECO sign-off (ae)   +0.193    0         +0.081     0    
 run-20         9c653fb  release run (af)    +0.195    0         +0.081     0         0      0.287
 eco-li1-4      ce34f84  ECO sign-off (ag)   +0.195    0         +0.081     0         0      0.287
 run-21         ce34f84  release run (ah)    +0.193    0         +0.081     0         0      0.287
+run-22         5ff613f  release run (ai)    +0.195    0         +0.081     0         0      0.287
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -212,3 +213,10 @@ the 1.2 base again with SIGNOFF PASS and run-19's databases, then change
 project check passed, mask check 0 differences. Its planner took
 eco-trial-3's plan, not run-20's, by the order of a Python set. The
 figures in the row are the change's. See run-21.rst.
+
+(ai) A clean checkout of 5ff613f at 8 threads, nothing moved while it ran:
+the 1.2 base again with SIGNOFF PASS and run-19's databases, then change
+1.2.1 with run-20's plan (the planner's copies now sorted) and an ECO
+database byte-identical to trial M's: SIGNOFF OPEN on the two pending
+rows, every project check passed, mask check 0 differences. The figures
+in the row are the change's. See run-22.rst.

@@ -25,11 +25,11 @@ dpi_classifier_eco,core_area_um2,3.69532e+06
 dpi_classifier_eco,die_area_um2,3.79505e+06
 dpi_classifier_eco,excepted_endpoints,1038
 dpi_classifier_eco,exceptions,13
-dpi_classifier_eco,hold_slack_ns,0.080665
+dpi_classifier_eco,hold_slack_ns,0.080613
 dpi_classifier_eco,max_delays_ns,33.33
 dpi_classifier_eco,period_ns,13.33
-dpi_classifier_eco,power_mw,63.9431
-dpi_classifier_eco,setup_slack_ns,0.193264
+dpi_classifier_eco,power_mw,63.9436
+dpi_classifier_eco,setup_slack_ns,0.194957
 dpi_classifier_eco,synth_cells,20926
 dpi_classifier_eco,timed_endpoints,18232
-dpi_classifier_eco,wire_length_um,1.7123e+06
+dpi_classifier_eco,wire_length_um,1.71231e+06

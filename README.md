@@ -69,51 +69,54 @@ configuration is `signoff/dpi_classifier_eco.toml`, with the locked limits
 and a [frozen] table on the 1.2 final database. `doc/release.rst` is the
 change's release note as far as its runs support it.
 
-**Status: not signed off; SIGNOFF OPEN on two rows.** run-21
-(`runs/run-21.rst`) ran one `make signoff THREADS=8 SIGNOFF_JOBS=8` on a
-clean clone of commit ce34f84, with nothing moved while it ran (13:11 to
-15:32, 141 min). The level's own configuration ended **SIGNOFF PASS** (28
+**Status: not signed off; SIGNOFF OPEN on two rows.** run-22
+(`runs/run-22.rst`) ran one `make signoff THREADS=8 SIGNOFF_JOBS=8` on a
+clean clone of commit 5ff613f, with nothing moved while it ran (15:37 to
+17:36, 119 min). The level's own configuration ended **SIGNOFF PASS** (28
 checks) on the rebuilt 1.2 base, with run-19's figures to the last digit
 and byte-identical databases. The change's configuration ended **SIGNOFF
 OPEN**: 27 checks passed, and the two open items are the two rows of
 signoff/pending:
 
 - frozen's li1 item, a row that begins 'tool:': the check counts each new
-  mcon via as a change on li1 (32 in run-21), also where its li1 pad lies
+  mcon via as a change on li1 (42 in run-22), also where its li1 pad lies
   inside the cell pin. It was tried again with signoff 1.6d and counts the
   same (`runs/eco-li1-4.rst`, section 4). `make eco-mask-check` stands in:
   its GDS XOR of li1 and every other layer outside mcon to met4 against
-  release 1.2 found **0 differences** in run-21;
+  release 1.2 found **0 differences** in run-22;
 - the slew limit, missed after three attempts: 15 pins at ss and 3 at tt,
-  worst 1.444 ns in run-21 (best 1.401 ns, run-20's plan).
+  worst 1.401 ns.
 
 Every project check on the change passed, the mask check among them.
 `signoff run signoff/dpi_classifier_eco.toml --release` on the same clone
-(15:35 to 15:54) ended SIGNOFF FAIL: 28 checks passed, record among them
-(19 figures against run-21's `runs/signoff.csv`), and frozen and
+(17:36 to 17:48) ended SIGNOFF FAIL: 28 checks passed, record among them
+(19 figures against run-22's `runs/signoff.csv`), and frozen and
 electrical failed, since the release bars admit no open row.
 
-run-21 also showed that the ECO planner still depended on the process:
-it listed each net's buffered and inverted copies from a Python set, and
-the load repair of patch 5 kept the first of two equal options, so
-run-21 took net5064 (14 spare gates) where run-20 took _16050_ through two
-inv_2 (15) from the same inputs. Commit 5ff613f lists them in sorted
+The run before, run-21 (`runs/run-21.rst`, commit ce34f84, 141 min), ended
+the same way on another plan: the ECO planner still depended on the
+process there. It listed each net's buffered and inverted copies from a
+Python set, and the load repair of patch 5 kept the first of two equal
+options, so run-21 took net5064 (14 spare gates) where run-20 took _16050_
+through two inv_2 (15) from the same inputs. 5ff613f lists them in sorted
 order; its planner gives run-20's plan whatever the string hashing
-(`runs/run-21.rst`, sections 5 and 7).
+(`runs/run-21.rst`, section 7), and run-22's ECO database is byte-identical
+to that of trial M (`runs/eco-li1-4.rst`), made earlier from the same plan
+on run-19's base. run-21's release bars failed on the two rows alone.
 
-| Figure | Release 1.2 (run-19) | Change 1.2.1 (run-21) |
+| Figure | Release 1.2 (run-19) | Change 1.2.1 (run-22) |
 |---|---|---|
-| Setup at ss, func (at least +0.172 ns) | +0.192436 ns | +0.193264 ns (walk loop, untouched by the change) |
-| Worst path through the change, ss / ff | none | setup +9.187 ns, hold +0.535 ns (u_ahb_slave.op_entry[0] and u_ahb_bridge.xfer_words[0] to u_ahb_bridge.u_request_sync.d, hclk; flow's extraction) |
-| Hold at ff (at least +0.050 ns) | +0.080587 ns | +0.080665 ns |
-| Power at tt, workload (at most 1.2's plus the used spares) | 63.9419 mW | 63.9431 mW, 0.0012 mW over 1.2: the spare cells draw 0.0011 mW of it, so **0.0001 mW over** 1.2 plus the spare cells' own power; the drivers of four nets into the used spares rose by 0.0010 mW (`runs/run-21.rst`, section 5) |
-| Slew at ss / tt / ff, capacitance, fanout | none | **15 / 3 / 0 slew pins, missed** (worst 1.444 ns at spare_sess_0_17/A2, ss); no capacitance or fanout pin |
+| Setup at ss, func (at least +0.172 ns) | +0.192436 ns | +0.194957 ns (walk loop, untouched by the change) |
+| Worst path through the change, ss / ff | none | setup +8.878 ns, hold +0.532 ns (u_ahb_slave.op_entry[0] and u_ahb_bridge.xfer_words[0] to u_ahb_bridge.u_request_sync.d, hclk; flow's extraction) |
+| Hold at ff (at least +0.050 ns) | +0.080587 ns | +0.080613 ns |
+| Power at tt, workload (at most 1.2's plus the used spares) | 63.9419 mW | 63.9436 mW, 0.0017 mW over 1.2: the spare cells draw 0.0012 mW of it, so **0.0006 mW over** 1.2 plus the spare cells' own power; clock buffers on nets that the router moved, or moved beside, draw 0.0013 mW more, the drivers of three nets into the used spares 0.0006 mW more (`runs/run-22.rst`, section 5; run-21's plan: 0.0001 mW over) |
+| Slew at ss / tt / ff, capacitance, fanout | none | **15 / 3 / 0 slew pins, missed** (worst 1.401 ns at spare_sess_0_17/A2, ss); no capacitance or fanout pin |
 | IR drop (at most 1% for the block) | 0.170% | 0.170% |
 | Final-netlist bench figures | 18, 2, 14, 5.995 | 18, 2, 14, 5.995 |
 | Flops whose next state changes | | 116, no new flop, 6 patch points |
-| Spare gates used and left | | 14 (sess_0: 2 nor2_1, buf_8, a21oi_1, or2_1, 2 inv_2, o21ai_1, nand3_1, buf_2; logic_19: inv_2, nand3_1, and2_1, buf_2); 536 of the 550 spares other than tie cells left |
-| frozen: cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 55 (the ECO report: 38 nets routed again, 16 other nets moved by the router) |
-| Masks outside mcon to met4 (GDS XOR, 45 layers) | | **0 differences**; frozen's li1 item counts 32 mcon vias |
+| Spare gates used and left | | 15 (sess_0: 2 nor2_1, buf_8, a21oi_1, or2_1, 2 inv_2, o21ai_1, nand3_1, buf_2; logic_19: 2 inv_2, nand3_1, and2_1, buf_2); 535 of the 550 spares other than tie cells left |
+| frozen: cells added, removed, resized, moved; nets rerouted | | 0, 0, 0, 0; 83 (the ECO report: 39 nets routed again, 43 other nets moved by the router) |
+| Masks outside mcon to met4 (GDS XOR, 45 layers) | | **0 differences**; frozen's li1 item counts 42 mcon vias |
 | equiv, rtl, bench, gatesim, parasitics, DRC, LVS, antenna, routing, IR | pass | pass |
 | Clock targets, final database; views, pin table, scan, four-state, floorplan | pass | pass |
 | Clock targets, routed database before 1.2's ECO stage | missed (0.746 / 0.438 / 0.276 ns) | the same base, missed as in 1.2 |
@@ -122,18 +125,18 @@ The new bench cases: half_written, high_first, interleaved, between_pair,
 unpaired_low, staged_reset and write_across_reset fail on the RTL of
 release 1.2 and pass on the patched RTL (`make eco-cases`, run in CI);
 the patched bench's runs, which hold them and low_above_high and
-session_words, pass in the gate-level bench on run-21's final netlist
-(sign-off's gatesim). `runs/eco_spares.png` marks the spares that run-21
+session_words, pass in the gate-level bench on run-22's final netlist
+(sign-off's gatesim). `runs/eco_spares.png` marks the spares that run-22
 used and the nets that it routed again: the plan's in red, the retry's in
 blue and those that the router moved besides in orange;
-`runs/layout-run-21.png` is run-21's final GDS of the change.
+`runs/layout-run-22.png` is run-22's final GDS of the change.
 
-![change 1.2.1, run-21](runs/eco_spares.png)
+![change 1.2.1, run-22](runs/eco_spares.png)
 
 The trials that led here are recorded in `runs/`: eco-plan-1, eco-trial-1
-to 3, eco-electrical-1, eco-li1-1 to 4, and the earlier release run
+to 3, eco-electrical-1, eco-li1-1 to 4, and the earlier release runs
 run-20 (commit 9c653fb: SIGNOFF FAIL on parasitics, one li1 pad past its
-pin; both mended since).
+pin; both mended since) and run-21 (above).
 
 ## Targets and results
 
@@ -264,7 +267,7 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 - `doc/integration.rst` (with the generated `doc/pin_table.rst`) and `doc/bank_map.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/model.rst`: the model checking of the session protocol
-- `doc/release.rst`: change 1.2.1, not signed off: the defect, the change, the masks, figures against 1.2 (run-21), what is missed; release 1.2's note is this file as of commit 7cac8f0
+- `doc/release.rst`: change 1.2.1, not signed off: the defect, the change, the masks, figures against 1.2 (run-22), what is missed; release 1.2's note is this file as of commit 7cac8f0
 
 ## Open items and known weaknesses
 
@@ -273,18 +276,17 @@ of change 1.2.1's configuration: the slew miss and the frozen check's li1
 item (a row that begins 'tool:'). Open or partly done, and the weaknesses
 found by the runs or by reading them:
 
-- Change 1.2.1 is not signed off. Its release run (run-21, commit
-  ce34f84) ended SIGNOFF OPEN on the two rows of signoff/pending, with
+- Change 1.2.1 is not signed off. Its release run (run-22, commit
+  5ff613f) ended SIGNOFF OPEN on the two rows of signoff/pending, with
   every project check passed: it misses the slew limit on four of the
-  patch's nets (15 pins at ss, 3 at tt, worst 1.444 ns; 1.401 ns with
-  run-20's plan) after three attempts, and power by 0.0001 mW by the
-  spare cells' own power. A release run takes about two and a half hours
-  (run-21: 141 min; the base about 100 min, the change and its sign-off
-  about 40), and the release bars about 25 minutes more.
+  patch's nets (15 pins at ss, 3 at tt, worst 1.401 ns) after three
+  attempts, and power by 0.0006 mW by the spare cells' own power. A
+  release run takes about two hours (run-22: 119 min, run-21: 141), and
+  the release bars about 20 minutes more.
 - The planner's choice between equal repairs followed Python's string
   hashing up to commit 5ff613f (run-21 and run-20 planned patch 5
-  differently from the same inputs); the layout of ce34f84 therefore
-  rebuilds to one of two plans. From 5ff613f on it takes run-20's.
+  differently from the same inputs), so ce34f84 and earlier rebuild to
+  one of two plans. From 5ff613f on it takes run-20's (run-22).
 - The slew miss: the x1 drivers of _01970_, _12988_, _12241_ and _15933_
   in the AHB slave lie 112 to 230 um from the nearest island with free
   gates (sess_0). An island nearer that logic is a change of the base
@@ -294,8 +296,9 @@ found by the runs or by reading them:
   change that connects a spare pin cannot pass it; `make eco-mask-check`
   (GDS XOR of li1 and every layer outside mcon to met4) stands in.
 - The ECO route destroys the whole wire of every touched net, and the
-  router changed 16 other nets in run-21 (43 in run-20), clock nets among
-  them, on met1 to met4; the li1 pad step then moved 5 pin vias (run-21).
+  router changed 43 other nets in run-22 (16 with run-21's plan), clock
+  nets among them, on met1 to met4; the li1 pad step then moved 7 pin
+  vias, after one attempt with a blocked via place (run-22).
 - `make eco-plan` reports the nets whose predicted load exceeds 0.85 of
   their driver's limit and keeps the plan; its load model (0.21 fF per um,
   1.1 times the spanning tree) was fitted on this design's first trial.
