@@ -313,10 +313,10 @@ their outputs are open, so the spares draw leakage only. They are not in
 the netlist's scan chains and have no timing arcs in the block Liberty.
 
 
-12.1 Change 1.2.1
------------------
+12.1 Release 1.2.1
+------------------
 
-Change 1.2.1 is made on these spares (block plan, section 7.6.1) and is
+Release 1.2.1 is made on these spares (block plan, section 7.6.1) and is
 not signed off (its release note gives the two open sign-off items). Its
 release run, run-22, changed the masks of mcon, met1, via, met2, via2,
 met3, via3 and met4 only: via4, met5, the pins, the outline and every cell

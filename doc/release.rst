@@ -1,18 +1,18 @@
 .. ===========================================================================
-.. release.rst: change 1.2.1 of dpi_classifier, not signed off
+.. release.rst: release 1.2.1 of dpi_classifier, not signed off
 .. ===========================================================================
 
-==================================================
-dpi_classifier: Change 1.2.1 (not signed off)
-==================================================
+===================================================
+dpi_classifier: Release 1.2.1 (not signed off)
+===================================================
 
 1 Identity
 ==========
 
-Change 1.2.1 is release 1.2 with one functional change made in the metal
-layers on its spare cells. Its release run, run-22 (runs/run-22.rst), ran
-on a clean checkout of commit 5ff613f with nothing moved while it ran,
-every OpenROAD stage on 8 threads::
+Release 1.2.1 is commit 5ff613f: release 1.2 with one functional change
+made in the metal layers on its spare cells. Its release run, run-22
+(runs/run-22.rst), ran on a clean checkout of commit 5ff613f with nothing
+moved while it ran, every OpenROAD stage on 8 threads::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8
 
@@ -38,8 +38,14 @@ the release bars admit no open row. The run
 before, run-21 (commit ce34f84), ended the same way on another plan
 (section 6), and its release bars failed on the two rows alone.
 
-The change is therefore not signed off. Release 1.2 (commit 2c87a34,
-run-18, with run-19 its one-commit rebuild) stays the signed-off layout.
+Release 1.2.1 is therefore not signed off. It is released with these two
+items open: the slew limit was missed after three attempts, with its best
+figure and what limits it in section 6, and frozen's li1 item is a fault
+of the check, for which the mask check stands in. frozen was run once
+more with signoff 1.6d on run-22's databases (``signoff run --only
+frozen``) and counted the same 42 mcon vias. Release 1.2 (commit
+2c87a34, run-18, with run-19 its one-commit rebuild) stays the last
+signed-off layout.
 It, 1.1 (commit 2c74cd6, run-14) and 1.0 (commit a1cddc0, run-9) are
 rebuilt from clean checkouts of their commits; their release notes are
 this file as of commits 7cac8f0, 473787d and ec55cf2.
@@ -125,7 +131,7 @@ after net7029 was routed again so.
 =============================
 
 =============================================  ====================  ==========================
-Figure                                         Release 1.2 (run-19)  Change 1.2.1 (run-22)
+Figure                                         Release 1.2 (run-19)  Release 1.2.1 (run-22)
 =============================================  ====================  ==========================
 Setup at ss, func (at least +0.172 ns)         +0.192436 ns          +0.194957 ns
 Worst path through the change, ss, func        none                  +8.878 ns (op_entry[0] to
@@ -182,7 +188,9 @@ fell by 0.0013 mW (runs/run-22.rst, section 5).
   eco-trial-3.rst). Timing passes on these nets. An island nearer to the
   AHB slave's staging logic, which is a change of the base layers, or
   patch points whose literals have stronger drivers, would be the next
-  step.
+  step. Routes moved up to met3 and met4 would not mend _01970_: in
+  run-22 its wire is 70% on met3 at 0.236 fF per um, and its o221ai_1
+  would need under about 0.09 (runs/eco-electrical-2.rst).
 * Power: 0.0006 mW over 1.2's figure plus the spare cells' own power
   (section 5), most of it in clock buffers on nets that the router moved;
   run-21's plan, whose router moved 16 nets, was 0.0001 mW over.
@@ -214,7 +222,8 @@ section 5). For the change:
   it counts each new mcon via on li1; that item stands in signoff/pending
   with a reason that begins 'tool:', and make eco-mask-check (GDS XOR)
   stands in for it. Tried again with signoff 1.6d, it counts the same
-  (runs/eco-li1-4.rst, section 4).
+  (runs/eco-li1-4.rst, section 4), and so it did once more on run-22's
+  databases (42 mcon vias).
 * The planner's own proof compares next-state and output functions in
   functional mode with flops matched by name; sign-off's equiv and rtl
   checks are the judges.

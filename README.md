@@ -15,7 +15,12 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 The picture is the final GDS of run-18, release 1.2 (fill shown, supply
 straps left out). `runs/spares.png` marks its 25 spare-cell islands.
 
-**Status: release 1.2, commit 2c87a34.** run-18 (`runs/run-18.rst`) ran
+**Status: release 1.2.1, commit 5ff613f, not signed off** (SIGNOFF OPEN
+on the two rows of signoff/pending, section "Release 1.2.1" below), made
+in the metal layers of **release 1.2, commit 2c87a34**, the last layout
+that is signed off.
+
+Release 1.2: run-18 (`runs/run-18.rst`) ran
 one `make signoff THREADS=8 SIGNOFF_JOBS=8` on a clean clone to **SIGNOFF
 PASS**, 29 checks passed, signoff/pending empty, and `signoff run
 signoff/dpi_classifier.toml --release` then passed on the same clone
@@ -57,20 +62,24 @@ behind clock gates (6615c9f, 3330faa and df4b91e, with the walk-lane and
 AHB-slave gates of 9ffc5e8 and 5ead81a taken out again in d52eed9; R23).
 Release 1.2 changes no RTL.
 
-## Change 1.2.1: built from one commit, not signed off
+## Release 1.2.1: commit 5ff613f, not signed off
 
-Change 1.2.1 fixes a defect of release 1.2 in the metal layers alone, on
+Release 1.2.1 fixes a defect of release 1.2 in the metal layers alone, on
 the spare cells of the 1.2 layout: a rule node now reaches the walks only
 as a pair, and a rule high word with no staged low word gets ERROR
 (`doc/interface.rst`, sections 3.2, 6.3, 6.4 and 8; firmware impact in
 `doc/integration.rst`, section 9.1). The RTL and bench change is
 `eco/node_pair.patch`, which make applies to a copy, and its sign-off
 configuration is `signoff/dpi_classifier_eco.toml`, with the locked limits
-and a [frozen] table on the 1.2 final database. `doc/release.rst` is the
-change's release note as far as its runs support it.
+and a [frozen] table on the 1.2 final database. `doc/release.rst` is its
+release note.
 
-**Status: not signed off; SIGNOFF OPEN on two rows.** run-22
-(`runs/run-22.rst`) ran one `make signoff THREADS=8 SIGNOFF_JOBS=8` on a
+**Status: released with two items open, not signed off; SIGNOFF OPEN on
+two rows.** Release 1.2.1 is commit 5ff613f as built by run-22; the
+commits after it change run records and documents only. It goes out with
+the slew limit missed after three attempts and with frozen's li1 item, a
+row that begins 'tool:', open; release 1.2 stays the last signed-off
+layout. run-22 (`runs/run-22.rst`) ran one `make signoff THREADS=8 SIGNOFF_JOBS=8` on a
 clean clone of commit 5ff613f, with nothing moved while it ran (15:37 to
 17:36, 119 min). The level's own configuration ended **SIGNOFF PASS** (28
 checks) on the rebuilt 1.2 base, with run-19's figures to the last digit
@@ -81,11 +90,14 @@ signoff/pending:
 - frozen's li1 item, a row that begins 'tool:': the check counts each new
   mcon via as a change on li1 (42 in run-22), also where its li1 pad lies
   inside the cell pin. It was tried again with signoff 1.6d and counts the
-  same (`runs/eco-li1-4.rst`, section 4). `make eco-mask-check` stands in:
+  same (`runs/eco-li1-4.rst`, section 4), and once more with 1.6d on
+  run-22's databases (`signoff run --only frozen`, 42 vias, the same
+  row). `make eco-mask-check` stands in:
   its GDS XOR of li1 and every other layer outside mcon to met4 against
   release 1.2 found **0 differences** in run-22;
 - the slew limit, missed after three attempts: 15 pins at ss and 3 at tt,
-  worst 1.401 ns.
+  worst 1.401 ns, on four nets of the AHB slave driven by x1 gates that
+  lie 112 to 230 um from the nearest island with free gates.
 
 Every project check on the change passed, the mask check among them.
 `signoff run signoff/dpi_classifier_eco.toml --release` on the same clone
@@ -104,7 +116,7 @@ order; its planner gives run-20's plan whatever the string hashing
 to that of trial M (`runs/eco-li1-4.rst`), made earlier from the same plan
 on run-19's base. run-21's release bars failed on the two rows alone.
 
-| Figure | Release 1.2 (run-19) | Change 1.2.1 (run-22) |
+| Figure | Release 1.2 (run-19) | Release 1.2.1 (run-22) |
 |---|---|---|
 | Setup at ss, func (at least +0.172 ns) | +0.192436 ns | +0.194957 ns (walk loop, untouched by the change) |
 | Worst path through the change, ss / ff | none | setup +8.878 ns, hold +0.532 ns (u_ahb_slave.op_entry[0] and u_ahb_bridge.xfer_words[0] to u_ahb_bridge.u_request_sync.d, hclk; flow's extraction) |
@@ -121,6 +133,18 @@ on run-19's base. run-21's release bars failed on the two rows alone.
 | Clock targets, final database; views, pin table, scan, four-state, floorplan | pass | pass |
 | Clock targets, routed database before 1.2's ECO stage | missed (0.746 / 0.438 / 0.276 ns) | the same base, missed as in 1.2 |
 
+Closed by 1.2.1 (run-22 unless named): the half-written rule node, a
+rule high word with no staged low word (ERROR, nothing written), the walk
+direction at lo > hi stated and checked (low_above_high), ERROR across a
+core reset stated; equiv against the patched synthesis, rtl, the bench
+figures of the final netlist, setup, hold, IR, capacitance, fanout, the
+outline, pins and port budgets (view check), the masks outside mcon to
+met4 (0 differences), and the one-commit rebuild of release 1.2 (run-19,
+and again in run-20, run-21 and run-22). Open: the slew limit (four nets, after
+three attempts), frozen's li1 item (the 'tool:' row; the mask check
+stands in), power 0.0006 mW over its bound, and the routed-database clock
+skew of the 1.2 base, unchanged since 1.2.
+
 The new bench cases: half_written, high_first, interleaved, between_pair,
 unpaired_low, staged_reset and write_across_reset fail on the RTL of
 release 1.2 and pass on the patched RTL (`make eco-cases`, run in CI);
@@ -131,10 +155,10 @@ used and the nets that it routed again: the plan's in red, the retry's in
 blue and those that the router moved besides in orange;
 `runs/layout-run-22.png` is run-22's final GDS of the change.
 
-![change 1.2.1, run-22](runs/eco_spares.png)
+![release 1.2.1, run-22](runs/eco_spares.png)
 
 The trials that led here are recorded in `runs/`: eco-plan-1, eco-trial-1
-to 3, eco-electrical-1, eco-li1-1 to 4, and the earlier release runs
+to 3, eco-electrical-1 and 2, eco-li1-1 to 4, and the earlier release runs
 run-20 (commit 9c653fb: SIGNOFF FAIL on parasitics, one li1 pad past its
 pin; both mended since) and run-21 (above).
 
@@ -267,16 +291,16 @@ equal run-7's, whose stages ran at 8 and 14 threads.
 - `doc/integration.rst` (with the generated `doc/pin_table.rst`) and `doc/bank_map.rst`: notes for the chip integrator
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/model.rst`: the model checking of the session protocol
-- `doc/release.rst`: change 1.2.1, not signed off: the defect, the change, the masks, figures against 1.2 (run-22), what is missed; release 1.2's note is this file as of commit 7cac8f0
+- `doc/release.rst`: release 1.2.1, not signed off: the defect, the change, the masks, figures against 1.2 (run-22), what is missed; release 1.2's note is this file as of commit 7cac8f0
 
 ## Open items and known weaknesses
 
 Release 1.2 has nothing open in sign-off. signoff/pending holds two rows,
-of change 1.2.1's configuration: the slew miss and the frozen check's li1
+of release 1.2.1's configuration: the slew miss and the frozen check's li1
 item (a row that begins 'tool:'). Open or partly done, and the weaknesses
 found by the runs or by reading them:
 
-- Change 1.2.1 is not signed off. Its release run (run-22, commit
+- Release 1.2.1 is not signed off. Its release run (run-22, commit
   5ff613f) ended SIGNOFF OPEN on the two rows of signoff/pending, with
   every project check passed: it misses the slew limit on four of the
   patch's nets (15 pins at ss, 3 at tt, worst 1.401 ns) after three
@@ -291,7 +315,11 @@ found by the runs or by reading them:
   in the AHB slave lie 112 to 230 um from the nearest island with free
   gates (sess_0). An island nearer that logic is a change of the base
   layers; patch points whose literals have stronger drivers need a
-  planner that weighs the drivers. Neither was tried.
+  planner that weighs the drivers. Neither was tried. Moving the routes
+  up does not mend the worst net: in run-22 the nets with most of their
+  wire on met3 have the most capacitance per um (_01970_ 0.236 fF per
+  um at ss, 70% on met3), and its o221ai_1 would need under about 0.09
+  (`runs/eco-electrical-2.rst`, from `scripts/net_layers.py`).
 - frozen's li1 item counts every new mcon via as a change on li1, so a
   change that connects a spare pin cannot pass it; `make eco-mask-check`
   (GDS XOR of li1 and every layer outside mcon to met4) stands in.
