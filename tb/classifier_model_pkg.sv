@@ -184,6 +184,13 @@ package classifier_model_pkg;
     end
   endfunction
 
+  // A write still waiting on the AHB side is entered with a far to mark,
+  // which its completion then sets
+  function automatic void rule_settle(int node, int to);
+    if (rule_to[node].size() > 0)
+      rule_to[node][rule_to[node].size() - 1] = to;
+  endfunction
+
   function automatic bit [63:0] rule_latest(int node);
     if (rule_value[node].size() == 0)
       return 64'h0;
@@ -279,11 +286,13 @@ package classifier_model_pkg;
           child  = values[v][39:32];
           access = values[v][43:40];
           vmax   = values[v][59:44];
+          // A node with lo > hi matches nothing and sends every A above hi
+          // right, including an A below lo
           if (adu.address < low || adu.address > high) begin
             if (child == 0 || depth == MAX_DEPTH)
               add_unique(result, make_verdict(user, 0, REASON_NO_RULE, depth, 0));
             else
-              next.push_back(2 * int'(child) + ((adu.address < low) ? 0 : 1));
+              next.push_back(2 * int'(child) + ((adu.address > high) ? 1 : 0));
           end else if (!access[adu.access_class] || last_address > high) begin
             add_unique(result, make_verdict(user, 0, REASON_DENIED, depth, frontier[f]));
           end else if (adu.write && adu.value > vmax) begin
