@@ -45,8 +45,7 @@ ci:
 # four-state reset check, the clock reports, the worst slack of each
 # interface, the power by cell group, the floorplan targets, the bench figures
 # of the final netlist, the agreement of the hand-off views and the pin table
-# of the integration notes. The sign-off of the metal-only change 1.2.1 comes
-# last (eco-signoff), and each part's verdict is printed.
+# of the integration notes. The verdict of all parts is printed last.
 FINAL_NETLIST := $(BLOCK_DIR)/6_final.v
 
 signoff: finish views
@@ -65,10 +64,8 @@ signoff: finish views
 	$(MAKE) --no-print-directory ci-floorplan || status=1; \
 	$(MAKE) --no-print-directory view-check || status=1; \
 	$(MAKE) --no-print-directory check-pin-table || status=1; \
-	eco=0; \
-	$(MAKE) --no-print-directory eco-signoff || eco=1; \
-	echo "signoff: base $$( ((status)) && echo FAIL || echo PASS ), eco $$( ((eco)) && echo FAIL || echo PASS )"; \
-	exit $$(( status || eco ))
+	echo "signoff: base $$( ((status)) && echo FAIL || echo PASS )"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views and the layout picture

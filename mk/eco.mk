@@ -1,16 +1,36 @@
 # ============================================================================
-# eco.mk: metal-only functional change on the release 1.2 layout
+# eco.mk: metal-only functional change on the released layout
 # ============================================================================
 
-ECO_PATCH   := eco/node_pair.patch
+# The change is named on the command line, for example
+# make eco-plan ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/NAME.toml
+ECO_PATCH   ?=
+ECO_CONFIG  ?=
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_DESIGN  := $(ECO_DIR)/design.json
-ECO_CONFIG  := signoff/dpi_classifier_eco.toml
 ECO_BLOCK   := $(BUILD)/$(BLOCK)_eco
 ECO_STAMPS  := $(ECO_BLOCK)/stamps
 
 .PHONY: eco-source
+
+# ----------------------------------------------------------------------------
+# Change given
+# ----------------------------------------------------------------------------
+# Checked as make reads its goals, so that no stage starts without a change
+ECO_GOALS := eco-source eco-synth eco-plan eco-apply eco-gds eco-views eco-timing eco-spares \
+             eco-mask-check eco-signoff $(ECO_DIR)/% $(ECO_BLOCK)/%
+
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_PATCH)),)
+$(error no change given: ECO_PATCH='$(ECO_PATCH)' names no patch file, give it as ECO_PATCH=eco/NAME.patch)
+endif
+endif
+ifneq ($(filter eco-signoff,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error eco-signoff: no sign-off configuration given: ECO_CONFIG='$(ECO_CONFIG)' names no file, give it as ECO_CONFIG=signoff/NAME.toml)
+endif
+endif
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -41,7 +61,7 @@ $(ECO_DESIGN): $(ECO_STAMPS)/source.sha
 # ----------------------------------------------------------------------------
 # The stage script of the frozen flow runs in the patched copy, which holds
 # links to the flow and the kit copies, so that its settings are those of
-# release 1.2 and only the RTL differs.
+# the base layout and only the RTL differs.
 ECO_SYNTH := $(ECO_BLOCK)/1_synth.v
 
 $(eval $(call content_stamp,eco_synth,$(ECO_DESIGN) flow/stages/1_synth.tcl $(SETUP) $(KIT_COPIES)))
@@ -57,44 +77,3 @@ $(ECO_SYNTH): $(STAMPS)/eco_synth.sha
 	cd $(ECO_SRC) && $(YOSYS) -l $(CURDIR)/$(ECO_BLOCK)/logs/1_synth.log -c flow/stages/1_synth.tcl
 	cp $(ECO_SRC)/build/$(BLOCK)/1_synth.v $@
 	cp $(ECO_SRC)/build/$(BLOCK)/reports/synth_stat.txt $(ECO_BLOCK)/synth_stat.txt
-
-# ----------------------------------------------------------------------------
-# New bench cases alone, on the release 1.2 RTL and on the patched RTL
-# ----------------------------------------------------------------------------
-# Each case of the defect must fail on the unpatched RTL. The lo > hi walk
-# and the session words describe behaviour that 1.2 already had, so they
-# pass there. Every case must pass on the patched RTL.
-ECO_CASES_FAIL := half_written high_first interleaved between_pair unpaired_low staged_reset \
-                  write_across_reset
-ECO_CASES_PASS := session_words low_above_high
-ECO_CASES      := $(ECO_CASES_FAIL) $(ECO_CASES_PASS)
-ECO_CASE_RUNS  := $(ECO_DIR)/cases
-
-.PHONY: eco-cases
-eco-cases: $(ECO_DESIGN)
-	@mkdir -p $(ECO_CASE_RUNS)
-	jq --arg root $(ECO_SRC)/ --arg cases "$(ECO_CASES)" \
-	    '.bench.files |= map($$root + .) | .model = $$root + .model | .bench.seconds = 120 | .bench.plusargs = ($$cases | split(" ") | map("+test=" + .))' \
-	    design.json > $(ECO_CASE_RUNS)/rtl_1.2.json
-	jq --arg cases "$(ECO_CASES)" '.bench.seconds = 120 | .bench.plusargs = ($$cases | split(" ") | map("+test=" + .))' \
-	    $(ECO_DESIGN) > $(ECO_CASE_RUNS)/rtl_1.2.1.json
-	for rtl in 1.2 1.2.1; do \
-	    signoff run $(ECO_CONFIG) -D eco_design=$(ECO_CASE_RUNS)/rtl_$$rtl.json --only bench -j $(SIGNOFF_JOBS) \
-	        --out $(ECO_CASE_RUNS)/rtl_$$rtl > $(ECO_CASE_RUNS)/rtl_$$rtl.log 2>&1; \
-	done; true
-	@status=0; \
-	for rtl in 1.2 1.2.1; do \
-	    for test in $(ECO_CASES); do \
-	        log=$(ECO_CASE_RUNS)/rtl_$$rtl/bench/run.test=$$test.log; \
-	        if [ ! -s $$log ]; then echo "FAIL  $$test on $$rtl: no log"; status=1; continue; fi; \
-	        if grep -q '^BENCH PASS' $$log; then result=pass; \
-	        elif grep -q '^ERROR at' $$log; then result=fail; \
-	        else echo "FAIL  $$test on $$rtl: no verdict in $$log"; status=1; continue; fi; \
-	        want=pass; \
-	        case "$$rtl: $(ECO_CASES_FAIL) " in "1.2:"*" $$test "*) want=fail;; esac; \
-	        first=$$(grep -m1 '^ERROR at' $$log | cut -c1-110); \
-	        printf '%-5s %-20s %-4s on %-6s (expected %s) %s\n' \
-	            $$([ $$result = $$want ] && echo PASS || echo FAIL) $$test $$result $$rtl $$want "$$first"; \
-	    done; \
-	done | tee $(ECO_CASE_RUNS)/cases.rpt; \
-	! grep -q '^FAIL' $(ECO_CASE_RUNS)/cases.rpt

@@ -43,7 +43,7 @@ eco-views:  $(ECO_VIEWS)
 eco-timing: $(ECO_TIMING)
 eco-spares: $(ECO_SPARE_USE)
 
-# The database, DEF and netlist of the ECO come from release 1.2's final
+# The database, DEF and netlist of the ECO come from the base's final
 # database and the plan. Each further attempt, up to six in all, starts
 # from that database again and also reroutes the net whose pin lost its
 # access point before (DRT-1231), or all nets of its cells if that pin

@@ -56,28 +56,34 @@ $(ECO_PLAN_FILE): $(STAMPS)/eco_plan.sha
 # ----------------------------------------------------------------------------
 # Proof test
 # ----------------------------------------------------------------------------
-# On the synthesized netlists, so that no layout database is needed. The
-# patched netlist must pass with a plan that changes nothing and fail at the
-# one flop that a wrong plan breaks. The 1.2 netlist must fail.
-ECO_PROVE_TEST := $(ECO_BLOCK)/test_prove
-ECO_PROVE      := python3 flow/eco/prove.py --liberty $(ECO_LIBERTY) --target $(ECO_SYNTH) \
+# On synthesized netlists, so that no layout database is needed. The test
+# change gives back release 1.2's AHB slave and is built apart from any real
+# change. Its netlist must pass with a plan that changes nothing and fail at
+# the one flop that a wrong plan breaks. The base netlist must fail.
+ECO_TEST_PATCH := tests/cases/eco_node_pair_reverse.patch
+ECO_TEST_BLOCK := $(BUILD)/$(BLOCK)_eco_test
+ECO_TEST_SYNTH := $(ECO_TEST_BLOCK)/1_synth.v
+ECO_PROVE_TEST := $(ECO_TEST_BLOCK)/test_prove
+ECO_PROVE      := python3 flow/eco/prove.py --liberty $(ECO_LIBERTY) --target $(ECO_TEST_SYNTH) \
                   --work $(ECO_PROVE_TEST)
 
-test-eco-plan: $(SYNTH) $(ECO_SYNTH)
+test-eco-plan: $(SYNTH)
+	$(MAKE) --no-print-directory eco-synth ECO_PATCH=$(ECO_TEST_PATCH) \
+	    ECO_DIR=$(BUILD)/eco_test ECO_BLOCK=$(ECO_TEST_BLOCK)
 	@mkdir -p $(ECO_PROVE_TEST)
-	$(ECO_PROVE) --base $(ECO_SYNTH) --plan tests/cases/eco_plan_same.tcl > $(ECO_PROVE_TEST)/same.out 2>&1 \
+	$(ECO_PROVE) --base $(ECO_TEST_SYNTH) --plan tests/cases/eco_plan_same.tcl > $(ECO_PROVE_TEST)/same.out 2>&1 \
 	    || { cat $(ECO_PROVE_TEST)/same.out; exit 1; }
 	grep -E '^eco-prove: PASS [0-9]+ compare points equivalent' $(ECO_PROVE_TEST)/same.out
-	@if $(ECO_PROVE) --base $(ECO_SYNTH) --plan tests/cases/eco_plan_wrong.tcl \
+	@if $(ECO_PROVE) --base $(ECO_TEST_SYNTH) --plan tests/cases/eco_plan_wrong.tcl \
 	        > $(ECO_PROVE_TEST)/wrong.out 2>&1; then \
 	    echo "test-eco-plan: the wrong plan passed the proof"; exit 1; \
 	fi
 	grep -E '^eco-prove: FAIL not equivalent at d:u_ahb_slave.stage_session\$$_DFFE_PP_ ' $(ECO_PROVE_TEST)/wrong.out
 	@if $(ECO_PROVE) --base $(SYNTH) --plan tests/cases/eco_plan_same.tcl \
-	        > $(ECO_PROVE_TEST)/release.out 2>&1; then \
-	    echo "test-eco-plan: the 1.2 netlist passed the proof"; exit 1; \
+	        > $(ECO_PROVE_TEST)/base.out 2>&1; then \
+	    echo "test-eco-plan: the base netlist passed the proof"; exit 1; \
 	fi
-	grep -E '^eco-prove: FAIL not equivalent at ' $(ECO_PROVE_TEST)/release.out
+	grep -E '^eco-prove: FAIL not equivalent at ' $(ECO_PROVE_TEST)/base.out
 	@echo "test-eco-plan: failed as expected"
 
 # ----------------------------------------------------------------------------

@@ -147,7 +147,7 @@ skew of the 1.2 base, unchanged since 1.2.
 
 The new bench cases: half_written, high_first, interleaved, between_pair,
 unpaired_low, staged_reset and write_across_reset fail on the RTL of
-release 1.2 and pass on the patched RTL (`make eco-cases`, run in CI);
+release 1.2 and pass on the patched RTL (`make eco-cases` of release 1.2.1);
 the patched bench's runs, which hold them and low_above_high and
 session_words, pass in the gate-level bench on run-22's final netlist
 (sign-off's gatesim). `runs/eco_spares.png` marks the spares that run-22
@@ -252,12 +252,12 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: the sign-off tool's lock, design and bench on the sources of 1.2, then lock, design, bench, coverage and mutants on the patched sources of change 1.2.1 and `make eco-cases`; beside them the flow through placement with its checks and the early sign-off, then the ECO checks on their bad inputs |
+| `bash .ci/run` | The test command: the sign-off tool's lock, design, bench, coverage and mutants on the sources; beside them the flow through placement with its checks and the early sign-off, then the tests of the ECO stage's scripts on their own inputs |
 | `make bench` | The bench on the RTL through `signoff run --only lock,design,bench` |
 | `make place` | Setup (removes the withdrawn 512x32 macro from the kit, makes run-time copies), synthesis, floorplan, placement with the spare-cell islands |
 | `make finish` | Clock tree, global route with its repairs and antenna repair (`make global`; the slew repair after the diodes only with ROUTE_ANTENNA_REPAIR=1), detailed route and antenna rounds in a session of their own (`make route`) with the clock reports of the routed database, the ECO stage (up to three rounds on extracted parasitics, each balancing clk and repairing, kept only if it makes nothing worse, until +0.12 ns of setup and +0.05 ns of hold on its own extraction; ECO_REPAIR=0 skips it), fill, final database, netlist and GDS |
 | `make handoff` | The hand-off views in `build/dpi_classifier/views/` (GDS, abstract LEF, Liberty per corner, LVS netlist, SPEF per corner, SDC per mode, spare-cell list), then the view check and the pin-table check |
-| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the scan input check on the final database, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table; then `make eco-signoff` |
+| `make signoff` | The whole level from the sources to GDS and the views, then `signoff run --record` (on SIGNOFF_JOBS cores, default 8) and the project's own checks: the bench figures of the final netlist, the worst paths by loop, the scan shift and four-state checks on the final netlist, the scan input check on the final database, the clock targets of `doc/plan.rst` section 7.5, the floorplan check, the view check and the pin table |
 | `make power-groups` | Sign-off's per-instance power at tt split by cell group, with the clock tree by level, the SRAM ports' access rates and the spare cells (instance names beginning `spare_`) as a group of their own with their area (also run by `make signoff`) |
 | `make spare-picture` | `runs/spares.png`, the layout picture dimmed with each spare island of `build/dpi_classifier/views/dpi_classifier_spares.csv` boxed and named |
 | `make interface-slack` | The worst setup slack at ss and hold slack at ff, in func and shift, from and to the ports of each interface on the final database and its SPEF, with the worst path or the reason for no path and the port buffers by master, in `reports/6_final_interfaces.rpt` (INTERFACE_DB and INTERFACE_SPEF can name another build; also run by `make signoff`) |
@@ -265,15 +265,14 @@ under `$FLOW_HOME` (its sky130hd platform files are read in place).
 | `make scan-input-check` | Shows that each scan_in reaches only the SCD pins of scan flops, through buffers, which the functional false path from scan_in requires (final database by default, `CHECK_DB=build/dpi_classifier/3_place.odb` for the placed one) |
 | `make model` | The Murphi models of the session protocol and pipeline |
 | `make test-withdrawn` | Shows that an instance of the withdrawn macro fails the flow |
-| `make eco-plan` | The metal-only plan of change 1.2.1 on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the spare gates of the nearest island, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis; each net's predicted load against 0.85 of its driver's limit at ss is reported in `reports/eco_loads.rpt`, and patches are placed and repaired to lower it |
-| `make eco-source`, `make eco-synth` | The patched copy of the sources in `build/eco/src` (`eco/node_pair.patch` on rtl/, tb/ and design.json) and its synthesis by the flow's own script |
-| `make eco-cases` | The nine new bench cases alone, on the 1.2 RTL (the seven of the defect must fail) and on the patched RTL (all must pass) |
-| `make eco-apply` | `flow/eco/apply.tcl`: the plan connected on the 1.2 final database, the touched nets routed again on met1 to met4 (up to six attempts: after DRT-1231, or with the cut place blocked of a pin via that no li1 step can bring inside its pin), antenna rounds and the spare buf_8 for a pin still over the rule, pin vias whose li1 pads lie past their pins moved back to the base's place or inside the pin (`flow/eco/li1_pads.tcl`, report `reports/eco_li1_pads.rpt`), metal fill laid again; `build/dpi_classifier_eco/6_final.*` |
+| `make eco-plan` | The metal-only plan of the change named by ECO_PATCH on the spare cells of the base layout (ECO_BASE_DIR, default `build/dpi_classifier`, or ECO_BASE_NETLIST and ECO_BASE_DB): the changed flops, each decided by simulation or ABC, a few patch points rebuilt from existing nets and the spare gates of the nearest island, and `build/dpi_classifier_eco/eco_plan.tcl` for `flow/eco/apply.tcl`, kept only when ABC proves it against the patched synthesis; each net's predicted load against 0.85 of its driver's limit at ss is reported in `reports/eco_loads.rpt`, and patches are placed and repaired to lower it |
+| `make eco-source`, `make eco-synth` | The patched copy of the sources in `build/eco/src` (ECO_PATCH, for example `eco/NAME.patch`, on rtl/, tb/ and design.json) and its synthesis by the flow's own script. The ECO targets of this table, `make eco-picture` aside, stop with an error before any stage when ECO_PATCH names no file, and `make eco-signoff` also when ECO_CONFIG names none |
+| `make eco-apply` | `flow/eco/apply.tcl`: the plan connected on the base's final database, the touched nets routed again on met1 to met4 (up to six attempts: after DRT-1231, or with the cut place blocked of a pin via that no li1 step can bring inside its pin), antenna rounds and the spare buf_8 for a pin still over the rule, pin vias whose li1 pads lie past their pins moved back to the base's place or inside the pin (`flow/eco/li1_pads.tcl`, report `reports/eco_li1_pads.rpt`), metal fill laid again; `build/dpi_classifier_eco/6_final.*` |
 | `make eco-gds`, `make eco-views`, `make eco-timing` | The ECO's GDS, its hand-off views a corner a session, and its own extraction with slack, slew and capacitance (`reports/eco_timing.rpt`) |
 | `make eco-spares`, `make eco-picture` | The spare list of the ECO with each spare's use, counts by island and master, and `runs/eco_spares.png` marking the used spares and rerouted nets |
 | `make eco-mask-check` | XOR of every GDS layer outside mcon to met4 against the base |
-| `make eco-signoff` | `signoff run signoff/dpi_classifier_eco.toml --record` and the project's own checks pointed at the ECO build |
-| `make test-eco-plan` | Shows on the synthesized netlists that the plan proof passes a plan that changes nothing and fails on a wrong plan and on the 1.2 netlist |
+| `make eco-signoff` | `signoff run` of the change's configuration (ECO_CONFIG, for example `signoff/NAME.toml`) with `--record`, and the project's own checks pointed at the ECO build |
+| `make test-eco-plan` | Shows on synthesized netlists that the plan proof passes a plan that changes nothing and fails on a wrong plan and on the base netlist, with `tests/cases/eco_node_pair_reverse.patch` (release 1.2's AHB slave) as the change |
 | `make test-eco-loads` | Shows that the load check of `flow/eco/loads.py` fails a far spare input on a nor3_1 output and passes it on the net's buf_2 copy |
 
 `build/` may be a link to a cache folder; every result rebuilds from the
