@@ -429,11 +429,11 @@ its high word is written, until another low-word write replaces it, or until
 hresetn or a core reset discards it (section 7). Its node then keeps the 64
 bits that it had.
 
-The session table keeps the staging of release 1.2. The tracker writes back
-whole entries and firmware writes an entry only while its session is idle
-(section 6.5), so no tracker read sees half of a firmware write. Firmware may
-also need to write one word of an entry alone, for example to clear the
-counters in the high word.
+A session word can be written alone, by the timed write or ahead of
+another access. The tracker writes back whole entries and firmware writes an
+entry only while its session is idle (section 6.5), so no tracker read sees
+half of a firmware write. Firmware may also need to write one word of an
+entry alone, for example to clear the counters in the high word.
 
 A low-word read captures the whole entry. A high-word read of the same entry
 that follows it, with no table write in between, returns the captured half
@@ -485,12 +485,12 @@ accepted normally.
 8 Changes from release 1.2
 ==========================
 
-Release 1.2.1 changes the AHB slave's staging of rule-table words and
-restates two rules that the logic of release 1.2 already followed. The
-changes are listed below.
+The AHB slave stages rule-table words as release 1.2.1 did, which differs
+from release 1.2, and two rules that the logic of release 1.2 already
+followed are stated. The differences are listed below.
 
 =====================================================  ==============================================  =====================================================
-Case                                                   Release 1.2                                     Release 1.2.1
+Case                                                   Release 1.2                                     Release 1.3
 =====================================================  ==============================================  =====================================================
 Rule low word staged, no high word comes               Written alone after 16 hclk cycles              Held until its high word, another low word or a reset
 Rule low word staged, another table access             Written alone first                             Stays staged, and the access proceeds
