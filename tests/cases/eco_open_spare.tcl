@@ -2,13 +2,14 @@
 # eco_open_spare.tcl: database with a spare input joined and its output open
 # ============================================================================
 # IN_DB and OUT_DB name the databases. spare_ahb_19/A moves from its tie net
-# to the net of _29806_/A, and its Y stays open.
+# to u_ahb_slave.stage_session, and its Y stays open. The net is named after
+# its register, so that it stands in every synthesis of the RTL.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set spare [$block findInst spare_ahb_19]
-set gate  [$block findInst _29806_]
-if {$spare eq "NULL" || $gate eq "NULL"} {
-    puts "FAIL eco_open_spare: no spare_ahb_19 or _29806_ in $::env(IN_DB)"
+set net   [$block findNet u_ahb_slave.stage_session]
+if {$spare eq "NULL" || $net eq "NULL"} {
+    puts "FAIL eco_open_spare: no spare_ahb_19 or net u_ahb_slave.stage_session in $::env(IN_DB)"
     exit 1
 }
 
@@ -17,5 +18,5 @@ set pin [$spare findITerm A]
 $spare setDoNotTouch false
 [$pin getNet] setDoNotTouch false
 $pin disconnect
-$pin connect [[$gate findITerm A] getNet]
+$pin connect $net
 write_db $::env(OUT_DB)
