@@ -175,7 +175,7 @@ test-eco-apply-fails: $(FINAL)
 	        > $(ECO_CASE_DIR)/moved.out 2>&1; then \
 	    echo "test-eco-apply-fails: the plan that moves a spare passed"; exit 1; \
 	fi
-	grep -E 'apply.tcl: the plan added, removed, moved or changed cells: spare_ahb_19' $(ECO_CASE_DIR)/moved.out
+	grep -E 'apply.tcl: the plan added, removed, moved or changed cells: spare_ahb_1' $(ECO_CASE_DIR)/moved.out
 	@test ! -e $(ECO_CASE_DIR)/moved/6_final.odb \
 	    || { echo "test-eco-apply-fails: the bad plan left a database"; exit 1; }
 	@echo "test-eco-apply-fails: failed as expected"
@@ -190,7 +190,7 @@ test-eco-spares-fails: $(PLACE)
 	        > $(ECO_CASE_DIR)/open_spare.out 2>&1; then \
 	    echo "test-eco-spares-fails: the open spare passed"; exit 1; \
 	fi
-	grep -E '^FAIL spare_use: spare_ahb_19 drives no load' $(ECO_CASE_DIR)/open_spare.out
+	grep -E '^FAIL spare_use: spare_ahb_1 drives no load' $(ECO_CASE_DIR)/open_spare.out
 	@if $(call eco_spare_use,$(PLACE),tests/cases/eco_nets_unknown.txt,$(ECO_CASE_DIR)/unknown.csv,$(ECO_CASE_DIR)/unknown.rpt,$(ECO_CASE_DIR)/unknown_shapes.csv,$(ECO_CASE_DIR)/unknown.log) \
 	        > $(ECO_CASE_DIR)/unknown.out 2>&1; then \
 	    echo "test-eco-spares-fails: the unknown net passed"; exit 1; \

@@ -25,7 +25,7 @@ FLOORPLAN   := $(BLOCK_DIR)/2_floorplan.odb
 PLACE       := $(BLOCK_DIR)/3_place.odb
 
 .PHONY: setup synth floorplan place ci-flow ci-checks ci-early ci-floorplan \
-        ci-scan-inputs test-withdrawn test-floorplan-check FORCE
+        ci-scan-inputs test-withdrawn test-floorplan-check test-spare-reach FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -42,7 +42,7 @@ endef
 
 $(eval $(call content_stamp,synth,$(RTL) flow/stages/1_synth.tcl $(SETUP) $(KIT_COPIES)))
 $(eval $(call content_stamp,floorplan,$(SYNTH) flow/stages/2_floorplan.tcl flow/dpi_classifier/floorplan.tcl flow/dpi_classifier/pdn.tcl $(LIBRARY) $(SETUP) $(SDC) $(KIT_COPIES)))
-$(eval $(call content_stamp,place,$(FLOORPLAN) flow/stages/3_place.tcl flow/dpi_classifier/spares.tcl scripts/spare_list.tcl $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,place,$(FLOORPLAN) flow/stages/3_place.tcl flow/dpi_classifier/spares.tcl flow/dpi_classifier/spare_reach.tcl scripts/spare_list.tcl $(LIBRARY) $(SETUP) $(SDC)))
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -76,7 +76,7 @@ $(PLACE): $(STAMPS)/place.sha
 ci-flow: place
 	@start=$$SECONDS; status=0; \
 	for target in ci-checks ci-floorplan ci-early ci-scan-inputs test-withdrawn test-floorplan-check test-check-place \
-	        test-spare-list test-scan-input-check test-clock-targets test-power-groups test-spare-picture \
+	        test-spare-reach test-spare-list test-scan-input-check test-clock-targets test-power-groups test-spare-picture \
 	        test-figures-pass test-figures-fails test-eco-loads; do \
 	    $(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
 	done; \
@@ -101,6 +101,18 @@ ci-early: $(PLACE)
 	    | tee $(LOGS)/ci_early.log; \
 	status=$${PIPESTATUS[0]}; \
 	tail -1 $(LOGS)/ci_early.log | grep -q '^SIGNOFF PARTIAL' && [ $$status -eq 0 ]
+
+# The reach check must fail on the placed database once the bound is set
+# below its farthest cell
+test-spare-reach: $(PLACE)
+	@if SPARE_REACH=100 CHECK_DB=$(PLACE) REPORT=$(BLOCK_DIR)/test_spare_reach.rpt \
+	        $(OPENROAD) -log $(LOGS)/test_spare_reach.log flow/checks/spare_reach.tcl \
+	        > $(LOGS)/test_spare_reach.out 2>&1; then \
+	    echo "test-spare-reach: the 100 um bound passed"; exit 1; \
+	fi
+	grep -E '^FAIL spare_reach: [0-9]+ design cells lie beyond 100 um of an island' $(LOGS)/test_spare_reach.out
+	grep -E '^FAIL spare_reach: farthest cell [0-9.]+ um, bound 100.0 um' $(BLOCK_DIR)/test_spare_reach.rpt
+	@echo "test-spare-reach: failed as expected"
 
 # The constraint check must fail once an SRAM clk1 or a spare flop's clock is
 # off its tie cell

@@ -2,9 +2,24 @@
 # picture.mk: layout picture with the spare islands marked
 # ============================================================================
 
-SPARE_LIST      ?= $(BLOCK_DIR)/views/$(BLOCK)_spares.csv
 SPARE_PICTURE   ?= runs/spares.png
 SPARE_KLAYOUT   := timeout 600 klayout -zz -r scripts/spare_picture.py
+
+# SPARE_STAGE names a stage database (3_place, 4_cts, 5_1_global_route) to
+# draw before the final GDS exists. Its DEF is read against the LEF views,
+# with the placement's spare list, since spares are FIRM from placement on.
+SPARE_STAGE     ?=
+ifeq ($(SPARE_STAGE),)
+SPARE_LIST      ?= $(BLOCK_DIR)/views/$(BLOCK)_spares.csv
+SPARE_LAYOUT    := $(FINAL_GDS)
+SPARE_LEFS      :=
+else
+SPARE_LIST      ?= $(REPORTS)/3_place_spares.csv
+SPARE_LAYOUT    := $(BLOCK_DIR)/$(SPARE_STAGE)_picture.def
+SPARE_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef,$\
+                   $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef,$\
+                   $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+endif
 
 SPARE_CASES     := tests/cases/spares
 SPARE_CASE_DIR  := $(BUILD)/spare_cases
@@ -18,7 +33,13 @@ SPARE_CASE_GDS  := $(SPARE_CASE_DIR)/layout.gds
 # No prerequisites, so that a picture of another build folder never starts
 # a flow run. A missing GDS or spare list fails in the script instead.
 spare-picture:
-	$(SPARE_KLAYOUT) -rd layout=$(FINAL_GDS) -rd spares=$(SPARE_LIST) -rd out=$(SPARE_PICTURE) -rd width=1000
+ifneq ($(SPARE_STAGE),)
+	@mkdir -p $(LOGS)
+	PICTURE_DB=$(BLOCK_DIR)/$(SPARE_STAGE).odb PICTURE_DEF=$(SPARE_LAYOUT) \
+	    openroad -exit -no_init -threads 1 -log $(LOGS)/spare_picture_def.log scripts/write_def.tcl
+endif
+	$(SPARE_KLAYOUT) -rd layout=$(SPARE_LAYOUT) -rd spares=$(SPARE_LIST) $(if $(SPARE_LEFS),-rd lefs=$(SPARE_LEFS)) \
+	    -rd out=$(SPARE_PICTURE) -rd width=1000
 
 # ----------------------------------------------------------------------------
 # Checks on bad inputs

@@ -3,6 +3,7 @@
 # ============================================================================
 # Usage: klayout -zz -r scripts/spare_picture.py -rd layout=GDS -rd spares=CSV
 #        -rd out=PNG [-rd width=1000]
+#        A DEF layout is read with the LEF files of -rd lefs=LEF,LEF,...
 
 import os
 import sys
@@ -23,12 +24,18 @@ layout_file = globals().get("layout", "")
 spare_file  = globals().get("spares", "")
 picture     = globals().get("out", "")
 width       = int(globals().get("width", "1000"))
+lef_files   = [path for path in globals().get("lefs", "").split(",") if path]
 
 for name, path in (("layout", layout_file), ("spares", spare_file)):
     if not path or not os.path.isfile(path):
         fail(f"missing input {path or '(none)'} ({name})")
 if not picture:
     fail("no output picture given (out)")
+if layout_file.endswith(".def") and not lef_files:
+    fail(f"no LEF files given (lefs) for the DEF {layout_file}")
+for path in lef_files:
+    if not os.path.isfile(path):
+        fail(f"missing input {path} (lefs)")
 
 # ----------------------------------------------------------------------------
 # Spare list
@@ -67,7 +74,13 @@ if not islands:
 # Layout, dimmed
 # ----------------------------------------------------------------------------
 view = pya.LayoutView()
-view.load_layout(layout_file, True)
+if lef_files:
+    options = pya.LoadLayoutOptions()
+    options.lefdef_config.lef_files = lef_files
+    options.lefdef_config.read_lef_with_def = False
+    view.load_layout(layout_file, options, True)
+else:
+    view.load_layout(layout_file, True)
 view.max_hier()
 view.add_missing_layers()
 

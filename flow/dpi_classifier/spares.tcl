@@ -1,44 +1,21 @@
 # ============================================================================
 # spares.tcl: spare-cell islands for metal-only changes
 # ============================================================================
+source flow/dpi_classifier/spare_reach.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
-# ----------------------------------------------------------------------------
-# Island contents
-# ----------------------------------------------------------------------------
-# Every island holds the same mix. Its flops are the design's two scan flop
-# types, its clock gate the design's own, and the gates cover a small
-# change of next-state or enable logic without another island's help.
-set spare_mix {
-    sky130_fd_sc_hd__sdfxtp_1   3
-    sky130_fd_sc_hd__sdfrtp_1   1
-    sky130_fd_sc_hd__sdlclkp_2  1
-    sky130_fd_sc_hd__nand2_1    2
-    sky130_fd_sc_hd__nor2_1     2
-    sky130_fd_sc_hd__and2_1     1
-    sky130_fd_sc_hd__or2_1      1
-    sky130_fd_sc_hd__xor2_1     1
-    sky130_fd_sc_hd__xnor2_1    1
-    sky130_fd_sc_hd__nand3_1    1
-    sky130_fd_sc_hd__nor3_1     1
-    sky130_fd_sc_hd__a21oi_1    1
-    sky130_fd_sc_hd__o21ai_1    1
-    sky130_fd_sc_hd__mux2_1     1
-    sky130_fd_sc_hd__inv_2      2
-    sky130_fd_sc_hd__buf_2      1
-    sky130_fd_sc_hd__buf_8      1
-}
-set spare_tie_cell   sky130_fd_sc_hd__conb_1
-set spare_flop_match {sky130_fd_sc_hd__sdf*}
+# Full islands placed from the register density, beside the fixed ones
+set spare_free_islands 4
 
-# Islands placed from the register density, beside the fixed ones below,
-# and up to four more where a register lies beyond the reach aim (um)
-set spare_free_islands  16
-set spare_added_islands 4
-set spare_reach_aim     150.0
-set spare_row_span     40.0
+# Gate islands are placed for a reach a little inside the bound, since
+# detailed placement still moves the logic by a few um (um)
+set spare_reach_margin 5.0
+set spare_reach_aim    [expr {$spare_reach - $spare_reach_margin}]
+set spare_lattice      [expr {$spare_reach_aim - 12.0}]
+set spare_full_span    40.0
+set spare_gate_span    16.0
 set spare_row_reach    8
 
 # The band in front of each macro's channel edge holds the SRAM pin buffers
@@ -53,7 +30,7 @@ proc spare_um {value} {
 }
 
 # ----------------------------------------------------------------------------
-# Fixed islands
+# Fixed full islands
 # ----------------------------------------------------------------------------
 # One under the AHB and interrupt pins, one at the verdict output
 # registers, and one in the channel in front of each bank's pin edge, at
@@ -138,20 +115,15 @@ dict for {bank boxes} $banks {
 set fixed_count [expr {[llength $islands] / 3}]
 
 # ----------------------------------------------------------------------------
-# Islands by register density
+# Full islands by register density
 # ----------------------------------------------------------------------------
-# Each free island starts at the register farthest from every island so far,
+# Each density island starts at the register farthest from every island so far,
 # moves to its group's mean for ten passes, and then steps toward its
 # group's farthest register, so that the largest distance shrinks. The
 # passes are deterministic, so a placement always gives the same islands.
 # Registers in a bank's macro gap (the high macro's driver column) take no
 # part: the gap is no logic region, and no island can stand there.
-set gaps {}
-dict for {bank boxes} $banks {
-    lassign $boxes first second
-    lappend gaps [list [expr {min([$first xMax], [$second xMax])}] [$first yMin] \
-                       [expr {max([$first xMin], [$second xMin])}] [$first yMax]]
-}
+set gaps [spare_gaps $block]
 set registers {}
 set in_gaps 0
 foreach inst [$block getInsts] {
@@ -264,9 +236,9 @@ puts [format "spares: %d islands from the register density, farthest register %.
 # Free sites
 # ----------------------------------------------------------------------------
 # Sites held by macros, taps, keep-outs and soft blockages are taken, by
-# row. Logic from global placement is not: the islands are placed first and
-# fixed, and detailed placement legalizes the logic around them. Every row
-# is kept, since an island may move from its centre to fit.
+# row. The logic is not: the islands are fixed on its sites, and detailed
+# placement moves it aside. Every row is kept, since an island may move
+# from its centre to fit.
 set row_y0     Inf
 set row_height 0
 foreach row [$block getRows] {
@@ -326,30 +298,37 @@ proc spare_free {y lx ux} {
 }
 
 # ----------------------------------------------------------------------------
-# Cells, ties and placement
+# Island sites
 # ----------------------------------------------------------------------------
 # Each island's rows are filled from the row nearest its centre outward, in
-# a window of the span above. The tie cell keeps one free site on each side
-# (npc.2 beside some cells). Inputs hang on the island's tie-low net and
-# outputs stay open. Gates, ties and their nets are marked do-not-touch, so
-# that no repair resizes, buffers or removes them. The flops are not: a
-# do-not-touch flop stops the tree builder, and with its clock pin on the tie
-# net no clock reaches it.
+# a window of the given span. The tie cell keeps one free site on each side
+# (npc.2 beside some cells). Sites are held as soon as an island is
+# planned, so that no later island takes them.
 set database [ord::get_db]
+
+proc spare_clear {held y lx ux} {
+    foreach span $held {
+        lassign $span hy hx hux
+        if {$hy == $y && $lx < $hux && $ux > $hx} {
+            return 0
+        }
+    }
+    return 1
+}
 
 # Sites for the island's cells around one centre, or none if they do not
 # all fit there
-proc spare_sites {cells cx cy} {
-    global block database dbu taken spare_tie_cell spare_row_span spare_row_reach
+proc spare_sites {cells cx cy span} {
+    global block database dbu spare_tie_cell spare_row_reach
     set rows {}
     foreach row [$block getRows] {
         lassign [$row getOrigin] rx ry
         set row_box [$row getBBox]
-        if {[$row_box xMin] > [spare_um [expr {$cx - $spare_row_span / 2}]]
-            || [$row_box xMax] < [spare_um [expr {$cx + $spare_row_span / 2}]]} continue
+        if {[$row_box xMin] > [spare_um [expr {$cx - $span / 2}]]
+            || [$row_box xMax] < [spare_um [expr {$cx + $span / 2}]]} continue
         set offset [expr {abs($ry / double($dbu) - $cy)}]
         if {$offset > $spare_row_reach * 2.72} continue
-        lappend rows [list $offset $row]
+        lappend rows [list $offset $row $row_box]
     }
     set rows  [lsort -real -index 0 $rows]
     set sites {}
@@ -359,13 +338,14 @@ proc spare_sites {cells cx cy} {
         set row  [lindex $entry 1]
         lassign [$row getOrigin] rx ry
         set site [[$row getSite] getWidth]
-        set x    [expr {$rx + (([spare_um [expr {$cx - $spare_row_span / 2}]] - $rx) / $site) * $site}]
-        set end  [spare_um [expr {$cx + $spare_row_span / 2}]]
+        set x    [expr {$rx + (([spare_um [expr {$cx - $span / 2}]] - $rx) / $site) * $site}]
+        set end  [spare_um [expr {$cx + $span / 2}]]
         while {$placed < [llength $cells] && $x < $end} {
             set master_name [lindex $cells $placed 0]
             set width [[$database findMaster $master_name] getWidth]
             set pad   [expr {$master_name eq $spare_tie_cell ? $site : 0}]
             set right [expr {$x + $width + 2 * $pad}]
+            if {$right > [[lindex $entry 2] xMax]} break
             if {![spare_free $ry $x $right] || ![spare_clear $held $ry $x $right]} {
                 incr x $site
                 continue
@@ -382,63 +362,250 @@ proc spare_sites {cells cx cy} {
     return {}
 }
 
-proc spare_clear {held y lx ux} {
-    foreach span $held {
-        lassign $span hy hx hux
-        if {$hy == $y && $lx < $hux && $ux > $hx} {
-            return 0
-        }
-    }
-    return 1
-}
-
 # An island whose centre lies on a macro, a keep-out, the pin band or a row
-# end moves to the nearest centre where it fits, on a 20 um grid up to
-# 200 um away, nearest first.
+# end moves to the nearest centre where it fits, on a 10 um grid up to
+# 150 um away, nearest first.
 set spare_steps {}
-for {set step_y -10} {$step_y <= 10} {incr step_y} {
-    for {set step_x -10} {$step_x <= 10} {incr step_x} {
-        if {hypot($step_x, $step_y) <= 10.0} {
-            lappend spare_steps [list [expr {hypot($step_x, $step_y)}] [expr {20.0 * $step_x}] [expr {20.0 * $step_y}]]
+for {set step_y -15} {$step_y <= 15} {incr step_y} {
+    for {set step_x -15} {$step_x <= 15} {incr step_x} {
+        if {abs($step_x) + abs($step_y) <= 15} {
+            lappend spare_steps [list [expr {abs($step_x) + abs($step_y)}] [expr {10.0 * $step_x}] [expr {10.0 * $step_y}]]
         }
     }
 }
 set spare_steps [lsort -real -index 0 $spare_steps]
-proc spare_island {island cx cy} {
-    global block database taken spare_mix spare_tie_cell spare_flop_match spare_steps untouched
+
+# Plan of one island: its cells, their sites and the extremes of its
+# gate-mix cells, or an empty list if it fits nowhere near the centre
+proc spare_plan {island cx cy full} {
+    global database dbu taken spare_gate_mix spare_full_mix spare_tie_cell spare_steps
+    global spare_full_span spare_gate_span
     set cells {}
     lappend cells [list $spare_tie_cell spare_${island}_tie]
     set number 0
-    foreach {master count} $spare_mix {
+    set mix [expr {$full ? [concat $spare_gate_mix $spare_full_mix] : $spare_gate_mix}]
+    foreach {master count} $mix {
         for {set copy 0} {$copy < $count} {incr copy} {
             lappend cells [list $master spare_${island}_[incr number]]
         }
     }
+    set span [expr {$full ? $spare_full_span : $spare_gate_span}]
 
     set found {}
     foreach step $spare_steps {
         lassign $step distance dx dy
-        set found [spare_sites $cells [expr {$cx + $dx}] [expr {$cy + $dy}]]
+        set found [spare_sites $cells [expr {$cx + $dx}] [expr {$cy + $dy}] $span]
         if {[llength $found]} break
     }
     if {![llength $found]} {
-        error "spares: no room for island $island near ($cx, $cy)"
+        return {}
     }
     lassign $found sites held
-    if {$dx != 0 || $dy != 0} {
-        puts [format "spares: %-16s moved by (%.0f, %.0f) um to fit" $island $dx $dy]
+    foreach span $held {
+        lassign $span ry lx ux
+        dict lappend taken $ry [list $lx $ux]
     }
 
+    set gates [dict keys $spare_gate_mix]
+    set points {}
+    foreach cell $cells location $sites {
+        lassign $location x y
+        set master [$database findMaster [lindex $cell 0]]
+        if {[lindex $cell 0] ni $gates} continue
+        lappend points [list [expr {($x + [$master getWidth] / 2.0) / $dbu}] \
+                             [expr {($y + [$master getHeight] / 2.0) / $dbu}]]
+    }
+    return [list $island [expr {$cx + $dx}] [expr {$cy + $dy}] $cells $sites [spare_extremes $points]]
+}
+
+# ----------------------------------------------------------------------------
+# Full islands
+# ----------------------------------------------------------------------------
+set plans {}
+foreach {island cx cy} $islands {
+    set plan [spare_plan $island $cx $cy 1]
+    if {![llength $plan]} {
+        error "spares: no room for island $island near ($cx, $cy)"
+    }
+    lappend plans $plan
+}
+set full_count [llength $plans]
+
+# ----------------------------------------------------------------------------
+# Gate islands
+# ----------------------------------------------------------------------------
+# Candidates stand on a diamond lattice, the tiling of Manhattan circles,
+# at the aim less the island's own extent. One is kept where it brings a
+# design cell within the aim that no island so far covers, in lattice
+# order. Islands are then added at the farthest cell while any lies beyond
+# the aim, and last an island is dropped when every cell it covers has
+# another island within the aim. Every step is deterministic.
+lassign [spare_design_cells $block] design_cells gap_cells
+puts "spares: [llength $design_cells] design cells, [llength $gap_cells] in the macro gaps left out"
+
+set reach {}
+foreach cell $design_cells {
+    lassign $cell name x y
+    set best Inf
+    foreach plan $plans {
+        set best [expr {min($best, [spare_distance $x $y [lindex $plan 5]])}]
+    }
+    lappend reach $best
+}
+
+proc spare_cover {plan} {
+    global design_cells reach spare_reach_aim
+    set extremes [lindex $plan 5]
+    set gain 0
+    set index 0
+    foreach cell $design_cells {
+        lassign $cell name x y
+        set distance [spare_distance $x $y $extremes]
+        if {$distance < [lindex $reach $index]} {
+            if {[lindex $reach $index] > $spare_reach_aim && $distance <= $spare_reach_aim} {
+                incr gain
+            }
+            lset reach $index $distance
+        }
+        incr index
+    }
+    return $gain
+}
+
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set gate_count 0
+for {set column 0} {$core_lx + ($column - 1) * $spare_lattice < $core_ux} {incr column} {
+    for {set row 0} {$core_ly + ($row - 1) * $spare_lattice < $core_uy} {incr row} {
+        if {($column + $row) % 2} continue
+        set cx [expr {min(max($core_lx + $column * $spare_lattice, $core_lx + $spare_gate_span / 2), $core_ux - $spare_gate_span / 2)}]
+        set cy [expr {min(max($core_ly + $row * $spare_lattice, $core_ly + 3.0), $core_uy - 3.0)}]
+
+        # Skip a candidate with no uncovered cell in reach before planning it
+        set needed 0
+        set index 0
+        foreach cell $design_cells {
+            lassign $cell name x y
+            if {[lindex $reach $index] > $spare_reach_aim
+                && abs($x - $cx) + abs($y - $cy) <= $spare_reach_aim} {
+                set needed 1
+                break
+            }
+            incr index
+        }
+        if {!$needed} continue
+        set saved_taken $taken
+        set plan [spare_plan gate_[expr {$gate_count + 1}] $cx $cy 0]
+        if {![llength $plan]} continue
+        set saved_reach $reach
+        if {![spare_cover $plan]} {
+            set taken $saved_taken
+            set reach $saved_reach
+            continue
+        }
+        lappend plans $plan
+        incr gate_count
+    }
+}
+puts "spares: $gate_count gate islands on the lattice"
+
+set skipped {}
+while {1} {
+    set farthest -1
+    set far_distance -1.0
+    set index 0
+    foreach distance $reach {
+        if {$distance > $far_distance && ![dict exists $skipped $index]} {
+            set farthest $index
+            set far_distance $distance
+        }
+        incr index
+    }
+    if {$far_distance <= $spare_reach_aim} break
+    lassign [lindex $design_cells $farthest] name x y
+
+    # A cell that no island near it brings within the aim is left to the
+    # reach check, which then fails
+    set saved_taken $taken
+    set saved_reach $reach
+    set plan [spare_plan gate_[expr {$gate_count + 1}] $x $y 0]
+    if {![llength $plan] || [spare_distance $x $y [lindex $plan 5]] > $spare_reach_aim} {
+        set taken $saved_taken
+        set reach $saved_reach
+        dict set skipped $farthest 1
+        puts [format "spares: no island brings %s within the aim, %.1f um from every island" $name $far_distance]
+        continue
+    }
+    spare_cover $plan
+    lappend plans $plan
+    incr gate_count
+    puts [format "spares: gate_%d added at %s, %.1f um from every island" $gate_count $name $far_distance]
+}
+
+# Covering islands of each cell, and the islands that no cell needs
+set covers [lrepeat [llength $design_cells] 0]
+set covered {}
+foreach plan $plans {
+    set extremes [lindex $plan 5]
+    set list {}
+    set index 0
+    foreach cell $design_cells {
+        lassign $cell name x y
+        if {[spare_distance $x $y $extremes] <= $spare_reach_aim} {
+            lset covers $index [expr {[lindex $covers $index] + 1}]
+            lappend list $index
+        }
+        incr index
+    }
+    lappend covered $list
+}
+set kept {}
+for {set index [expr {[llength $plans] - 1}]} {$index >= 0} {incr index -1} {
+    set needed [expr {$index < $full_count}]
+    foreach cell [lindex $covered $index] {
+        if {[lindex $covers $cell] < 2} {
+            set needed 1
+            break
+        }
+    }
+    if {$needed} {
+        set kept [linsert $kept 0 [lindex $plans $index]]
+    } else {
+        foreach cell [lindex $covered $index] {
+            lset covers $cell [expr {[lindex $covers $cell] - 1}]
+        }
+        puts "spares: [lindex $plans $index 0] dropped, every cell it covers has another island"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Cells and ties
+# ----------------------------------------------------------------------------
+# Gate islands are numbered again in their kept order. Inputs hang on the
+# island's tie-low net and outputs stay open. Gates, ties and their nets are
+# marked do-not-touch, so that no repair resizes, buffers or removes them.
+# The flops are not: a do-not-touch flop stops the tree builder, and with
+# its clock pin on the tie net no clock reaches it.
+set spare_count 0
+set untouched {}
+set gate_number 0
+foreach plan $kept {
+    lassign $plan island x y cells sites
+    if {[string match gate_* $island]} {
+        set name gate_[incr gate_number]
+        set cells [lmap cell $cells {list [lindex $cell 0] [string map [list spare_${island}_ spare_${name}_] [lindex $cell 1]]}]
+        set island $name
+    }
     set tie_net [odb::dbNet_create $block spare_${island}_tie_lo_net]
-    foreach cell $cells location $sites span $held {
+    foreach cell $cells location $sites {
         lassign $cell master_name name
-        lassign $location x y orient
-        lassign $span ry lx ux
+        lassign $location site_x site_y orient
         set inst [odb::dbInst_create $block [$database findMaster $master_name] $name]
         $inst setOrient $orient
-        $inst setLocation $x $y
+        $inst setLocation $site_x $site_y
         $inst setPlacementStatus FIRM
-        dict lappend taken $ry [list $lx $ux]
         if {$master_name eq $spare_tie_cell} {
             [$inst findITerm LO] connect $tie_net
             lappend untouched $inst
@@ -454,51 +621,23 @@ proc spare_island {island cx cy} {
         }
     }
     lappend untouched $tie_net
-    puts [format "spares: %-16s x %7.1f y %6.1f um, %d cells" $island [expr {$cx + $dx}] \
-        [expr {$cy + $dy}] [llength $cells]]
-    return [list [expr {$cx + $dx}] [expr {$cy + $dy}] [llength $cells]]
+    incr spare_count [llength $cells]
+    puts [format "spares: %-16s x %7.1f y %6.1f um, %d cells" $island $x $y [llength $cells]]
 }
-
-set spare_count 0
-set untouched {}
-set placed_centres {}
-foreach {island cx cy} $islands {
-    lassign [spare_island $island $cx $cy] x y count
-    lappend placed_centres [list $x $y]
-    incr spare_count $count
-}
-
-# An island at the farthest register, while any register lies beyond the
-# reach aim as placed. The fixed islands do not move, and an island that
-# had to move to fit leaves its registers further away.
-set island_count [expr {[llength $islands] / 3}]
-set last_farthest ""
-while {1} {
-    set farthest ""
-    set placed_reach -1.0
-    foreach point $registers {
-        set distance [lindex [spare_nearest $point $placed_centres] 1]
-        if {$distance > $placed_reach} {
-            set farthest $point
-            set placed_reach $distance
-        }
+set farthest 0.0
+foreach cell $design_cells {
+    lassign $cell name x y
+    set best Inf
+    foreach plan $kept {
+        set best [expr {min($best, [spare_distance $x $y [lindex $plan 5]])}]
     }
-    # An island that could not stand near its register leaves that register
-    # the farthest, and another would not help
-    if {$placed_reach <= $spare_reach_aim || $farthest eq $last_farthest
-        || $island_count >= $fixed_count + $spare_free_islands + $spare_added_islands} break
-    set last_farthest $farthest
-    incr island_count
-    lassign [spare_island logic_[expr {$island_count - $fixed_count}] {*}$farthest] x y count
-    lappend placed_centres [list $x $y]
-    incr spare_count $count
+    set farthest [expr {max($farthest, $best)}]
 }
-puts [format "spares: %d islands, farthest register %.1f um from its island as placed" \
-    $island_count $placed_reach]
+puts [format "spares: %d islands (%d full), %d cells, farthest design cell %.1f um from an island as planned" \
+    [llength $kept] $full_count $spare_count $farthest]
 
 # Supplies first: global_connect passes over a do-not-touch cell
 global_connect
 foreach object $untouched {
     $object setDoNotTouch true
 }
-puts "spares: $spare_count cells"

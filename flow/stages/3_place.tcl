@@ -109,6 +109,9 @@ puts "elapsed [expr {[clock seconds] - $::start}] s: repair"
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
+# The logic is legalized once before the islands are planned, because cells
+# from global placement can sit on a macro and no island stands near them.
+detailed_placement
 source flow/dpi_classifier/spares.tcl
 puts "elapsed [expr {[clock seconds] - $::start}] s: spares"
 detailed_placement
@@ -116,6 +119,9 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 puts "elapsed [expr {[clock seconds] - $::start}] s: legalized"
+
+# Every design cell within the reach bound of an island, on the legal places
+spare_reach_check $block $report_dir/3_place_spare_reach.rpt
 
 write_db $place_db
 exec env SPARE_DB=$place_db SPARE_LIST=$report_dir/3_place_spares.csv \

@@ -3,9 +3,9 @@
 # ============================================================================
 eco_create_net eco_moved_spare
 
-eco_connect spare_ahb_19 Y eco_moved_spare
+eco_connect spare_ahb_1 Y eco_moved_spare
 
-set spare [$block findInst spare_ahb_19]
+set spare [$block findInst spare_ahb_1]
 lassign [$spare getLocation] x y
 # odb refuses to move a FIRM cell (ODB-0359), so the plan unfixes it first
 $spare setDoNotTouch false
