@@ -870,53 +870,140 @@ metal and via masks are cut again. The sign-off check of frozen layers
 with ``keep = ["base_layers"]`` judges such a change against the database
 of this release.
 
-The spares stand in islands of 22 cells and one tie cell each, about 1.5
-to 2% of the design's standard cells in all. The mix
-below covers a small change of next-state, enable or output logic within
-one island. The flops are the design's two scan flop types, and the clock
+Every island holds the gate mix below and its own tie cell. Ten of them,
+the full islands, also hold the flops, the clock gate and the rarer gates.
+The mix follows the spare gates that change 1.2.1 used (section 7.6.1):
+four inv_2, two nor2_1, two nand3_1, two buf_2, one each of a21oi_1,
+o21ai_1, and2_1, or2_1 and buf_8, and no flop, clock gate, xor or mux.
+The inverter, nand, nor and and-or-invert families that it used most are
+held at x2 or x4, because their x1 cells reach too short a distance
+(table below). a21o_1 stands for both and2_1 and or2_1, with B1 left on
+the tie net for an and, or A1 and A2 joined for an or. buf_4 in every
+island takes the place of the two buf_2, and buf_8 stays in the full
+islands. The flops are the design's two scan flop types, and the clock
 gate is the design's own.
 
-=========================  =====  =========================================
-Cell                       Count  Use
-=========================  =====  =========================================
-sdfxtp_1                   3      register without reset (3,995 in the design)
-sdfrtp_1                   1      register with asynchronous reset (223)
-sdlclkp_2                  1      clock gate with test enable, as the design's 46
-nand2_1, nor2_1            2, 2   two-input logic and inverting sums
-and2_1, or2_1              1, 1   two-input logic
-xor2_1, xnor2_1            1, 1   compare and parity bits
-nand3_1, nor3_1            1, 1   three-input decode
-a21oi_1, o21ai_1           1, 1   and-or and or-and terms, a mux term
-mux2_1                     1      select
-inv_2                      2      inversion of a net or a tie
-buf_2, buf_8               1, 1   two drives, for a short or a long net
-conb_1                     1      tie cell of the island
-=========================  =====  =========================================
+The contents of each island kind are given in the following table.
 
-The islands are placed after global placement, from the register density.
-Six stand at fixed places: under the AHB and interrupt pins (the north
-edge's west third), at the verdict output registers, and in the channel in
-front of each bank's pin edge, at the middle of its two macros, 60 um from
-the edge. Sixteen more follow the registers. Each starts at the register
-farthest from every island so far, moves to the mean of its registers for
-ten passes and then steps toward its farthest register, so that the
-largest distance shrinks. Up to four islands are then added, each at the
-register farthest from every island as placed, while that register lies
-more than 150 um from its island, the aim in the logic regions. The steps
-are deterministic. Registers in the macro gaps (the driver column beside
-a high-word macro's left edge) take no part, since no island can stand
-there. The count of islands, cells and the farthest register of each run
-are given in its record and in the README.
+=========================  =====  =====  ====================================
+Cell                       Gate   Full   Use
+=========================  =====  =====  ====================================
+inv_2                      1      2      inversion, two in series as a buffer
+nand2_2                    1      1      two-input logic
+nor2_4                     1      1      two-input logic and inverting sums
+a21oi_4                    1      1      and-or-invert term, a mux term
+a21o_1                     1      1      and, or and and-or terms
+buf_4                      1      1      drive of a long net
+nand3_2                    0      1      three-input decode
+o21ai_4                    0      1      or-and-invert term
+xor2_1, xnor2_1            0      1, 1   compare and parity bits
+mux2_2                     0      1      select
+buf_8                      0      1      drive of the longest nets
+sdfxtp_1                   0      2      register without reset
+sdfrtp_1                   0      1      register with asynchronous reset
+sdlclkp_2                  0      1      clock gate with test enable
+conb_1                     1      1      tie cell of the island
+=========================  =====  =====  ====================================
+
+The spares must number 1.5 to 2.5% of the design's standard cells.
+
+Every design cell must lie within the reach bound of an island, measured
+as the Manhattan distance from the cell's centre to the farthest gate-mix
+cell of that island. Nets are routed in x and y, so this distance is the
+shortest wire that joins a spare gate to the cell. The bound is the length
+of net that the weakest x1 gate of the gate mix, a21o_1, drives within the
+0.75 ns slew limit at ss (sky130_fd_sc_hd__ss_100C_1v60), at an input slew
+of 0.75 ns. Its load is two spare inputs of 4.62 fF (pin A of nand2_2, the
+largest input of the x2 gates) and 0.242 fF per um of wire. That is the
+highest of the extracted figures of change 1.2.1's slew nets (0.210 to
+0.242 fF per um, most of the wire on met3), so the bound holds for the
+worst layer mix seen. The wire's resistance is left out, since it is small
+against the output resistance of an x1 gate.
+
+The load at which each output transition reaches 0.75 ns is read from the
+Liberty tables by ``scripts/spare_reach.py reach``, as the lower of that
+load and max_capacitance, which is the transition load for every cell
+below. The following table gives the island cells and, for comparison,
+the x1 cells of the families that change 1.2.1 used.
+
+==========  ==========  =========  =========
+Cell        Load (fF)   Wire (fF)  Reach (um)
+==========  ==========  =========  =========
+a21o_1      55.74       46.50      192.1
+nand2_2     87.27       78.03      322.4
+nor2_4      71.98       62.74      259.2
+a21oi_4     63.55       54.31      224.4
+inv_2       100.26      91.02      376.1
+buf_4       173.45      164.21     678.5
+nand3_2     55.36       46.12      190.6
+o21ai_4     62.14       52.90      218.6
+mux2_2      91.91       82.67      341.6
+buf_8       305.64      296.40     1224.8
+xor2_1      21.18       11.94      49.3
+xnor2_1     19.05       9.81       40.5
+and2_1      48.43       39.19      162.0
+or2_1       51.11       41.87      173.0
+nand3_1     30.03       20.79      85.9
+nor2_1      24.24       15.00      62.0
+o21ai_1     21.94       12.70      52.5
+a21oi_1     20.64       11.40      47.1
+==========  ==========  =========  =========
+
+The bound is a21o_1's 192.1 um, rounded down to 190 um. Every other cell
+of the gate mix reaches farther, and so do nand3_2, o21ai_4 and mux2_2 of
+the full islands. xor2_1 and xnor2_1 reach about 45 um and must drive a
+far load through their island's buf_4. The bound holds at the slew limit
+itself, so a patch at the bound leaves no margin on an x1 gate, and the
+planner's own derating (section 7.6.1) will take the x2 or x4 gate or a
+buffer there.
+
+The islands are placed after global placement and a first detailed
+placement, so that they are planned on legal cell places. Cells from
+global placement can lie on a macro, where no island stands near them.
+Six full islands stand at fixed places: under the AHB and interrupt pins
+(the north edge's west third), at the verdict output registers, and in the
+channel in front of each bank's pin edge, at the middle of its two macros,
+60 um from the edge. Four more follow the registers (logic_1 to logic_4).
+Each starts at the register farthest from every island so far, moves to
+the mean of its registers for ten passes and then steps toward its
+farthest register, so that the largest distance shrinks.
+
+The gate islands (gate_1 onward) then cover the design cells. The
+placement aims at the bound less 5 um, because the second detailed
+placement still moves the logic by a few um. Candidates stand on a diamond
+lattice, the tiling of Manhattan circles, at a pitch of the aim less 12 um
+for the island's own extent. In lattice order, a candidate is kept where it
+brings a design cell within the aim that no island so far covers. Islands
+are then added at the farthest cell while any lies beyond the aim, and last
+an island is dropped, from the last one back, when every cell within its
+aim has another island. Every step is deterministic, so a placement always
+gives the same islands.
+
+Design cells are the standard cells of the design other than taps, fill
+and the spares. Cells in the macro gaps (the driver column beside a
+high-word macro's left edge) are left out, as the registers there were in
+release 1.2, because the gap is no logic region and no island can stand
+there.
+
+The placement stage measures every design cell against the islands on the
+final legal placement, writes ``reports/3_place_spare_reach.rpt`` (bound,
+islands, cells over the bound, farthest cell, farthest register from a
+full island, the gap cells and the farthest of them) and the same lines to
+its log, and fails when any design cell outside the gaps lies beyond the
+bound. ``make test-spare-reach`` runs the check on the placed database at a
+bound of 100 um and must see it fail.
 
 An island fills its rows from the one nearest its centre outward, within
-40 um along the row, on sites that no macro, tap, keep-out or soft
-blockage holds, and its cells are placed FIRM before detailed placement,
-which legalizes the logic around them. A band 50 um deep in front of each
-bank's pin edge holds the SRAM pin buffers and the logic on their nets,
-and takes no island: with an island 35 um from u_sess_b1_hi's edge, the
-first global route overflowed by 4 at that edge (run-15). An island whose
-centre falls on a macro, a keep-out, that band or a row end moves in
-20 um steps, along x first, to the nearest centre where its cells fit.
+16 um along the row for a gate island and 40 um for a full one, on sites
+that no macro, tap, keep-out or soft blockage holds, and its cells are
+placed FIRM before the second detailed placement, which moves the logic
+around them. A band 50 um deep in front of each bank's pin edge holds the
+SRAM pin buffers and the logic on their nets, and takes no island: with an
+island 35 um from u_sess_b1_hi's edge, the first global route overflowed
+by 4 at that edge (run-15). An island whose centre falls on a macro, a
+keep-out, that band or a row end moves on a 10 um grid, up to 150 um in
+Manhattan distance, to the nearest centre where its cells fit.
+
 The tie cell keeps one free site on each side, because conb_1 beside some
 cells breaks npc.2. Every input is tied to the island's tie-low net, clock
 pins and the reset of sdfrtp included, and every output is open. The
@@ -925,6 +1012,25 @@ no repair, resize, removal or ECO step changes them. The flops are left
 free of that mark, because a do-not-touch flop stops the tree builder, and
 with the clock pin on the tie net no clock reaches them. They are on no
 scan chain.
+
+A placement trial at 4 threads (``make place THREADS=4``) of release 1.3's
+sources gave the islands in the following table. The leakage is the sum
+of cell_leakage_power in sky130_fd_sc_hd__tt_025C_1v80 over the spare list
+(``scripts/spare_reach.py leakage``).
+
+==================================  ==========================================
+Figure                              Placement trial
+==================================  ==========================================
+Islands                             56 (10 full, 46 gate)
+Spare cells, tie cells included     502
+Design standard cells               24,258 (152 of them in the macro gaps)
+Spares over design cells            2.07%
+Bound                               190 um
+Farthest design cell                input7476, 181.8 um from gate_4
+Farthest gap cell                   284.6 um from sess_1
+Farthest register, full islands     432.4 um from logic_2
+Spare leakage at tt                 2.20 nW (575 cells of release 1.2: 2.62 nW)
+==================================  ==========================================
 
 ``make views`` writes the spare-cell list of the final database
 (instance, master, island, x, y) next to the views and fails if any spare
