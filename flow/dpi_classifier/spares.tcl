@@ -9,8 +9,8 @@ set dbu   [$block getDefUnits]
 # Full islands placed from the register density, beside the fixed ones
 set spare_free_islands 4
 
-# Gate islands are placed for a reach a little inside the bound, since
-# detailed placement still moves the logic by a few um (um)
+# Gate islands aim a little inside the bound (um), since the second
+# detailed placement still moves the logic by a few um
 set spare_reach_margin 5.0
 set spare_reach_aim    [expr {$spare_reach - $spare_reach_margin}]
 set spare_lattice      [expr {$spare_reach_aim - 12.0}]
@@ -442,6 +442,44 @@ set full_count [llength $plans]
 # another island within the aim. Every step is deterministic.
 lassign [spare_design_cells $block] design_cells gap_cells
 puts "spares: [llength $design_cells] design cells, [llength $gap_cells] in the macro gaps left out"
+
+# Empty rows count as well, sampled every fourth row and every 20 um,
+# because clock tree and repair buffers land there later. In a placement
+# trial, 12 repair buffers of global route stood in the empty strip west of
+# u_sess_b1_lo, up to 365 um from an island.
+set keepouts [spare_gaps $block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set samples 0
+set row_index 0
+foreach row [$block getRows] {
+    if {[incr row_index] % 4} continue
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + [spare_um 10.0]}]} {$x < [$box xMax]} {incr x [spare_um 20.0]} {
+        set inside 0
+        foreach span $keepouts {
+            lassign $span lx ly ux uy
+            if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} continue
+        lappend design_cells [list row_site [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr samples
+    }
+}
+puts "spares: $samples row samples"
 
 set reach {}
 foreach cell $design_cells {
