@@ -968,8 +968,12 @@ Each starts at the register farthest from every island so far, moves to
 the mean of its registers for ten passes and then steps toward its
 farthest register, so that the largest distance shrinks.
 
-The gate islands (gate_1 onward) then cover the design cells. The
-placement aims at the bound less 5 um, because the second detailed
+The gate islands (gate_1 onward) then cover the design cells and the
+empty rows, which are sampled every fourth row and every 20 um outside the
+macros, hard keep-outs and gaps. The rows count because clock-tree and
+repair buffers are placed there later. In a first trial without the
+samples, 12 repair buffers of global route stood in the empty strip west of
+u_sess_b1_lo, up to 365 um from an island. The placement aims at the bound less 5 um, because the second detailed
 placement still moves the logic by a few um. Candidates stand on a diamond
 lattice, the tiling of Manhattan circles, at a pitch of the aim less 12 um
 for the island's own extent. In lattice order, a candidate is kept where it
@@ -1014,23 +1018,45 @@ with the clock pin on the tie net no clock reaches them. They are on no
 scan chain.
 
 A placement trial at 4 threads (``make place THREADS=4``) of release 1.3's
-sources gave the islands in the following table. The leakage is the sum
-of cell_leakage_power in sky130_fd_sc_hd__tt_025C_1v80 over the spare list
+sources gave the islands in the following table, and the same trial was
+continued through clock tree synthesis and global route (``make global
+THREADS=4``). The reach check was run once more on the global-route
+database (``flow/checks/spare_reach.tcl`` with CHECK_DB), since the clock
+tree and the repairs add cells. The leakage is the sum of
+cell_leakage_power in sky130_fd_sc_hd__tt_025C_1v80 over the spare list
 (``scripts/spare_reach.py leakage``).
 
-==================================  ==========================================
-Figure                              Placement trial
-==================================  ==========================================
-Islands                             56 (10 full, 46 gate)
-Spare cells, tie cells included     502
-Design standard cells               24,258 (152 of them in the macro gaps)
-Spares over design cells            2.07%
-Bound                               190 um
-Farthest design cell                input7476, 181.8 um from gate_4
-Farthest gap cell                   284.6 um from sess_1
-Farthest register, full islands     432.4 um from logic_2
-Spare leakage at tt                 2.20 nW (575 cells of release 1.2: 2.62 nW)
-==================================  ==========================================
+===================================  ============================  ============================
+Figure                               Placement                     Global route
+===================================  ============================  ============================
+Islands                              69 (10 full, 59 gate)         69
+Spare cells, tie cells included      593                           593
+Design standard cells                24,258 (152 in the gaps)      26,596 (170 in the gaps)
+Spares over design cells             2.44%                         2.23%
+Farthest design cell                 input7476, 181.8 um (gate_4)  _25628_, 181.4 um (gate_10)
+Farthest gap cell                    284.6 um (sess_1)             298.7 um (sess_1)
+Farthest register, full islands      432.4 um (logic_2)            432.4 um (logic_2)
+Spare leakage at tt                  2.55 nW                       2.55 nW
+===================================  ============================  ============================
+
+The 575 spares of release 1.2 sum to 2.62 nW by the same method. The
+timing of the trial is compared with release 1.2's run-22 in the
+following table, from the functional-mode stage reports (4_cts_func.rpt
+and 5_global_route_func.rpt, setup at ss and hold at the worst corner).
+
+=========================================  ===========  ===========
+Figure                                     Run-22       1.3 trial
+=========================================  ===========  ===========
+Worst setup slack after CTS (ns)           0.300        0.321
+Worst hold slack after CTS (ns)            0.150        0.149
+Worst setup slack after global route (ns)  0.375        0.330
+Worst hold slack after global route (ns)   -0.005       0.148
+Slew / cap violators, global route         46 / 5       30 / 1
+Global route overflow                      0            0
+Global route wirelength (um)               2,170,753    2,175,011
+=========================================  ===========  ===========
+
+Detailed route, the ECO stage and sign-off were not run on this placement.
 
 ``make views`` writes the spare-cell list of the final database
 (instance, master, island, x, y) next to the views and fails if any spare

@@ -8,17 +8,18 @@ SPARE_KLAYOUT   := timeout 600 klayout -zz -r scripts/spare_picture.py
 # SPARE_STAGE names a stage database (3_place, 4_cts, 5_1_global_route) to
 # draw before the final GDS exists. Its DEF is read against the LEF views,
 # with the placement's spare list, since spares are FIRM from placement on.
+SPARE_LIST      ?= $(BLOCK_DIR)/views/$(BLOCK)_spares.csv
 SPARE_STAGE     ?=
 ifeq ($(SPARE_STAGE),)
-SPARE_LIST      ?= $(BLOCK_DIR)/views/$(BLOCK)_spares.csv
+SPARE_DRAWN     ?= $(SPARE_LIST)
 SPARE_LAYOUT    := $(FINAL_GDS)
 SPARE_LEFS      :=
 else
-SPARE_LIST      ?= $(REPORTS)/3_place_spares.csv
+SPARE_DRAWN     ?= $(REPORTS)/3_place_spares.csv
 SPARE_LAYOUT    := $(BLOCK_DIR)/$(SPARE_STAGE)_picture.def
 SPARE_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef,$\
                    $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef,$\
-                   $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+                   $(abspath $(BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef)
 endif
 
 SPARE_CASES     := tests/cases/spares
@@ -38,7 +39,7 @@ ifneq ($(SPARE_STAGE),)
 	PICTURE_DB=$(BLOCK_DIR)/$(SPARE_STAGE).odb PICTURE_DEF=$(SPARE_LAYOUT) \
 	    openroad -exit -no_init -threads 1 -log $(LOGS)/spare_picture_def.log scripts/write_def.tcl
 endif
-	$(SPARE_KLAYOUT) -rd layout=$(SPARE_LAYOUT) -rd spares=$(SPARE_LIST) $(if $(SPARE_LEFS),-rd lefs=$(SPARE_LEFS)) \
+	$(SPARE_KLAYOUT) -rd layout=$(SPARE_LAYOUT) -rd spares=$(SPARE_DRAWN) $(if $(SPARE_LEFS),-rd lefs=$(SPARE_LEFS)) \
 	    -rd out=$(SPARE_PICTURE) -rd width=1000
 
 # ----------------------------------------------------------------------------

@@ -78,6 +78,8 @@ if lef_files:
     options = pya.LoadLayoutOptions()
     options.lefdef_config.lef_files = lef_files
     options.lefdef_config.read_lef_with_def = False
+    # The cell LEF names a GDS as FOREIGN, which would leave empty cells
+    options.lefdef_config.macro_resolution_mode = 1
     view.load_layout(layout_file, options, True)
 else:
     view.load_layout(layout_file, True)

@@ -475,7 +475,8 @@ foreach row [$block getRows] {
             }
         }
         if {$inside} continue
-        lappend design_cells [list row_site [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        lappend design_cells [list [format "row site (%.0f, %.0f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         incr samples
     }
 }
