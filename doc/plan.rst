@@ -1056,7 +1056,10 @@ Global route overflow                      0            0
 Global route wirelength (um)               2,170,753    2,175,011
 =========================================  ===========  ===========
 
-Detailed route, the ECO stage and sign-off were not run on this placement.
+The placement stage was run a second time from the same sources, within
+``make ci-flow THREADS=4``, and wrote a spare list identical to the
+first. Detailed route, the ECO stage and sign-off were not run on this
+placement.
 
 ``make views`` writes the spare-cell list of the final database
 (instance, master, island, x, y) next to the views and fails if any spare
