@@ -695,11 +695,22 @@ both die edges, so that sign-off measures the block's own 1%.
 
 clk enters on the west edge in line with the channel and runs east along it
 on a buffered trunk, with a repeater in each region that has clock sinks
-(West, session cluster, context column, rule cluster). Each repeater feeds up
-to four taps: one for the region's registers, one for its clock gates and
-one for each column of its SRAM clock pins (west and east), and the tree
-builder builds a local tree below each register and gate tap. hclk enters with the AHB group and clocks only the West region and
-the AHB side of the table ports.
+(West, session cluster, context column, rule cluster). Each repeater feeds a
+tap for the region's registers and one for each column of its SRAM clock
+pins (west and east). hclk enters with the AHB group and clocks only the
+West region and the AHB side of the table ports.
+
+The clock gates get taps by group along the channel. The tree builder
+moves each gate toward its registers, up to 365 um in run-19, so a gate is
+placed in its group by the x centroid of its registers, and a group ends
+where the next gate lies more than 150 um beyond it. Each group gets a tap
+at its mean x, fed from the trunk segment that passes there, so that no
+tap net runs along the channel to its gates. Up to release 1.2 each
+region had one gate tap beside its repeater, and the session cluster's
+gate tap at x 1,197 um fed the rule walker's context gates, which the tree
+builder had moved to x 680 to 800 um. Routed, that net gave 0.601 ns of
+slew at its loads at ss, and every branch below the tap came about 0.4 ns
+late (run-17), which the placement estimate had not shown.
 
 The tree builder builds the tree below each tap and each clock gate. Its
 leaves are clkbuf_8 with up to 20 registers within 60 um, since a clkbuf_8

@@ -67,14 +67,38 @@ proc new_buffer {master_name name input output x y} {
     return $inst
 }
 
+# The tree builder moves each clock gate toward its registers, up to 365 um
+# in run-19, so a gate is grouped by the x centroid of its registers.
+proc gate_home {inst} {
+    global dbu
+    set total 0.0
+    set count 0
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        error "clock gate [$inst getName] drives no net"
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set total [expr {$total + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        incr count
+    }
+    if {!$count} {
+        error "clock gate [$inst getName] drives no register"
+    }
+    return [expr {$total / $count}]
+}
+
 # ----------------------------------------------------------------------------
 # Sinks by region
 # ----------------------------------------------------------------------------
 # Every load of the clk port is a register, an SRAM clock pin or a clock
-# gate. Each region gets a tap for its registers, one for its clock gates and
-# one for its SRAM clock pins, so that each can be matched on its own: in
-# run-3 the SRAMs shared the register taps, sat fewer tree levels down and
-# were clocked 0.8 ns before the registers' mean at the slow corner.
+# gate. Each region gets a tap for its registers and one for its SRAM clock
+# pins, so that each can be matched on its own: in run-3 the SRAMs shared
+# the register taps, sat fewer tree levels down and were clocked 0.8 ns
+# before the registers' mean at the slow corner. Clock gates get taps by
+# group below.
+set gate_sinks {}
 set clock_net [[$block findBTerm clk] getNet]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -94,6 +118,7 @@ foreach iterm [$clock_net getITerms] {
         set kind macros
     } elseif {[string match $gate_pattern [[$inst getMaster] getName]]} {
         set kind gates
+        lappend gate_sinks [list [gate_home $inst] $iterm]
     } else {
         set kind registers
     }
@@ -108,6 +133,7 @@ foreach iterm [$clock_net getITerms] {
 set root_net  [new_net clk_trunk_root]
 new_buffer $trunk_cell clk_trunk_root $clock_net $root_net $root_x $trunk_y
 set trunk_net $root_net
+set trunk_points {}
 set tap_names {}
 foreach region $regions {
     set kinds [lmap kind {registers gates macros} {
@@ -131,6 +157,7 @@ foreach region $regions {
     set next_net [new_net clk_trunk_$region]
     new_buffer $trunk_cell clk_trunk_$region $trunk_net $next_net $x $trunk_y
     set trunk_net $next_net
+    lappend trunk_points $x $next_net $region
 
     # The SRAM pins get one tap for each macro column, west and east, so
     # that each tap net spans one column. One tap for the session cluster's
@@ -138,6 +165,7 @@ foreach region $regions {
     # run-14, and its loads saw 0.83 ns of slew until the ECO stage split it.
     set groups {}
     foreach kind $kinds {
+        if {$kind eq "gates"} continue
         if {$kind ne "macros"} {
             lappend groups $kind $sinks($region,$kind)
             continue
@@ -179,6 +207,71 @@ foreach region $regions {
         puts [format "%-28s x %7.1f um, %5d sinks" $name $x [llength $iterms]]
         set offset [expr {$offset + 5.44}]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Gate taps
+# ----------------------------------------------------------------------------
+# Clock gates are grouped along the channel by their registers' x, and a
+# group ends where the next gate lies more than gate_gap beyond it. Each
+# group gets a tap at its mean x, on the trunk segment that passes there.
+# In run-17 one gate tap at the session repeater (x 1,197 um) fed the rule
+# walker's context gates, which the tree builder had moved 365 um west:
+# routed, that net gave 0.601 ns of slew at its loads at ss and made every
+# branch of the tap 0.4 ns late, which the placement estimate had not shown.
+set gate_gap 150.0
+set gate_sinks [lsort -real -index 0 $gate_sinks]
+set gate_groups {}
+set group {}
+set last ""
+foreach entry $gate_sinks {
+    lassign $entry gate_x iterm
+    if {$last ne "" && $gate_x - $last > $gate_gap} {
+        lappend gate_groups $group
+        set group {}
+    }
+    lappend group $entry
+    set last $gate_x
+}
+if {[llength $group]} {
+    lappend gate_groups $group
+}
+
+set gate_count [dict create]
+foreach group $gate_groups {
+    set total 0.0
+    foreach entry $group {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    set x [expr {$total / [llength $group]}]
+
+    # The segment that passes x is driven by the last repeater west of it
+    set feed $root_net
+    set region [lindex $trunk_points 2]
+    foreach {point_x point_net point_region} $trunk_points {
+        if {$x >= $point_x} {
+            set feed   $point_net
+            set region $point_region
+        }
+    }
+    dict incr gate_count $region
+    set name clk_tap_${region}_gates
+    if {[dict get $gate_count $region] > 1} {
+        append name _[dict get $gate_count $region]
+    }
+
+    set y   [expr {$trunk_y - 5.44 * [dict get $gate_count $region]}]
+    set net [new_net $name]
+    set tap($name) [new_buffer $tap_cell $name $feed $net $x $y]
+    set tap_home($name) [list $x $y]
+    set tap_net($name) $net
+    foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_names $name
+    puts [format "%-28s x %7.1f um, %5d gates, fed from %s" $name $x [llength $group] [$feed getName]]
 }
 
 # ----------------------------------------------------------------------------
