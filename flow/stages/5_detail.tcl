@@ -24,6 +24,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+source flow/dpi_classifier/landings.tcl
+reserve_landings
+
 detailed_route \
     -output_drc           $report_dir/5_route_drc.rpt \
     -drc_report_iter_step 10 \
@@ -35,5 +38,11 @@ elapsed "detailed route"
 # the rule again (run-3 left 4 nets after one round), so up to three rounds
 antenna_rounds $report_dir/5_antennas_route.rpt $report_dir/5_route_drc.rpt
 elapsed "antenna rounds"
+
+# ----------------------------------------------------------------------------
+# Spare output landings
+# ----------------------------------------------------------------------------
+write_landings
+elapsed "landings"
 
 write_db $route_db
