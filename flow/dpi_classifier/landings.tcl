@@ -8,11 +8,17 @@
 # The spares are found by instance name and their outputs by the masters'
 # output pins, so the island mix may change.
 
+# Sizes in database units of 1 nm. The patch is 0.39 by 0.23 um, 0.0897 um2
+# against met1's minimum area of 0.083 um2, and lies along the met1 track so
+# that the tracks above and below stay free.
 set landing_via        L1M1_PR_MR
 set landing_half_x     195
 set landing_half_y     115
 set landing_clearance  140
 set landing_net_suffix _landing
+if {[[ord::get_db_block] getDbUnitsPerMicron] != 1000} {
+    error "landings: the sizes are given for 1000 database units per um"
+}
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -216,8 +222,8 @@ proc reserve_landings {} {
 # wire is the via and the patch. The cell and the net are do-not-touch, and
 # the mark is lifted around the connection, which a do-not-touch cell
 # refuses. A place that was not reserved stops the stage, since the router
-# did not keep it clear.
-proc write_landings {} {
+# did not keep it clear. Each landing is listed in the report.
+proc write_landings {report} {
     global landing_via landing_net_suffix landing_half_x landing_half_y
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
@@ -233,6 +239,8 @@ proc write_landings {} {
     }
 
     set encoder [odb::dbWireEncoder]
+    set stream  [open $report w]
+    puts $stream [format "%-28s %-6s %10s %10s %s" instance pin x_um y_um net]
     set count 0
     foreach iterm [spare_outputs $block] {
         set inst [$iterm getInst]
@@ -261,8 +269,11 @@ proc write_landings {} {
         $encoder addRect -$landing_half_x -$landing_half_y $landing_half_x $landing_half_y
         $encoder end
         $net setDoNotTouch true
+        puts $stream [format "%-28s %-6s %10.3f %10.3f %s" [$inst getName] [[$iterm getMTerm] getName] \
+            [expr {$x / 1e3}] [expr {$y / 1e3}] [$net getName]]
         incr count
     }
+    close $stream
     if {[dict size $held]} {
         error "landings: [dict size $held] obstructions left that no spare output claims"
     }

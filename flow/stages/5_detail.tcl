@@ -42,7 +42,7 @@ elapsed "antenna rounds"
 # ----------------------------------------------------------------------------
 # Spare output landings
 # ----------------------------------------------------------------------------
-write_landings
+write_landings $report_dir/5_landings.rpt
 elapsed "landings"
 
 write_db $route_db
