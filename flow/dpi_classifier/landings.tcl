@@ -88,10 +88,15 @@ proc spare_outputs {block} {
 
 # The via centre of one output's landing. The cut must lie inside the pin's
 # li1, on a met1 track, with the patch clear of the cell's own met1 (rails
-# and obstructions). Of the places left, the one farthest from the cell's
-# other signal pins is taken, so that their access points keep their room.
-proc landing_place {iterm} {
-    global landing_half_x landing_half_y landing_clearance
+# and obstructions). Of the places left, those with the pin room below to
+# every other signal pin of the cell and of its neighbours in the row are
+# taken first, so that a via of the router on such a pin keeps its
+# spacing, then those half a spacing inside the cell's edges. In the first trial the
+# clock gate's GCLK landing stood 35 nm from the cell edge, and the tie net
+# of the next cell's input broke met1 spacing against it in 4 islands.
+set landing_pin_room 200
+proc landing_place {iterm neighbours} {
+    global landing_half_x landing_half_y landing_clearance landing_pin_room
     set inst   [$iterm getInst]
     set master [$inst getMaster]
     set block  [$inst getBlock]
@@ -108,6 +113,13 @@ proc landing_place {iterm} {
         lappend own_met1 {*}[landing_boxes $inst [mterm_shapes $mterm] met1]
         if {[$mterm getSigType] eq "SIGNAL"} {
             lappend others {*}[landing_boxes $inst [mterm_shapes $mterm] li1]
+        }
+    }
+    foreach neighbour $neighbours {
+        foreach mterm [[$neighbour getMaster] getMTerms] {
+            if {[$mterm getSigType] eq "SIGNAL"} {
+                lappend others {*}[landing_boxes $neighbour [mterm_shapes $mterm] li1]
+            }
         }
     }
 
@@ -140,12 +152,14 @@ proc landing_place {iterm} {
                     }
                 }
                 if {!$clear} continue
+                set inside [expr {[lindex $patch 0] >= [$box xMin] + $landing_clearance / 2
+                                  && [lindex $patch 2] <= [$box xMax] - $landing_clearance / 2}]
                 set room Inf
                 foreach shape $others {
                     set room [expr {min($room, [box_gap $patch $shape])}]
                 }
                 set on_track [expr {$x in $tracks_x}]
-                set score [list [expr {min($room, 1000)}] $on_track [expr {-abs($y - $middle_y)}] [expr {-$x}]]
+                set score [list [expr {min($room, $landing_pin_room)}] $inside $on_track [expr {-abs($y - $middle_y)}] [expr {-$x}]]
                 if {$best eq "" || [landing_better $score $best_score]} {
                     set best [list $x $y]
                     set best_score $score
@@ -179,6 +193,31 @@ proc landing_tracks {grid axis low high} {
     return $tracks
 }
 
+# Cells of each row by their x span, to find an instance's neighbours
+proc row_cells {block} {
+    set rows {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    return $rows
+}
+
+proc row_neighbours {rows inst reach} {
+    set box [$inst getBBox]
+    set neighbours {}
+    if {![dict exists $rows [$box yMin]]} {
+        return $neighbours
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry low high other
+        if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+            lappend neighbours $other
+        }
+    }
+    return $neighbours
+}
+
 proc landing_better {score other} {
     foreach a $score b $other {
         if {$a > $b} { return 1 }
@@ -204,9 +243,10 @@ proc landing_patch {x y} {
 proc reserve_landings {} {
     set block [ord::get_db_block]
     set tech  [ord::get_db_tech]
+    set rows  [row_cells $block]
     set count 0
     foreach iterm [spare_outputs $block] {
-        lassign [landing_place $iterm] x y
+        lassign [landing_place $iterm [row_neighbours $rows [$iterm getInst] 1000]] x y
         odb::dbObstruction_create $block [$tech findLayer met1] {*}[landing_patch $x $y]
         odb::dbObstruction_create $block [$tech findLayer mcon] {*}[landing_cut $x $y]
         incr count
@@ -221,8 +261,11 @@ proc reserve_landings {} {
 # The obstructions go, and each open output joins a net of its own whose
 # wire is the via and the patch. The cell and the net are do-not-touch, and
 # the mark is lifted around the connection, which a do-not-touch cell
-# refuses. A place that was not reserved stops the stage, since the router
-# did not keep it clear. Each landing is listed in the report.
+# refuses. Each output takes the reserved cut that lies on its li1 and the
+# patch around it, since the antenna diodes placed after the reservation
+# could move a place found again. An output without both stops the stage,
+# as the router did not keep its place clear. Each landing is listed in the
+# report.
 proc write_landings {report} {
     global landing_via landing_net_suffix landing_half_x landing_half_y
     set block [ord::get_db_block]
@@ -233,9 +276,14 @@ proc write_landings {report} {
     }
 
     set held {}
+    set cuts {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        dict set held [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $obstruction
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict set held $key $obstruction
+        if {[lindex $key 0] eq "mcon"} {
+            lappend cuts [lrange $key 1 4]
+        }
     }
 
     set encoder [odb::dbWireEncoder]
@@ -245,7 +293,20 @@ proc write_landings {report} {
     foreach iterm [spare_outputs $block] {
         set inst [$iterm getInst]
         set name [$inst getName]/[[$iterm getMTerm] getName]
-        lassign [landing_place $iterm] x y
+        set place ""
+        foreach pin [landing_boxes $inst [mterm_shapes [$iterm getMTerm]] li1] {
+            lassign $pin lx ly ux uy
+            foreach cut $cuts {
+                lassign $cut cx0 cy0 cx1 cy1
+                if {$cx0 >= $lx && $cy0 >= $ly && $cx1 <= $ux && $cy1 <= $uy} {
+                    set place [list [expr {($cx0 + $cx1) / 2}] [expr {($cy0 + $cy1) / 2}]]
+                }
+            }
+        }
+        if {$place eq ""} {
+            error "landings: $name has no reserved mcon place on its li1"
+        }
+        lassign $place x y
         foreach {layer box} [list met1 [landing_patch $x $y] mcon [landing_cut $x $y]] {
             set key [list $layer {*}$box]
             if {![dict exists $held $key]} {
