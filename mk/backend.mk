@@ -27,7 +27,7 @@ REPORTS        := $(BLOCK_DIR)/reports
 # ----------------------------------------------------------------------------
 $(eval $(call content_stamp,cts,$(PLACE) flow/stages/4_cts.tcl flow/dpi_classifier/clock.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/clock_eco.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,global,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
-$(eval $(call content_stamp,route,$(GLOBAL) flow/stages/5_detail.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,route,$(GLOBAL) flow/stages/5_detail.tcl flow/dpi_classifier/landings.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/clock_eco.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
@@ -98,7 +98,7 @@ $(VIEWS): $(STAMPS)/views.sha
 # Spare cells
 # ----------------------------------------------------------------------------
 # The list of the final database goes with the views, and every spare cell
-# must stand as placement left it.
+# must stand as placement left it, with each output landed on met1.
 SPARE_LIST   := $(BLOCK_DIR)/views/$(BLOCK)_spares.csv
 PLACE_SPARES := $(REPORTS)/3_place_spares.csv
 
@@ -119,6 +119,25 @@ test-spare-list: $(PLACE)
 	fi
 	grep -E '^FAIL spare changed or lost: spare_[a-z_0-9]+,sky130_fd_sc_hd__' $(LOGS)/test_spare_list.out
 	@echo "test-spare-list: failed as expected"
+
+.PHONY: test-spare-landings
+# The list of a routed database must fail once a spare output has lost its
+# landing, and name that pin. LANDING_DB runs it on another routed database.
+LANDING_DB   ?= $(ROUTE)
+LANDING_CASE := $(BLOCK_DIR)/landing_case
+test-spare-landings: $(LANDING_DB)
+	@mkdir -p $(LANDING_CASE)
+	IN_DB=$(LANDING_DB) OUT_DB=$(LANDING_CASE)/dropped.odb DROPPED_PIN=$(LANDING_CASE)/dropped_pin.txt \
+	    openroad -exit -no_init -threads 1 -log $(LANDING_CASE)/drop.log tests/cases/drop_landing.tcl
+	@if SPARE_DB=$(LANDING_CASE)/dropped.odb SPARE_LIST=$(LANDING_CASE)/dropped_spares.csv \
+	        openroad -exit -no_init -threads 1 -log $(LANDING_CASE)/list.log scripts/spare_list.tcl \
+	        > $(LANDING_CASE)/list.out 2>&1; then \
+	    echo "test-spare-landings: the missing landing passed"; exit 1; \
+	fi
+	grep -F "FAIL spare output without landing: $$(cat $(LANDING_CASE)/dropped_pin.txt): no wire on " $(LANDING_CASE)/list.out
+	@test $$(grep -c '^FAIL' $(LANDING_CASE)/list.out) -eq 1 \
+	    || { echo "test-spare-landings: other outputs failed too"; exit 1; }
+	@echo "test-spare-landings: failed as expected"
 
 # ----------------------------------------------------------------------------
 # Clock measurements
