@@ -306,10 +306,13 @@ spare flop joins a clock leaf and a scan chain.
 
 The spare-cell list is a view of its own, dpi_classifier_spares.csv,
 written by ``make views`` from the final database (scripts/spare_list.tcl).
-It gives each spare cell's instance name, master, island and origin in um,
-and ``make views`` fails if any spare cell differs from the list written
-at placement. Spare inputs are tied low through the island's conb_1 and
-their outputs are open, so the spares draw leakage only. They are not in
+It gives each spare cell's instance name, master, island, origin in um
+and the count of its outputs and of their met1 landings, and ``make views``
+fails if any spare cell differs from the list written at placement or any
+spare output lacks its landing. Spare inputs are tied low through the
+island's conb_1. From release 1.3, each output ends in an mcon via and a
+met1 patch on a net of its own with no load (<instance>_<pin>_landing,
+block plan, section 7.6.2), so the spares draw leakage only. They are not in
 the netlist's scan chains and have no timing arcs in the block Liberty.
 
 

@@ -1044,6 +1044,65 @@ out after the route. A pad still past its pin after that is reported in
 reports/eco_li1_pads.rpt, and ``make eco-mask-check`` compares li1 and
 every other layer outside mcon to met4 with the base GDS.
 
+7.6.2 Output landings
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, the base brings every open spare output up to met1, so
+that a later change adds only met1 and the layers above. Without this, each
+output that a change uses needs a new mcon via, which the frozen check
+counts as a change of the base layers.
+
+A landing is an L1M1_PR_MR via, the via that the router uses on every
+sky130hd pin, with its cut inside the output pin's li1, and a met1 patch of
+0.39 by 0.23 um centred on it (0.0897 um2 against met1's minimum area of
+0.083 um2). The patch lies along the met1 track, so the tracks above and
+below stay free. The via centre is placed on a met1 track, and on a met2
+track where the cut fits there. The patch keeps 0.14 um from the cell's own
+met1 (the rails and any obstruction), and the place is chosen to keep
+0.2 um from every other signal pin of the cell and of its neighbours in the
+row, then half a met1 spacing inside the cell's edges. A router via on such
+a pin then keeps its spacing to the patch. An output that is already on a
+net (the tie cell's LO) or has met1 in its own pin takes no landing. The
+spares are found by instance name and their outputs by the masters' output
+pins, so any island mix is served.
+
+The landings are made in the detailed-route stage (flow/dpi_classifier/landings.tcl,
+called from 5_detail.tcl). Before the detailed route, each place is held by
+an obstruction on met1 over the patch and one on mcon over the cut, which
+the router keeps its spacing from. After the antenna rounds, the
+obstructions are removed and each output joins a net of its own,
+<instance>_<pin>_landing, whose wire is the via and the patch. The nets are
+do-not-touch and carry no load, and no instance is added, so the function
+does not change. reports/5_landings.rpt lists every landing.
+
+An ordinary wire of a one-pin net was chosen over special-net shapes
+because the extraction, the DEF, the GDS writer and the LVS netlist then
+treat the landing as any other routed net. The output is extracted as a
+net with its via and patch, and the LVS netlist joins the output to a net
+of one pin, which the layout's node must match.
+
+The spare list (section 7.6) gives each spare's outputs and landings. On a
+routed database, every spare output must have an mcon via on its li1 (or
+met1 in the pin) with met1 of at least the minimum area around it, and
+each one without is named on a FAIL line, which fails ``make views``. The
+list of the placed database has no landings and is not judged for them.
+``make test-spare-landings`` removes one landing from a copy of a routed
+database and must see the list fail on that pin.
+
+On a copy of run-22's global route, the detailed-route stage held and then
+wrote 575 landings, in about 4 s, and ended with no router marker and
+every spare output landed (runs/trial-landings.rst). The first choice of
+place, farthest from the cell's own pins, put the clock gate's GCLK
+landing 35 nm from the cell edge, where the next cell's tie net broke
+met1 spacing against it in 4 islands, which is why the neighbours' pins
+are now counted.
+
+A later change that uses an output must keep the landing's via and move
+the output, with the landing's wire, onto the new net. The ECO tools of
+change 1.2.1 (flow/eco/plan.py, spares.tcl and apply.tcl) take a spare with
+any net on its output for a used one, so they must learn the landing nets
+before they can be run on a 1.3 base.
+
 7.7 SRAM pin drive
 ------------------
 
