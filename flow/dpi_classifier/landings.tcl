@@ -1,12 +1,8 @@
 # ============================================================================
 # landings.tcl: mcon and met1 landings on the spare outputs
 # ============================================================================
-# Each open output of a spare cell gets an mcon via and a met1 patch on its
-# own one-pin net, so that a later change can reach the pin from met1 and
-# above. reserve_landings holds each place with obstructions before the
-# detailed route, and write_landings swaps them for the wires afterwards.
 # The spares are found by instance name and their outputs by the masters'
-# output pins, so the island mix may change.
+# output pins, so that the island mix may change without an edit here.
 
 # Sizes in database units of 1 nm. The patch is 0.39 by 0.23 um, 0.0897 um2
 # against met1's minimum area of 0.083 um2, and lies along the met1 track so
@@ -89,11 +85,11 @@ proc spare_outputs {block} {
 # The via centre of one output's landing. The cut must lie inside the pin's
 # li1, on a met1 track, with the patch clear of the cell's own met1 (rails
 # and obstructions). Of the places left, those with the pin room below to
-# every other signal pin of the cell and of its neighbours in the row are
-# taken first, so that a via of the router on such a pin keeps its
-# spacing, then those half a spacing inside the cell's edges. In the first trial the
-# clock gate's GCLK landing stood 35 nm from the cell edge, and the tie net
-# of the next cell's input broke met1 spacing against it in 4 islands.
+# every other signal pin of the cell and of its row neighbours come first,
+# so that a router via on such a pin keeps its spacing, then those half a
+# spacing inside the cell's edges. Without the neighbours, the clock gate's
+# GCLK landing stood 35 nm from the cell edge, and the tie net of the next
+# cell's input broke met1 spacing against it in 4 islands (reduced trial).
 set landing_pin_room 200
 proc landing_place {iterm neighbours} {
     global landing_half_x landing_half_y landing_clearance landing_pin_room
