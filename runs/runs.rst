@@ -47,6 +47,7 @@ run-20         9c653fb  release run (af)    +0.195    0         +0.081     0    
 eco-li1-4      ce34f84  ECO sign-off (ag)   +0.195    0         +0.081     0         0      0.287
 run-21         ce34f84  release run (ah)    +0.193    0         +0.081     0         0      0.287
 run-22         5ff613f  release run (ai)    +0.195    0         +0.081     0         0      0.287
+trial-landings 97ffbae  detail route (aj)   n/a       n/a       n/a        n/a       0      not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -220,3 +221,9 @@ the 1.2 base again with SIGNOFF PASS and run-19's databases, then change
 database byte-identical to trial M's: SIGNOFF OPEN on the two pending
 rows, every project check passed, mask check 0 differences. The figures
 in the row are the change's. See run-22.rst.
+
+(aj) The spare output landings of release 1.3 on a copy of run-22's global
+route at 4 threads: a reduced detailed route (iterations 0 to 3) and then
+the detailed-route stage with every iteration and its antenna rounds, 575
+landings and no router marker left; DRC is the router's count. See
+trial-landings.rst.
