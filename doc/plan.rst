@@ -1021,7 +1021,8 @@ Manhattan distance, to the nearest centre where its cells fit.
 
 The tie cell keeps one free site on each side, because conb_1 beside some
 cells breaks npc.2. Every input is tied to the island's tie-low net, clock
-pins and the reset of sdfrtp included, and every output is open. The
+pins and the reset of sdfrtp included, and every output drives only its
+met1 landing (section 7.6.2). The
 gates, buffers, clock gate, tie cell and tie net are do-not-touch, so that
 no repair, resize, removal or ECO step changes them. The flops are left
 free of that mark, because a do-not-touch flop stops the tree builder, and
