@@ -1559,6 +1559,14 @@ module dpi_classifier_tb;
     check_session(5);
     ahb_read_check(IRQ_ENABLE);
 
+    // ERROR straight after a crossed read, then reads of another entry
+    check_node(5);
+    ahb_expect_error(1'b0, PASS_COUNT, 3'd0);
+    check_session(5);
+    ahb_read_check(IRQ_ENABLE);
+    ahb_expect_error(1'b1, IRQ_ENABLE, 3'd1);
+    check_node(6);
+
     // Registers
     ahb_read_check(STATUS);
     ahb_write(COUNT_CLEAR, 32'h1);
