@@ -3177,6 +3177,16 @@ module dpi_classifier_tb;
     expect_entry(session, 1'b1, 'h43, 'h1235, "session words alone");
     if (entry[63:32] != {16'h1235, 16'h0043})
       fail($sformatf("bench model of session %0d holds %016h", session, entry));
+
+    // A register access 8 cycles after the staging goes ahead of the timed
+    // write, so it has the bound of a register access alone
+    ahb_idle(80);
+    ahb_write(SESSION_BASE + 8 * session, low ^ 32'h0000_5A5A);
+    ahb_idle(6);
+    ahb_read_check(PASS_COUNT);
+    if (last_waits > BOUND_REGISTER)
+      fail($sformatf("register read 8 cycles after a staged session word waited %0d hclk cycles, bound %0d",
+                     last_waits, BOUND_REGISTER));
     case_name = "";
   endtask
 
