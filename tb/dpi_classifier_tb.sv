@@ -3153,6 +3153,7 @@ module dpi_classifier_tb;
     bit [31:0] low;
     bit [31:0] data;
     bit [63:0] entry;
+    int        other;
 
     wait_drained();
     ahb_idle(80);
@@ -3187,6 +3188,19 @@ module dpi_classifier_tb;
     if (last_waits > BOUND_REGISTER)
       fail($sformatf("register read 8 cycles after a staged session word waited %0d hclk cycles, bound %0d",
                      last_waits, BOUND_REGISTER));
+
+    // The staged entry again, with no wait, then an entry one index bit
+    // away, which writes the staged word alone first
+    ahb_idle(80);
+    for (int index_bit = 0; index_bit < 9; index_bit++) begin
+      other = session ^ (1 << index_bit);
+      ahb_write(SESSION_BASE + 8 * session, random32());
+      ahb_write(SESSION_BASE + 8 * session, random32());
+      ahb_write(SESSION_BASE + 8 * other, random32());
+      ahb_write(SESSION_BASE + 8 * other + 4, random32());
+      check_session(session);
+      check_session(other);
+    end
     case_name = "";
   endtask
 
