@@ -1740,10 +1740,12 @@ module dpi_classifier_tb;
   // of the requests and later one of the responses, whichever the window
   // picks. Each response matches only if its request's context wrote back
   // the txn and unit it was given, and the table read then shows what the
-  // response's context wrote back.
-  task automatic held_context_fill(bit [15:0] txn, bit [7:0] unit);
+  // response's context wrote back. No supported request sets bit 5 or 6 of
+  // fc, so another fc reaches the entries over AHB between the two rounds.
+  task automatic held_context_fill(bit [15:0] txn, bit [7:0] unit, bit [6:0] fc = 7'h03);
     int count;
     int depth;
+    int session;
 
     count = WALKS + 4;
     ready_mode = 0;
@@ -1757,9 +1759,17 @@ module dpi_classifier_tb;
     ready_mode = 1;
     wait_drained();
 
+    // Stored function code
+    if (fc != 7'h03)
+      for (int i = 0; i < count; i++) begin
+        session = 200 + i;
+        ahb_write(SESSION_BASE + 8 * session, {1'b1, fc, unit, txn});
+        ahb_write(SESSION_BASE + 8 * session + 4, model_session[session][63:32]);
+      end
+
     ready_mode = 0;
     for (int i = 0; i < count; i++)
-      void'(response(200 + i, i, txn, unit, (i % 2 == 0) ? 8'h03 : 8'h83, 0));
+      void'(response(200 + i, i, txn, unit, (i % 2 == 0) ? {1'b0, fc} : {1'b1, fc}, 0));
     while (tx_queue.size() > 0 || tx_active)
       @(posedge clk);
     repeat (60) @(posedge clk);
@@ -1916,9 +1926,9 @@ module dpi_classifier_tb;
     wait_drained();
     expect_entry(session, 1'b0, 1, 1, "pass, no-rule drop, matched response");
 
-    // Stored txn and unit of every context, each bit at 0 and at 1
+    // Stored txn, unit and fc of every context, each bit at 0 and at 1
     held_context_fill(16'h0000, 8'h00);
-    held_context_fill(16'hFFFF, 8'hFF);
+    held_context_fill(16'hFFFF, 8'hFF, 7'h7C);
   endtask
 
   // ==========================================================================
