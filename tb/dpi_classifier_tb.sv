@@ -2602,6 +2602,23 @@ module dpi_classifier_tb;
       write_at_phase(phase, 1'b1, phase % 2, cut_nodes[phase % 4], cut_nodes[phase % 4 + 4]);
     check_untouched_nodes();
 
+    // rst_n of exactly 100 ns while verdict_ready holds every context's
+    // record back. No record may follow the release.
+    ready_mode = 0;
+    for (int i = 0; i < WALKS + 4; i++)
+      void'(read_at_depth(400 + i, i, 1, 0));
+    while (tx_queue.size() > 0 || tx_active)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    #7;
+    core_reset_pulse();
+    wait_core_ready();
+    ready_mode = 1;
+    for (int i = 0; i < 100 && !verdict_valid; i++)
+      @(posedge clk);
+    if (verdict_valid)
+      fail($sformatf("record %08h sent after a core reset that discarded every ADU", verdict_data));
+
     // Traffic after all of it
     ready_mode = 1;
     start_traffic(100);
