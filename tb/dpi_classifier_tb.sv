@@ -320,6 +320,26 @@ module dpi_classifier_tb;
     return pdu;
   endfunction
 
+  // FC 15 with coils first to last set, which may lie past the quantity in
+  // its last byte
+  function automatic byte_q_t pdu_coil_span(int address, int quantity, int first, int last);
+    /* verilator no_inline_task */
+    byte_q_t pdu;
+    int      count;
+    byte     value;
+
+    count = (quantity + 7) / 8;
+    push_word(pdu, address);
+    push_word(pdu, quantity);
+    pdu.push_back(8'(count));
+    for (int i = 0; i < count; i++) begin
+      for (int b = 0; b < 8; b++)
+        value[b] = (8 * i + b >= first) && (8 * i + b <= last);
+      pdu.push_back(value);
+    end
+    return pdu;
+  endfunction
+
   // Registers at or below largest, with largest in the middle
   function automatic byte_q_t pdu_registers(int address, int quantity, int largest, int count_override = -1);
     /* verilator no_inline_task */
@@ -2698,6 +2718,15 @@ module dpi_classifier_tb;
     void'(request(session, 3, 15, pdu_coils(620, 1, 32'h0000_00FE), 0));
     void'(request(session, 3, 16, pdu_registers(620, 4, 0), 0));
     void'(request(session, 3, 16, pdu_registers(620, 4, 1), 5));
+    session++;
+
+    // Every coil quantity over the first two beats: the last coil alone, and
+    // the coils past the quantity in the last byte alone
+    for (int quantity = 1; quantity <= 24 + 128; quantity++) begin
+      void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity - 1, quantity - 1), 5));
+      if (quantity % 8 != 0)
+        void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity, 8 * ((quantity + 7) / 8) - 1), 0));
+    end
     session++;
 
     // No rule: gaps and the six-read limit
