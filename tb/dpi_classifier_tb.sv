@@ -2721,11 +2721,12 @@ module dpi_classifier_tb;
     session++;
 
     // Every coil quantity over the first two beats: the last coil alone, and
-    // the coils past the quantity in the last byte alone
+    // the coils past the quantity in the last byte alone. The latter carry
+    // txn 0xFFFF and unit 0xFF, since no header bit may count as a coil.
     for (int quantity = 1; quantity <= 24 + 128; quantity++) begin
       void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity - 1, quantity - 1), 5));
-      if (quantity % 8 != 0)
-        void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity, 8 * ((quantity + 7) / 8) - 1), 0));
+      void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity, 8 * ((quantity + 7) / 8) - 1), 0,
+                    8'hFF, 'hFFFF));
     end
     session++;
 
