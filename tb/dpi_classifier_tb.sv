@@ -320,6 +320,26 @@ module dpi_classifier_tb;
     return pdu;
   endfunction
 
+  // FC 15 with coils first to last set, which may lie past the quantity in
+  // its last byte
+  function automatic byte_q_t pdu_coil_span(int address, int quantity, int first, int last);
+    /* verilator no_inline_task */
+    byte_q_t pdu;
+    int      count;
+    byte     value;
+
+    count = (quantity + 7) / 8;
+    push_word(pdu, address);
+    push_word(pdu, quantity);
+    pdu.push_back(8'(count));
+    for (int i = 0; i < count; i++) begin
+      for (int b = 0; b < 8; b++)
+        value[b] = (8 * i + b >= first) && (8 * i + b <= last);
+      pdu.push_back(value);
+    end
+    return pdu;
+  endfunction
+
   // Registers at or below largest, with largest in the middle
   function automatic byte_q_t pdu_registers(int address, int quantity, int largest, int count_override = -1);
     /* verilator no_inline_task */
@@ -1559,6 +1579,14 @@ module dpi_classifier_tb;
     check_session(5);
     ahb_read_check(IRQ_ENABLE);
 
+    // ERROR straight after a crossed read, then reads of another entry
+    check_node(5);
+    ahb_expect_error(1'b0, PASS_COUNT, 3'd0);
+    check_session(5);
+    ahb_read_check(IRQ_ENABLE);
+    ahb_expect_error(1'b1, IRQ_ENABLE, 3'd1);
+    check_node(6);
+
     // Registers
     ahb_read_check(STATUS);
     ahb_write(COUNT_CLEAR, 32'h1);
@@ -1732,10 +1760,12 @@ module dpi_classifier_tb;
   // of the requests and later one of the responses, whichever the window
   // picks. Each response matches only if its request's context wrote back
   // the txn and unit it was given, and the table read then shows what the
-  // response's context wrote back.
-  task automatic held_context_fill(bit [15:0] txn, bit [7:0] unit);
+  // response's context wrote back. No supported request sets bit 5 or 6 of
+  // fc, so another fc reaches the entries over AHB between the two rounds.
+  task automatic held_context_fill(bit [15:0] txn, bit [7:0] unit, bit [6:0] fc = 7'h03);
     int count;
     int depth;
+    int session;
 
     count = WALKS + 4;
     ready_mode = 0;
@@ -1749,9 +1779,17 @@ module dpi_classifier_tb;
     ready_mode = 1;
     wait_drained();
 
+    // Stored function code
+    if (fc != 7'h03)
+      for (int i = 0; i < count; i++) begin
+        session = 200 + i;
+        ahb_write(SESSION_BASE + 8 * session, {1'b1, fc, unit, txn});
+        ahb_write(SESSION_BASE + 8 * session + 4, model_session[session][63:32]);
+      end
+
     ready_mode = 0;
     for (int i = 0; i < count; i++)
-      void'(response(200 + i, i, txn, unit, (i % 2 == 0) ? 8'h03 : 8'h83, 0));
+      void'(response(200 + i, i, txn, unit, (i % 2 == 0) ? {1'b0, fc} : {1'b1, fc}, 0));
     while (tx_queue.size() > 0 || tx_active)
       @(posedge clk);
     repeat (60) @(posedge clk);
@@ -1908,9 +1946,9 @@ module dpi_classifier_tb;
     wait_drained();
     expect_entry(session, 1'b0, 1, 1, "pass, no-rule drop, matched response");
 
-    // Stored txn and unit of every context, each bit at 0 and at 1
+    // Stored txn, unit and fc of every context, each bit at 0 and at 1
     held_context_fill(16'h0000, 8'h00);
-    held_context_fill(16'hFFFF, 8'hFF);
+    held_context_fill(16'hFFFF, 8'hFF, 7'h7C);
   endtask
 
   // ==========================================================================
@@ -2584,6 +2622,23 @@ module dpi_classifier_tb;
       write_at_phase(phase, 1'b1, phase % 2, cut_nodes[phase % 4], cut_nodes[phase % 4 + 4]);
     check_untouched_nodes();
 
+    // rst_n of exactly 100 ns while verdict_ready holds every context's
+    // record back. No record may follow the release.
+    ready_mode = 0;
+    for (int i = 0; i < WALKS + 4; i++)
+      void'(read_at_depth(400 + i, i, 1, 0));
+    while (tx_queue.size() > 0 || tx_active)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    #7;
+    core_reset_pulse();
+    wait_core_ready();
+    ready_mode = 1;
+    for (int i = 0; i < 100 && !verdict_valid; i++)
+      @(posedge clk);
+    if (verdict_valid)
+      fail($sformatf("record %08h sent after a core reset that discarded every ADU", verdict_data));
+
     // Traffic after all of it
     ready_mode = 1;
     start_traffic(100);
@@ -2663,6 +2718,16 @@ module dpi_classifier_tb;
     void'(request(session, 3, 15, pdu_coils(620, 1, 32'h0000_00FE), 0));
     void'(request(session, 3, 16, pdu_registers(620, 4, 0), 0));
     void'(request(session, 3, 16, pdu_registers(620, 4, 1), 5));
+    session++;
+
+    // Every coil quantity over the first two beats: the last coil alone, and
+    // the coils past the quantity in the last byte alone. The latter carry
+    // txn 0xFFFF and unit 0xFF, since no header bit may count as a coil.
+    for (int quantity = 1; quantity <= 24 + 128; quantity++) begin
+      void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity - 1, quantity - 1), 5));
+      void'(request(session, 3, 15, pdu_coil_span(620, quantity, quantity, 8 * ((quantity + 7) / 8) - 1), 0,
+                    8'hFF, 'hFFFF));
+    end
     session++;
 
     // No rule: gaps and the six-read limit
@@ -3145,6 +3210,7 @@ module dpi_classifier_tb;
     bit [31:0] low;
     bit [31:0] data;
     bit [63:0] entry;
+    int        other;
 
     wait_drained();
     ahb_idle(80);
@@ -3169,6 +3235,29 @@ module dpi_classifier_tb;
     expect_entry(session, 1'b1, 'h43, 'h1235, "session words alone");
     if (entry[63:32] != {16'h1235, 16'h0043})
       fail($sformatf("bench model of session %0d holds %016h", session, entry));
+
+    // A register access 8 cycles after the staging goes ahead of the timed
+    // write, so it has the bound of a register access alone
+    ahb_idle(80);
+    ahb_write(SESSION_BASE + 8 * session, low ^ 32'h0000_5A5A);
+    ahb_idle(6);
+    ahb_read_check(PASS_COUNT);
+    if (last_waits > BOUND_REGISTER)
+      fail($sformatf("register read 8 cycles after a staged session word waited %0d hclk cycles, bound %0d",
+                     last_waits, BOUND_REGISTER));
+
+    // The staged entry again, with no wait, then an entry one index bit
+    // away, which writes the staged word alone first
+    ahb_idle(80);
+    for (int index_bit = 0; index_bit < 9; index_bit++) begin
+      other = session ^ (1 << index_bit);
+      ahb_write(SESSION_BASE + 8 * session, random32());
+      ahb_write(SESSION_BASE + 8 * session, random32());
+      ahb_write(SESSION_BASE + 8 * other, random32());
+      ahb_write(SESSION_BASE + 8 * other + 4, random32());
+      check_session(session);
+      check_session(other);
+    end
     case_name = "";
   endtask
 
