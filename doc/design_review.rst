@@ -402,13 +402,12 @@ covers the finding.
      - high
      - A rule word reaches the macro only with its high word. A rule high
        word with no staged low word is answered ERROR and writes nothing
-       (interface specification, sections 6.3, 6.4 and 8; the patch of
-       change 1.2.1).
+       (interface specification, sections 6.3, 6.4 and 8), in the metal
+       change 1.2.1 and in the RTL of release 1.3.
      - Bench cases half_written, high_first, interleaved, between_pair,
-       unpaired_low, staged_reset and write_across_reset, each failing on
-       the RTL of release 1.2 and passing on the patched RTL (make
-       eco-cases), and in the registers, tree_load and reset runs of the
-       patched bench
+       unpaired_low, staged_reset and write_across_reset in the registers,
+       tree_load and reset runs; each failed on the RTL of release 1.2 and
+       passed on the patched RTL (make eco-cases of commit 933104f)
    * - R36
      - At a node with lo > hi, section 3.2 gave no priority between the
        two tests of step 1. The RTL goes to the right child where A > hi
@@ -416,8 +415,8 @@ covers the finding.
        where A < lo.
      - low
      - Section 3.2 states the RTL's order, and the model follows it.
-     - Bench case low_above_high in the protocol run of the patched bench
-       (it passes on the RTL of release 1.2 as well)
+     - Bench case low_above_high in the protocol run (it passes on the RTL
+       of release 1.2 as well)
    * - R37
      - A write that the core completed is answered ERROR when rst_n
        asserts before its acknowledge reaches the fabric side, so ERROR
@@ -427,8 +426,8 @@ covers the finding.
        outcome unknown, with the node whole either way, and the
        integration notes tell firmware to write the entry again or read
        it back.
-     - Bench case write_across_reset in the reset run of the patched
-       bench, which needs both an OKAY and an ERROR among its cut writes
+     - Bench case write_across_reset in the reset run, which needs both
+       an OKAY and an ERROR among its cut writes
    * - R38
      - Release 1.2's sign-off run moved its clone from one commit to
        another while it routed (run-18), so no run had built release 1.2

@@ -246,10 +246,10 @@ Rule high-word write with no staged low word (ERROR)        Exactly 2 hclk cycle
 The testbench asserts the table bound in every run, and the longest table
 wait under full traffic was 16 hclk cycles (tree_load run, commit 81a507d).
 
-9.1 Firmware and release 1.2.1
-------------------------------
+9.1 Rule-table writes
+---------------------
 
-Release 1.2.1 changes what firmware sees when it writes the rule table
+Release 1.3 behaves as release 1.2.1 when firmware writes the rule table
 (interface specification, sections 6.4 and 8). A rule node must be written
 as its low word and then its high word, and it reaches the walks whole when
 the high-word write completes. The differences from release 1.2 are these.
@@ -316,42 +316,13 @@ block plan, section 7.6.2), so the spares draw leakage only. They are not in
 the netlist's scan chains and have no timing arcs in the block Liberty.
 
 
-12.1 Release 1.2.1
-------------------
+12.1 Masks of release 1.3
+-------------------------
 
-Release 1.2.1 is made on these spares (block plan, section 7.6.1) and is
-not signed off (its release note gives the two open sign-off items). Its
-release run, run-22, changed the masks of mcon, met1, via, met2, via2,
-met3, via3 and met4 only: via4, met5, the pins, the outline and every cell
-and fill cell are kept (frozen check), and li1 and every other GDS layer
-outside mcon to met4 equal release 1.2's (make eco-mask-check, 45 layers,
-0 differences). The frozen check reports li1 as changed for every new
-mcon via, whether or not its pad lies inside the pin.
-
-``make eco-spares`` writes the spare list of the ECO build with each
-spare's state, output net, loads and inputs (dpi_classifier_spare_use.csv),
-and counts the spares used and left by island and master. run-22 uses the
-15 spare gates below and leaves 535 of the 550 spares other than the tie
-cells.
-
-=================  =======  ========  =============  ===================
-Spare              Master   Island    Output         Load
-=================  =======  ========  =============  ===================
-spare_sess_0_8     nor2_1   sess_0    ``eco_p1_1``   spare_sess_0_22
-spare_sess_0_22    buf_8    sess_0    ``eco_p1_r1``  ``load_slew9729/A``
-spare_sess_0_16    a21oi_1  sess_0    ``eco_p2_1``   spare_sess_0_11
-spare_sess_0_11    or2_1    sess_0    ``eco_p2_2``   ``_29893_/A2``
-spare_sess_0_19    inv_2    sess_0    ``eco_p3_1``   ``_29899_/B1``
-spare_sess_0_20    inv_2    sess_0    ``eco_p4_1``   spare_sess_0_17
-spare_sess_0_17    o21ai_1  sess_0    ``eco_p4_2``   ``_26600_/B1``
-spare_logic_19_20  inv_2    logic_19  ``eco_p5_r1``  spare_logic_19_19
-spare_logic_19_19  inv_2    logic_19  ``eco_p5_1``   spare_logic_19_14
-spare_logic_19_14  nand3_1  logic_19  ``eco_p5_2``   spare_logic_19_10
-spare_logic_19_10  and2_1   logic_19  ``eco_p5_3``   spare_logic_19_21
-spare_logic_19_21  buf_2    logic_19  ``eco_p5_r2``  ``_26542_/B``
-spare_sess_0_9     nor2_1   sess_0    ``eco_p6_r1``  spare_sess_0_14
-spare_sess_0_14    nand3_1  sess_0    ``eco_p6_1``   spare_sess_0_21
-spare_sess_0_21    buf_2    sess_0    ``eco_p6_r2``  ``_25724_/B``
-=================  =======  ========  =============  ===================
-
-The change adds no flop, so no clock leaf and no scan chain changes.
+Release 1.3 is built again on every layer from its own sources, with the
+node-pair change of release 1.2.1 in the RTL, so every mask differs from
+release 1.2 and 1.2.1, and cell places, the spare islands and the spare
+list are new. Outline, pins and port budgets are those of release 1.2.
+A later metal-only change on release 1.3 takes its spares from the 1.3
+spare list, and each spare output it uses already has its mcon via and
+met1 landing.
