@@ -696,9 +696,20 @@ both die edges, so that sign-off measures the block's own 1%.
 clk enters on the west edge in line with the channel and runs east along it
 on a buffered trunk, with a repeater in each region that has clock sinks
 (West, session cluster, context column, rule cluster). Each repeater feeds a
-tap for the region's registers and one for each column of its SRAM clock
-pins (west and east). hclk enters with the AHB group and clocks only the
-West region and the AHB side of the table ports.
+tap for each column of its region's SRAM clock pins (west and east). hclk
+enters with the AHB group and clocks only the West region and the AHB side
+of the table ports.
+
+A region's registers are cut along the channel into bins of at most 550 um,
+and each bin gets a tap at its mean x, fed from the trunk segment that
+passes there: the West region and the session cluster get two register
+taps each, the context column and the rule cluster one (trial on release
+1.2's placement). The session channel's met3 runs at about 70% of its
+tracks, and the router takes a long clock net there around the full part.
+With one register tap for the whole session cluster, one of its tree nets,
+of 583 um span, was routed over 2,105 um, and its far leaf saw 0.90 ns of
+clock slew at ss and came 0.45 ns late, which the placement estimate had
+not shown.
 
 The clock gates get taps by group along the channel. The tree builder
 moves each gate toward its registers, up to 365 um in run-19, so a gate is

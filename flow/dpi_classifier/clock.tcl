@@ -93,11 +93,11 @@ proc gate_home {inst} {
 # Sinks by region
 # ----------------------------------------------------------------------------
 # Every load of the clk port is a register, an SRAM clock pin or a clock
-# gate. Each region gets a tap for its registers and one for its SRAM clock
-# pins, so that each can be matched on its own: in run-3 the SRAMs shared
-# the register taps, sat fewer tree levels down and were clocked 0.8 ns
-# before the registers' mean at the slow corner. Clock gates get taps by
-# group below.
+# gate. Registers, clock gates and SRAM clock pins get taps of their own, so
+# that each can be matched on its own: in run-3 the SRAMs shared the
+# register taps, sat fewer tree levels down and were clocked 0.8 ns before
+# the registers' mean at the slow corner. Registers and gates get their taps
+# by place along the channel below.
 set gate_sinks {}
 set clock_net [[$block findBTerm clk] getNet]
 foreach iterm [$clock_net getITerms] {
@@ -165,11 +165,7 @@ foreach region $regions {
     # run-14, and its loads saw 0.83 ns of slew until the ECO stage split it.
     set groups {}
     foreach kind $kinds {
-        if {$kind eq "gates"} continue
-        if {$kind ne "macros"} {
-            lappend groups $kind $sinks($region,$kind)
-            continue
-        }
+        if {$kind ne "macros"} continue
         set centres {}
         foreach iterm $sinks($region,$kind) {
             set box [[$iterm getInst] getBBox]
@@ -206,6 +202,70 @@ foreach region $regions {
         lappend tap_names $name
         puts [format "%-28s x %7.1f um, %5d sinks" $name $x [llength $iterms]]
         set offset [expr {$offset + 5.44}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Register taps
+# ----------------------------------------------------------------------------
+# A region's registers are cut along the channel into bins of at most
+# register_span, and each bin gets a tap at its mean x on the trunk segment
+# that passes there. The session channel's met3 runs at about 70% of its
+# tracks, and a clock net that spans the channel is routed around it: in a
+# trial of this stage, with one register tap for the whole session cluster,
+# a tree net of 583 um span was routed over 2,105 um and its far leaf came
+# 0.45 ns late, and in another trial the tap's own net gave 0.84 ns of slew
+# at ss.
+set register_span 550.0
+foreach region $regions {
+    if {![info exists sinks($region,registers)]} continue
+    set placed {}
+    foreach iterm $sinks($region,registers) {
+        set box [[$iterm getInst] getBBox]
+        lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $iterm]
+    }
+    set low  [tcl::mathfunc::min {*}[lmap entry $placed {lindex $entry 0}]]
+    set high [tcl::mathfunc::max {*}[lmap entry $placed {lindex $entry 0}]]
+    set bins [expr {max(1, int(ceil(($high - $low) / $register_span)))}]
+    set width [expr {($high - $low) / $bins + 1e-6}]
+    set members [dict create]
+    foreach entry $placed {
+        dict lappend members [expr {int(([lindex $entry 0] - $low) / $width)}] $entry
+    }
+
+    set count 0
+    foreach bin [lsort -integer [dict keys $members]] {
+        set group [dict get $members $bin]
+        set total 0.0
+        foreach entry $group {
+            set total [expr {$total + [lindex $entry 0]}]
+        }
+        set x [expr {$total / [llength $group]}]
+
+        set feed $root_net
+        foreach {point_x point_net point_region} $trunk_points {
+            if {$x >= $point_x} {
+                set feed $point_net
+            }
+        }
+        incr count
+        set name clk_tap_${region}_registers
+        if {$count > 1} {
+            append name _$count
+        }
+
+        set y   [expr {$trunk_y + 5.44 * (3 + $count)}]
+        set net [new_net $name]
+        set tap($name) [new_buffer $tap_cell $name $feed $net $x $y]
+        set tap_home($name) [list $x $y]
+        set tap_net($name) $net
+        foreach entry $group {
+            set iterm [lindex $entry 1]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend tap_names $name
+        puts [format "%-28s x %7.1f um, %5d registers, fed from %s" $name $x [llength $group] [$feed getName]]
     }
 }
 
