@@ -76,3 +76,21 @@ li1, 185 through a cut that overlaps the pin's edge, and the 25 RESET_B
 pins of sdfrtp_1, which have met1 of their own, through no mcon via. This
 was counted by a copy of an earlier version of the spare list's landing
 test, run on the inputs in the trial folder, which is not part of the flow.
+
+4 DRC and LVS of the full trial
+===============================
+
+The full trial's ECO stage was not finished (its second attempt ended
+without a database). Its routed database, with the 575 landings, was
+therefore taken through finish (fill and final database, 3 threads) and
+the GDS without the ECO stage, and sign-off ran its DRC and LVS checks on
+that GDS (``signoff run signoff/dpi_classifier.toml --only drc,lvs``):
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 327 s
+   PASS  drc          3 of 3 items passed, 583 s
+           note: density was not checked
+
+No check of the ECO stage's effect on the landings was made here; the
+release run of 1.3 is the first to take landings through that stage.
