@@ -34,7 +34,12 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Global route
 # ----------------------------------------------------------------------------
 pin_access
-global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose {*}$route_gr_options
+# Up to 100 rounds to clear overflow: on release 1.3's first placement the
+# stock 50 left 6 at the pin edge of the session macro u_sess_b1_hi (met2
+# and met4, GRT-0116), and 100 cleared them (trial from that run's
+# clock-tree database, 4 threads).
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_congestion.rpt \
+    -verbose {*}$route_gr_options
 elapsed "global route"
 
 # ----------------------------------------------------------------------------
