@@ -48,6 +48,8 @@ eco-li1-4      ce34f84  ECO sign-off (ag)   +0.195    0         +0.081     0    
 run-21         ce34f84  release run (ah)    +0.193    0         +0.081     0         0      0.287
 run-22         5ff613f  release run (ai)    +0.195    0         +0.081     0         0      0.287
 trial-landings 97ffbae  detail route (aj)   n/a       n/a       n/a        n/a       0      not read
+clock-tap-1    18e4950  detail route (ak)   n/a       n/a       n/a        0         0      not read
+run-23         18e4950  global route (al)   0         0         +0.144     6         n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -227,3 +229,12 @@ route at 4 threads: a reduced detailed route (iterations 0 to 3) and then
 the detailed-route stage with every iteration and its antenna rounds, 575
 landings and no router marker left; DRC is the router's count. See
 trial-landings.rst.
+
+(ak) Four clock-stage trials on release 1.2's placement, 5 and 6 threads,
+through the detailed route: gate taps by group (commit 4609231) and
+register taps by 550 um bins (commit 18e4950) met every clock target of
+plan 7.5 before the ECO stage. See clock-tap-1.rst.
+
+(al) The first release run of 1.3: a clean clone of 18e4950 stopped at its
+first global route on GRT-0116, 6 overflowing places at the pin edge of
+u_sess_b1_hi. Slacks are those after the clock stage. See run-23.rst.
