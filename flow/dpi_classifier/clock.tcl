@@ -474,9 +474,31 @@ puts "$merged tree buffers of one load merged into their drivers"
 # next tree level. Those registers were up to 0.46 ns early at the slow
 # corner, and on hclk they shared a 0.17 pF net whose slew broke 150 ps at
 # the typical corner (run-5). Each such group gets a leaf buffer of the
-# tree's own size, so every register clock pin is the load of a leaf.
+# tree's own size, so every register clock pin is the load of a leaf. A
+# group wider than inner_span is cut in two along its longer side until
+# each part fits, since one leaf for three hclk registers up to 560 um
+# apart gave 0.347 ns of clock slew at ss once routed (run-24).
 set leaf_cell $leaf_buffer
 set leaf_count 0
+set inner_span 150.0
+
+proc span_groups {iterms span} {
+    global dbu
+    set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {[llength $iterms] < 2 || $width + $height <= $span} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $iterms]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [span_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [span_groups [lrange $sorted $half end] $span]]
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set registers {}
@@ -499,23 +521,25 @@ foreach net [$block getNets] {
     }
     if {!$branches || ![llength $registers]} continue
 
-    set total_x 0.0
-    set total_y 0.0
-    foreach iterm $registers {
-        lassign [[$iterm getInst] getLocation] x y
-        set total_x [expr {$total_x + $x}]
-        set total_y [expr {$total_y + $y}]
+    foreach group [span_groups $registers $inner_span] {
+        set total_x 0.0
+        set total_y 0.0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            set total_x [expr {$total_x + $x}]
+            set total_y [expr {$total_y + $y}]
+        }
+        set count [llength $group]
+        set name  clkbuf_leaf_inner_$leaf_count
+        set leaf_net [new_net $name]
+        new_buffer $leaf_cell $name $net $leaf_net [expr {$total_x / $count / $dbu}] [expr {$total_y / $count / $dbu}]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        puts [format "%-28s %3d registers from %s" $name $count [$net getName]]
+        incr leaf_count
     }
-    set count [llength $registers]
-    set name  clkbuf_leaf_inner_$leaf_count
-    set leaf_net [new_net $name]
-    new_buffer $leaf_cell $name $net $leaf_net [expr {$total_x / $count / $dbu}] [expr {$total_y / $count / $dbu}]
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect $leaf_net
-    }
-    puts [format "%-28s %3d registers from %s" $name $count [$net getName]]
-    incr leaf_count
 }
 puts "$leaf_count leaf buffers added for registers on inner tree buffers"
 

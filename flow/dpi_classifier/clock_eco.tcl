@@ -75,6 +75,11 @@ proc eco_relieve_trunk {} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[string match clk_trunk_* [$inst getName]]} continue
+            # Taps and their delay stages stand on the trunk segment at
+            # their group's x by design (clock.tcl). In run-24 this step
+            # moved 11 of them to the repeaters and took the skew from
+            # 0.521 to 0.967 ns at ss.
+            if {[string match clk_tap_* [$inst getName]]} continue
             if {[$inst findITerm X] eq "NULL"} {
                 lappend diodes $inst
                 continue
