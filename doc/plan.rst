@@ -752,7 +752,9 @@ Four steps follow the tree builder, on the placement estimate.
 * Registers that the tree builder hangs on a buffer that also drives the
   next tree level get a leaf buffer of their own, because they were up to
   0.46 ns early at the slow corner and shared a heavily loaded net on hclk
-  (run-5).
+  (run-5). A group of them wider than 150 um is cut along its longer side
+  until each part fits, since one leaf for three hclk registers up to
+  560 um apart gave 0.347 ns of clock slew at ss once routed (run-24).
 * A leaf whose registers see more than 0.17 ns of clock slew at the slow
   corner is split in two by position, with the second half on a sibling
   leaf. Routing raised the leaf slew by a factor of 1.22 over the estimate
@@ -804,8 +806,10 @@ matched in the clock stage as well, run-14 (release 1.1) came with 0.437 /
 0.256 / 0.166 ns at ss / tt / ff, inside the targets below. The ECO stage therefore still
 balances clk on extracted parasitics, in each of its rounds but the last:
 
-* a tap or first delay stage on a trunk net more than 40 um from its
-  repeater is moved beside it, so that the trunk carries only the trunk;
+* a load of a trunk net other than a tap or its delay stages, more than
+  40 um from its repeater, is moved beside it. The taps stand on the trunk
+  at their group's x by design, and in run-24 this step, which moved them
+  as well, took the skew from 0.521 to 0.967 ns at ss;
 * below each tap, the branches of one driver are matched to the latest
   branch (a single branch far after its siblings excepted) by clkbuf_8
   stages in front of the early ones, the deepest drivers first;
