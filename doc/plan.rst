@@ -1235,7 +1235,7 @@ the router keeps its spacing from. After the antenna rounds, the
 obstructions are removed and each output joins a net of its own,
 <instance>_<pin>_landing, whose wire is the via and the patch. The nets are
 do-not-touch and carry no load, and no instance is added, so the function
-does not change. reports/5_landings.rpt lists every landing.
+does not change. reports/6_landings.rpt lists every landing.
 
 An ordinary wire of a one-pin net was chosen over special-net shapes
 because the extraction, the DEF, the GDS writer and the LVS netlist then

@@ -29,7 +29,7 @@ $(eval $(call content_stamp,cts,$(PLACE) flow/stages/4_cts.tcl flow/dpi_classifi
 $(eval $(call content_stamp,global,$(CTS) flow/stages/5_route.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,route,$(GLOBAL) flow/stages/5_detail.tcl flow/dpi_classifier/landings.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,eco,$(ROUTE) flow/dpi_classifier/eco.tcl flow/dpi_classifier/clock_eco.tcl flow/dpi_classifier/balance.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
-$(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
+$(eval $(call content_stamp,finish,$(ECO) flow/stages/6_finish.tcl flow/dpi_classifier/landings.tcl flow/dpi_classifier/extract.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 $(eval $(call content_stamp,gds,$(FINAL) flow/stages/6_gds.py))
 $(eval $(call content_stamp,views,$(FINAL) $(FINAL_GDS) flow/stages/7_views.tcl scripts/spare_list.tcl $(BACKEND) $(LIBRARY) $(SETUP) $(SDC)))
 
@@ -123,7 +123,7 @@ test-spare-list: $(PLACE)
 .PHONY: test-spare-landings
 # The list of a routed database must fail once a spare output has lost its
 # landing, and name that pin. LANDING_DB runs it on another routed database.
-LANDING_DB   ?= $(ROUTE)
+LANDING_DB   ?= $(FINAL)
 LANDING_CASE := $(BLOCK_DIR)/landing_case
 test-spare-landings: $(LANDING_DB)
 	@mkdir -p $(LANDING_CASE)

@@ -24,6 +24,10 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The landings' places are held by obstructions through this stage and the
+# ECO stage, and written in the finish stage: the ECO stage's routes drop the
+# wires of one-pin nets, and in run-24 all 600 landings written here were
+# gone from its database.
 source flow/dpi_classifier/landings.tcl
 reserve_landings
 
@@ -38,11 +42,5 @@ elapsed "detailed route"
 # the rule again (run-3 left 4 nets after one round), so up to three rounds
 antenna_rounds $report_dir/5_antennas_route.rpt $report_dir/5_route_drc.rpt
 elapsed "antenna rounds"
-
-# ----------------------------------------------------------------------------
-# Spare output landings
-# ----------------------------------------------------------------------------
-write_landings $report_dir/5_landings.rpt
-elapsed "landings"
 
 write_db $route_db

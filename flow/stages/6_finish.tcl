@@ -12,6 +12,13 @@ read_stage $eco_db
 read_built_constraints
 
 # ----------------------------------------------------------------------------
+# Spare output landings
+# ----------------------------------------------------------------------------
+source flow/dpi_classifier/landings.tcl
+write_landings $report_dir/6_landings.rpt
+elapsed "landings"
+
+# ----------------------------------------------------------------------------
 # Filler cells and metal fill
 # ----------------------------------------------------------------------------
 # Plain filler cells only: decap cells placed after routing can break spacing
