@@ -50,6 +50,8 @@ run-22         5ff613f  release run (ai)    +0.195    0         +0.081     0    
 trial-landings 97ffbae  detail route (aj)   n/a       n/a       n/a        n/a       0      not read
 clock-tap-1    18e4950  detail route (ak)   n/a       n/a       n/a        0         0      not read
 run-23         18e4950  global route (al)   0         0         +0.144     6         n/a    not read
+run-24         3d50936  sign-off (am)       -0.126    see (am)  +0.081     0         0      0.294
+run-25         f0108e6  global route (an)   0         0         n/a        0         n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -238,3 +240,13 @@ plan 7.5 before the ECO stage. See clock-tap-1.rst.
 (al) The first release run of 1.3: a clean clone of 18e4950 stopped at its
 first global route on GRT-0116, 6 overflowing places at the pin edge of
 u_sess_b1_hi. Slacks are those after the clock stage. See run-23.rst.
+
+(am) The second release run of 1.3, a clean clone of 3d50936: the views
+stage stopped on the spare list (the ECO stage had dropped all 600 landing
+wires), and ``signoff run --release`` on the clone failed slack (two
+endpoints, -0.245 ns in all), clocks (hclk register slew at tt) and
+record. See run-24.rst.
+
+(an) The third release run of 1.3, a clean clone of f0108e6: stopped in
+the global-route stage on DPL-0036 for three repair buffers over macros.
+Slacks are those of the global route before the repair. See run-25.rst.
