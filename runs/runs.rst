@@ -51,7 +51,7 @@ trial-landings 97ffbae  detail route (aj)   n/a       n/a       n/a        n/a  
 clock-tap-1    18e4950  detail route (ak)   n/a       n/a       n/a        0         0      not read
 run-23         18e4950  global route (al)   0         0         +0.144     6         n/a    not read
 run-24         3d50936  sign-off (am)       -0.126    see (am)  +0.081     0         0      0.294
-run-25         f0108e6  global route (an)   0         0         n/a        0         n/a    not read
+run-25         f0108e6  global route (an)   n/a       n/a       n/a        0         n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -249,4 +249,4 @@ record. See run-24.rst.
 
 (an) The third release run of 1.3, a clean clone of f0108e6: stopped in
 the global-route stage on DPL-0036 for three repair buffers over macros.
-Slacks are those of the global route before the repair. See run-25.rst.
+See run-25.rst.
