@@ -15,13 +15,17 @@ sky130hd at 75 MHz, with eight sky130_sram_1kbyte_1rw1r_32x256_8 macros in a
 The picture is the final GDS of run-18, release 1.2 (fill shown, supply
 straps left out).
 
-**Status: release 1.3 is not yet built.** This tree holds the sources and
+**Status: release 1.3 is not yet made.** This tree holds the sources and
 flow of release 1.3: the node-pair change of release 1.2.1 in the RTL and
-bench, clock-gate taps by group along the channel, and spare islands within
-a stated distance of every cell with met1 landings on their outputs. No
-release run of it has been made. The last signed-off layout is release 1.2
-(commit 2c87a34, run-18, rebuilt from that commit alone by run-19), and the
-last release is 1.2.1 (commit 5ff613f, run-22), which is not signed off.
+bench, clock taps by group and by bin along the channel, and spare islands
+within 190 um of every design cell with met1 landings on their outputs.
+Its release runs so far have failed: run-23 and run-25 stopped in the
+global-route stage (GRT-0116, DPL-0036), and run-24 reached sign-off with
+SIGNOFF FAIL on setup (-0.126 ns on an AHB input path), hclk register slew
+at tt and record (`runs/run-23.rst` to `runs/run-25.rst`). The last
+signed-off layout is release 1.2 (commit 2c87a34, run-18, rebuilt from
+that commit alone by run-19), and the last release is 1.2.1 (commit
+5ff613f, run-22), which is not signed off.
 
 ## Targets and results
 
@@ -65,7 +69,21 @@ and the stages repeat exactly at a fixed count.
 
 ## Open items
 
-- Release 1.3 has had no release run.
+- Release 1.3 has no passing release run (run-23 to run-25 above).
+- The routed database comes to the ECO stage with clk skew over plan 7.5:
+  0.521 / 0.316 / 0.203 ns at ss / tt / ff in run-24 against 0.45 / 0.28
+  / 0.20 (run-19: 0.746 / 0.438 / 0.276). Its early branch is the issue
+  window's queue gate, 0.1 ns earlier once routed than on the clock
+  stage's estimate, which already spread 0.392 ns.
+- The AHB input paths to the read-data registers missed setup by 0.28 ns
+  before the ECO stage in run-24, through a read-mux net of 0.344 pF, with
+  the capture clock 0.375 ns before the mean hclk arrival of the port
+  budget.
+- Power: run-24's final database drew 64.73 mW (clock-net drivers 5.73 mW)
+  against 63.82 mW plus the spares' own power.
+- The global-route legalization window (`-max_displacement`) reads the
+  same in the log at 1000 by 200 and at 2000 by 400 (500 sites and 100
+  rows each way), so doubling it did not mend run-25's DPL-0036.
 - The ECO stage's scripts do not yet know the spare output landings of
   release 1.3: they take a spare output on a net as used (block
   specification, section 7.6.2).
