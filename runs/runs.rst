@@ -52,6 +52,7 @@ clock-tap-1    18e4950  detail route (ak)   n/a       n/a       n/a        0    
 run-23         18e4950  global route (al)   0         0         +0.144     6         n/a    not read
 run-24         3d50936  sign-off (am)       -0.126    see (am)  +0.081     0         0      0.294
 run-25         f0108e6  global route (an)   n/a       n/a       n/a        0         n/a    not read
+run-26         10565c4  global route (ao)   n/a       n/a       n/a        0         n/a    not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -250,3 +251,7 @@ record. See run-24.rst.
 (an) The third release run of 1.3, a clean clone of f0108e6: stopped in
 the global-route stage on DPL-0036 for three repair buffers over macros.
 See run-25.rst.
+
+(ao) The fourth release run of 1.3, a clean clone of 10565c4: stopped as
+run-25 did, with the wider legalization argument reported as the same
+window. See run-26.rst.

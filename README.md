@@ -19,10 +19,10 @@ straps left out).
 flow of release 1.3: the node-pair change of release 1.2.1 in the RTL and
 bench, clock taps by group and by bin along the channel, and spare islands
 within 190 um of every design cell with met1 landings on their outputs.
-Its release runs so far have failed: run-23 and run-25 stopped in the
-global-route stage (GRT-0116, DPL-0036), and run-24 reached sign-off with
-SIGNOFF FAIL on setup (-0.126 ns on an AHB input path), hclk register slew
-at tt and record (`runs/run-23.rst` to `runs/run-25.rst`). The last
+Its release runs so far have failed: run-23, run-25 and run-26 stopped in
+the global-route stage (GRT-0116, then DPL-0036 twice), and run-24 reached
+sign-off with SIGNOFF FAIL on setup (-0.126 ns on an AHB input path), hclk
+register slew at tt and record (`runs/run-23.rst` to `runs/run-26.rst`). The last
 signed-off layout is release 1.2 (commit 2c87a34, run-18, rebuilt from
 that commit alone by run-19), and the last release is 1.2.1 (commit
 5ff613f, run-22), which is not signed off.
@@ -69,7 +69,7 @@ and the stages repeat exactly at a fixed count.
 
 ## Open items
 
-- Release 1.3 has no passing release run (run-23 to run-25 above).
+- Release 1.3 has no passing release run (run-23 to run-26 above).
 - The routed database comes to the ECO stage with clk skew over plan 7.5:
   0.521 / 0.316 / 0.203 ns at ss / tt / ff in run-24 against 0.45 / 0.28
   / 0.20 (run-19: 0.746 / 0.438 / 0.276). Its early branch is the issue
@@ -83,7 +83,7 @@ and the stages repeat exactly at a fixed count.
   against 63.82 mW plus the spares' own power.
 - The global-route legalization window (`-max_displacement`) reads the
   same in the log at 1000 by 200 and at 2000 by 400 (500 sites and 100
-  rows each way), so doubling it did not mend run-25's DPL-0036.
+  rows each way), so doubling it did not mend DPL-0036 (run-25, run-26).
 - The ECO stage's scripts do not yet know the spare output landings of
   release 1.3: they take a spare output on a net as used (block
   specification, section 7.6.2).
