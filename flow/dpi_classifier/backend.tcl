@@ -56,7 +56,12 @@ set hold_margin   0.15
 # placed 2,344 diodes against 1,640 at 700 um (run-7's first attempt and a trial).
 set route_setup_margin 0.45
 set route_slew_margin  40
-set route_wire_length  700
+# The reach was 700 um up to run-24. On run-25's clock-tree database the
+# repair's own legalization, whose window is 500 sites (230 um) each way
+# whatever the stage sets, then found no row for three buffers that it had
+# put on long wires over macros (DPL-0036), and at 1,000 um it placed every
+# buffer (trial from that database, 5 threads).
+set route_wire_length  1000
 # Resistance-aware layer assignment puts long nets on met3 and met4, whose
 # resistance per um is a sixth of met1's and met2's: run-6's worst slew net
 # ran 1,736 um on met1 and 1,057 um on met2 for a 1,423 um span (1.76 ns at

@@ -57,10 +57,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $cap_margin -max_wire_length $route_wire_length
 # A repair buffer on a long wire over a macro can stand farther from a free
 # row than the default reach (DPL-0036 on wire8836, run-5's first attempt).
-# The window is twice the reach, in sites and rows: {1000 200} allowed 500
-# sites (230 um), less than half a macro's width, and stopped run-25 on
-# DPL-0036 for three such buffers.
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_design.rpt
 
 # Setup in functional mode with the test inputs held, hold with them free,
@@ -71,7 +68,7 @@ global_route -start_incremental
 repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -repair_tns 100 -verbose
 read_flow_constraints
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement -max_displacement {2000 400}
+detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_timing.rpt
 elapsed "repair on global route"
 
@@ -115,7 +112,7 @@ if {$route_antenna_repair} {
     repair_timing -setup -skip_buffer_removal -setup_margin $route_setup_margin -repair_tns 100 -verbose
     read_flow_constraints
     repair_timing -hold -hold_margin $hold_margin -verbose
-    detailed_placement -max_displacement {2000 400}
+    detailed_placement -max_displacement {1000 200}
     global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_congestion_antenna_design.rpt
     if {[check_antennas] > 0} {
         repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion
