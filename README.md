@@ -81,9 +81,10 @@ and the stages repeat exactly at a fixed count.
   budget.
 - Power: run-24's final database drew 64.73 mW (clock-net drivers 5.73 mW)
   against 63.82 mW plus the spares' own power.
-- The global-route legalization window (`-max_displacement`) reads the
-  same in the log at 1000 by 200 and at 2000 by 400 (500 sites and 100
-  rows each way), so doubling it did not mend DPL-0036 (run-25, run-26).
+- The global-route repair now splits long wires at 1,000 um instead of
+  700, since its own legalization could not place three buffers over
+  macros (DPL-0036, run-25 and run-26); the longer reach leaves more
+  slew pins to the later repairs (33 on a trial's global-route estimate).
 - The ECO stage's scripts do not yet know the spare output landings of
   release 1.3: they take a spare output on a net as used (block
   specification, section 7.6.2).
