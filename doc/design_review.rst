@@ -15,7 +15,8 @@ requirements, R18 to R25 in the power table of release 1.0, R26 and
 R27 in the runs of the power work, R28 to R34 in reading release 1.1
 for the base re-spin of release 1.2, R35 to R38 in reading the
 interface specification against the RTL of release 1.2, for the
-metal-only change 1.2.1, and R39 in the trials of that change.
+metal-only change 1.2.1, R39 in the trials of that change, and R40 to
+R42 in reading the runs of release 1.2.1 for the re-spin of release 1.3.
 The last column names the testbench run (by its plusarg) or the check that
 covers the finding.
 
@@ -453,3 +454,51 @@ covers the finding.
        which a longer step could not move (met1 spacing, trial L); trial M
        (eco-li1-4, 0 differences, with the blocked cut), run-21 (0
        differences) and run-22 (0 differences, with the blocked cut)
+   * - R40
+     - The session cluster's gate tap stood at the session repeater and fed
+       the rule walker's context gates, which the tree builder moves
+       toward their registers, about 400 um west. Routed, the tap net gave
+       0.601 ns of slew at its loads at ss and every branch of the tap came
+       about 0.4 ns late, so the routed clk skew before the ECO stage was
+       0.746 ns against 0.45 (run-17, run-19), and the ECO stage needed 31
+       delay stages.
+     - high
+     - Clock gates get taps by group along the channel, grouped by their
+       registers' x, each tap on the trunk segment that passes there; the
+       registers of a region get a tap for each bin of at most 550 um, so
+       that no register tree spans the session channel, whose met3 runs
+       at about 70% of its tracks (block specification, section 7.5).
+     - Clock targets of the routed database before the ECO stage in make
+       signoff: met in clock-tap-1 trial D on release 1.2's placement,
+       missed in run-24 on release 1.3's (clk skew 0.521 / 0.316 / 0.203
+       ns)
+   * - R41
+     - Release 1.2 placed its spare islands from the register density, so
+       combinational logic of the AHB slave lay 112 to 230 um from the
+       nearest island with free gates, and the x1 drivers of change 1.2.1
+       could not drive that far within 0.75 ns at ss (0.21 to 0.24 fF per
+       um extracted, runs/eco-electrical-2.rst).
+     - high
+     - The longest net that an x1 gate of the islands' families drives
+       within the slew limit at ss with two spare inputs is derived (190
+       um), and islands are placed so that every design cell outside the
+       macro gaps lies within that Manhattan distance of an island holding
+       one free gate of each family, with x2 and x4 gates and buf_4 beside
+       buf_8 (block specification, section 7.6).
+     - The reach check of the placement stage, which make
+       test-spare-reach shows failing at a 100 um bound: run-23 to run-26
+       (farthest cell 181.4 um, 0 over the bound)
+   * - R42
+     - Every spare output of release 1.2 needed a new mcon via on li1 when
+       a metal-only change first used it, and the sign-off frozen check
+       counts such a via as a change of li1 (change 1.2.1, 42 vias).
+     - medium
+     - Each spare output carries an mcon via and a met1 patch on a one-pin
+       net of its own in the base layout, written after the detailed route
+       on places held clear for it (block specification, section 7.6.2);
+       the spare list view counts the landings and fails on a spare output
+       without one.
+     - The spare list of make views, which make test-spare-landings shows
+       failing on a database with one landing removed; trial-landings
+       (DRC and LVS PASS); run-24, whose ECO stage dropped the landings
+       and whose view check failed on them
