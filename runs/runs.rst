@@ -53,6 +53,7 @@ run-23         18e4950  global route (al)   0         0         +0.144     6    
 run-24         3d50936  sign-off (am)       -0.126    see (am)  +0.081     0         0      0.294
 run-25         f0108e6  global route (an)   n/a       n/a       n/a        0         n/a    not read
 run-26         10565c4  global route (ao)   n/a       n/a       n/a        0         n/a    not read
+run-27         03f9953  ECO stage (ap)      -0.567    n/a       +0.013     0         0      not read
 =============  =======  ==================  ========  ========  =========  ========  =====  ==========
 
 Notes to the table:
@@ -255,3 +256,7 @@ See run-25.rst.
 (ao) The fourth release run of 1.3, a clean clone of 10565c4: stopped as
 run-25 did, with the wider legalization argument reported as the same
 window. See run-26.rst.
+
+(ap) The fifth release run of 1.3, a clean clone of 03f9953, recorded as
+far as the ECO stage; slacks are those of the ECO stage's row before its
+first round. See run-27.rst.

@@ -1,0 +1,49 @@
+.. ===========================================================================
+.. run-27.rst: fifth release run of 1.3
+.. ===========================================================================
+
+==================================================================
+run-27: make signoff of 03f9953
+==================================================================
+
+1 What was run
+==============
+
+A fresh clone of commit 03f9953 in an empty folder, with nothing moved
+while it ran (started 23:40)::
+
+   make signoff THREADS=8 SIGNOFF_JOBS=8
+
+Commit 03f9953 holds every fix of run-24 to run-26: the ECO stage leaves
+the taps in place, wide register groups on inner tree buffers get a leaf
+each part, the landings are written in the finish stage, and the
+global-route repair splits wires at 1,000 um.
+
+2 Up to the ECO stage
+=====================
+
+The global-route stage completed (414 s) with no overflow, 1,434 antenna
+diodes in five rounds (run-22: 1,103), and +0.030 ns of hold and no setup
+miss on its own estimate. The detailed route reached 0 violations (800 s),
+and its antenna rounds left no net.
+
+The routed database came to the ECO stage with these clock figures
+(extracted, ss / tt / ff):
+
+=====  =====================  =====================  =====================
+Clock  Skew (ns)              Mean insertion (ns)    Register slew (ns)
+=====  =====================  =====================  =====================
+clk    1.080 / 0.650 / 0.386  3.858 / 2.148 / 1.405  0.205 / 0.125 / 0.090
+hclk   0.283 / 0.159 / 0.111  2.410 / 1.373 / 0.902  0.176 / 0.109 / 0.079
+=====  =====================  =====================  =====================
+
+The hclk register slew of run-24 is mended (0.176 ns at ss against 0.347).
+clk is worse: the trunk net from the West repeater to the session
+repeater, which also feeds four taps along it, gave 0.898 ns of slew at
+clk_trunk_session/A at ss (run-24: 0.497 ns), over the 0.75 ns limit, and
+everything behind the session repeater came late. The ECO stage's row
+before its first round::
+
+   before: setup -0.567 ns, hold +0.013 ns, 46 slew pins, 0 capacitance pins, skew 1.080 ns
+
+Its first round put in 14 branch and 17 tap stages and moved no tap.
