@@ -19,10 +19,12 @@ straps left out).
 flow of release 1.3: the node-pair change of release 1.2.1 in the RTL and
 bench, clock taps by group and by bin along the channel, and spare islands
 within 190 um of every design cell with met1 landings on their outputs.
-Its release runs so far have failed: run-23, run-25 and run-26 stopped in
-the global-route stage (GRT-0116, then DPL-0036 twice), and run-24 reached
+No release run of it has passed: run-23, run-25 and run-26 stopped in the
+global-route stage (GRT-0116, then DPL-0036 twice), run-24 reached
 sign-off with SIGNOFF FAIL on setup (-0.126 ns on an AHB input path), hclk
-register slew at tt and record (`runs/run-23.rst` to `runs/run-26.rst`). The last
+register slew at tt and record, and run-27 came to the ECO stage with
+-0.567 ns of setup and 1.080 ns of clk skew at ss (`runs/run-23.rst` to
+`runs/run-27.rst`; `doc/release.rst`). The last
 signed-off layout is release 1.2 (commit 2c87a34, run-18, rebuilt from
 that commit alone by run-19), and the last release is 1.2.1 (commit
 5ff613f, run-22), which is not signed off.
@@ -71,10 +73,16 @@ and the stages repeat exactly at a fixed count.
 
 - Release 1.3 has no passing release run (run-23 to run-26 above).
 - The routed database comes to the ECO stage with clk skew over plan 7.5:
-  0.521 / 0.316 / 0.203 ns at ss / tt / ff in run-24 against 0.45 / 0.28
-  / 0.20 (run-19: 0.746 / 0.438 / 0.276). Its early branch is the issue
-  window's queue gate, 0.1 ns earlier once routed than on the clock
-  stage's estimate, which already spread 0.392 ns.
+  0.521 / 0.316 / 0.203 ns at ss / tt / ff in run-24 and 1.080 / 0.650 /
+  0.386 in run-27, against 0.45 / 0.28 / 0.20 (run-19: 0.746 / 0.438 /
+  0.276). In run-24 the early branch was the issue window's queue gate,
+  0.1 ns earlier once routed than on the clock stage's estimate, which
+  already spread 0.392 ns. In run-27 the trunk net from the West repeater
+  to the session repeater, which also feeds four taps along it, was routed
+  to 0.898 ns of slew at ss, over the 0.75 ns limit, which the ECO stage
+  does not split. The register and gate taps on the trunk's segments met
+  the targets on release 1.2's placement (`runs/clock-tap-1.rst`), but not
+  on release 1.3's.
 - The AHB input paths to the read-data registers missed setup by 0.28 ns
   before the ECO stage in run-24, through a read-mux net of 0.344 pF, with
   the capture clock 0.375 ns before the mean hclk arrival of the port
