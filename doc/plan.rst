@@ -1044,8 +1044,9 @@ free of that mark, because a do-not-touch flop stops the tree builder, and
 with the clock pin on the tie net no clock reaches them. They are on no
 scan chain.
 
-A placement trial at 4 threads (``make place THREADS=4``) of release 1.3's
-sources gave the islands in the following table, and the same trial was
+A placement trial at 4 threads (``make place THREADS=4``) of these islands
+on release 1.2's RTL, before the node-pair change joined rtl/, gave the
+islands in the following table, and the same trial was
 continued through clock tree synthesis and global route (``make global
 THREADS=4``). The reach check was run once more on the global-route
 database (``flow/checks/spare_reach.tcl`` with CHECK_DB), since the clock
@@ -1066,7 +1067,12 @@ Farthest register, full islands      432.4 um (logic_2)            432.4 um (log
 Spare leakage at tt                  2.55 nW                       2.55 nW
 ===================================  ============================  ============================
 
-The 575 spares of release 1.2 sum to 2.62 nW by the same method. The
+The 575 spares of release 1.2 sum to 2.62 nW by the same method. On
+release 1.3's sources, the placement of run-23 (repeated byte for byte by
+run-24) held 70 islands (10 full), 600 spare cells and 24,103 design cells
+(2.49%), with the farthest design cell, _28152_, 181.4 um from gate_26, 162
+cells in the macro gaps (the farthest 284.6 um from sess_1) and the
+farthest register 412.4 um from the full island verdict. The
 timing of the trial is compared with release 1.2's run-22 in the
 following table, from the functional-mode stage reports (4_cts_func.rpt
 and 5_global_route_func.rpt, setup at ss and hold at the worst corner).
