@@ -206,6 +206,48 @@ foreach region $regions {
 }
 
 # ----------------------------------------------------------------------------
+# Taps on the trunk
+# ----------------------------------------------------------------------------
+# Groups are lists of {x iterm}. The segment that passes x is driven by the
+# last repeater west of it, or by the root buffer west of the first.
+proc group_x {group} {
+    set total 0.0
+    foreach entry $group {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    return [expr {$total / [llength $group]}]
+}
+
+proc trunk_segment {x} {
+    global root_net trunk_points
+    set feed   $root_net
+    set region [lindex $trunk_points 2]
+    foreach {point_x point_net point_region} $trunk_points {
+        if {$x >= $point_x} {
+            set feed   $point_net
+            set region $point_region
+        }
+    }
+    return [list $feed $region]
+}
+
+proc group_tap {name kind group x y} {
+    global tap_cell tap tap_home tap_net tap_names
+    set feed [lindex [trunk_segment $x] 0]
+    set net  [new_net $name]
+    set tap($name) [new_buffer $tap_cell $name $feed $net $x $y]
+    set tap_home($name) [list $x $y]
+    set tap_net($name) $net
+    foreach entry $group {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_names $name
+    puts [format "%-28s x %7.1f um, %5d %s, fed from %s" $name $x [llength $group] $kind [$feed getName]]
+}
+
+# ----------------------------------------------------------------------------
 # Register taps
 # ----------------------------------------------------------------------------
 # A region's registers are cut along the channel into bins of at most
@@ -236,36 +278,13 @@ foreach region $regions {
     set count 0
     foreach bin [lsort -integer [dict keys $members]] {
         set group [dict get $members $bin]
-        set total 0.0
-        foreach entry $group {
-            set total [expr {$total + [lindex $entry 0]}]
-        }
-        set x [expr {$total / [llength $group]}]
-
-        set feed $root_net
-        foreach {point_x point_net point_region} $trunk_points {
-            if {$x >= $point_x} {
-                set feed $point_net
-            }
-        }
+        set x [group_x $group]
         incr count
         set name clk_tap_${region}_registers
         if {$count > 1} {
             append name _$count
         }
-
-        set y   [expr {$trunk_y + 5.44 * (3 + $count)}]
-        set net [new_net $name]
-        set tap($name) [new_buffer $tap_cell $name $feed $net $x $y]
-        set tap_home($name) [list $x $y]
-        set tap_net($name) $net
-        foreach entry $group {
-            set iterm [lindex $entry 1]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lappend tap_names $name
-        puts [format "%-28s x %7.1f um, %5d registers, fed from %s" $name $x [llength $group] [$feed getName]]
+        group_tap $name registers $group $x [expr {$trunk_y + 5.44 * (3 + $count)}]
     }
 }
 
@@ -299,39 +318,14 @@ if {[llength $group]} {
 
 set gate_count [dict create]
 foreach group $gate_groups {
-    set total 0.0
-    foreach entry $group {
-        set total [expr {$total + [lindex $entry 0]}]
-    }
-    set x [expr {$total / [llength $group]}]
-
-    # The segment that passes x is driven by the last repeater west of it
-    set feed $root_net
-    set region [lindex $trunk_points 2]
-    foreach {point_x point_net point_region} $trunk_points {
-        if {$x >= $point_x} {
-            set feed   $point_net
-            set region $point_region
-        }
-    }
+    set x [group_x $group]
+    set region [lindex [trunk_segment $x] 1]
     dict incr gate_count $region
     set name clk_tap_${region}_gates
     if {[dict get $gate_count $region] > 1} {
         append name _[dict get $gate_count $region]
     }
-
-    set y   [expr {$trunk_y - 5.44 * [dict get $gate_count $region]}]
-    set net [new_net $name]
-    set tap($name) [new_buffer $tap_cell $name $feed $net $x $y]
-    set tap_home($name) [list $x $y]
-    set tap_net($name) $net
-    foreach entry $group {
-        set iterm [lindex $entry 1]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lappend tap_names $name
-    puts [format "%-28s x %7.1f um, %5d gates, fed from %s" $name $x [llength $group] [$feed getName]]
+    group_tap $name gates $group $x [expr {$trunk_y - 5.44 * [dict get $gate_count $region]}]
 }
 
 # ----------------------------------------------------------------------------
