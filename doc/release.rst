@@ -29,7 +29,8 @@ run-24  3d50936  views stopped on the spare list (the ECO stage dropped the
                  register slew at tt) and record
 run-25  f0108e6  stopped in the global-route repair (DPL-0036)
 run-26  10565c4  stopped in the global-route repair (DPL-0036)
-run-27  03f9953  see runs/run-27.rst
+run-27  03f9953  stopped in round 3 of the ECO stage (GRT-0116) after
+                 setup +0.047 ns and clk skew 0.424 ns in round 2
 ======  =======  =============================================================
 
 Release 1.2 (commit 2c87a34) stays the last signed-off layout, and

@@ -3,14 +3,14 @@
 .. ===========================================================================
 
 ==================================================================
-run-27: make signoff of 03f9953
+run-27: make signoff of 03f9953, stopped in the ECO stage
 ==================================================================
 
 1 What was run
 ==============
 
 A fresh clone of commit 03f9953 in an empty folder, with nothing moved
-while it ran (started 23:40)::
+while it ran (23:40 to 00:38)::
 
    make signoff THREADS=8 SIGNOFF_JOBS=8
 
@@ -47,3 +47,33 @@ before its first round::
    before: setup -0.567 ns, hold +0.013 ns, 46 slew pins, 0 capacitance pins, skew 1.080 ns
 
 Its first round put in 14 branch and 17 tap stages and moved no tap.
+
+3 ECO stage
+===========
+
+.. code-block:: text
+
+   round      setup_ns    hold_ns   slew    cap clk_skew_ns
+   before       -0.567      0.013     46      0      1.080
+   round 1       0.004      0.051      6      0      0.479
+   round 2       0.047      0.076      3      0      0.424
+
+Round 2 put in 18 branch and 14 tap stages (63 delay stages in the two
+rounds). Round 3 changed 4 cells and 9 nets, and the incremental global
+route of those nets then stopped the stage::
+
+   eco round 3: 4 new, resized or moved cells, 9 nets rerouted
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: eco.tcl, 501 GRT-0116
+
+so make exited with status 2 at 00:38, with no final database, and no
+sign-off check ran on a layout. ``signoff run --release`` on the clone
+failed on every layout check.
+
+4 Not done
+==========
+
+The congestion of round 3 was not located. The settings that changed the
+routing against run-24 are the wire split at 1,000 um (1,434 antenna
+diodes against run-24's 1,010) and the clock stage's split leaves.
+No further release run was started in the session.

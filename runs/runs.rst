@@ -257,6 +257,6 @@ See run-25.rst.
 run-25 did, with the wider legalization argument reported as the same
 window. See run-26.rst.
 
-(ap) The fifth release run of 1.3, a clean clone of 03f9953, recorded as
-far as the ECO stage; slacks are those of the ECO stage's row before its
-first round. See run-27.rst.
+(ap) The fifth release run of 1.3, a clean clone of 03f9953: stopped in
+round 3 of the ECO stage on GRT-0116; slacks are those of the ECO stage's
+row before its first round. See run-27.rst.

@@ -23,8 +23,9 @@ No release run of it has passed: run-23, run-25 and run-26 stopped in the
 global-route stage (GRT-0116, then DPL-0036 twice), run-24 reached
 sign-off with SIGNOFF FAIL on setup (-0.126 ns on an AHB input path), hclk
 register slew at tt and record, and run-27 came to the ECO stage with
--0.567 ns of setup and 1.080 ns of clk skew at ss (`runs/run-23.rst` to
-`runs/run-27.rst`; `doc/release.rst`). The last
+-0.567 ns of setup and 1.080 ns of clk skew at ss and stopped in its third
+round on GRT-0116 (`runs/run-23.rst` to `runs/run-27.rst`;
+`doc/release.rst`). The last
 signed-off layout is release 1.2 (commit 2c87a34, run-18, rebuilt from
 that commit alone by run-19), and the last release is 1.2.1 (commit
 5ff613f, run-22), which is not signed off.
