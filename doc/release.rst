@@ -143,8 +143,10 @@ databases repeat where their inputs do):
 
 * No release run has passed (section 1).
 * Setup of the AHB input paths to the read-data registers (run-24), the
-  routed clk skew before the ECO stage, and power over 63.82 mW plus the
-  spares' own power: the README gives their causes as found so far.
+  routed clk skew before the ECO stage, the ECO stage's delay stages and
+  slew pins, its congested third round (run-27), and power over 63.82 mW
+  plus the spares' own power: the README gives their causes as found so
+  far.
 * The ECO stage's scripts take a spare output on a net as used, so they
   must learn the landing nets before a metal-only change on release 1.3
   (block specification, section 7.6.2).

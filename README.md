@@ -72,7 +72,7 @@ and the stages repeat exactly at a fixed count.
 
 ## Open items
 
-- Release 1.3 has no passing release run (run-23 to run-26 above).
+- Release 1.3 has no passing release run (run-23 to run-27 above).
 - The routed database comes to the ECO stage with clk skew over plan 7.5:
   0.521 / 0.316 / 0.203 ns at ss / tt / ff in run-24 and 1.080 / 0.650 /
   0.386 in run-27, against 0.45 / 0.28 / 0.20 (run-19: 0.746 / 0.438 /
@@ -94,6 +94,13 @@ and the stages repeat exactly at a fixed count.
   700, since its own legalization could not place three buffers over
   macros (DPL-0036, run-25 and run-26); the longer reach leaves more
   slew pins to the later repairs (33 on a trial's global-route estimate).
+- The ECO stage needs far more than the 10 clock delay stages of release
+  1.1 (57 in run-24, 63 in two rounds of run-27), and its row before the
+  first round has 28 (run-24) and 46 (run-27) slew pins against at most 5.
+  The slew after the antenna diodes is still left to it: the repair after
+  the diodes stopped on EST-0104, and a new global route of the repaired
+  design on GRT-0116 (`runs/clock-tap-1.rst`, section 4). In run-27 the
+  incremental route of its third round stopped on GRT-0116.
 - The ECO stage's scripts do not yet know the spare output landings of
   release 1.3: they take a spare output on a net as used (block
   specification, section 7.6.2).
