@@ -470,8 +470,8 @@ covers the finding.
        at about 70% of its tracks (block specification, section 7.5).
      - Clock targets of the routed database before the ECO stage in make
        signoff: met in clock-tap-1 trial D on release 1.2's placement,
-       missed in run-24 on release 1.3's (clk skew 0.521 / 0.316 / 0.203
-       ns)
+       missed in run-24 and run-27 on release 1.3's (clk skew 0.521 /
+       0.316 / 0.203 and 1.080 / 0.650 / 0.386 ns)
    * - R41
      - Release 1.2 placed its spare islands from the register density, so
        combinational logic of the AHB slave lay 112 to 230 um from the
@@ -501,4 +501,5 @@ covers the finding.
      - The spare list of make views, which make test-spare-landings shows
        failing on a database with one landing removed; trial-landings
        (DRC and LVS PASS); run-24, whose ECO stage dropped the landings
-       and whose view check failed on them
+       and whose view check failed on them; no run since has reached the
+       view check
