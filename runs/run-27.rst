@@ -70,6 +70,24 @@ so make exited with status 2 at 00:38, with no final database, and no
 sign-off check ran on a layout. ``signoff run --release`` on the clone
 failed on every layout check.
 
+The trunk net behind the slew at clk_trunk_session/A, from the run's DEF
+and the clock reports' SPEF at ss (scripts/net_layers.py):
+
+==================  ======  =====  ======  ======  ========  =======
+Net, run            met1    met2   met3    met4    total um  wire pF
+==================  ======  =====  ======  ======  ========  =======
+clk_trunk_west_net  318.9   82.4   603.9   46.2    1,051.5   0.233
+(run-24)
+clk_trunk_west_net  196.9   91.5   1,010.8 1,033.2 2,332.4   0.473
+(run-27)
+==================  ======  =====  ======  ======  ========  =======
+
+The same net, from the West repeater to the session repeater with four
+taps along it, was routed over more than twice the length in run-27, 1 mm
+of it on met4, the vertical clock layer. The clock takes met3 and met4
+only, and met3 is the layer that the session channel fills first
+(runs/clock-tap-1.rst, section 3).
+
 4 Not done
 ==========
 
