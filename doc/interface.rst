@@ -84,7 +84,10 @@ Bits        Field       Meaning
 
 s_axis_tready is low while the core domain is in reset, while the session
 table is being cleared after reset (section 7), and while the descriptor
-queue is full. Any number of beats can otherwise be accepted back to back.
+queue is full. With verdict_ready held low, at least WALKS + 9 ADUs (21 in
+this block, WALKS as in the block specification, section 3.3) are accepted
+before s_axis_tready stays low. Any number of beats can otherwise be
+accepted back to back.
 
 2.2 ADU format
 --------------
@@ -153,7 +156,7 @@ with reason 1, whatever its function code.
   above 65535, or a Write Single Coil value is neither 0x0000 nor 0xFF00.
 
 A request whose header is well formed and whose function code is not
-supported is dropped with reason 2, whatever its length.
+supported is dropped with reason 2, whatever its length up to 260 bytes.
 
 3 Rule table
 ============
@@ -345,18 +348,23 @@ Offset   Name          Type   Content
 0x2018   COUNT_CLEAR   WO     Writing 1 to bit 0 clears the three counters
 =======  ============  =====  ==================================================
 
+Bits that the table does not name read 0, and writes to them have no effect.
+Writes to RO registers and reads of COUNT_CLEAR complete with OKAY and have
+no effect (reads return 0).
+
 irq is high while IRQ_STATUS and IRQ_ENABLE have a common bit set, and
-follows them within 4 hclk cycles. Writes to RO registers and reads of
-COUNT_CLEAR complete with OKAY and have no effect (reads return 0).
+follows them within 4 hclk cycles.
 
 6.3 Responses and wait states
 -----------------------------
 
 An ERROR response takes two cycles, with ahb_hreadyout low in the first and
-ahb_hresp high in both. ahb_hrdata changes only at the edge that completes a
-read, and holds its value through wait states, writes and ERROR responses. STATUS and a staged low-word write (section 6.4)
-complete with no wait state. Every other access crosses into the core
-domain and holds ahb_hreadyout low until it completes.
+ahb_hresp high in both. ahb_hrdata changes only at the edge that starts the
+last cycle of a read's data phase (ahb_hreadyout high), and holds its value
+through wait states, writes and ERROR responses until hresetn clears it
+(section 7). STATUS and a staged low-word write (section 6.4) complete with
+no wait state. Every other access crosses into the core domain and holds
+ahb_hreadyout low until it completes.
 
 The bounds are listed below.
 
@@ -417,6 +425,7 @@ High-word write to the staged entry                     Both halves are written 
 High-word write to a rule entry that is not staged      ERROR, and nothing is written. The stage stays as it was
 High-word write to a session entry that is not staged   The high word is written alone. The stage stays as it was
 Low-word read of the staged entry                       Returns the staged value. Walks do not use a staged rule word until its high word is written
+High-word read answered from the read capture (below)   Returns the captured half with no wait state. The stage stays as it was
 Any other read, a rule word staged                      Reads the macro. The stage stays as it was
 Any other read, a session word staged                   The session word is first written alone, then the macro is read
 ======================================================  ============================================================================================
@@ -438,30 +447,34 @@ entry alone, for example to clear the counters in the high word.
 A low-word read captures the whole entry. A high-word read of the same entry
 that follows it, with no table write in between, returns the captured half
 with no wait state. A high-word write answered ERROR for want of a staged low
-word counts as a table write. Any other high-word read reads the macro.
+word counts as a table write. A later low-word read replaces the capture,
+and a transfer answered ERROR for its size or alignment changes neither the
+capture nor the stage. Any other high-word read reads the macro.
 
 6.5 Shared resources
 --------------------
 
 Requests can meet on one entry or one port as follows.
 
-==========================================  ===============================================
-Case                                        Outcome
-==========================================  ===============================================
-Two ADUs of one session in the window       The older issues first, the younger waits for its write-back
-ADUs of different sessions                  Issue and complete in any order
-AHB rule write and a walk on that node      The walk reads the old or the new node, whole
-AHB rule access and the walk lanes          AHB waits within the bound of section 6.3
-AHB session write and a tracker write-back  Free: the later macro write stays; a write-back writes the whole entry
-AHB session read during traffic             Returns the entry before or after any one write-back, whole
-Counter read and records in flight          Counts records accepted up to a cycle inside the access
-==========================================  ===============================================
+=======================================================  ===============================================
+Case                                                     Outcome
+=======================================================  ===============================================
+Two ADUs of one session in the window                    The older issues first, the younger waits for its write-back
+ADUs of different sessions                               Issue and complete in any order
+AHB rule write and a walk on that node                   The walk reads the old or the new node, whole
+AHB rule access and the walk lanes                       AHB waits within the bound of section 6.3
+AHB session write and a tracker write-back               Free: the later macro write stays; a write-back writes the whole entry
+AHB session read during traffic                          Returns the entry before or after any one write-back, whole
+Counter read and records in flight                       Counts records accepted up to a cycle inside the access
+W1C of IRQ_STATUS or COUNT_CLEAR, and records in flight  Acts on the records accepted up to a cycle inside the access. Later records set their bits and count again
+=======================================================  ===============================================
 
 A tracker write-back writes both words of the entry, so an AHB write that
 reaches the macros between an ADU's session read and its write-back is
 overwritten, and the next ADU of the session reads the entry as written
 back. Firmware should write the session table only while the session is
-idle.
+idle. A session is idle once the record of every accepted ADU of that
+session has been accepted.
 
 7 Resets
 ========
@@ -473,8 +486,8 @@ handshake and pipeline that it reaches.
 ===================  ===========================================================
 Reset                Effect
 ===================  ===========================================================
-rst_n alone          s_axis_tready and verdict_valid fall at once. ADUs in the block and a partly received ADU are discarded without records. Counters and IRQ registers clear. The rule table keeps its contents, and a macro operation under way completes whole. After release the tracker clears all 512 session entries in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise. The AHB side discards its staged low word and read capture, and answers ERROR for core accesses until STATUS bit 0 is 1. A discarded rule word leaves its node as it was.
-hresetn alone        The AHB slave returns to idle at once, with ahb_hreadyout high and ahb_hresp low, and irq falls. The staged low word and the read capture are discarded, and a discarded rule word leaves its node as it was. An access that has reached the core completes there with the address and data that it was given, and one that has not is cancelled, so the addressed entry holds its old or its new value and no other entry changes. The stream and verdicts go on.
+rst_n alone          s_axis_tready and verdict_valid fall at once. ADUs in the block and a partly received ADU are discarded without records. Counters and IRQ registers clear. The rule table keeps its contents, and a macro operation under way completes whole. After release the tracker clears all 512 session entries in 256 clk cycles. s_axis_tready rises at most 262 clk cycles after the release, and STATUS bit 0 reads 1 at most 3 hclk cycles after that. The AHB side discards its staged low word and read capture, and answers ERROR for core accesses until STATUS bit 0 is 1. A discarded rule word leaves its node as it was.
+hresetn alone        The AHB slave returns to idle at once, with ahb_hreadyout high and ahb_hresp low, and irq falls. The staged low word and the read capture are discarded, and a discarded rule word leaves its node as it was. An access that has reached the core completes there with the address and data that it was given, and one that has not is cancelled, so the addressed entry holds its old or its new value and no other entry changes. The counters, IRQ_STATUS and IRQ_ENABLE keep their values, and irq follows them again within 4 hclk cycles of the release. ahb_hrdata is cleared to 0. The stream and verdicts go on.
 Both                 Both effects.
 ===================  ===========================================================
 
