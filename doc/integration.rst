@@ -189,7 +189,8 @@ Reset    Behaviour
 =======  ===========================================================================================
 rst_n    Asserted asynchronously and released through a synchronizer on clk. The stream, verdicts
          and counters clear, and the rule table keeps its contents. After release the session table
-         is cleared in 256 clk cycles, then STATUS bit 0 rises and s_axis_tready may rise.
+         is cleared, and s_axis_tready and STATUS bit 0 rise within the bounds of the interface
+         specification, section 7.
 hresetn  Must be released synchronously to hclk, as the AHB bus reset is, because the slave uses it
          directly. The slave returns to idle at once, and the first transfer after release is
          accepted.
@@ -243,8 +244,7 @@ Table access that first writes a staged session word alone  At most 40 hclk cycl
 Rule high-word write with no staged low word (ERROR)        Exactly 2 hclk cycles
 ==========================================================  ======================
 
-The testbench asserts the table bound in every run, and the longest table
-wait under full traffic was 16 hclk cycles (tree_load run, commit 81a507d).
+The testbench asserts the table bound in every run.
 
 9.1 Rule-table writes
 ---------------------

@@ -63,7 +63,8 @@ Record accepted with verdict_ready high                    1       18
 A request of depth d therefore takes L(d) = 6 + 2d cycles, and L(6) = 18 is
 one cycle inside the 19-cycle limit. Neither the tree step nor the session
 loop can take an added stage, so that cycle is the only margin of the verdict
-path. A response does not walk and is classified in about 6 cycles.
+path. A response, a malformed ADU and an unsupported ADU do not walk, and
+each is classified in 8 cycles.
 
 3 Tree walk
 ===========

@@ -33,17 +33,19 @@ that commit alone by run-19), and the last release is 1.2.1 (commit
 ## Targets and results
 
 The table gives the specification's targets against release 1.2 (run-19,
-`runs/run-19.rst`; sign-off figures also in `runs/signoff.csv`).
+`runs/run-19.rst`; sign-off figures also in `runs/signoff.csv`). Figures
+marked as estimates rest on the SRAM macro's typical-only Liberty or on
+5 mW per SRAM (integration notes, section 11).
 
 | Target | Specification | Release 1.2 (run-19) |
 |---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, extracted, func | no negative slack, at least +0.172 ns | +0.192 ns |
-| Hold at ff, extracted | at least +0.050 ns | +0.081 ns |
-| Power at tt on the workload run | at most 63.82 mW plus the spares' own power | 63.94 mW, missed |
+| Setup at ss 1.60 V 100 C, 5% OCV, extracted, func | no negative slack, at least +0.172 ns | +0.192 ns, estimate |
+| Hold at ff, extracted | at least +0.050 ns | +0.081 ns, estimate |
+| Power at tt on the workload run | at most 63.82 mW plus the spares' own power | 63.94 mW, estimate, missed |
 | Clock-net drivers, power at tt | at most 6.0 mW | 4.96 mW |
 | Slew, capacitance, fanout, every corner and mode | no miss | none |
 | clk skew before the ECO stage, ss / tt / ff | 0.45 / 0.28 / 0.20 ns | 0.746 / 0.438 / 0.276 ns, missed |
-| Static IR drop, 5 mW per SRAM | at most 1% for the block | 0.170% |
+| Static IR drop, 5 mW per SRAM | at most 1% for the block | 0.170%, estimate |
 | Final-netlist bench figures | latency 18, tree step 2, turnaround 14, 5.995 cycles per verdict | equal to the RTL's |
 | DRC, LVS, antenna, routing, equivalence, gate-level bench | pass | pass |
 
